@@ -178,7 +178,7 @@ A write window takes its data from the cluster over the pull bus. The block requ
      - in
      - window byte ``i`` at bits ``8i+7:8i``; bytes beyond the window are ignored
 
-A cluster sends pull data only for its own outstanding request. Pull data that arrives while the cluster has no request outstanding is ignored. Pull data of two clusters can arrive in any cycles, including the same one. It is accepted always.
+A cluster sends pull data only for its own outstanding request. Pull data that arrives while the cluster has no request outstanding is ignored. The pull bus carries at most one beat a cycle, and the beats of different clusters can arrive in any order. Pull data is accepted always.
 
 DMA port
 --------
@@ -388,8 +388,8 @@ The block has one ordering point for accesses to packet memory: the cycle in whi
      - the order in which the splitter takes them
    * - two DMA transfers
      - in the order of their first beats
-   * - pull data of two clusters in one cycle
-     - both are taken; their words are queued in the order of ascending cluster number
+   * - writes of two clusters whose pull data has arrived
+     - their words are queued one write a cycle, in the order the splitter takes them
    * - two window completions or acknowledgements for the push bus in one cycle
      - the order is free; each is pushed once, none is lost
    * - a window and a BIST entry

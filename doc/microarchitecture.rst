@@ -228,7 +228,38 @@ Write data to the crossbar:
 sga_merger and sga_rsp_xbar
 ---------------------------
 
-The return crossbar registers each channel's ``rsp_`` at edge 9 (top return register) and sends window words to the merger and DMA words to the DMA port in the next cycle. The merger keeps, per window slot, the cluster, tag, byte offset modulo 8, length, words still expected, status and five 64-bit words. In the cycle in which the last expected word arrives, it rotates the five words by the offset, zeroes the bytes past the length and loads the push output register at the next edge, unless a window completed earlier is still waiting, which goes first. Acknowledgements, link reads and illegal commands from the splitter take the push bus in cycles that no window takes.
+The return crossbar registers each channel's ``rsp_`` at edge 9 (top return register, beside the channel port) and sends window words to the merger and DMA words to the DMA port in the next cycle. The tag is decoded ahead of the register, so the merger receives the window slot and the word one-hot and needs no decoder in its critical cycle.
+
+.. list-table:: Return crossbar to merger and DMA port
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``ret_valid[ch]``
+     - 1
+     - a window word from channel ``ch``
+   * - ``ret_slot[ch]``
+     - 16
+     - its window slot, one-hot, all zero when ``ret_valid[ch]`` is 0
+   * - ``ret_word[ch]``
+     - 5
+     - its word of the window (0 to 4), one-hot
+   * - ``ret_data[ch]``, ``dret_data[ch]``
+     - 64
+     - the word, from one register per channel
+   * - ``dret_valid[ch]``
+     - 1
+     - a DMA read word from channel ``ch``
+   * - ``dret_slot[ch]``, ``dret_word[ch]``
+     - 1, 3
+     - tag bit 3 and tag bits 2:0
+
+The merger keeps, per window slot, the cluster, tag, byte offset modulo 8, the last push byte to keep, the chain-end status, a five-bit vector of the words still expected, and four 64-bit words, one per channel. Word ``k`` of a window is served by channel ``(w + k) mod 4``, where ``w`` is the channel of word 0, and an arriving word is written into its own channel's store without a multiplexer. Word 4 comes from the same channel as word 0 and needs only the byte lanes below the offset, which word 0 does not use, so it shares word 0's store: word 0 writes the lanes from the offset up and word 4 the lanes below it, whichever arrives first. Each byte lane of the store has its own clock gate. The merger learns ``w`` from the first word that arrives (``w = ch - k``) and keeps it in the slot.
+
+At allocation the expected vector holds one bit for each of ``win_alloc_words`` words, and the last push byte is ``win_alloc_len``. A void clears the bits of the last ``win_void_count`` words and lowers the last push byte to the end of the last word kept, so the bytes of voided words are pushed as zero. An arriving word clears its bit. A window completes in the cycle in which a word clears the last bit. The chosen window's four words are selected by slot, with the words arriving in that cycle taken from ``ret_data`` instead, rotated right by ``8w + offset`` bytes as one 32-byte ring, and cut after the last push byte. The push output register loads this at the next edge. A window whose last word is in the top return register at edge 9 is therefore on the push pins in cycle 10, and one whose fifth word is there at edge 10 is on the pins in cycle 11.
+
+A window that completes while another window is waiting, or together with another, waits as complete. Waiting windows go first, one per cycle in rotating order, and new completions of the same cycle go in order of slot number. Acknowledgements from the splitter take the push bus in cycles that no window takes. ``ack_ready`` comes from a register: it is 0 only while the merger holds one acknowledgement that met a window, and the held one goes out before any other. The slot is freed at the edge at which its beat enters the push output register, and ``win_free_valid`` is 1 in the cycle in which the beat is on the pins. The push output register loads every cycle and holds zeros when ``push_valid`` is 0.
 
 .. list-table:: Splitter to merger
    :header-rows: 1
@@ -238,17 +269,19 @@ The return crossbar registers each channel's ``rsp_`` at edge 9 (top return regi
    * - ``win_alloc_valid``, ``win_alloc_slot``, ``win_alloc_cluster``, ``win_alloc_tag``, ``win_alloc_offset`` (3 bits), ``win_alloc_len``, ``win_alloc_words``
      - a read window entered the queues at this edge with this many headers
    * - ``win_void_valid``, ``win_void_slot``, ``win_void_count``
-     - that many of the window's headers were voided; the status becomes chain end
+     - that many of the window's last headers were voided; the status becomes chain end. It must come before the window's first word reaches the merger, and at most once per window
    * - ``win_free_valid``, ``win_free_slot`` (merger to splitter)
-     - the slot's push beat has gone out
+     - the slot's push beat is on the pins in this cycle
    * - ``ack_valid``, ``ack_cluster``, ``ack_tag``, ``ack_op``, ``ack_status``, ``ack_data`` (16 bits); ``ack_ready`` back
-     - a push beat that carries no window data
+     - a push beat that carries no window data, taken at an edge where ``ack_valid`` and ``ack_ready`` are both 1
    * - ``wr_setup_valid``, ``wr_setup_cluster``, ``wr_setup_offset`` (3 bits), ``wr_setup_len``
      - the cluster's write slot expects pull data
    * - ``wr_loaded[c]`` (merger to splitter)
-     - the cluster's pull data is aligned into its slot
+     - the cluster's pull data is aligned into its slot and some of its words are not yet granted
+   * - ``idle`` (merger to BIST port)
+     - no window slot busy or waiting, no acknowledgement held, no write slot waiting for pull data
 
-The merger registers ``pull_rsp_`` at the north edge, aligns the data into the cluster's slot in the next cycle, and raises ``wr_loaded``.
+The merger registers ``pull_rsp_`` at the north edge. In the next cycle it aligns the data of a cluster whose write slot expects pull data: window byte ``i`` goes to byte ``(offset mod 8 + i) mod 8`` of word ``(offset mod 8 + i) / 8``, with its byte enable set for ``i`` up to ``len``. The slot's words and enables are registered at the next edge, and ``wr_loaded[c]`` rises in that cycle, two cycles after the pull data was on the pins. Pull data for a cluster whose slot expects none is dropped. The words stay until ``wslot_grant[c]`` has counted ``(offset mod 8 + len) / 8 + 1`` words, void ones included, and ``wr_loaded[c]`` then falls. Set-up for a cluster is allowed again from the cycle after it falls.
 
 sga_dma_port
 ------------
