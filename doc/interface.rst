@@ -359,6 +359,8 @@ Latency is counted from the cycle in which a command is on the ``cmdN_`` pins an
      - 11
    * - crossing into the next cell
      - 11
+   * - crossing, first cell at a chain end (next-cell words voided)
+     - 10
 
 A window occupies word ``w`` when any of its bytes lies in it. An aligned window (``offset mod 8 = 0``, ``len = 31``) takes 10 cycles when it lies in one cell (``offset`` up to 32) and 11 when it crosses. A link read, a link write and an illegal command are answered on the push bus in cycle 4. A write is acknowledged in the cycle after its words are queued.
 

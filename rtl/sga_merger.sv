@@ -419,11 +419,11 @@ module sga_merger
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int ch = 0; ch < CHANNELS; ch++) begin
-        a_slot_valid: assert (ret_valid[ch] ? ((ret_slot[ch] != '0) && ((ret_slot[ch] & (ret_slot[ch] - 1'b1)) == '0)) : (ret_slot[ch] == '0));
+        assert (ret_valid[ch] ? ((ret_slot[ch] != '0) && ((ret_slot[ch] & (ret_slot[ch] - 1'b1)) == '0)) : (ret_slot[ch] == '0));
       end
-      a_pick_single: assert ((pick & (pick - 1'b1)) == '0);
-      a_pick_taken: assert (window_go == (pick != '0));
-      a_void_alloc: assert (!(win_void_valid && win_alloc_valid && (win_void_slot == win_alloc_slot)));
+      assert ((pick & (pick - 1'b1)) == '0);
+      assert (window_go == (pick != '0));
+      assert (!(win_void_valid && win_alloc_valid && (win_void_slot == win_alloc_slot)));
     end
   end
 

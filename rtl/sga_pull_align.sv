@@ -167,12 +167,12 @@ module sga_pull_align
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int c = 0; c < CLUSTERS; c++) begin
-        a_grant_count: assert (wslot_grant[c] <= left_q[c]);
+        assert (wslot_grant[c] <= left_q[c]);
         if (setup_hit[c]) begin
-          a_setup_free: assert (!wait_q[c] && !load[c]);
+          assert (!wait_q[c] && !load[c]);
         end
         if (load[c]) begin
-          a_load_drained: assert (left_q[c] == wslot_grant[c]);
+          assert (left_q[c] == wslot_grant[c]);
         end
       end
     end

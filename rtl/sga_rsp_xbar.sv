@@ -106,10 +106,10 @@ module sga_rsp_xbar
     if (rst_n) begin
       for (int ch = 0; ch < CHANNELS; ch++) begin
         if (rsp_valid[ch] && !rsp_tag[ch][7]) begin
-          a_window_word: assert (rsp_tag[ch][2:0] <= 3'd4);
+          assert (rsp_tag[ch][2:0] <= 3'd4);
         end
         if (rsp_valid[ch] && rsp_tag[ch][7]) begin
-          a_dma_tag: assert (rsp_tag[ch][6:4] == 3'd0);
+          assert (rsp_tag[ch][6:4] == 3'd0);
         end
       end
     end

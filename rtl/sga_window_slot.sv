@@ -223,31 +223,31 @@ module sga_window_slot
   always_ff @(posedge clk) begin
     if (rst_n) begin
       if (alloc) begin
-        a_alloc_free: assert (!busy_q);
-        a_alloc_words: assert ((alloc_words >= 3'd1) && (alloc_words <= 3'd5));
-        a_alloc_span: assert (({3'b000, alloc_offset} + {1'b0, alloc_len}) >> 3 == 6'(alloc_words - 3'd1));
+        assert (!busy_q);
+        assert ((alloc_words >= 3'd1) && (alloc_words <= 3'd5));
+        assert (({3'b000, alloc_offset} + {1'b0, alloc_len}) >> 3 == 6'(alloc_words - 3'd1));
       end
       if (void_hit) begin
-        a_void_busy: assert (busy_q && !alloc);
-        a_void_once: assert (!chain_end_q);
-        a_void_count: assert ((void_count != 3'd0) && (void_count < end_word + 3'd1));
-        a_void_early: assert (expect_q == alloc_mask_of_end(end_word));
+        assert (busy_q && !alloc);
+        assert (!chain_end_q);
+        assert ((void_count != 3'd0) && (void_count < end_word + 3'd1));
+        assert (expect_q == alloc_mask_of_end(end_word));
       end
       if (any_hit) begin
-        a_hit_busy: assert (busy_q && !waiting_q && !alloc);
-        a_hit_expected: assert ((arrived & ~expect_q) == 5'd0);
+        assert (busy_q && !waiting_q && !alloc);
+        assert ((arrived & ~expect_q) == 5'd0);
       end
       if (pick) begin
-        a_pick_ready: assert (waiting_q || done);
+        assert (waiting_q || done);
       end
       for (int ch = 0; ch < CHANNELS; ch++) begin
         if (hit[ch]) begin
-          a_ring_agree: assert (ret_ring[ch] == ring_now);
-          a_word_once: assert ((ret_word[ch] != 5'd0) && ((ret_word[ch] & (ret_word[ch] - 5'd1)) == 5'd0));
+          assert (ret_ring[ch] == ring_now);
+          assert ((ret_word[ch] != 5'd0) && ((ret_word[ch] & (ret_word[ch] - 5'd1)) == 5'd0));
         end
         for (int other = 0; other < ch; other++) begin
           if (hit[ch] && hit[other]) begin
-            a_word_single: assert ((ret_word[ch] & ret_word[other]) == 5'd0);
+            assert ((ret_word[ch] & ret_word[other]) == 5'd0);
           end
         end
       end
