@@ -400,9 +400,9 @@ The block has one ordering point for accesses to packet memory: the cycle in whi
 Resets
 ------
 
-A core reset (``rst_n`` low) clears the whole block, the DMA domain included, at once. The ports close: every ``cmdN_ready`` and ``dma_in_ready`` is 0, ``push_valid``, ``pull_req_valid`` and ``dma_out_valid`` are 0. After ``rst_n`` rises, ``cmdN_ready`` rises within four ``clk`` cycles, and ``dma_in_ready`` within four ``dma_clk`` cycles once both halves of the DMA port are out of reset. A command or DMA beat presented in the first cycle in which its ready is high is taken and served normally. Commands and transfers taken before the reset are lost, and nothing is answered for them.
+A core reset (``rst_n`` low) clears the whole block, the DMA domain included, at once. The ports close: every ``cmdN_ready`` and ``dma_in_ready`` is 0, ``push_valid``, ``pull_req_valid`` and ``dma_out_valid`` are 0. After ``rst_n`` rises, ``cmdN_ready`` rises within four ``clk`` cycles, and ``dma_in_ready`` within 12 ``dma_clk`` cycles of the later of the two reset pins rising, because the DMA port reopens only after a handshake across both synchronizers. A command or DMA beat presented in the first cycle in which its ready is high is taken and served normally. Commands and transfers taken before the reset are lost, and nothing is answered for them.
 
-A DMA reset (``dma_rst_n`` low with ``rst_n`` high) clears the DMA domain at once: ``dma_in_ready`` and ``dma_out_valid`` fall, and the partial cell of a write being received is dropped. In the core domain, the DMA port closes, lets every DMA word already queued complete (writes with their data, read answers discarded), drops any cell that it was assembling, clears its FIFO pointers, and reopens only when both halves are clear and both resets are released. Cluster traffic is not disturbed.
+A DMA reset (``dma_rst_n`` low with ``rst_n`` high) clears the DMA domain at once: ``dma_in_ready`` and ``dma_out_valid`` fall, and the partial cell of a write being received is dropped. In the core domain, the DMA port closes, lets every DMA word already queued complete (writes with their data, read answers discarded), drops any cell that it was assembling, clears its FIFO pointers, and reopens only when both halves are clear and both resets are released. A cell write whose last beat was taken before the DMA reset may or may not be written, and one with a beat missing is never written. Nothing taken before a DMA reset is answered. Cluster traffic is not disturbed.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

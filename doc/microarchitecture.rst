@@ -286,32 +286,115 @@ The merger registers ``pull_rsp_`` at the north edge. In the next cycle it align
 sga_dma_port
 ------------
 
+The port has a half on each clock. The ``dma_clk`` half registers ``dma_in_`` (edge of the south pins), writes each beat into an 8-entry ingress FIFO and drives ``dma_out_`` from an output register. The ``clk`` half assembles the four beats of a cell write into ``dma_enq_data``, raises ``dma_enq_valid`` once a cell is whole or a read beat is taken, and collects read words and completions in an 8-entry egress buffer. Both FIFOs use 4-bit Gray pointers, and their storage has no reset.
+
 .. list-table::
    :header-rows: 1
 
    * - signal
      - dir (port)
      - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - core clock and the core reset from the top's synchronizer
+   * - ``core_arst_n``
+     - in
+     - the ``rst_n`` pin, which asserts the DMA domain's reset asynchronously
+   * - ``dma_clk``, ``dma_rst_n``, ``test_mode``
+     - in
+     - DMA clock, the ``dma_rst_n`` pin, scan mode
+   * - ``dma_in_*``, ``dma_out_*``
+     - in/out
+     - the DMA pins
    * - ``dma_enq_valid``, ``dma_enq_ready``
      - out, in
      - eight headers of one cell enter the DMA queues at an edge where both are 1
-   * - ``dma_enq_write``, ``dma_enq_cell``, ``dma_enq_slot``, ``dma_enq_data`` (512 bits)
+   * - ``dma_enq_write``, ``dma_enq_cell``, ``dma_enq_slot`` (1 bit), ``dma_enq_data`` (512 bits)
      - out
-     - the transfer; the crossbar holds the write data until each word is granted
+     - the transfer; word ``w`` at bits ``64w+63:64w``; the crossbar holds the write data until each word is granted
    * - ``dma_busy``
      - in
      - the crossbar still holds DMA headers or DMA write data
-   * - ``dret_valid[ch]``, ``dret_slot[ch]``, ``dret_word[ch]``, ``dret_data[ch]``
+   * - ``dret_valid[ch]``, ``dret_slot[ch]``, ``dret_word[ch]`` (3 bits), ``dret_data[ch]`` (64 bits)
      - in
-     - DMA read words from the return crossbar
+     - DMA read words from the return crossbar, packed per channel; word ``w`` arrives on channel ``w mod 4``
    * - ``close``
      - in
      - BIST entry: stop taking transfers at the next transfer boundary
    * - ``idle``
      - out
-     - closed, and nothing held on either side
+     - registered; closed, and nothing held on either side
+
+The DMA domain is reset by ``dma_rst_n`` and by ``core_arst_n`` through its own synchronizer. A DMA reset reaches the core half through a 2-stage synchronizer, while the DMA-side pointers reach it through 4 stages, so the reset indication blocks every pop and enqueue before a pointer torn by the reset can arrive. On that indication the core half drops a partly assembled cell, clears its pointers and egress entries, lets an enqueue already raised and every queued DMA header complete, and discards read words. It reports itself ready again once the DMA domain is out of reset, ``dma_busy`` is 0, both read slots are free and both FIFOs are empty. The DMA half opens ``dma_in_ready`` only while that ready, synchronized in 2 stages, is 1. This relies on the minimum reset length: a ``dma_rst_n`` pulse of 4 ``clk`` cycles makes the core half drop its ready before the DMA domain leaves reset.
+
+A cell write whose last beat was taken before a DMA reset can still be queued, if the core half popped it before the reset reached it. A cell write with any beat missing is never queued. No answer is given for a transfer taken before a DMA reset.
+
+``close`` is passed to the DMA half as a four-phase request. The DMA half keeps ``dma_in_ready`` high until the last beat of a cell write already begun, then drops it and returns an acknowledgement through 5 stages, one more than the pointers, so that it never arrives ahead of the last ingress write. A second request waits until the previous acknowledgement has fallen. ``idle`` is also 1 while the DMA domain is held in reset and the core half has nothing left.
+
+.. list-table:: Measured in the port's own testbench
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - read beat taken on ``dma_in`` to first read beat on ``dma_out``, idle crossbar with 6 cycles from enqueue to the first word
+     - 152 to 160 ns (19 to 20 ``dma_clk`` cycles)
+   * - ``dma_enq`` accepted to completion beat on ``dma_out``
+     - 32.7 to 40.6 ns
+   * - ``dma_in_ready`` after the later reset pin rises, nothing to drain
+     - at most 8 ``dma_clk`` cycles after a core reset, 9 after both
 
 sga_bist_port
 -------------
 
-It registers the ``bist_`` pins at the west edge (edge 1), passes the access through one spine register (edge 2) to the channels and the link macros, and returns read data through one spine register and the west output register. It sequences entry and exit from the idle signals of the other units and drives ``close`` to the ingress ports and the DMA port, and ``bist_mode`` to the channels and the link macros.
+It registers the ``bist_`` pins at the west edge (edge 1), passes the access through one spine register (edge 2) to the channels and the link macros, and returns read data through one spine register and the west output register. An access presented while ``bist_ready`` is 0 is dropped at the west register. The link macro path has one more register on each side, standing in for the channel's input register and for its bank read and output registers, so a link read meets the channels' latency. ``sga_link_mem`` connects ``link_bist_*`` and ``link_bist_mode`` to the macros' BIST pins without a register and returns on ``link_bist_dout`` the ``A_DOUT`` of the macro read at the previous edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir (port)
+     - meaning
+   * - ``ingress_idle``, ``splitter_idle``, ``xbar_idle``, ``merger_idle``, ``dma_idle``, ``channel_idle[3:0]``
+     - in
+     - idle signals of the units
+   * - ``close``
+     - out
+     - registered; from the cycle after ``bist_en`` is on the pins until the exit is complete
+   * - ``bist_mode``
+     - out
+     - registered; to the channels, which register it once before ``A_BIST_EN``
+   * - ``channel_bist_men[3:0]``, ``channel_bist_wen[3:0]``, ``channel_bist_ren[3:0]``
+     - out
+     - per channel, selected by ``bist_sel[4:2]``
+   * - ``channel_bist_bank``, ``channel_bist_addr``, ``channel_bist_din``, ``channel_bist_bm``
+     - out
+     - broadcast; the bank is ``bist_sel[1:0]``
+   * - ``channel_bist_dout[ch]``
+     - in
+     - the channels' ``bist_dout``, packed per channel
+   * - ``link_bist_mode``
+     - out
+     - ``bist_mode`` one cycle later, for ``A_BIST_EN`` of both link macros
+   * - ``link_bist_men[1:0]``, ``link_bist_wen``, ``link_bist_ren``, ``link_bist_addr``, ``link_bist_din``, ``link_bist_bm`` (16 bits)
+     - out
+     - link macro 0 (``bist_sel`` 16) or 1 (``bist_sel`` 17)
+   * - ``link_bist_dout``
+     - in
+     - 16 bits
+
+For an access on the pins in cycle ``k``, the channels' ``bist_`` inputs carry it in cycle ``k+2`` and the link macros' pins in cycle ``k+3``. Both reach the macros at the edge that ends cycle ``k+3``.
+
+The sequencer waits, after ``close`` rises, until all idle inputs (registered once) have been 1 for 4 consecutive cycles. That covers an idle signal that lags the unit's registers by up to 3 cycles more than another's. A further cycle with no access follows, ``bist_mode`` rises, and ``bist_ready`` rises one cycle later. If ``bist_en`` falls before ``bist_mode`` has risen, ``close`` is released at once. With ``bist_en`` low on the pins from cycle ``x``, the exit takes these cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - ``x+1``
+     - ``bist_ready`` is 0; an access presented in cycle ``x`` is still taken
+   * - ``x+4``
+     - ``bist_mode`` is 0 (``A_BIST_EN`` at the macros from ``x+5``; cycle ``x+4`` carries no access at any macro)
+   * - ``x+6``
+     - ``close`` is 0
+
