@@ -21,6 +21,7 @@ module sga_bist_port (
   input  logic                          dma_idle,
   input  logic [sga_pkg::CHANNELS-1:0]           channel_idle,
   output logic                          close,
+  output logic                          cmd_close,
   output logic                          bist_mode,
 
   output logic [sga_pkg::CHANNELS-1:0]           channel_bist_men,
@@ -330,6 +331,10 @@ module sga_bist_port (
       end
     endcase
   end
+
+  // the command ports close in the cycle after bist_en rises, so their ready
+  // registers take the pin itself and not the registered close
+  assign cmd_close = bist_en | close;
 
   assign bist_mode_next = (state_next == ON) | (state_next == HOLD);
 

@@ -112,6 +112,7 @@ module sga_top
 
   // command ingress
   logic                          close;
+  logic                          cmd_close;
   logic [CLUSTERS-1:0]           cmd_valid;
   logic [CLUSTERS-1:0]           cmd_ready;
   logic [CLUSTERS-1:0][2:0]      cmd_op;
@@ -153,7 +154,7 @@ module sga_top
       .cmd_offset(cmd_offset[c]),
       .cmd_len(cmd_len[c]),
       .cmd_link(cmd_link[c]),
-      .close(close),
+      .close(cmd_close),
       .head_valid(head_valid[c]),
       .head_op(head_op[c]),
       .head_tag(head_tag[c]),
@@ -611,6 +612,7 @@ module sga_top
     .dma_idle(dma_idle),
     .channel_idle(channel_idle),
     .close(close),
+    .cmd_close(cmd_close),
     .bist_mode(bist_mode),
     .channel_bist_men(channel_bist_men),
     .channel_bist_wen(channel_bist_wen),
