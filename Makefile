@@ -5,6 +5,7 @@ export NUM_CORES
 .PHONY: test lint bench bench-channel model signoff handoff clean
 
 -include flow/flow.mk
+-include flow/own.mk
 
 RTL_FILES := rtl/sga_pkg.sv $(filter-out rtl/sga_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 

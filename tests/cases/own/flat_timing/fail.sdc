@@ -1,0 +1,5 @@
+create_clock -name clk -period 0.5 [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 1.0 [get_clocks clk]
+set_input_delay 0.1 -clock clk [get_ports {d rst_n}]
+set_output_delay 0.1 -clock clk [get_ports q]
