@@ -1,0 +1,2 @@
+# buffers from repair came after the grid
+global_connect

@@ -1,0 +1,108 @@
+# physical design: kit copy, then each level through placement
+FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=4
+KIT = build/kit/ihp-sg13g2/.inputs
+channel_results = build/sga_channel/results/ihp-sg13g2/sga_channel/base
+top_results = build/sga_top/results/ihp-sg13g2/sga_top/base
+channel_views = build/sga_channel/views
+kit_lib = build/kit/ihp-sg13g2/lib
+
+.PHONY: kit synth-sga_channel place-sga_channel check-sga_channel views-sga_channel \
+  synth-sga_top place-sga_top check-sga_top check-floorplan check-floorplan-bad check-floorplan-sga_top \
+  timing-sga_channel timing-sga_top
+
+kit:
+	bash flow/kit_setup.sh
+
+# sga_channel
+channel_flow = $(FLOW_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/sga_channel/config.mk \
+  WORK_HOME=$(CURDIR)/build/sga_channel
+channel_slow = $(kit_lib)/sg13g2_stdcell_slow_1p08V_125C.lib $(kit_lib)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+channel_fast = $(kit_lib)/sg13g2_stdcell_fast_1p32V_m40C.lib $(kit_lib)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+channel_typ = $(kit_lib)/sg13g2_stdcell_typ_1p20V_25C.lib $(kit_lib)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+
+synth-sga_channel: kit
+	$(channel_flow) synth
+
+place-sga_channel: kit
+	$(channel_flow) place
+	cp $(channel_results)/3_place.odb build/sga_channel/placed.odb
+	$(MAKE) -f flow/flow.mk check-sga_channel
+
+# unconstrained endpoints, unmatched constraints, macros and supplies, in every mode
+check-sga_channel:
+	for sdc in func scan; do \
+	  CHECK_ODB=$(channel_results)/3_3_place_gp.odb CHECK_SDC=flow/sga_channel/$$sdc.sdc \
+	    CHECK_GRID_ARGS=-floorplanning SLOW_LIB_FILES="$(channel_slow)" \
+	    PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
+	    openroad -threads 4 -no_init -exit flow/common/check_placed.tcl || exit 1; \
+	done
+	CHECK_ODB=build/sga_channel/placed.odb CHECK_SDC=flow/sga_channel/func.sdc \
+	  CHECK_GRID_ARGS= SLOW_LIB_FILES="$(channel_slow)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
+	  openroad -threads 4 -no_init -exit flow/common/check_placed.tcl
+
+timing-sga_channel:
+	FLOW_TEST_PINS_FREE=1 REPORT_ODB=build/sga_channel/placed.odb FLOW_SDC=flow/sga_channel/func.sdc \
+	  SLOW_LIB_FILES="$(channel_slow)" FAST_LIB_FILES="$(channel_fast)" \
+	  PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
+	  openroad -threads 4 -no_init -exit flow/common/report_timing.tcl | tee build/sga_channel/timing.rpt
+
+# abstract and timing views of the placed channel, one corner a session
+views-sga_channel:
+	mkdir -p $(channel_views)
+	for corner in slow fast typ; do \
+	  case $$corner in slow) libs="$(channel_slow)";; fast) libs="$(channel_fast)";; typ) libs="$(channel_typ)";; esac; \
+	  FLOW_TEST_PINS_FREE=1 ABSTRACT_ODB=build/sga_channel/placed.odb ABSTRACT_CORNER=$$corner \
+	    ABSTRACT_LIBS="$$libs" FLOW_SDC=$(CURDIR)/flow/sga_channel/func.sdc \
+	    ABSTRACT_DIR=$(CURDIR)/$(channel_views) PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
+	    openroad -threads 4 -no_init -exit flow/common/abstract.tcl || exit 1; \
+	done
+
+# sga_top
+top_flow = $(FLOW_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/sga_top/config.mk WORK_HOME=$(CURDIR)/build/sga_top
+top_slow = $(kit_lib)/sg13g2_stdcell_slow_1p08V_125C.lib $(kit_lib)/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib \
+  $(channel_views)/sga_channel_slow.lib
+top_fast = $(kit_lib)/sg13g2_stdcell_fast_1p32V_m40C.lib $(kit_lib)/RM_IHPSG13_1P_512x16_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(channel_views)/sga_channel_fast.lib
+
+synth-sga_top: kit
+	$(top_flow) synth
+
+place-sga_top: kit
+	$(top_flow) place
+	cp $(top_results)/3_place.odb build/sga_top/placed.odb
+	$(MAKE) -f flow/flow.mk check-sga_top
+
+check-sga_top:
+	for sdc in func scan; do \
+	  CHECK_ODB=$(top_results)/3_3_place_gp.odb CHECK_SDC=flow/sga_top/$$sdc.sdc \
+	    CHECK_GRID_ARGS=-floorplanning SLOW_LIB_FILES="$(top_slow)" \
+	    PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
+	    openroad -threads 4 -no_init -exit flow/common/check_placed.tcl || exit 1; \
+	done
+
+timing-sga_top:
+	FLOW_TEST_PINS_FREE=1 REPORT_ODB=build/sga_top/placed.odb FLOW_SDC=flow/sga_top/func.sdc \
+	  SLOW_LIB_FILES="$(top_slow)" FAST_LIB_FILES="$(top_fast)" \
+	  PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
+	  openroad -threads 4 -no_init -exit flow/common/report_timing.tcl | tee build/sga_top/timing.rpt
+
+# floorplan and scan targets
+check-floorplan:
+	CHECK_ODB=build/sga_channel/placed.odb CHECK_CONFIG=flow/sga_channel/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# the check must fail on a known bad floorplan, with each expected finding
+check-floorplan-bad:
+	BAD_IN=build/sga_channel/placed.odb BAD_OUT=build/sga_channel/floorplan_bad.odb \
+	  openroad -no_init -exit tests/cases/floorplan_bad/break.tcl
+	if CHECK_ODB=build/sga_channel/floorplan_bad.odb CHECK_CONFIG=tests/cases/floorplan_bad/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl >build/sga_channel/floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	while read -r finding; do \
+	  grep -qF -- "$$finding" build/sga_channel/floorplan_bad.log || { echo "missed: $$finding"; exit 1; }; \
+	done <tests/cases/floorplan_bad/expected.txt
+	echo "check_floorplan failed the bad floorplan as expected"
+
+check-floorplan-sga_top:
+	CHECK_ODB=build/sga_top/placed.odb CHECK_CONFIG=flow/sga_top/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl

@@ -1,0 +1,57 @@
+# clocks
+create_clock -name clk -period 8.70 [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# test pins
+# The flow exports FLOW_TEST_PINS_FREE and leaves both pins free, so that shift paths get hold repair.
+if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
+  # functional mode never shifts
+  set_case_analysis 0 [get_ports scan_en]
+  # functional mode takes resets from the synchronizers and gates clocks by enable
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# port electricals
+# Timing views for the top leave the driver out (FLOW_VIEWS), or it is counted into every arc.
+if {![info exists ::env(FLOW_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Every port is registered on both sides of the boundary. The top's side holds its
+# register's clock-to-output (0.5 ns at slow) and up to 400 um of buffered wire across
+# the spine (about 1.5 ns), so it is given 60% of the period, 5.20 ns. That leaves
+# 8.70 - 5.20 - 0.26 = 3.24 ns for the port buffer, the wire to the register at the
+# east edge and its setup, and the same again for the output register to the pin.
+set inputs [get_ports {req_* bist_mode bist_men bist_wen bist_ren bist_bank bist_addr bist_din bist_bm}]
+set outputs [get_ports {crd_valid rsp_* bist_dout bist_idle}]
+
+# request and bist ports
+set_input_delay {*}$outside -max 5.20 $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+
+# response, credit and bist ports
+set_output_delay {*}$outside -max 5.20 $outputs
+set_output_delay {*}$outside -min 0.0 $outputs
+
+# reset
+# rst_n comes straight from the top's reset synchronizer and is timed for recovery and
+# removal. Half the period goes to the top's tree to the four partitions.
+set_input_delay {*}$outside -max 4.35 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# scan ports, timed in the flow only
+set_input_delay {*}$outside -max 5.20 [get_ports {scan_in scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in scan_en test_mode}]
+set_output_delay {*}$outside -max 5.20 [get_ports scan_out]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out]

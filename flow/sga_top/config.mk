@@ -1,0 +1,81 @@
+export DESIGN_NAME = sga_top
+export DESIGN_NICKNAME = sga_top
+export PLATFORM = ihp-sg13g2
+
+here := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+root := $(abspath $(here)/../..)
+common := $(root)/flow/common
+export FLOW_ROOT = $(root)
+export PLATFORM_DIR = $(root)/build/kit/ihp-sg13g2
+
+# synthesis
+# sga_channel is a hardened block: its Liberty view stands in for its RTL
+export VERILOG_FILES = $(addprefix $(root)/rtl/, \
+  sga_pkg.sv sga_top.sv sga_cmd_ingress.sv sga_splitter.sv sga_window_slot.sv \
+  sga_link_mem.sv sga_req_xbar.sv sga_voq.sv sga_rsp_xbar.sv sga_merger.sv \
+  sga_pull_align.sv sga_dma_port.sv sga_bist_port.sv \
+  sga_sram_512x16.sv sga_clock_gate.sv sga_sync.sv sga_reset_sync.sv)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(here)/func.sdc
+export FLOW_SDC = $(here)/func.sdc
+export FLOW_TEST_PINS_FREE = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8000
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+
+# macros
+link := RM_IHPSG13_1P_512x16_c2_bm_bist
+views := $(root)/build/sga_channel/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(link).lef $(views)/sga_channel.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(link)_typ_1p20V_25C.lib $(views)/sga_channel_typ.lib
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(link).gds
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/$(link)_slow_1p08V_125C.lib $(views)/sga_channel_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PLATFORM_DIR)/lib/$(link)_fast_1p32V_m55C.lib $(views)/sga_channel_fast.lib
+
+# floorplan
+export CORE_UTILIZATION = 30
+export CORE_ASPECT_RATIO = 0.667
+export CORE_MARGIN = 10.0
+export MAKE_TRACKS = $(common)/tracks.tcl
+export FASTROUTE_TCL = $(common)/routing_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+export POST_FLOORPLAN_TCL = $(here)/floorplan.tcl
+export IO_CONSTRAINTS = $(here)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(here)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export POST_MACRO_PLACE_TCL = $(here)/keepouts.tcl
+export PDN_TCL = $(here)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(common)/post_global_place.tcl
+export SCAN_CHAINS = {scan_in[4] scan_out[4] clk} {scan_in[5] scan_out[5] clk} \
+  {scan_in[6] scan_out[6] clk} {scan_in[7] scan_out[7] dma_clk}
+export SCAN_NOT_LAST = *sync.stage*
+
+export POST_DETAIL_PLACE_TCL = $(common)/connect_supplies.tcl
+# repair buffers on nets that cross a channel land over it and must leave by up to 1 mm
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2500 300}
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(common)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(common)/route_adjust.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,59 @@
+export DESIGN_NAME = sga_channel
+export DESIGN_NICKNAME = sga_channel
+export PLATFORM = ihp-sg13g2
+
+
+# synthesis
+export VERILOG_FILES = $(addprefix $(root)/rtl/, \
+  sga_pkg.sv sga_channel.sv sga_req_queue.sv sga_merge_slice.sv \
+  sga_sram_512x64.sv sga_clock_gate.sv)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(here)/func.sdc
+export FLOW_SDC = $(here)/func.sdc
+export FLOW_TEST_PINS_FREE = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8700
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+
+# macros
+sram := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# corners
+export CORNERS = slow fast
+
+# floorplan
+# the core is sized again in floorplan.tcl, after scan replacement, at 52%
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 4.0
+export CHANNEL_UTILIZATION = 0.52
+export MAKE_TRACKS = $(common)/tracks.tcl
+export FASTROUTE_TCL = $(common)/routing_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+export POST_FLOORPLAN_TCL = $(here)/floorplan.tcl
+export IO_CONSTRAINTS = $(here)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(here)/macros.tcl
+export MACRO_PLACE_HALO = 20 20
+export PDN_TCL = $(here)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(common)/post_global_place.tcl
+export SCAN_CHAINS = {scan_in scan_out clk}
+
+# clock tree
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(common)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(common)/route_adjust.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4
+export SKIP_REPORT_METRICS = 1
