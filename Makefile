@@ -2,15 +2,15 @@ SHELL := /bin/bash
 NUM_CORES ?= 4
 export NUM_CORES
 
-.PHONY: test lint bench bench-channel model signoff handoff clean
+.PHONY: check lint bench bench-channel model signoff handoff clean
 
 -include flow/flow.mk
 -include flow/own.mk
 
 RTL_FILES := rtl/sga_pkg.sv $(filter-out rtl/sga_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-test:
-	bash .ci/run
+check:
+	bash .ci/check.sh
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \

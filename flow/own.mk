@@ -8,7 +8,7 @@ channel_synth = build/sga_channel/results/ihp-sg13g2/sga_channel/base/1_2_yosys.
 top_synth = build/sga_top/results/ihp-sg13g2/sga_top/base/1_2_yosys.v
 
 .PHONY: own-checks own-four-state-reset own-macro-list own-scan-shift own-tm2-spacing own-ir-share \
-  own-clock-slew own-flat-timing own-cases own-scan-shift-placed
+  own-clock-slew own-flat-timing own-cases own-cases-ci own-scan-shift-placed
 
 own-checks:
 	@failed=0; \
@@ -50,8 +50,9 @@ own-clock-slew:
 own-flat-timing:
 	python3 scripts/own/flat_timing.py --build $(OWN)/flat_timing
 
-# every check passes its good case and fails each bad one
-own-cases:
+# every check passes its good case and fails each bad one; the four-state
+# cases need both synthesized netlists and run in own-cases alone
+own-cases-ci:
 	@set -e; mkdir -p $(OWN)/cases; \
 	expect() { \
 	  verdict=$$1; shift; \
@@ -59,12 +60,6 @@ own-cases:
 	  tail -n 1 $(OWN)/cases/last.log; \
 	  if [ $$result != $$verdict ]; then echo "case expected to $$verdict: $$*"; exit 1; fi; \
 	}; \
-	python3 $(OWN_CASES)/four_state_reset/break.py $(channel_synth) rsp_valid $(OWN)/cases/channel_rsp_valid_no_reset.v; \
-	python3 $(OWN_CASES)/four_state_reset/break.py $(top_synth) push_valid $(OWN)/cases/top_push_valid_no_reset.v; \
-	expect fail env OWN_BUILD=$(OWN)/cases/four_state_channel python3 scripts/own/four_state_reset.py \
-	  $(top_synth) $(OWN)/cases/channel_rsp_valid_no_reset.v; \
-	expect fail env OWN_BUILD=$(OWN)/cases/four_state_top python3 scripts/own/four_state_reset.py \
-	  $(OWN)/cases/top_push_valid_no_reset.v $(channel_synth); \
 	expect fail python3 scripts/own/macro_list.py $(OWN_CASES)/macro_list/withdrawn_channel.v $(OWN_CASES)/macro_list/top.v; \
 	expect pass python3 scripts/own/scan_shift.py --top scan_tiny --build $(OWN)/cases/scan_good $(OWN_CASES)/scan_shift/good.v; \
 	expect fail python3 scripts/own/scan_shift.py --top scan_tiny --build $(OWN)/cases/scan_link $(OWN_CASES)/scan_shift/broken_link.v; \
@@ -91,3 +86,20 @@ own-cases:
 	    --sdc $(OWN_CASES)/flat_timing/$$mode.sdc --build $(OWN)/cases/flat_$$mode; \
 	done; \
 	echo "own cases: every check failed its bad inputs and passed its good ones"
+
+own-cases:
+	@set -e; mkdir -p $(OWN)/cases; \
+	expect() { \
+	  verdict=$$1; shift; \
+	  if "$$@" >$(OWN)/cases/last.log 2>&1; then result=pass; else result=fail; fi; \
+	  tail -n 1 $(OWN)/cases/last.log; \
+	  if [ $$result != $$verdict ]; then echo "case expected to $$verdict: $$*"; exit 1; fi; \
+	}; \
+	python3 $(OWN_CASES)/four_state_reset/break.py $(channel_synth) rsp_valid $(OWN)/cases/channel_rsp_valid_no_reset.v; \
+	python3 $(OWN_CASES)/four_state_reset/break.py $(top_synth) push_valid $(OWN)/cases/top_push_valid_no_reset.v; \
+	expect fail env OWN_BUILD=$(OWN)/cases/four_state_channel python3 scripts/own/four_state_reset.py \
+	  $(top_synth) $(OWN)/cases/channel_rsp_valid_no_reset.v; \
+	expect fail env OWN_BUILD=$(OWN)/cases/four_state_top python3 scripts/own/four_state_reset.py \
+	  $(OWN)/cases/top_push_valid_no_reset.v $(channel_synth); \
+	echo "own cases: the four-state check failed its bad netlists"
+	$(MAKE) -f flow/own.mk own-cases-ci
