@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. WNS and TNS are setup slack at the slow corner (8.70 ns, 0.26 ns uncertainty, 5% derates), hold is the worst hold slack at the fast corner, overflow is the global placement overflow (or global routing overflow once routed), and area is the core outline. Records of the runs follow the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um)
+   * - synth-1
+     - both
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - none
+   * - channel-place-1
+     - sga_channel
+     - detailed placement, no timing repair
+     - -3.69
+     - -4,828
+     - -0.27
+     - 0.0995
+     - not run
+     - 1864 x 934
+   * - channel-repair-1
+     - sga_channel
+     - repair_timing on channel-place-1, by hand
+     - -0.46
+     - -4.02
+     - not read
+     - not read
+     - not run
+     - 1864 x 934
+   * - top-place-1
+     - sga_top
+     - detailed placement, no timing repair
+     - -17.99
+     - -216,156
+     - -0.30
+     - 0.0994
+     - not run
+     - 4196 x 2801
+
+Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`top-place-1`.
