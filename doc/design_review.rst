@@ -29,12 +29,12 @@ Review of the plan
      - Registering the request side of the channel boundary on the top as well moves the push beat to cycle 12.
      - medium
      - All headers of a window are queued at edge 3, next-cell headers waiting for their address until edge 4. The top request register is edge 4. Latency stays 11, and 10 for a window of at most four words in one cell.
-     - workload, random_offsets, flat timing, slack
+     - workload, offsets, flat timing, slack
    * - DR-4
      - The fallback that queued a crossing window in two cycles costs about 1.48 cycles a window at random offsets, and lets a write on the same cell boundary interleave with the window.
      - medium
      - Withdrawn. Every window is queued in one cycle.
-     - random_offsets, ordering model
+     - offsets, ordering model
    * - DR-5
      - A DMA cell write queued beat by beat lets a window queued between beats return a mix of new and old words.
      - medium
@@ -44,7 +44,7 @@ Review of the plan
      - A reset of one clock domain alone leaves the DMA FIFO pointers out of step, so the core reads stale entries or the DMA port stays closed for good.
      - high
      - ``rst_n`` also asserts into the DMA domain. After a DMA reset alone the core half drains its queued headers, clears its pointers and assembly state, and reopens only when both halves are clear and both resets are released.
-     - core_reset, dma_reset, resets_min
+     - core_reset, dma_reset, resets
    * - DR-7
      - A command accepted in the cycle that ``bist_en`` rises is acknowledged but not yet written when the macros switch to BIST, so the write is lost.
      - medium
@@ -97,7 +97,7 @@ Second review
      - After a DMA reset alone, the core half can pop a stale FIFO entry and complete a corrupt cell.
      - high
      - The reset indication reaches the core half before the cleared pointer, through a pointer synchronizer with more stages, and blocks pops and cell enqueue. Partial cells are dropped.
-     - dma_reset, resets_min
+     - dma_reset, resets
    * - SR-4
      - The DMA engine cannot tell when a cell write has become visible to other accesses.
      - medium
@@ -107,7 +107,7 @@ Second review
      - A core reset can corrupt SRAM words, and the contents after a core reset were not defined.
      - medium
      - Memory and link entries are undefined after a core reset. The reference model and the testbench invalidate them.
-     - core_reset, resets_min
+     - core_reset, resets
    * - SR-6
      - BIST entry in the middle of a DMA cell write can hang the entry or break the framing of the next transfer.
      - high
