@@ -205,7 +205,9 @@ At edge 2 the splitter registers the command. In cycle 2 it computes the word he
 
 A write command takes its cluster's write slot at edge 2 and sends the pull request, registered at the north edge, at edge 3. The link entry of the write's cell is kept in the slot. When the merger reports the slot loaded, the splitter queues the write's headers, with their addresses known, in a cycle in which it takes no command, and sends the acknowledgement.
 
-The crossbar keeps a virtual output queue for each cluster and for DMA, per channel. Each entry holds a write flag, address, byte enables, tag, waiting and void flags, the source (cluster or DMA and word), and the stamp. All entries queued in one cycle by one source share a stamp. When the splitter and the DMA port queue in the same cycle, a round-robin pointer gives one of them the lower stamp. In cycle 3 and after, each channel looks at the five queue heads. If the oldest head is waiting, the channel grants nothing in that cycle. Otherwise it grants the oldest head if it has a credit, and writes the request, with the write data taken from the merger's write slot or the DMA data buffer, into the top request register at the next edge. A void head is removed without a request or a credit.
+The crossbar keeps a virtual output queue for each cluster and for DMA, per channel. Each entry holds a write flag, address, byte enables, tag, waiting and void flags, the source (cluster or DMA and word), and the stamp. All entries queued in one cycle by one source share a stamp. When the splitter and the DMA port queue in the same cycle, a round-robin pointer gives one of them the lower stamp. In cycle 3 and after, each channel looks at the five queue heads. If the oldest head is waiting, the channel grants nothing in that cycle. Otherwise it grants the oldest head if it has a credit. A granted read enters the top request register at the next edge. A granted write enters its header there at the next edge, together with its source held one-hot (cluster and word, or DMA word), and its data and byte enables are taken from the merger's write slot or the DMA data buffer through that source in the following cycle, when the request becomes valid. The channel grants nothing in that following cycle, so requests reach each channel in grant order, reads keep their latency, and a channel takes at most one write every two cycles. A void head is removed without a request or a credit, also in that cycle.
+
+Each channel keeps a registered age matrix of its five heads, one bit per pair, so that the grant needs no stamp compare. The bit is updated at every edge from the heads of the next cycle: a head replaced by a newly queued entry is younger than every head already queued, two new heads of one cycle are ordered by the round-robin pointer of the stamps, and for a source that pops, the stamp of the entry behind its head is compared with the other head, which the queue provides ahead of the pop.
 
 Write data to the crossbar:
 
@@ -223,7 +225,7 @@ Write data to the crossbar:
      - its byte enables
    * - ``wslot_grant[c]``
      - in
-     - pulses once per granted word of cluster ``c``'s write (up to four a cycle, one per channel, as a count)
+     - registered; the number of cluster ``c``'s write words that left the queues in the previous cycle, void ones included (up to four, one per channel), so a slot is released only after its last word's data has been taken
 
 sga_merger and sga_rsp_xbar
 ---------------------------
@@ -255,11 +257,13 @@ The return crossbar registers each channel's ``rsp_`` at edge 9 (top return regi
      - 1, 3
      - tag bit 3 and tag bits 2:0
 
-The merger keeps, per window slot, the cluster, tag, byte offset modulo 8, the last push byte to keep, the chain-end status, a five-bit vector of the words still expected, and four 64-bit words, one per channel. Word ``k`` of a window is served by channel ``(w + k) mod 4``, where ``w`` is the channel of word 0, and an arriving word is written into its own channel's store without a multiplexer. Word 4 comes from the same channel as word 0 and needs only the byte lanes below the offset, which word 0 does not use, so it shares word 0's store: word 0 writes the lanes from the offset up and word 4 the lanes below it, whichever arrives first. Each byte lane of the store has its own clock gate. The merger learns ``w`` from the first word that arrives (``w = ch - k``) and keeps it in the slot.
+The merger keeps, per window slot, the cluster, tag, chain-end status, a five-bit vector of the words still expected, the number of those words, and a 32-byte store in push order. At allocation the slot also records three masks: the lane rotation (``offset mod 8``, one-hot), the lanes that wrap into the next word, and the push bytes up to ``len``. The store is cleared at allocation and has a clock gate per byte.
 
-At allocation the expected vector holds one bit for each of ``win_alloc_words`` words, and the last push byte is ``win_alloc_len``. A void clears the bits of the last ``win_void_count`` words and lowers the last push byte to the end of the last word kept, so the bytes of voided words are pushed as zero. An arriving word clears its bit. A window completes in the cycle in which a word clears the last bit. The chosen window's four words are selected by slot, with the words arriving in that cycle taken from ``ret_data`` instead, rotated right by ``8w + offset`` bytes as one 32-byte ring, and cut after the last push byte. The push output register loads this at the next edge. A window whose last word is in the top return register at edge 9 is therefore on the push pins in cycle 10, and one whose fifth word is there at edge 10 is on the pins in cycle 11.
+Each channel aligns its arriving word on its own, with the masks of the slot that ``ret_slot`` picks. Push byte ``8g + j`` takes lane ``(j + offset) mod 8`` of word ``g``, or of word ``g + 1`` for a lane that wraps, and it is kept only when the arriving word is that word and the byte lies within the length. Word 4 therefore lands in the last push bytes and word 0 in the first, although both come from one channel. The aligned word is written into the store of its slot, which takes each byte from whichever channel hit the slot there. Bytes of voided words and bytes past the length are never written and stay zero.
 
-A window that completes while another window is waiting, or together with another, waits as complete. Waiting windows go first, one per cycle in rotating order, and new completions of the same cycle go in order of slot number. Acknowledgements from the splitter take the push bus in cycles that no window takes. ``ack_ready`` comes from a register: it is 0 only while the merger holds one acknowledgement that met a window, and the held one goes out before any other. The slot is freed at the edge at which its beat enters the push output register, and ``win_free_valid`` is 1 in the cycle in which the beat is on the pins. The push output register loads every cycle and holds zeros when ``push_valid`` is 0.
+At allocation the expected vector holds one bit for each of ``win_alloc_words`` words. A void shifts the last ``win_void_count`` words out of the vector. An arriving word clears its bit. Channels that hit one slot in the same cycle bring different words, so a window completes in the cycle in which the number of channels hitting its slot equals the number of words still expected, which the slot holds one-hot from the previous edge. The chosen window's store is selected by slot and ORed with the aligned words that arrive for it in that cycle. No rotation follows the slot select. The push output register loads the result at the next edge. A window whose last word is in the top return register at edge 9 is therefore on the push pins in cycle 10, and one whose fifth word is there at edge 10 is on the pins in cycle 11.
+
+A window that completes while another window is waiting, or together with a window of a lower slot number, waits as complete. Waiting windows go first, one per cycle in rotating order. Whether any window waits comes from a register. Acknowledgements from the splitter take the push bus in cycles that no window takes. ``ack_ready`` comes from a register: it is 0 only while the merger holds one acknowledgement that met a window, and the held one goes out before any other. The slot is freed at the edge at which its beat enters the push output register, and ``win_free_valid`` is 1 in the cycle in which the beat is on the pins. The push output register loads every cycle and holds zeros when ``push_valid`` is 0.
 
 .. list-table:: Splitter to merger
    :header-rows: 1

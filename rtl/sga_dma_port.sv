@@ -226,12 +226,15 @@ module sga_dma_port (
   end
 
   // egress output register
-  logic [3:0] out_rptr_bin;
-  logic [3:0] out_wptr_dma_bin;
-  logic [3:0] out_load_bin;
-  logic       out_take;
-  logic       out_load;
-  logic       out_gclk;
+  // the entry to load next is out_rptr plus dma_out_valid, which advances exactly on each load,
+  // so it is kept in its own registers and selects the storage one-hot
+  logic [3:0]           out_rptr_bin;
+  logic [3:0]           out_wptr_dma_bin;
+  logic [3:0]           out_load_bin;
+  logic [OUT_DEPTH-1:0] out_load_select;
+  logic                 out_take;
+  logic                 out_load;
+  logic                 out_gclk;
 
   wire  [OUT_DEPTH-1:0][HEADER_BITS-1:0] out_header;
   wire  [OUT_DEPTH-1:0][1:0][63:0]       out_storage;
@@ -241,11 +244,22 @@ module sga_dma_port (
 
   assign out_rptr_bin = from_gray(out_rptr);
   assign out_wptr_dma_bin = from_gray(out_wptr_dma);
-  assign out_load_bin = out_rptr_bin + {3'd0, dma_out_valid};
-  assign load_header = out_header[out_load_bin[2:0]];
-  assign load_data = out_storage[out_load_bin[2:0]];
   assign out_take = dma_out_valid & dma_out_ready;
   assign out_load = dma_open & (out_load_bin != out_wptr_dma_bin) & (~dma_out_valid | dma_out_ready);
+
+  always_comb begin
+    load_header = '0;
+    load_data = '0;
+    for (int entry = 0; entry < OUT_DEPTH; entry++) begin
+      if (out_load_select[entry]) begin
+        load_header = load_header | out_header[entry];
+      end
+      // a completion carries zero data
+      if (out_load_select[entry] && !out_header[entry][HEADER_BITS-1]) begin
+        load_data = load_data | out_storage[entry];
+      end
+    end
+  end
 
   sga_clock_gate u_out_gate (
     .clk    (dma_clk),
@@ -256,18 +270,25 @@ module sga_dma_port (
 
   always_ff @(posedge out_gclk) begin
     {dma_out_write, dma_out_cell, dma_out_tag} <= load_header;
-    dma_out_data <= load_data & {128{~load_header[HEADER_BITS-1]}};
+    dma_out_data <= load_data;
   end
 
   always_ff @(posedge dma_clk or negedge dma_side_rst_n) begin
     if (!dma_side_rst_n) begin
       dma_out_valid <= 1'b0;
       out_rptr <= 4'd0;
+      out_load_bin <= 4'd0;
+      out_load_select <= OUT_DEPTH'(1);
     end else begin
       dma_out_valid <= out_load | (dma_out_valid & ~dma_out_ready);
       if (out_take) begin
         out_rptr <= to_gray(out_rptr_bin + 4'd1);
       end
+      if (out_load) begin
+        out_load_bin <= out_load_bin + 4'd1;
+        out_load_select <= {out_load_select[OUT_DEPTH-2:0], out_load_select[OUT_DEPTH-1]};
+      end
+      assert (out_load_bin == out_rptr_bin + {3'd0, dma_out_valid});
     end
   end
 
@@ -307,7 +328,17 @@ module sga_dma_port (
   logic [sga_pkg::DMA_TAG_BITS-1:0] head_tag;
   logic [127:0]          head_data;
 
-  assign head = in_storage[in_rptr_bin[2:0]];
+  // one-hot copy of in_rptr, so the head is a flat and-or of the storage
+  logic [DEPTH-1:0] in_read_select;
+
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (in_read_select[entry]) begin
+        head = head | in_storage[entry];
+      end
+    end
+  end
   assign {head_write, head_cell, head_tag, head_data} = head;
 
   // pop and reservation
@@ -407,6 +438,7 @@ module sga_dma_port (
       draining <= 1'b0;
       core_ready <= 1'b0;
       in_rptr <= 4'd0;
+      in_read_select <= DEPTH'(1);
       asm_beat <= 2'd0;
       dma_enq_valid <= 1'b0;
     end else begin
@@ -414,9 +446,11 @@ module sga_dma_port (
       core_ready <= ~draining_next;
       if (drain_start) begin
         in_rptr <= 4'd0;
+        in_read_select <= DEPTH'(1);
         asm_beat <= 2'd0;
       end else if (pop) begin
         in_rptr <= to_gray(in_rptr_bin + 4'd1);
+        in_read_select <= {in_read_select[DEPTH-2:0], in_read_select[DEPTH-1]};
         if (!head_read) begin
           asm_beat <= asm_beat + 2'd1;
         end

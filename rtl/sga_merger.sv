@@ -58,32 +58,63 @@ module sga_merger
 
   localparam int SLOT_BITS = $clog2(WINDOW_SLOTS);
 
-  // channel of word 0, as each arriving word implies it
-  logic [CHANNELS-1:0][1:0] ret_ring;
+  // arrival alignment, per channel
+  // The slot hit by the channel gives the lane rotation and the byte masks set
+  // at allocation. Push byte 8g+j takes lane (j + offset) mod 8 of word g, or of
+  // word g+1 when that lane wraps, and only bytes up to the length are kept.
+  logic [WINDOW_SLOTS-1:0][7:0]  slot_lane_select;
+  logic [WINDOW_SLOTS-1:0][7:0]  slot_high_lane;
+  logic [WINDOW_SLOTS-1:0][31:0] slot_length_mask;
+  logic [CHANNELS-1:0][7:0]      lane_select;
+  logic [CHANNELS-1:0][7:0]      high_lane;
+  logic [CHANNELS-1:0][31:0]     length_mask;
+  logic [CHANNELS-1:0][63:0]     rotated;
+  logic [CHANNELS-1:0][31:0]     byte_valid;
+  logic [CHANNELS-1:0][255:0]    aligned;
 
   always_comb begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
-      ret_ring[ch] = '0;
-      for (int k = 0; k < 5; k++) begin
-        if (ret_word[ch][k]) begin
-          ret_ring[ch] = 2'(ch - k);
+      lane_select[ch] = '0;
+      high_lane[ch] = '0;
+      length_mask[ch] = '0;
+      for (int s = 0; s < WINDOW_SLOTS; s++) begin
+        lane_select[ch] = lane_select[ch] | ({8{ret_slot[ch][s]}} & slot_lane_select[s]);
+        high_lane[ch] = high_lane[ch] | ({8{ret_slot[ch][s]}} & slot_high_lane[s]);
+        length_mask[ch] = length_mask[ch] | ({32{ret_slot[ch][s]}} & slot_length_mask[s]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      for (int j = 0; j < 8; j++) begin
+        rotated[ch][8*j +: 8] = '0;
+        for (int shift = 0; shift < 8; shift++) begin
+          rotated[ch][8*j +: 8] = rotated[ch][8*j +: 8] | ({8{lane_select[ch][shift]}} & ret_data[ch][8*((j + shift) % 8) +: 8]);
+        end
+      end
+      for (int g = 0; g < 4; g++) begin
+        for (int j = 0; j < 8; j++) begin
+          if (high_lane[ch][j]) begin
+            byte_valid[ch][8*g + j] = ret_word[ch][g+1] & length_mask[ch][8*g + j];
+          end else begin
+            byte_valid[ch][8*g + j] = ret_word[ch][g] & length_mask[ch][8*g + j];
+          end
+          aligned[ch][64*g + 8*j +: 8] = {8{byte_valid[ch][8*g + j]}} & rotated[ch][8*j +: 8];
         end
       end
     end
   end
 
   // window slots
-  logic [WINDOW_SLOTS-1:0]                       busy;
-  logic [WINDOW_SLOTS-1:0]                       waiting;
-  logic [WINDOW_SLOTS-1:0]                       done;
-  logic [WINDOW_SLOTS-1:0]                       pick;
-  logic [WINDOW_SLOTS-1:0][1:0]                  slot_cluster;
-  logic [WINDOW_SLOTS-1:0][CMD_TAG_BITS-1:0]     slot_tag;
-  logic [WINDOW_SLOTS-1:0][2:0]                  slot_offset;
-  logic [WINDOW_SLOTS-1:0][1:0]                  slot_ring;
-  logic [WINDOW_SLOTS-1:0][4:0]                  slot_last;
-  logic [WINDOW_SLOTS-1:0]                       slot_chain_end;
-  logic [WINDOW_SLOTS-1:0][CHANNELS-1:0][63:0]   slot_words;
+  logic [WINDOW_SLOTS-1:0]                   busy;
+  logic [WINDOW_SLOTS-1:0]                   waiting;
+  logic [WINDOW_SLOTS-1:0]                   done;
+  logic [WINDOW_SLOTS-1:0]                   pick;
+  logic [WINDOW_SLOTS-1:0][1:0]              slot_cluster;
+  logic [WINDOW_SLOTS-1:0][CMD_TAG_BITS-1:0] slot_tag;
+  logic [WINDOW_SLOTS-1:0]                   slot_chain_end;
+  logic [WINDOW_SLOTS-1:0][255:0]            slot_store;
 
   for (genvar s = 0; s < WINDOW_SLOTS; s++) begin : g_slot
     logic [CHANNELS-1:0] hit;
@@ -108,54 +139,51 @@ module sga_merger
       .void_count    (win_void_count),
       .hit           (hit),
       .ret_word      (ret_word),
-      .ret_ring      (ret_ring),
-      .ret_data      (ret_data),
+      .aligned       (aligned),
+      .byte_valid    (byte_valid),
       .pick          (pick[s]),
       .busy          (busy[s]),
       .waiting       (waiting[s]),
       .done          (done[s]),
       .cluster       (slot_cluster[s]),
       .tag           (slot_tag[s]),
-      .offset        (slot_offset[s]),
-      .ring          (slot_ring[s]),
-      .last          (slot_last[s]),
       .chain_end     (slot_chain_end[s]),
-      .words         (slot_words[s])
+      .lane_select   (slot_lane_select[s]),
+      .high_lane     (slot_high_lane[s]),
+      .length_mask   (slot_length_mask[s]),
+      .store         (slot_store[s])
     );
   end
 
   // push arbitration
   // A window that completed earlier and is still waiting goes first. Among
   // waiting windows a rotating mask takes turns, among new ones the lowest slot.
-  logic                    wait_any;
+  logic                    wait_any_q;
   logic                    window_go;
   logic [WINDOW_SLOTS-1:0] wait_masked;
   logic [WINDOW_SLOTS-1:0] wait_pick;
+  logic [WINDOW_SLOTS-1:0] done_below;
   logic [WINDOW_SLOTS-1:0] new_pick;
   logic [WINDOW_SLOTS-1:0] turn_mask_q;
   logic [WINDOW_SLOTS-1:0] turn_mask_d;
+  logic [WINDOW_SLOTS-1:0] waiting_d;
 
-  assign wait_any = |waiting;
   assign wait_masked = waiting & turn_mask_q;
 
   always_comb begin
     logic masked_seen;
     logic wait_seen;
-    logic done_seen;
     logic pick_seen;
     masked_seen = 1'b0;
     wait_seen = 1'b0;
-    done_seen = 1'b0;
     for (int s = 0; s < WINDOW_SLOTS; s++) begin
       if (|wait_masked) begin
         wait_pick[s] = wait_masked[s] & ~masked_seen;
       end else begin
         wait_pick[s] = waiting[s] & ~wait_seen;
       end
-      new_pick[s] = done[s] & ~done_seen;
       masked_seen = masked_seen | wait_masked[s];
       wait_seen = wait_seen | waiting[s];
-      done_seen = done_seen | done[s];
     end
     pick_seen = 1'b0;
     for (int s = 0; s < WINDOW_SLOTS; s++) begin
@@ -164,14 +192,33 @@ module sga_merger
     end
   end
 
-  assign pick = wait_any ? wait_pick : new_pick;
-  assign window_go = wait_any | (|done);
+  always_comb begin
+    for (int s = 0; s < WINDOW_SLOTS; s++) begin
+      done_below[s] = 1'b0;
+      for (int lower = 0; lower < s; lower++) begin
+        done_below[s] = done_below[s] | done[lower];
+      end
+    end
+  end
+
+  assign new_pick = done & ~done_below & {WINDOW_SLOTS{~wait_any_q}};
+  assign pick = wait_pick | new_pick;
+  assign window_go = wait_any_q | (|done);
+  assign waiting_d = (waiting | done) & ~pick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_any_q <= 1'b0;
+    end else begin
+      wait_any_q <= |waiting_d;
+    end
+  end
 
   logic turn_clk;
 
   sga_clock_gate u_turn_gate (
     .clk     (clk),
-    .en      (wait_any),
+    .en      (wait_any_q),
     .test_en (test_mode),
     .gclk    (turn_clk)
   );
@@ -187,95 +234,34 @@ module sga_merger
   // fields of the chosen slot
   logic [1:0]              pick_cluster;
   logic [CMD_TAG_BITS-1:0] pick_tag;
-  logic [2:0]              pick_offset;
-  logic [1:0]              pick_ring;
-  logic [4:0]              pick_last;
   logic                    pick_chain_end;
   logic [SLOT_BITS-1:0]    pick_slot;
-  logic [CHANNELS-1:0][63:0] pick_words;
+  logic [255:0]            pick_store;
 
   always_comb begin
     pick_cluster = '0;
     pick_tag = '0;
-    pick_offset = '0;
-    pick_ring = '0;
-    pick_last = '0;
     pick_chain_end = 1'b0;
     pick_slot = '0;
-    pick_words = '0;
+    pick_store = '0;
     for (int s = 0; s < WINDOW_SLOTS; s++) begin
       pick_cluster = pick_cluster | ({2{pick[s]}} & slot_cluster[s]);
       pick_tag = pick_tag | ({CMD_TAG_BITS{pick[s]}} & slot_tag[s]);
-      pick_offset = pick_offset | ({3{pick[s]}} & slot_offset[s]);
-      pick_ring = pick_ring | ({2{pick[s]}} & slot_ring[s]);
-      pick_last = pick_last | ({5{pick[s]}} & slot_last[s]);
       pick_chain_end = pick_chain_end | (pick[s] & slot_chain_end[s]);
       pick_slot = pick_slot | ({SLOT_BITS{pick[s]}} & SLOT_BITS'(s));
-      pick_words = pick_words | ({CHANNELS*64{pick[s]}} & slot_words[s]);
+      pick_store = pick_store | ({256{pick[s]}} & slot_store[s]);
     end
   end
 
-  // words arriving in this cycle for the chosen slot bypass the store
-  logic [CHANNELS-1:0][2:0] ret_offset;
-  logic [CHANNELS-1:0]      bypass;
-  logic [CHANNELS-1:0][7:0] bypass_lane;
-  logic [255:0]             ring_data;
+  // words arriving for the chosen slot join its store
+  logic [CHANNELS-1:0] bypass;
+  logic [255:0]        window_data;
 
   always_comb begin
+    window_data = pick_store;
     for (int ch = 0; ch < CHANNELS; ch++) begin
-      ret_offset[ch] = '0;
-      bypass[ch] = 1'b0;
-      for (int s = 0; s < WINDOW_SLOTS; s++) begin
-        ret_offset[ch] = ret_offset[ch] | ({3{ret_slot[ch][s]}} & slot_offset[s]);
-        bypass[ch] = bypass[ch] | (ret_slot[ch][s] & pick[s]);
-      end
-      for (int lane = 0; lane < 8; lane++) begin
-        if (ret_word[ch][4]) begin
-          bypass_lane[ch][lane] = bypass[ch] & (3'(lane) < ret_offset[ch]);
-        end else if (ret_word[ch][0]) begin
-          bypass_lane[ch][lane] = bypass[ch] & (3'(lane) >= ret_offset[ch]);
-        end else begin
-          bypass_lane[ch][lane] = bypass[ch];
-        end
-        if (bypass_lane[ch][lane]) begin
-          ring_data[64*ch + 8*lane +: 8] = ret_data[ch][8*lane +: 8];
-        end else begin
-          ring_data[64*ch + 8*lane +: 8] = pick_words[ch][8*lane +: 8];
-        end
-      end
-    end
-  end
-
-  // rotation by channel of word 0 and offset, then length mask
-  // The store holds the window's words by channel, which for word k is
-  // (ring + k) mod 4, so one 32-byte rotation by {ring, offset} puts window
-  // byte i at push byte i. Word 4 sits in the lanes of word 0 below the offset.
-  logic [4:0]        rotate;
-  logic [5:0][255:0] rotate_stage;
-  logic [255:0]      window_data;
-
-  assign rotate = {pick_ring, pick_offset};
-  assign rotate_stage[0] = ring_data;
-
-  for (genvar b = 0; b < 5; b++) begin : g_rotate
-    always_comb begin
-      for (int i = 0; i < 32; i++) begin
-        if (rotate[b]) begin
-          rotate_stage[b+1][8*i +: 8] = rotate_stage[b][8*((i + (1 << b)) % 32) +: 8];
-        end else begin
-          rotate_stage[b+1][8*i +: 8] = rotate_stage[b][8*i +: 8];
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      if (5'(i) <= pick_last) begin
-        window_data[8*i +: 8] = rotate_stage[5][8*i +: 8];
-      end else begin
-        window_data[8*i +: 8] = 8'd0;
-      end
+      bypass[ch] = |(ret_slot[ch] & new_pick);
+      window_data = window_data | ({256{bypass[ch]}} & aligned[ch]);
     end
   end
 
@@ -423,6 +409,7 @@ module sga_merger
       end
       assert ((pick & (pick - 1'b1)) == '0);
       assert (window_go == (pick != '0));
+      assert (wait_any_q == (waiting != '0));
       assert (!(win_void_valid && win_alloc_valid && (win_void_slot == win_alloc_slot)));
     end
   end

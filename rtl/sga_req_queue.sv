@@ -14,14 +14,14 @@ module sga_req_queue #(
 );
 
   localparam int SLOTS = DEPTH - 1;
-  localparam int PTR_BITS = $clog2(SLOTS);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic                  held_valid;
   logic [WIDTH-1:0]      held;
   logic [WIDTH-1:0]      slot [SLOTS];
-  logic [PTR_BITS-1:0]   write_ptr;
-  logic [PTR_BITS-1:0]   read_ptr;
+  logic [WIDTH-1:0]      slot_head;
+  logic [SLOTS-1:0]      write_select;
+  logic [SLOTS-1:0]      read_select;
   logic [COUNT_BITS-1:0] slot_count;
   logic                  slots_empty;
   logic                  push_slot;
@@ -34,7 +34,6 @@ module sga_req_queue #(
   assign head_entry = held_valid ? held : in_entry;
   assign empty = ~held_valid;
 
-  assign slots_empty = slot_count == '0;
   assign push_slot = in_valid & held_valid & ~(issue & slots_empty);
   assign pop_slot = held_valid & issue & ~slots_empty;
   assign load_held = held_valid ? issue & (in_valid | ~slots_empty) : in_valid & ~issue;
@@ -57,8 +56,18 @@ module sga_req_queue #(
     .gclk(held_clk)
   );
 
+  // one-hot read select, so the slot multiplexer is a flat and-or
+  always_comb begin
+    slot_head = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (read_select[i]) begin
+        slot_head = slot_head | slot[i];
+      end
+    end
+  end
+
   always_ff @(posedge held_clk) begin
-    held <= slots_empty ? in_entry : slot[read_ptr];
+    held <= slots_empty ? in_entry : slot_head;
   end
 
   // slot storage
@@ -68,7 +77,7 @@ module sga_req_queue #(
 
     sga_clock_gate u_slot_gate (
       .clk(clk),
-      .en(push_slot & (write_ptr == PTR_BITS'(i))),
+      .en(push_slot & write_select[i]),
       .test_en(test_mode),
       .gclk(slot_clk)
     );
@@ -80,26 +89,31 @@ module sga_req_queue #(
     assign slot[i] = entry;
   end
 
-  // pointers and count
+  // one-hot pointers and count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
+      write_select <= SLOTS'(1);
+      read_select <= SLOTS'(1);
       slot_count <= '0;
+      slots_empty <= 1'b1;
     end else begin
       if (push_slot) begin
-        write_ptr <= write_ptr == PTR_BITS'(SLOTS - 1) ? '0 : write_ptr + 1'b1;
+        write_select <= {write_select[SLOTS-2:0], write_select[SLOTS-1]};
       end
       if (pop_slot) begin
-        read_ptr <= read_ptr == PTR_BITS'(SLOTS - 1) ? '0 : read_ptr + 1'b1;
+        read_select <= {read_select[SLOTS-2:0], read_select[SLOTS-1]};
       end
       if (push_slot & ~pop_slot) begin
         slot_count <= slot_count + 1'b1;
+        slots_empty <= 1'b0;
       end else if (pop_slot & ~push_slot) begin
         slot_count <= slot_count - 1'b1;
+        slots_empty <= slot_count == COUNT_BITS'(1);
       end
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) slots_empty == (slot_count == '0));
 
   // the top holds one credit per entry, so a request never finds the queue full
   assert property (@(posedge clk) !(in_valid && (COUNT_BITS'(held_valid) + slot_count) == COUNT_BITS'(DEPTH)));

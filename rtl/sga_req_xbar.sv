@@ -55,6 +55,7 @@ module sga_req_xbar
   logic [SOURCES-1:0][CHANNELS-1:0][ENTRY_BITS-1:0] head;
   logic [CLUSTERS-1:0][CHANNELS-1:0][2:0]           used;
   logic [SOURCES-1:0][CHANNELS-1:0]                 pop;
+  logic [SOURCES-1:0][CHANNELS-1:0][STAMP_BITS-1:0] second_stamp;
 
   // stamps, one per source and enqueue cycle
   // when both sources enqueue together the pointer decides which takes the lower stamp
@@ -103,7 +104,8 @@ module sga_req_xbar
 
       sga_voq #(
         .DEPTH(VOQ_DEPTH),
-        .WIDTH(ENTRY_BITS)
+        .WIDTH(ENTRY_BITS),
+        .STAMP_BITS(STAMP_BITS)
       ) u_voq (
         .clk(clk),
         .rst_n(rst_n),
@@ -116,6 +118,7 @@ module sga_req_xbar
         .fill_void(fill_void),
         .head_valid(head_valid[s][ch]),
         .head(head[s][ch]),
+        .second_stamp(second_stamp[s][ch]),
         .used(used[s][ch])
       );
 
@@ -170,6 +173,7 @@ module sga_req_xbar
     assign high = ~dma_pending[ch][0];
     assign head_valid[DMA][ch] = |dma_pending[ch];
     assign head[DMA][ch] = {dma_cell_stamp, dma_write, 2'b00, dma_cell, high, 3'b000, dma_slot, high, 2'(ch)};
+    assign second_stamp[DMA][ch] = dma_cell_stamp;
   end
 
   assign dma_empty = dma_pending == '0;
@@ -209,8 +213,32 @@ module sga_req_xbar
     end
   end
 
-  // oldest first per channel
-  // the stamps of live heads in one column are distinct, so exactly one is oldest
+  // stamps compare modulo 2^STAMP_BITS
+  function automatic logic stamp_older(input logic [STAMP_BITS-1:0] first, input logic [STAMP_BITS-1:0] second);
+    logic [STAMP_BITS-1:0] difference;
+    difference = first - second;
+    return difference[STAMP_BITS-1];
+  endfunction
+
+  // heads of the next cycle, per source and channel
+  // a head that is replaced by a newly queued entry is younger than every head already queued
+  logic [SOURCES-1:0][CHANNELS-1:0]                 new_head;
+  logic [SOURCES-1:0][CHANNELS-1:0][STAMP_BITS-1:0] head_stamp;
+
+  always_comb begin
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      for (int s = 0; s < CLUSTERS; s++) begin
+        new_head[s][ch] = enq_valid & (enq_cluster == 2'(s)) & (enq_count[ch] != 2'd0)
+                        & ((used[s][ch] == 3'd0) | ((used[s][ch] == 3'd1) & pop[s][ch]));
+      end
+      new_head[DMA][ch] = dma_fire;
+      for (int s = 0; s < SOURCES; s++) begin
+        head_stamp[s][ch] = head[s][ch][STAMP_LOW +: STAMP_BITS];
+      end
+    end
+  end
+
+  // oldest first per channel, from a registered age matrix of the five heads
   logic [SOURCES-1:0][CHANNELS-1:0] grant;
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_grant
@@ -219,13 +247,23 @@ module sga_req_xbar
     logic [SOURCES-1:0]               waiting;
     logic [SOURCES-1:0]               retire;
     logic [SOURCES-1:0][SOURCES-1:0]  older;
+    logic [SOURCES-1:0][SOURCES-1:0]  older_q;
+    logic [SOURCES-1:0][SOURCES-1:0]  older_next;
     logic                             stalled;
     logic                             credit_ok;
+    logic                             stage_q;
+    logic                             granted_write;
     logic [ENTRY_BITS-1:0]            granted;
-    logic [63:0]                      granted_data;
-    logic [7:0]                       granted_be;
     logic [7:0]                       granted_tag;
-    logic                             request_gclk;
+    logic [CLUSTERS-1:0][4:0]         granted_word;
+    logic [1:0]                       granted_dma_word;
+    logic [CLUSTERS-1:0][4:0]         source_q;
+    logic [1:0]                       dma_source_q;
+    logic [63:0]                      write_data;
+    logic [7:0]                       write_be;
+    logic                             header_gclk;
+    logic                             source_gclk;
+    logic                             data_gclk;
     logic                             valid_q;
     logic                             write_q;
     logic [10:0]                      addr_q;
@@ -233,27 +271,20 @@ module sga_req_xbar
     logic [7:0]                       be_q;
     logic [7:0]                       tag_q;
 
+    // older[s][t] is 1 when head s entered the queues before head t
     always_comb begin
       for (int s = 0; s < SOURCES; s++) begin
         live[s] = head_valid[s][ch] & ~head[s][ch][VOID];
         waiting[s] = head_valid[s][ch] & head[s][ch][WAITING];
         retire[s] = head_valid[s][ch] & head[s][ch][VOID];
-      end
-      // stamps of two live heads differ, so one compare serves both directions
-      for (int s = 0; s < SOURCES; s++) begin
         for (int t = 0; t < SOURCES; t++) begin
-          logic [STAMP_BITS-1:0] difference;
           if (s < t) begin
-            difference = head[s][ch][STAMP_LOW +: STAMP_BITS] - head[t][ch][STAMP_LOW +: STAMP_BITS];
-            older[s][t] = difference[STAMP_BITS-1];
+            older[s][t] = older_q[s][t];
+          end else if (s > t) begin
+            older[s][t] = ~older_q[t][s];
           end else begin
             older[s][t] = 1'b0;
           end
-        end
-      end
-      for (int s = 0; s < SOURCES; s++) begin
-        for (int t = 0; t < s; t++) begin
-          older[s][t] = ~older[t][s];
         end
       end
       for (int s = 0; s < SOURCES; s++) begin
@@ -269,21 +300,61 @@ module sga_req_xbar
     assign stalled = |(oldest & waiting);
     assign credit_ok = credit[ch] != '0;
 
+    // a write takes its data in the cycle after its grant, and the channel grants nothing then
     always_comb begin
       for (int s = 0; s < SOURCES; s++) begin
-        grant[s][ch] = oldest[s] & ~stalled & credit_ok;
+        grant[s][ch] = oldest[s] & ~stalled & credit_ok & ~stage_q;
         pop[s][ch] = grant[s][ch] | retire[s];
       end
     end
 
-    assign grant_any[ch] = |(oldest & ~waiting) & credit_ok;
+    assign grant_any[ch] = |(oldest & ~waiting) & credit_ok & ~stage_q;
 
-    // write data is taken from the source at grant, one flat and-or over source and word
+    // age matrix update
+    // each pair is compared ahead for every combination of pops, so the grant only selects
+    always_comb begin
+      older_next = older_q;
+      for (int s = 0; s < SOURCES; s++) begin
+        for (int t = s + 1; t < SOURCES; t++) begin
+          if (new_head[s][ch] && new_head[t][ch]) begin
+            older_next[s][t] = (t == DMA) ? ~dma_first : 1'b0;
+          end else if (new_head[s][ch]) begin
+            older_next[s][t] = 1'b0;
+          end else if (new_head[t][ch]) begin
+            older_next[s][t] = 1'b1;
+          end else if (pop[s][ch] && pop[t][ch]) begin
+            older_next[s][t] = stamp_older(second_stamp[s][ch], second_stamp[t][ch]);
+          end else if (pop[s][ch]) begin
+            older_next[s][t] = stamp_older(second_stamp[s][ch], head_stamp[t][ch]);
+          end else if (pop[t][ch]) begin
+            older_next[s][t] = stamp_older(head_stamp[s][ch], second_stamp[t][ch]);
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        older_q <= '0;
+      end else begin
+        older_q <= older_next;
+        for (int s = 0; s < SOURCES; s++) begin
+          for (int t = s + 1; t < SOURCES; t++) begin
+            if (live[s] && live[t]) begin
+              assert (older_q[s][t] == stamp_older(head_stamp[s][ch], head_stamp[t][ch]));
+            end
+          end
+        end
+        assert ((oldest & (oldest - 1'b1)) == '0);
+        assert (!(stage_q && grant_any[ch]));
+      end
+    end
+
+    // granted header and source
     always_comb begin
       granted = '0;
-      granted_data = '0;
-      granted_be = '0;
       granted_tag = '0;
+      granted_word = '0;
       for (int s = 0; s < SOURCES; s++) begin
         if (oldest[s]) begin
           granted = granted | head[s][ch];
@@ -291,46 +362,90 @@ module sga_req_xbar
       end
       for (int s = 0; s < CLUSTERS; s++) begin
         for (int k = 0; k < 5; k++) begin
-          if (oldest[s] && head[s][ch][2:0] == 3'(k)) begin
-            granted_data = granted_data | wslot_data[s][k];
-            granted_be = granted_be | wslot_be[s][k];
-          end
+          granted_word[s][k] = oldest[s] & (head[s][ch][2:0] == 3'(k));
         end
         if (oldest[s] && !head[s][ch][WRITE]) begin
           granted_tag = granted_tag | {1'b0, head[s][ch][SLOT_LOW +: 4], head[s][ch][2:0]};
         end
       end
-      if (oldest[DMA]) begin
-        granted_data = granted_data | (head[DMA][ch][2] ? dma_data[64*(ch+4) +: 64] : dma_data[64*ch +: 64]);
-        granted_be = granted_be | 8'hff;
-        if (!head[DMA][ch][WRITE]) begin
-          granted_tag = granted_tag | {4'b1000, head[DMA][ch][SLOT_LOW], head[DMA][ch][2:0]};
-        end
+      granted_dma_word = {oldest[DMA] & head[DMA][ch][2], oldest[DMA] & ~head[DMA][ch][2]};
+      if (oldest[DMA] && !head[DMA][ch][WRITE]) begin
+        granted_tag = granted_tag | {4'b1000, head[DMA][ch][SLOT_LOW], head[DMA][ch][2:0]};
       end
     end
 
+    assign granted_write = granted[WRITE];
+
     // top request register beside the channel port
+    // a read is valid at the edge after its grant, a write one edge later with its data
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
+        stage_q <= 1'b0;
       end else begin
-        valid_q <= grant_any[ch];
+        valid_q <= (grant_any[ch] & ~granted_write) | stage_q;
+        stage_q <= grant_any[ch] & granted_write;
       end
     end
 
-    sga_clock_gate u_request_gate (
+    sga_clock_gate u_header_gate (
       .clk(clk),
       .en(grant_any[ch]),
       .test_en(test_mode),
-      .gclk(request_gclk)
+      .gclk(header_gclk)
     );
 
-    always_ff @(posedge request_gclk) begin
-      write_q <= granted[WRITE];
+    always_ff @(posedge header_gclk) begin
+      write_q <= granted_write;
       addr_q <= granted[ADDR_LOW +: 11];
-      data_q <= granted_data;
-      be_q <= granted_be;
       tag_q <= granted_tag;
+    end
+
+    sga_clock_gate u_source_gate (
+      .clk(clk),
+      .en(grant_any[ch] & granted_write),
+      .test_en(test_mode),
+      .gclk(source_gclk)
+    );
+
+    always_ff @(posedge source_gclk) begin
+      source_q <= granted_word;
+      dma_source_q <= granted_dma_word;
+    end
+
+    // write data, one flat and-or over the registered source
+    always_comb begin
+      write_data = '0;
+      write_be = '0;
+      for (int s = 0; s < CLUSTERS; s++) begin
+        for (int k = 0; k < 5; k++) begin
+          if (source_q[s][k]) begin
+            write_data = write_data | wslot_data[s][k];
+            write_be = write_be | wslot_be[s][k];
+          end
+        end
+      end
+      if (dma_source_q[0]) begin
+        write_data = write_data | dma_data[64*ch +: 64];
+      end
+      if (dma_source_q[1]) begin
+        write_data = write_data | dma_data[64*(ch+4) +: 64];
+      end
+      if (|dma_source_q) begin
+        write_be = 8'hff;
+      end
+    end
+
+    sga_clock_gate u_data_gate (
+      .clk(clk),
+      .en(stage_q),
+      .test_en(test_mode),
+      .gclk(data_gclk)
+    );
+
+    always_ff @(posedge data_gclk) begin
+      data_q <= write_data;
+      be_q <= write_be;
     end
 
     assign req_valid[ch] = valid_q;
@@ -342,12 +457,23 @@ module sga_req_xbar
   end
 
   // words of each cluster's write slot leaving the queues, void ones included
+  // the count is registered, so a slot is released only after its last word's data has been taken
+  logic [CLUSTERS-1:0][2:0] slot_pops;
+
   always_comb begin
     for (int s = 0; s < CLUSTERS; s++) begin
-      wslot_grant[s] = '0;
+      slot_pops[s] = '0;
       for (int ch = 0; ch < CHANNELS; ch++) begin
-        wslot_grant[s] = wslot_grant[s] + 3'(pop[s][ch] & head[s][ch][WRITE]);
+        slot_pops[s] = slot_pops[s] + 3'(pop[s][ch] & head[s][ch][WRITE]);
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wslot_grant <= '0;
+    end else begin
+      wslot_grant <= slot_pops;
     end
   end
 

@@ -1,6 +1,7 @@
 module sga_voq #(
   parameter int DEPTH = 4,
-  parameter int WIDTH = 29
+  parameter int WIDTH = 29,
+  parameter int STAMP_BITS = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,6 +17,7 @@ module sga_voq #(
 
   output logic             head_valid,
   output logic [WIDTH-1:0] head,
+  output logic [STAMP_BITS-1:0] second_stamp,
   output logic [2:0]       used
 );
 
@@ -114,6 +116,20 @@ module sga_voq #(
     for (int i = 0; i < DEPTH; i++) begin
       if (read_pointer[i]) begin
         head = head | entry[i];
+      end
+    end
+  end
+
+  // stamp of the entry behind the head, for the crossbar's age matrix
+  logic [DEPTH-1:0] second_pointer;
+
+  assign second_pointer = {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+
+  always_comb begin
+    second_stamp = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (second_pointer[i]) begin
+        second_stamp = second_stamp | entry[i][WIDTH-1 -: STAMP_BITS];
       end
     end
   end

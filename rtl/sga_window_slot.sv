@@ -1,98 +1,102 @@
 module sga_window_slot
   import sga_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      rst_n,
-  input  logic                      test_mode,
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       test_mode,
 
-  input  logic                      alloc,
-  input  logic [1:0]                alloc_cluster,
-  input  logic [CMD_TAG_BITS-1:0]   alloc_tag,
-  input  logic [2:0]                alloc_offset,
-  input  logic [4:0]                alloc_len,
-  input  logic [2:0]                alloc_words,
+  input  logic                       alloc,
+  input  logic [1:0]                 alloc_cluster,
+  input  logic [CMD_TAG_BITS-1:0]    alloc_tag,
+  input  logic [2:0]                 alloc_offset,
+  input  logic [4:0]                 alloc_len,
+  input  logic [2:0]                 alloc_words,
 
-  input  logic                      void_hit,
-  input  logic [2:0]                void_count,
+  input  logic                       void_hit,
+  input  logic [2:0]                 void_count,
 
-  input  logic [CHANNELS-1:0]       hit,
-  input  logic [CHANNELS-1:0][4:0]  ret_word,
-  input  logic [CHANNELS-1:0][1:0]  ret_ring,
-  input  logic [CHANNELS-1:0][63:0] ret_data,
+  input  logic [CHANNELS-1:0]        hit,
+  input  logic [CHANNELS-1:0][4:0]   ret_word,
+  input  logic [CHANNELS-1:0][255:0] aligned,
+  input  logic [CHANNELS-1:0][31:0]  byte_valid,
 
-  input  logic                      pick,
+  input  logic                       pick,
 
-  output logic                      busy,
-  output logic                      waiting,
-  output logic                      done,
-  output logic [1:0]                cluster,
-  output logic [CMD_TAG_BITS-1:0]   tag,
-  output logic [2:0]                offset,
-  output logic [1:0]                ring,
-  output logic [4:0]                last,
-  output logic                      chain_end,
-  output logic [CHANNELS-1:0][63:0] words
+  output logic                       busy,
+  output logic                       waiting,
+  output logic                       done,
+  output logic [1:0]                 cluster,
+  output logic [CMD_TAG_BITS-1:0]    tag,
+  output logic                       chain_end,
+  output logic [7:0]                 lane_select,
+  output logic [7:0]                 high_lane,
+  output logic [31:0]                length_mask,
+  output logic [255:0]               store
 );
 
   logic       busy_q;
   logic       waiting_q;
   logic [4:0] expect_q;
-  logic [1:0] cluster_q;
-  logic [CMD_TAG_BITS-1:0] tag_q;
-  logic [2:0] offset_q;
-  logic [4:0] last_q;
-  logic       chain_end_q;
-  logic [1:0] ring_q;
+  logic [3:0] need_q;
 
-  // arrivals
-  logic       any_hit;
+  // completion
+  // Each channel hitting the slot brings a different expected word, so the
+  // window completes when the number of hits reaches the words still expected.
+  // need_q is one-hot in that number (1 to 4) and all zero otherwise.
+  logic [1:0] hit_pair;
+  logic [1:0] hit_both;
+  logic       hits_one;
+  logic       hits_two;
+  logic       hits_three;
+  logic       hits_four;
+
+  assign hit_pair[0] = hit[0] | hit[1];
+  assign hit_pair[1] = hit[2] | hit[3];
+  assign hit_both[0] = hit[0] & hit[1];
+  assign hit_both[1] = hit[2] & hit[3];
+  assign hits_one = hit_pair[0] | hit_pair[1];
+  assign hits_two = hit_both[0] | hit_both[1] | (hit_pair[0] & hit_pair[1]);
+  assign hits_three = (hit_both[0] & hit_pair[1]) | (hit_both[1] & hit_pair[0]);
+  assign hits_four = hit_both[0] & hit_both[1];
+
+  assign done = (need_q[0] & hits_one) | (need_q[1] & hits_two) | (need_q[2] & hits_three) | (need_q[3] & hits_four);
+
+  // expected words, a countdown vector cleared by arrivals
   logic [4:0] arrived;
   logic [4:0] remain;
-  logic [1:0] ring_now;
+  logic [4:0] alloc_mask;
+  logic [4:0] expect_d;
+  logic [2:0] expect_count;
+  logic [3:0] need_d;
 
   always_comb begin
     arrived = '0;
-    ring_now = '0;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       arrived = arrived | ({5{hit[ch]}} & ret_word[ch]);
-      ring_now = ring_now | ({2{hit[ch]}} & ret_ring[ch]);
     end
-  end
-
-  assign any_hit = |hit;
-  assign remain = expect_q & ~arrived;
-  assign done = any_hit & ~|remain;
-
-  // void of next-cell words
-  logic [2:0] end_word;
-  logic [2:0] kept_words;
-  logic [5:0] kept_end;
-  logic [5:0] kept_last;
-  logic [4:0] kept_mask;
-  logic [4:0] void_last;
-
-  assign end_word = 3'(({3'b000, offset_q} + {1'b0, last_q}) >> 3);
-  assign kept_words = end_word + 3'd1 - void_count;
-  assign kept_end = {kept_words, 3'b000} - 6'd1;
-  assign kept_last = kept_end - {3'b000, offset_q};
-
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      kept_mask[k] = (3'(k) < kept_words);
-    end
-    if (kept_last < {1'b0, last_q}) begin
-      void_last = kept_last[4:0];
-    end else begin
-      void_last = last_q;
-    end
-  end
-
-  // expected words, a countdown vector cleared by arrivals
-  logic [4:0] alloc_mask;
-
-  always_comb begin
     for (int k = 0; k < 5; k++) begin
       alloc_mask[k] = (3'(k) < alloc_words);
+    end
+  end
+
+  assign remain = expect_q & ~arrived;
+
+  // A void comes before any word of the window, while the vector still holds
+  // one bit per word from word 0 up, so a shift drops the last words.
+  always_comb begin
+    if (alloc) begin
+      expect_d = alloc_mask;
+    end else if (void_hit) begin
+      expect_d = expect_q >> void_count;
+    end else begin
+      expect_d = remain;
+    end
+    expect_count = '0;
+    for (int k = 0; k < 5; k++) begin
+      expect_count = expect_count + 3'(expect_d[k]);
+    end
+    for (int n = 1; n <= 4; n++) begin
+      need_d[n-1] = (expect_count == 3'(n));
     end
   end
 
@@ -101,23 +105,24 @@ module sga_window_slot
       busy_q <= 1'b0;
       waiting_q <= 1'b0;
       expect_q <= '0;
+      need_q <= '0;
     end else begin
       busy_q <= alloc | (busy_q & ~pick);
       waiting_q <= (waiting_q | done) & ~pick;
-      if (alloc) begin
-        expect_q <= alloc_mask;
-      end else if (void_hit) begin
-        expect_q <= remain & kept_mask;
-      end else begin
-        expect_q <= remain;
-      end
+      expect_q <= expect_d;
+      need_q <= need_d;
     end
   end
 
-  // window fields
-  logic alloc_clk;
-  logic length_clk;
-  logic ring_clk;
+  // window fields and arrival masks, set at allocation
+  logic                    alloc_clk;
+  logic                    void_clk;
+  logic [1:0]              cluster_q;
+  logic [CMD_TAG_BITS-1:0] tag_q;
+  logic                    chain_end_q;
+  logic [7:0]              lane_select_q;
+  logic [7:0]              high_lane_q;
+  logic [31:0]             length_mask_q;
 
   sga_clock_gate u_alloc_gate (
     .clk     (clk),
@@ -126,80 +131,59 @@ module sga_window_slot
     .gclk    (alloc_clk)
   );
 
-  sga_clock_gate u_length_gate (
+  sga_clock_gate u_void_gate (
     .clk     (clk),
     .en      (alloc | void_hit),
     .test_en (test_mode),
-    .gclk    (length_clk)
-  );
-
-  sga_clock_gate u_ring_gate (
-    .clk     (clk),
-    .en      (any_hit),
-    .test_en (test_mode),
-    .gclk    (ring_clk)
+    .gclk    (void_clk)
   );
 
   always_ff @(posedge alloc_clk) begin
     cluster_q <= alloc_cluster;
     tag_q <= alloc_tag;
-    offset_q <= alloc_offset;
-  end
-
-  always_ff @(posedge length_clk) begin
-    if (alloc) begin
-      last_q <= alloc_len;
-      chain_end_q <= 1'b0;
-    end else begin
-      last_q <= void_last;
-      chain_end_q <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge ring_clk) begin
-    ring_q <= ring_now;
-  end
-
-  // word store, one byte lane per gate
-  // Word 4 shares the store of word 0 (same channel): word 0 fills the lanes
-  // from the offset up, word 4 the lanes below it, so neither order overwrites.
-  logic [7:0] low_lane;
-
-  always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      low_lane[lane] = (3'(lane) < offset_q);
+      lane_select_q[lane] <= (alloc_offset == 3'(lane));
+      high_lane_q[lane] <= ({1'b0, alloc_offset} + 4'(lane) >= 4'd8);
+    end
+    for (int i = 0; i < 32; i++) begin
+      length_mask_q[i] <= (5'(i) <= alloc_len);
     end
   end
 
-  for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
-    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-      logic lane_write;
-      logic lane_clk;
-      logic [7:0] lane_q;
+  always_ff @(posedge void_clk) begin
+    chain_end_q <= ~alloc;
+  end
 
-      always_comb begin
-        if (ret_word[ch][4]) begin
-          lane_write = hit[ch] & low_lane[lane];
-        end else if (ret_word[ch][0]) begin
-          lane_write = hit[ch] & ~low_lane[lane];
-        end else begin
-          lane_write = hit[ch];
-        end
+  // window store, push-aligned, one gate per byte
+  // Every byte is cleared at allocation, so bytes of voided words and bytes
+  // past the length read as zero. No word arrives in the allocation cycle.
+  for (genvar i = 0; i < 32; i++) begin : g_byte
+    logic       byte_write;
+    logic       byte_clk;
+    logic [7:0] byte_data;
+    logic [7:0] byte_q;
+
+    always_comb begin
+      byte_write = alloc;
+      byte_data = '0;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        byte_write = byte_write | (hit[ch] & byte_valid[ch][i]);
+        byte_data = byte_data | ({8{hit[ch]}} & aligned[ch][8*i +: 8]);
       end
-
-      sga_clock_gate u_lane_gate (
-        .clk     (clk),
-        .en      (lane_write),
-        .test_en (test_mode),
-        .gclk    (lane_clk)
-      );
-
-      always_ff @(posedge lane_clk) begin
-        lane_q <= ret_data[ch][8*lane +: 8];
-      end
-
-      assign words[ch][8*lane +: 8] = lane_q;
     end
+
+    sga_clock_gate u_byte_gate (
+      .clk     (clk),
+      .en      (byte_write),
+      .test_en (test_mode),
+      .gclk    (byte_clk)
+    );
+
+    always_ff @(posedge byte_clk) begin
+      byte_q <= byte_data;
+    end
+
+    assign store[8*i +: 8] = byte_q;
   end
 
   // outputs
@@ -207,33 +191,27 @@ module sga_window_slot
   assign waiting = waiting_q;
   assign cluster = cluster_q;
   assign tag = tag_q;
-  assign offset = offset_q;
-  assign last = last_q;
   assign chain_end = chain_end_q;
-
-  always_comb begin
-    if (any_hit) begin
-      ring = ring_now;
-    end else begin
-      ring = ring_q;
-    end
-  end
+  assign lane_select = lane_select_q;
+  assign high_lane = high_lane_q;
+  assign length_mask = length_mask_q;
 
   // slot checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (done == ((hit != '0) && (remain == '0)));
       if (alloc) begin
         assert (!busy_q);
         assert ((alloc_words >= 3'd1) && (alloc_words <= 3'd5));
         assert (({3'b000, alloc_offset} + {1'b0, alloc_len}) >> 3 == 6'(alloc_words - 3'd1));
       end
       if (void_hit) begin
-        assert (busy_q && !alloc);
+        assert (busy_q && !alloc && (hit == '0));
         assert (!chain_end_q);
-        assert ((void_count != 3'd0) && (void_count < end_word + 3'd1));
-        assert (expect_q == alloc_mask_of_end(end_word));
+        assert ((void_count != 3'd0) && ((expect_q >> void_count) != 5'd0));
+        assert ((expect_q & (expect_q + 5'd1)) == 5'd0);
       end
-      if (any_hit) begin
+      if (hit != '0) begin
         assert (busy_q && !waiting_q && !alloc);
         assert ((arrived & ~expect_q) == 5'd0);
       end
@@ -242,7 +220,6 @@ module sga_window_slot
       end
       for (int ch = 0; ch < CHANNELS; ch++) begin
         if (hit[ch]) begin
-          assert (ret_ring[ch] == ring_now);
           assert ((ret_word[ch] != 5'd0) && ((ret_word[ch] & (ret_word[ch] - 5'd1)) == 5'd0));
         end
         for (int other = 0; other < ch; other++) begin
@@ -253,13 +230,5 @@ module sga_window_slot
       end
     end
   end
-
-  function automatic logic [4:0] alloc_mask_of_end(input logic [2:0] final_word);
-    logic [4:0] mask;
-    for (int k = 0; k < 5; k++) begin
-      mask[k] = (3'(k) <= final_word);
-    end
-    return mask;
-  endfunction
 
 endmodule
