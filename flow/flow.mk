@@ -6,9 +6,9 @@ top_results = build/sga_top/results/ihp-sg13g2/sga_top/base
 channel_views = build/sga_channel/views
 kit_lib = build/kit/ihp-sg13g2/lib
 
-.PHONY: kit synth-sga_channel place-sga_channel check-sga_channel views-sga_channel \
+.PHONY: kit synth-sga_channel place-sga_channel placed-sga_channel check-sga_channel views-sga_channel \
   synth-sga_top place-sga_top check-sga_top check-floorplan check-floorplan-bad check-floorplan-sga_top \
-  timing-sga_channel timing-sga_top
+  timing-sga_channel timing-sga_top early-sga_channel early-sga_top ci-flow ci-channel-checks
 
 kit:
 	bash flow/kit_setup.sh
@@ -22,11 +22,14 @@ channel_typ = $(kit_lib)/sg13g2_stdcell_typ_1p20V_25C.lib $(kit_lib)/RM_IHPSG13_
 
 synth-sga_channel: kit
 	$(channel_flow) synth
+	cp $(channel_results)/1_2_yosys.v build/sga_channel/synth.v
 
-place-sga_channel: kit
+place-sga_channel: placed-sga_channel
+	$(MAKE) -f flow/flow.mk check-sga_channel
+
+placed-sga_channel: kit
 	$(channel_flow) place
 	cp $(channel_results)/3_place.odb build/sga_channel/placed.odb
-	$(MAKE) -f flow/flow.mk check-sga_channel
 
 # unconstrained endpoints, unmatched constraints, macros and supplies, in every mode
 check-sga_channel:
@@ -49,8 +52,8 @@ timing-sga_channel:
 # abstract and timing views of the placed channel, one corner a session
 views-sga_channel:
 	mkdir -p $(channel_views)
-	for corner in slow fast typ; do \
-	  case $$corner in slow) libs="$(channel_slow)";; fast) libs="$(channel_fast)";; typ) libs="$(channel_typ)";; esac; \
+	for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
+	  case $$corner in slow*) libs="$(channel_slow)";; fast*) libs="$(channel_fast)";; typ*) libs="$(channel_typ)";; esac; \
 	  FLOW_TEST_PINS_FREE=1 ABSTRACT_ODB=build/sga_channel/placed.odb ABSTRACT_CORNER=$$corner \
 	    ABSTRACT_LIBS="$$libs" FLOW_SDC=$(CURDIR)/flow/sga_channel/func.sdc \
 	    ABSTRACT_DIR=$(CURDIR)/$(channel_views) PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
@@ -60,12 +63,13 @@ views-sga_channel:
 # sga_top
 top_flow = $(FLOW_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/sga_top/config.mk WORK_HOME=$(CURDIR)/build/sga_top
 top_slow = $(kit_lib)/sg13g2_stdcell_slow_1p08V_125C.lib $(kit_lib)/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib \
-  $(channel_views)/sga_channel_slow.lib
+  $(channel_views)/sga_channel_slow_1p08V_125C.lib
 top_fast = $(kit_lib)/sg13g2_stdcell_fast_1p32V_m40C.lib $(kit_lib)/RM_IHPSG13_1P_512x16_c2_bm_bist_fast_1p32V_m55C.lib \
-  $(channel_views)/sga_channel_fast.lib
+  $(channel_views)/sga_channel_fast_1p32V_m40C.lib
 
 synth-sga_top: kit
 	$(top_flow) synth
+	cp $(top_results)/1_2_yosys.v build/sga_top/synth.v
 
 place-sga_top: kit
 	$(top_flow) place
@@ -106,3 +110,23 @@ check-floorplan-bad:
 check-floorplan-sga_top:
 	CHECK_ODB=build/sga_top/placed.odb CHECK_CONFIG=flow/sga_top/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# sign-off's early checks: constraints in every mode and corner, and taps
+early-sga_channel:
+	signoff run signoff/sga_channel.toml --early build/sga_channel/placed.odb --out build/signoff_early_channel
+
+early-sga_top:
+	signoff run signoff/sga_top.toml --early build/sga_top/synth.v --out build/signoff_early_top
+
+# From a clean build folder: the kit, the channel through placement and its views, then
+# the channel's checks beside the top's synthesis on those views, and the early checks of
+# the top. The top is not placed here, since that takes longer than the whole run may.
+ci-flow: kit
+	$(MAKE) -f flow/flow.mk synth-sga_channel
+	$(MAKE) -f flow/flow.mk placed-sga_channel
+	$(MAKE) -f flow/flow.mk views-sga_channel
+	$(MAKE) -f flow/flow.mk -j 2 ci-channel-checks synth-sga_top
+	$(MAKE) -f flow/flow.mk early-sga_top
+
+ci-channel-checks:
+	$(MAKE) -f flow/flow.mk check-sga_channel check-floorplan check-floorplan-bad early-sga_channel

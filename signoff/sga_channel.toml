@@ -6,6 +6,38 @@ synth = "build/sga_channel/synth.v"
 odb = "build/sga_channel/final.odb"
 gds = "build/sga_channel/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["flow/sga_channel/func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["flow/sga_channel/scan.sdc"]
+
+# the top's register and up to 400 um of buffered wire take 5.20 ns of each
+# boundary path, and its reset tree takes half the period to reach the pin
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.35]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["scan"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -13,6 +13,6 @@ estimate_parasitics -placement
 set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$::env(ABSTRACT_CORNER) -cell_name $design \
   $::env(ABSTRACT_DIR)/${design}_$::env(ABSTRACT_CORNER).lib
-if {$::env(ABSTRACT_CORNER) eq "slow"} {
+if {[string match slow* $::env(ABSTRACT_CORNER)]} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
 }

@@ -55,6 +55,8 @@ export PDN_TCL = $(here)/pdn.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(common)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(common)/reset_trees.tcl
+export POST_RESIZE_TCL = $(common)/post_resize.tcl
 export SCAN_CHAINS = {scan_in scan_out clk}
 
 export POST_DETAIL_PLACE_TCL = $(common)/connect_supplies.tcl

@@ -55,3 +55,10 @@ set_input_delay {*}$outside -max 5.20 [get_ports {scan_in scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in scan_en test_mode}]
 set_output_delay {*}$outside -max 5.20 [get_ports scan_out]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out]
+if {[info exists ::env(FLOW_TEST_PINS_FREE)]} {
+  # The enables settle while clocks stand and shift at 50 ns, so the flow gives them five
+  # cycles instead of chasing them at 8.70 ns. Sign-off holds them by case analysis.
+  set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
+  # hold stays on the launching edge
+  set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
+}

@@ -28,16 +28,16 @@ export SYNTH_HIERARCHICAL = 0
 link := RM_IHPSG13_1P_512x16_c2_bm_bist
 views := $(root)/build/sga_channel/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(link).lef $(views)/sga_channel.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(link)_typ_1p20V_25C.lib $(views)/sga_channel_typ.lib
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(link)_typ_1p20V_25C.lib $(views)/sga_channel_typ_1p20V_25C.lib
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(link).gds
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
 
 # corners
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(PLATFORM_DIR)/lib/$(link)_slow_1p08V_125C.lib $(views)/sga_channel_slow.lib
+  $(PLATFORM_DIR)/lib/$(link)_slow_1p08V_125C.lib $(views)/sga_channel_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(PLATFORM_DIR)/lib/$(link)_fast_1p32V_m55C.lib $(views)/sga_channel_fast.lib
+  $(PLATFORM_DIR)/lib/$(link)_fast_1p32V_m55C.lib $(views)/sga_channel_fast_1p32V_m40C.lib
 
 # floorplan
 export CORE_UTILIZATION = 30
@@ -58,6 +58,8 @@ export PDN_TCL = $(here)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(common)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(common)/reset_trees.tcl
+export POST_RESIZE_TCL = $(common)/post_resize.tcl
 export SCAN_CHAINS = {scan_in[4] scan_out[4] clk} {scan_in[5] scan_out[5] clk} \
   {scan_in[6] scan_out[6] clk} {scan_in[7] scan_out[7] dma_clk}
 export SCAN_NOT_LAST = *sync.stage*

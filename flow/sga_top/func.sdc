@@ -67,8 +67,13 @@ set_output_delay {*}$dma_outside -min 0.0 [get_ports {scan_out[7]}]
 set_input_delay {*}$outside -max 5.65 $scan_enables
 set_input_delay {*}$outside -min 0.0 $scan_enables
 if {[info exists ::env(FLOW_TEST_PINS_FREE)]} {
-  # the enables settle while clocks stand, so into the dma domain they keep only a bound
-  set_max_delay 8.0 -ignore_clock_latency -from $scan_enables -to [get_clocks dma_clk]
+  # The enables settle while clocks stand and shift at 50 ns, so the flow gives them five
+  # core cycles instead of chasing them at 8.70 ns. Sign-off holds them by case analysis.
+  set_multicycle_path -setup 5 -from $scan_enables -to [get_clocks clk]
+  # hold stays on the launching edge
+  set_multicycle_path -hold 4 -from $scan_enables -to [get_clocks clk]
+  # into the dma domain they keep only a bound of five dma cycles
+  set_max_delay 40.0 -ignore_clock_latency -from $scan_enables -to [get_clocks dma_clk]
   # hold toward the dma domain is left to the shift paths themselves
   set_false_path -hold -from $scan_enables -to [get_clocks dma_clk]
 }
