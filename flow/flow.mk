@@ -1,5 +1,7 @@
 # physical design: kit copy, then each level through placement
-FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=4
+# -j1: the flow makes 1_2_yosys.v and 1_2_yosys.sdc by one recipe, which a parallel
+# make would run twice at once
+FLOW_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile NUM_CORES=4
 KIT = build/kit/ihp-sg13g2/.inputs
 channel_results = build/sga_channel/results/ihp-sg13g2/sga_channel/base
 top_results = build/sga_top/results/ihp-sg13g2/sga_top/base

@@ -413,7 +413,9 @@ module sga_top_tb;
       end
     end
 
-    if (cycle % 8 == 0) retire_records();
+    // settled writes retire every cycle, so that a step that follows an idle block may
+    // write the same bytes from another source at once
+    retire_records();
   end
 
   function automatic void retire_records();
