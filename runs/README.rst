@@ -52,4 +52,23 @@ Each row is one run of the flow that decided something. WNS and TNS are setup sl
      - not run
      - 4196 x 2801
 
-Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`top-place-1`.
+   * - channel-place-2
+     - sga_channel
+     - detailed placement, repair and reset trees in the flow
+     - +0.16
+     - 0
+     - -0.11
+     - not read
+     - not run
+     - 1864 x 934
+   * - top-place-2
+     - sga_top
+     - stopped in repair_timing after global placement
+     - -3.07 (while repairing)
+     - -126,204 (before repair)
+     - not read
+     - not read
+     - not run
+     - 4196 x 2801
+
+Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`.

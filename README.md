@@ -4,20 +4,21 @@ paulownia-sga is the packet-memory scatter-gather alignment engine of a four-clu
 
 ![sga_top after placement](runs/sga_top_placed.png)
 
-The picture shows `sga_top` after global and detailed placement (run `top-place-1` in runs/): four channel partitions around the spine, the north band with the link macros, and the standard cells in blue.
+The picture shows `sga_top` after global and detailed placement (run top-place-1 in runs/, before timing repair): four channel partitions around the spine, the north band with the link macros, and the standard cells in blue. runs/sga_channel_placed.png shows the channel of run channel-place-2.
 
 ## Status
 
-The design is not signed off. The RTL is complete and passes its testbench with coverage and mutants. Both levels are placed from committed scripts. Clock tree, routing, GDS and the full sign-off run have not been done. Timing after placement is open at both levels.
+The design is not signed off. The RTL is complete and passes its testbench with coverage and mutants. The channel is placed from committed scripts and meets setup at the slow corner after placement. The top was placed once before its long paths were restructured, and its placement with repair has not finished. Clock tree, routing, GDS and the full sign-off run have not been done.
 
 | target | requirement | measured | source |
 |---|---|---|---|
 | read latency, unaligned window, idle block | at most 11 cycles | 11 | bench run workload, `FIGURE read_latency_cycles` |
 | read rate, sustained unaligned windows | one window every 1.25 cycles | 1.248 | bench run workload, `FIGURE read_window_cycles` |
 | read rate, random offsets | reported | 1.177 | bench run offsets |
-| RTL line and branch coverage | 90% each | 99.7% and 98.4% | `signoff --only coverage` |
-| mutants caught, all and control | 85% and 70% | 90% and 90% (5 survivors) | `signoff --only mutants` |
-| core clock, setup at slow corner | 8.70 ns, slack not negative | not met: channel -0.46 ns after a repair pass by hand, top not repaired | runs/ |
+| RTL line and branch coverage | 90% each | 98.7% and 97.9% | `signoff --only coverage`, top |
+| mutants caught, all and control | 85% and 70% | 86.7% and 90% (6 survivors) | `signoff --only mutants`, top |
+| core clock, setup at slow corner, placed | 8.70 ns, slack not negative | channel +0.16 ns (ideal clock); top -17.99 ns before repair, repair stopped at -3.07 ns | runs/ channel-place-2, top-place-1, top-place-2 |
+| hold at the fast corner, placed | not negative | channel -0.11 ns at the SRAM inputs, not yet repaired | runs/ channel-place-2 |
 | channel outline, utilization | about 2:1, 52% | 1864 x 934 um core (2.0:1), 52.0% at floorplan | check_floorplan |
 | top outline | about 3:2 | 4196 x 2801 um core (1.50:1) | check_floorplan |
 | plain channel between partitions | at most 30 um | 22.7 um | check_floorplan |
@@ -25,9 +26,8 @@ The design is not signed off. The RTL is complete and passes its testbench with 
 | cells, top's own | about 14,000 (limit 28,000 x 1.5) | 112,327 synthesized, of which 57,261 buffers; over the limit | flow synthesis |
 | macros | only 512x64 and 512x16 | 16 and 2 | own check macro_list |
 | static IR drop | 3% in total | not yet measured | |
-| hold at fast and slow corners | not negative | not yet measured after the tree | |
 
-Figures are from commit 88ead94 and the runs named in runs/.
+Bench, coverage and mutant figures are from commit 19fe4a7 (the CI run of that commit); synthesis and placement figures are from the runs named in runs/.
 
 ## Layout
 
@@ -59,7 +59,11 @@ build/ holds every generated file and may be a link to a cache folder.
 
 ## Open
 
-- Timing after placement is open at both levels. The worst top paths are the merger's completion path, the request crossbar's write-data select and the DMA egress read.
-- The top's own cell count is over the size limit.
+- Timing of the top after placement. The worst paths left are the merger's pick among completing window slots into the push register, the crossbar's queue fill and age matrix, and the link macros' address from the splitter's head choice (runs/ top-place-2).
+- Hold at the SRAM inputs, at both corners, is left to the clock-tree stage, which is not built yet.
+- The top's own cell count is over the size limit, and the restructured merger made it larger.
+- Mutants that survive the landed bench: the splitter's room check, the DMA egress entry state, a chain-end void in window slots 8 to 15, one request-queue slot of one channel, a gate clock and the crossbar's staging bit at the top; at the channel, the forward compare per bank pair, and three that cannot reach a pin (bist_idle with a credit out, an extra A_REN during a write). Tests that catch the first five at the top were written but made the bench build take about ten minutes, and were not landed.
+- The four-state reset check runs on the synthesized netlists, because Icarus does not read 40 lines of the RTL (indexed multi-dimensional packed arrays).
 - Clock tree, routing, GDS, hand-off views and `make signoff` are not built yet.
+- The locked cell limits (32,000 a channel, 28,000 at the top) differ from the requirements' estimates (16,000 and 14,000); both are listed in signoff/pending.
 - Every open sign-off item is listed with its reason in signoff/pending.
