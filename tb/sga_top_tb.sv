@@ -1154,6 +1154,71 @@ module sga_top_tb;
     wait_idle(3000, "soak phase");
   endtask
 
+  // One channel is held backlogged: every cluster writes bytes of that channel's word in its own
+  // even cells (bank 0), so each partial write blocks the bank for a cycle, while reads of every
+  // shape need the channel as well. Its request queue and the cluster queues in front of it then
+  // fill, most window slots wait at once, and DMA read answers come back out of word order.
+  task automatic channel_backlog(int rounds, int channel, bit chain_ends, int dma_ready_pct);
+    command reads[$];
+    int base;
+    int longest;
+    int voided;
+    base = 8 * channel;
+    init_links(0, 64, 0);
+    init_cells(0, 64);
+    if (chain_ends) begin
+      for (int k = 0; k < 16; k++) send(make_link_write(k % CLUSTERS, 4 * k + 1, 4 * k + 2, 1, 5'(next_random())));
+      wait_idle(200, "backlog chain ends");
+    end
+    pull_delay_min = 1;
+    pull_delay_max = 3;
+    dma_out_ready_pct = dma_ready_pct;
+
+    for (int round = 0; round < rounds; round++) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        int own;
+        int lane;
+        own = 2 * c + 8 * urand(8);
+        lane = urand(8);
+        if (urand(2) == 0) send(make_write(c, own, base + lane, urand(lane == 7 ? 1 : 7 - lane)));
+        else send(make_write(c, own, base + 1 + urand(7), 31));
+        for (int k = 0; k < 3; k++) begin
+          command item;
+          int even;
+          int pick;
+          even = 2 * urand(32);
+          pick = urand(100);
+          if (pick < 30) item = make_read(c, even, 7, 31);
+          else if (pick < 50) item = make_read(c, even, 9 + urand(7), 31);
+          else if (pick < 65) item = make_read(c, even, base + 1 + urand(7), 31);
+          else if (pick < 75) begin
+            lane = urand(8);
+            item = make_read(c, even, base + lane, urand(8 - lane));
+          end else if (chain_ends) item = make_read(c, 4 * urand(16) + 1, 40 + urand(24), 31);
+          else item = make_read(c, even, 40 + urand(24), 31);
+          reads.push_back(item);
+          send(item);
+        end
+      end
+      void'(dma_read(2 * urand(32)));
+      if (round % 2 == 1) void'(dma_write(2 * urand(32) + 1));
+    end
+    wait_idle(40 * rounds + 2000, "channel backlog");
+
+    longest = 0;
+    voided = 0;
+    foreach (reads[i]) begin
+      if (reads[i].pushed && reads[i].push_cycle - reads[i].accept_cycle > longest)
+        longest = int'(reads[i].push_cycle - reads[i].accept_cycle);
+      if (reads[i].pushed && reads[i].push_status == STATUS_CHAIN_END) voided++;
+    end
+    $display("channel %0d backlog: %0d windows, %0d past a chain end, longest %0d cycles", channel, reads.size(), voided,
+             longest);
+    pull_delay_min = 1;
+    pull_delay_max = 6;
+    dma_out_ready_pct = 100;
+  endtask
+
   // tests
   task automatic test_workload();
     command probe;
@@ -1377,6 +1442,8 @@ module sga_top_tb;
       send(make_read(c, cell_id, (offset + 32) % 64, 31));
     end
     wait_idle(2000, "write lengths");
+
+    channel_backlog(40, 2, 1, 30);
   endtask
 
   task automatic test_chains();

@@ -62,7 +62,7 @@ build/ holds every generated file and may be a link to a cache folder.
 - Timing of the top after placement. The worst paths left are the merger's pick among completing window slots into the push register, the crossbar's queue fill and age matrix, and the link macros' address from the splitter's head choice (runs/ top-place-2).
 - Hold at the SRAM inputs, at both corners, is left to the clock-tree stage, which is not built yet.
 - The top's own cell count is over the size limit, and the restructured merger made it larger.
-- Mutants that survive the landed bench: the splitter's room check, the DMA egress entry state, a chain-end void in window slots 8 to 15, one request-queue slot of one channel, a gate clock and the crossbar's staging bit at the top; at the channel, the forward compare per bank pair, and three that cannot reach a pin (bist_idle with a credit out, an extra A_REN during a write). Tests that catch the first five at the top were written but made the bench build take about ten minutes, and were not landed.
+- The channel's mutants check fails: 63.3% of 30 caught, against 85%. Most survivors are in the request queue, which no run fills beyond a few entries. Mutants that survive the landed bench: the splitter's room check, the DMA egress entry state, a chain-end void in window slots 8 to 15, one request-queue slot of one channel, a gate clock and the crossbar's staging bit at the top; at the channel, the forward compare per bank pair, and three that cannot reach a pin (bist_idle with a credit out, an extra A_REN during a write). Tests that catch the first five at the top were written but made the bench build take about ten minutes, and were not landed.
 - The four-state reset check runs on the synthesized netlists, because Icarus does not read 40 lines of the RTL (indexed multi-dimensional packed arrays).
 - Clock tree, routing, GDS, hand-off views and `make signoff` are not built yet.
 - The locked cell limits (32,000 a channel, 28,000 at the top) differ from the requirements' estimates (16,000 and 14,000); both are listed in signoff/pending.
