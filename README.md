@@ -8,15 +8,15 @@ The picture shows `sga_top` after global and detailed placement (run top-place-1
 
 ## Status
 
-The design is not signed off. The RTL is complete and passes its testbench with coverage and mutants. The channel is placed from committed scripts and meets setup at the slow corner after placement. The top was placed once before its long paths were restructured, and its placement with repair has not finished. Clock tree, routing, GDS and the full sign-off run have not been done.
+The design is not signed off. The RTL is complete and passes its testbench with coverage at both levels and mutants at the top. The channel is placed from committed scripts and meets setup at the slow corner after placement. The top was placed once before its long paths were restructured, and its placement with repair has not finished. Clock tree, routing, GDS and the full sign-off run have not been done.
 
 | target | requirement | measured | source |
 |---|---|---|---|
 | read latency, unaligned window, idle block | at most 11 cycles | 11 | bench run workload, `FIGURE read_latency_cycles` |
 | read rate, sustained unaligned windows | one window every 1.25 cycles | 1.248 | bench run workload, `FIGURE read_window_cycles` |
 | read rate, random offsets | reported | 1.177 | bench run offsets |
-| RTL line and branch coverage | 90% each | 98.7% and 97.9% | `signoff --only coverage`, top |
-| mutants caught, all and control | 85% and 70% | 86.7% and 90% (6 survivors) | `signoff --only mutants`, top |
+| RTL line and branch coverage | 90% each | top 98.7% and 97.9%; channel 90.6% and 92.0% | `signoff --only coverage` |
+| mutants caught, all and control | 85% and 70% | top 93.3% and 90% (4 survivors); channel 63.3% and 75%, open | `signoff --only mutants` |
 | core clock, setup at slow corner, placed | 8.70 ns, slack not negative | channel +0.16 ns (ideal clock); top -17.99 ns before repair, repair stopped at -3.07 ns | runs/ channel-place-2, top-place-1, top-place-2 |
 | hold at the fast corner, placed | not negative | channel -0.11 ns at the SRAM inputs, not yet repaired | runs/ channel-place-2 |
 | channel outline, utilization | about 2:1, 52% | 1864 x 934 um core (2.0:1), 52.0% at floorplan | check_floorplan |
@@ -27,7 +27,7 @@ The design is not signed off. The RTL is complete and passes its testbench with 
 | macros | only 512x64 and 512x16 | 16 and 2 | own check macro_list |
 | static IR drop | 3% in total | not yet measured | |
 
-Bench, coverage and mutant figures are from commit 19fe4a7 (the CI run of that commit); synthesis and placement figures are from the runs named in runs/.
+Bench, coverage and mutant figures are from commit f21a08a (a run of .ci/run on a clean clone of it); synthesis and placement figures are from the runs named in runs/.
 
 ## Layout
 
@@ -62,7 +62,7 @@ build/ holds every generated file and may be a link to a cache folder.
 - Timing of the top after placement. The worst paths left are the merger's pick among completing window slots into the push register, the crossbar's queue fill and age matrix, and the link macros' address from the splitter's head choice (runs/ top-place-2).
 - Hold at the SRAM inputs, at both corners, is left to the clock-tree stage, which is not built yet.
 - The top's own cell count is over the size limit, and the restructured merger made it larger.
-- The channel's mutants check fails: 63.3% of 30 caught, against 85%. Most survivors are in the request queue, which no run fills beyond a few entries. Mutants that survive the landed bench: the splitter's room check, the DMA egress entry state, a chain-end void in window slots 8 to 15, one request-queue slot of one channel, a gate clock and the crossbar's staging bit at the top; at the channel, the forward compare per bank pair, and three that cannot reach a pin (bist_idle with a credit out, an extra A_REN during a write). Tests that catch the first five at the top were written but made the bench build take about ten minutes, and were not landed.
+- The channel's mutants check fails: 63.3% of 30 caught, against 85%. Most survivors are in the request queue, which no run fills beyond a few entries. At the top, four mutants survive: the splitter's room check, a gate clock, the crossbar's staging bit without reset and one request-queue slot enable. At the channel, two cannot reach a pin (bist_idle with a credit out, an extra A_REN during a write).
 - The four-state reset check runs on the synthesized netlists, because Icarus does not read 40 lines of the RTL (indexed multi-dimensional packed arrays).
 - Clock tree, routing, GDS, hand-off views and `make signoff` are not built yet.
 - The locked cell limits (32,000 a channel, 28,000 at the top) differ from the requirements' estimates (16,000 and 14,000); both are listed in signoff/pending.
