@@ -1,14 +1,15 @@
 # physical design: kit copy, then each level through placement
 # -j1: the flow makes 1_2_yosys.v and 1_2_yosys.sdc by one recipe, which a parallel
 # make would run twice at once
-FLOW_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile NUM_CORES=4
+FLOW_CORES ?= 4
+FLOW_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_CORES)
 KIT = build/kit/ihp-sg13g2/.inputs
 channel_results = build/sga_channel/results/ihp-sg13g2/sga_channel/base
 top_results = build/sga_top/results/ihp-sg13g2/sga_top/base
 channel_views = build/sga_channel/views
 kit_lib = build/kit/ihp-sg13g2/lib
 
-.PHONY: kit synth-sga_channel place-sga_channel placed-sga_channel check-sga_channel views-sga_channel \
+.PHONY: kit synth-sga_channel final-sga_channel views-sga_channel-final final-sga_top place-sga_channel placed-sga_channel check-sga_channel views-sga_channel \
   synth-sga_top place-sga_top check-sga_top check-floorplan check-floorplan-bad check-floorplan-sga_top \
   timing-sga_channel timing-sga_top early-sga_channel early-sga_top ci-flow ci-channel-checks
 
@@ -51,12 +52,19 @@ timing-sga_channel:
 	  PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
 	  openroad -threads 4 -no_init -exit flow/common/report_timing.tcl | tee build/sga_channel/timing.rpt
 
-# abstract and timing views of the placed channel, one corner a session
+# abstract and timing views of the channel, one corner a session: of the placed channel
+# by default, of the routed one with its extracted parasitics for views-sga_channel-final
+VIEWS_ODB = build/sga_channel/placed.odb
+VIEWS_SPEF =
+views-sga_channel-final:
+	$(MAKE) -f flow/flow.mk views-sga_channel VIEWS_ODB=build/sga_channel/final.odb \
+	  VIEWS_SPEF=ABSTRACT_SPEF=$(CURDIR)/$(channel_results)/6_final.spef
+
 views-sga_channel:
 	mkdir -p $(channel_views)
 	for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
 	  case $$corner in slow*) libs="$(channel_slow)";; fast*) libs="$(channel_fast)";; typ*) libs="$(channel_typ)";; esac; \
-	  FLOW_TEST_PINS_FREE=1 ABSTRACT_ODB=build/sga_channel/placed.odb ABSTRACT_CORNER=$$corner \
+	  FLOW_TEST_PINS_FREE=1 ABSTRACT_ODB=$(VIEWS_ODB) $(VIEWS_SPEF) ABSTRACT_CORNER=$$corner \
 	    ABSTRACT_LIBS="$$libs" FLOW_SDC=$(CURDIR)/flow/sga_channel/func.sdc \
 	    ABSTRACT_DIR=$(CURDIR)/$(channel_views) PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
 	    openroad -threads 4 -no_init -exit flow/common/abstract.tcl || exit 1; \
@@ -132,3 +140,15 @@ ci-flow: kit
 
 ci-channel-checks:
 	$(MAKE) -f flow/flow.mk check-sga_channel check-floorplan check-floorplan-bad early-sga_channel
+
+# sga_channel from placement to GDS
+final-sga_channel: kit
+	$(channel_flow) finish
+	cp $(channel_results)/6_final.odb build/sga_channel/final.odb
+	cp $(channel_results)/6_final.gds build/sga_channel/final.gds
+
+# sga_top from placement to GDS, on the channel's views and GDS
+final-sga_top: kit
+	$(top_flow) finish
+	cp $(top_results)/6_final.odb build/sga_top/final.odb
+	cp $(top_results)/6_final.gds build/sga_top/final.gds

@@ -14,6 +14,29 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
+# path exceptions as written, one statement per entry
+proc path_exceptions {file} {
+  set stream [open $file]
+  set text [string map [list "\\\n" ""] [read $stream]]
+  close $stream
+  set found {}
+  foreach line [split $text "\n"] {
+    set line [regsub -all {\s+} [string trim $line] " "]
+    if {[regexp {^set_(false_path|multicycle_path|max_delay|min_delay) } $line]} {
+      lappend found $line
+    }
+  }
+  return $found
+}
+
+# Destroying a flop takes it out of every exception that names it, and an exception
+# left with no end then covers every path of its clock. The constraints are written
+# before the swap and read again after it, when the names find the scan flops.
+set exception_dir [file join $::env(RESULTS_DIR) scan_replace]
+file mkdir $exception_dir
+write_sdc -no_timestamp $exception_dir/before.sdc
+set exceptions_before [path_exceptions $exception_dir/before.sdc]
+
 set replaced 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -41,6 +64,14 @@ foreach inst [$block getInsts] {
   incr replaced
 }
 puts "scan: $replaced flops replaced by scan flops"
+
+sta::clear_sta
+read_sdc $exception_dir/before.sdc
+write_sdc -no_timestamp $exception_dir/after.sdc
+if {[lsort [path_exceptions $exception_dir/after.sdc]] ne [lsort $exceptions_before]} {
+  error "scan: path exceptions differ after the swap, see $exception_dir"
+}
+puts "scan: [llength $exceptions_before] path exceptions read again"
 
 # no plain flop may be left
 foreach inst [$block getInsts] {

@@ -29,7 +29,7 @@ link := RM_IHPSG13_1P_512x16_c2_bm_bist
 views := $(root)/build/sga_channel/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(link).lef $(views)/sga_channel.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(link)_typ_1p20V_25C.lib $(views)/sga_channel_typ_1p20V_25C.lib
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(link).gds
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(link).gds $(root)/build/sga_channel/final.gds
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
 
 # corners
@@ -56,7 +56,11 @@ export PDN_TCL = $(here)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+# the band's paths run up to 2 mm, and the placer must see which ones bind
+export GPL_TIMING_DRIVEN = 1
+# repair stops after this many moves, and after the worst tenth of the endpoints
+export FLOW_SETUP_ITERATIONS = 1500
+export TNS_END_PERCENT = 10
 export POST_GLOBAL_PLACE_TCL = $(common)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(common)/reset_trees.tcl
 export POST_RESIZE_TCL = $(common)/post_resize.tcl

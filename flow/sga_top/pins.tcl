@@ -44,8 +44,11 @@ proc spread {names layer edge from to} {
 }
 
 # north
+# The cluster buses meet the splitter, the link macros and the merger at the band's
+# centre, so their ports stand within 700 um of it rather than along the whole edge.
 set north [port_bits {cmd0_* cmd1_* push_* clk rst_n pull_* cmd2_* cmd3_*}]
-spread $north Metal2 north [expr {[$core xMin] / $dbu + 20.0}] [expr {[$core xMax] / $dbu - 20.0}]
+set north_centre [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+spread $north Metal2 north [expr {$north_centre - 700.0}] [expr {$north_centre + 700.0}]
 
 # south, under the spine
 set channel [lindex [lmap inst [$block getInsts] {
