@@ -230,7 +230,7 @@ Write data to the crossbar:
 sga_merger and sga_rsp_xbar
 ---------------------------
 
-The return crossbar registers each channel's ``rsp_`` at edge 9 (top return register, beside the channel port) and sends window words to the merger and DMA words to the DMA port in the next cycle. The tag is decoded ahead of the register, so the merger receives the window slot and the word one-hot and needs no decoder in its critical cycle.
+The return crossbar decodes the tag of each channel's ``rsp_`` in the cycle in which the word is on the partition's pins. Window words go on to the merger without a register, and the merger's slot stores take them at edge 9, the edge of the top return register in the latency table. DMA words are registered in the top return register beside the channel port at edge 9 and reach the DMA port in the next cycle. Because the merger sees each window word one cycle before its store holds it, the choice of the next push beat is made in that cycle and registered, and the push cycle starts only from registers of the merger.
 
 .. list-table:: Return crossbar to merger and DMA port
    :header-rows: 1
@@ -238,32 +238,71 @@ The return crossbar registers each channel's ``rsp_`` at edge 9 (top return regi
    * - signal
      - width
      - meaning
-   * - ``ret_valid[ch]``
-     - 1
-     - a window word from channel ``ch``
-   * - ``ret_slot[ch]``
+   * - ``arrive_slot[ch]``
      - 16
-     - its window slot, one-hot, all zero when ``ret_valid[ch]`` is 0
-   * - ``ret_word[ch]``
+     - window slot of the word on channel ``ch``'s ``rsp_``, one-hot, all zero when it carries no window word
+   * - ``arrive_word[ch]``
      - 5
      - its word of the window (0 to 4), one-hot
-   * - ``ret_data[ch]``, ``dret_data[ch]``
+   * - ``arrive_data[ch]``
      - 64
-     - the word, from one register per channel
+     - the word
    * - ``dret_valid[ch]``
      - 1
-     - a DMA read word from channel ``ch``
+     - registered; a DMA read word from channel ``ch``
    * - ``dret_slot[ch]``, ``dret_word[ch]``
      - 1, 3
-     - tag bit 3 and tag bits 2:0
+     - registered; tag bit 3 and tag bits 2:0
+   * - ``dret_data[ch]``
+     - 64
+     - registered; the word
 
-The merger keeps, per window slot, the cluster, tag, chain-end status, a five-bit vector of the words still expected, the number of those words, and a 32-byte store in push order. At allocation the slot also records three masks: the lane rotation (``offset mod 8``, one-hot), the lanes that wrap into the next word, and the push bytes up to ``len``. The store is cleared at allocation and has a clock gate per byte.
+Window slots
+~~~~~~~~~~~~
 
-Each channel aligns its arriving word on its own, with the masks of the slot that ``ret_slot`` picks. Push byte ``8g + j`` takes lane ``(j + offset) mod 8`` of word ``g``, or of word ``g + 1`` for a lane that wraps, and it is kept only when the arriving word is that word and the byte lies within the length. Word 4 therefore lands in the last push bytes and word 0 in the first, although both come from one channel. The aligned word is written into the store of its slot, which takes each byte from whichever channel hit the slot there. Bytes of voided words and bytes past the length are never written and stay zero.
+Each of the 16 window slots holds a 32-byte store with one word per channel in memory lanes: lane ``j`` of channel ``ch`` is store byte ``8 ch + j``. Window byte ``i`` therefore lies at store byte ``(8 b + offset mod 8 + i) mod 32``, where ``b`` is the channel of window word 0, and no two bytes of a window share a store byte. Each channel writes only its own word of every store, straight from ``arrive_data``, with a clock gate per byte and no multiplexer. In a window of five words the channel of word 0 also brings word 4. Word 0 writes the lanes from ``offset mod 8`` up and word 4 the lanes below it, so neither overwrites the bytes of the other. Bytes outside the window are neither cleared nor written, and they are masked at the push.
 
-At allocation the expected vector holds one bit for each of ``win_alloc_words`` words. A void shifts the last ``win_void_count`` words out of the vector. An arriving word clears its bit. Channels that hit one slot in the same cycle bring different words, so a window completes in the cycle in which the number of channels hitting its slot equals the number of words still expected, which the slot holds one-hot from the previous edge. The chosen window's store is selected by slot and ORed with the aligned words that arrive for it in that cycle. No rotation follows the slot select. The push output register loads the result at the next edge. A window whose last word is in the top return register at edge 9 is therefore on the push pins in cycle 10, and one whose fifth word is there at edge 10 is on the pins in cycle 11.
+.. list-table:: Window slot registers
+   :header-rows: 1
 
-A window that completes while another window is waiting, or together with a window of a lower slot number, waits as complete. Waiting windows go first, one per cycle in rotating order. Whether any window waits comes from a register. Acknowledgements from the splitter take the push bus in cycles that no window takes. ``ack_ready`` comes from a register: it is 0 only while the merger holds one acknowledgement that met a window, and the held one goes out before any other. The slot is freed at the edge at which its beat enters the push output register, and ``win_free_valid`` is 1 in the cycle in which the beat is on the pins. The push output register loads every cycle and holds zeros when ``push_valid`` is 0.
+   * - register
+     - bits
+     - loaded
+   * - busy
+     - 1
+     - set at allocation, cleared at the edge at which the beat enters the push output register
+   * - cluster, tag, offset mod 8
+     - 2, 5, 3
+     - at allocation
+   * - length
+     - 5
+     - ``win_alloc_len`` at allocation; a void cuts it to the last byte of the first cell, ``8 k - (offset mod 8) - 1`` for ``k`` words kept
+   * - chain end
+     - 1
+     - cleared at allocation, set by a void
+   * - expected words
+     - 5
+     - one bit for each of ``win_alloc_words`` words at allocation; a void shifts the last ``win_void_count`` words out, and each word clears its bit at the edge at which its store takes it
+   * - words still expected
+     - 4
+     - the number of bits in the vector above, one-hot for 1 to 4
+   * - channel of word 0
+     - 2
+     - ``(ch - word) mod 4`` of the words arriving for the slot, at each arrival
+   * - store
+     - 256
+     - one word per channel, one clock gate per byte
+
+``win_alloc_offset`` carries only the offset within the word, so the channel of word 0 is taken from the words themselves. All channels that hit a slot in one cycle give the same value.
+
+Push arbitration
+~~~~~~~~~~~~~~~~
+
+Channels that hit one slot in the same cycle bring different words, so a window completes at the edge at which the number of channels hitting its slot on ``arrive_slot`` equals the number of words still expected. The merger finds the completing windows in the cycle before that edge. At the edge it registers the window to be pushed in the next cycle, as a one-hot vector and as a slot number, together with that window's rotation ``8 b + offset mod 8``. A window that completes while another window is waiting, or together with a window of a lower slot number, waits as complete. Waiting windows go first, one per cycle in rotating order. Whether any window waits comes from a register.
+
+In the push cycle the registered slot number selects the store, the registered rotation turns it into push order, and the bytes past the slot's length are cleared. The push output register loads the result at the next edge. A window whose last word is on ``rsp_`` in cycle 8 is therefore on the push pins in cycle 10, and one whose fifth word is there in cycle 9 is on the pins in cycle 11.
+
+Acknowledgements from the splitter take the push bus in cycles that no window takes. ``ack_ready`` comes from a register: it is 0 only while the merger holds one acknowledgement that met a window, and the held one goes out before any other. The slot is freed at the edge at which its beat enters the push output register, and ``win_free_valid`` is 1 in the cycle in which the beat is on the pins. The push output register loads every cycle and holds zeros when ``push_valid`` is 0.
 
 .. list-table:: Splitter to merger
    :header-rows: 1
@@ -273,7 +312,7 @@ A window that completes while another window is waiting, or together with a wind
    * - ``win_alloc_valid``, ``win_alloc_slot``, ``win_alloc_cluster``, ``win_alloc_tag``, ``win_alloc_offset`` (3 bits), ``win_alloc_len``, ``win_alloc_words``
      - a read window entered the queues at this edge with this many headers
    * - ``win_void_valid``, ``win_void_slot``, ``win_void_count``
-     - that many of the window's last headers were voided; the status becomes chain end. It must come before the window's first word reaches the merger, and at most once per window
+     - that many of the window's last headers were voided; the status becomes chain end. It must come before the window's first word is on a channel's ``rsp_``, and at most once per window
    * - ``win_free_valid``, ``win_free_slot`` (merger to splitter)
      - the slot's push beat is on the pins in this cycle
    * - ``ack_valid``, ``ack_cluster``, ``ack_tag``, ``ack_op``, ``ack_status``, ``ack_data`` (16 bits); ``ack_ready`` back
@@ -285,7 +324,10 @@ A window that completes while another window is waiting, or together with a wind
    * - ``idle`` (merger to BIST port)
      - no window slot busy or waiting, no acknowledgement held, no write slot waiting for pull data
 
-The merger registers ``pull_rsp_`` at the north edge. In the next cycle it aligns the data of a cluster whose write slot expects pull data: window byte ``i`` goes to byte ``(offset mod 8 + i) mod 8`` of word ``(offset mod 8 + i) / 8``, with its byte enable set for ``i`` up to ``len``. The slot's words and enables are registered at the next edge, and ``wr_loaded[c]`` rises in that cycle, two cycles after the pull data was on the pins. Pull data for a cluster whose slot expects none is dropped. The words stay until ``wslot_grant[c]`` has counted ``(offset mod 8 + len) / 8 + 1`` words, void ones included, and ``wr_loaded[c]`` then falls. Set-up for a cluster is allowed again from the cycle after it falls.
+Write slots
+~~~~~~~~~~~
+
+The merger registers ``pull_rsp_`` at the north edge. In the next cycle it aligns the data of a cluster whose write slot expects pull data: window byte ``i`` goes to byte ``(offset mod 8 + i) mod 8`` of word ``(offset mod 8 + i) / 8``, with its byte enable set for ``i`` up to ``len``. Word 4 has enabled bytes only below ``offset mod 8`` and word 0 only from it up, so the two share one register and the alignment is a rotation within 32 bytes. ``wslot_data[c][4]`` equals ``wslot_data[c][0]``, and a byte whose enable is 0 carries no defined value. The slot's words and enables are registered at the next edge, and ``wr_loaded[c]`` rises in that cycle, two cycles after the pull data was on the pins. Pull data for a cluster whose slot expects none is dropped. The words stay until ``wslot_grant[c]`` has counted ``(offset mod 8 + len) / 8 + 1`` words, void ones included, and ``wr_loaded[c]`` then falls. Set-up for a cluster is allowed again from the cycle after it falls.
 
 sga_dma_port
 ------------

@@ -20,10 +20,9 @@ module sga_merger
   output logic                                  win_free_valid,
   output logic [$clog2(WINDOW_SLOTS)-1:0]       win_free_slot,
 
-  input  logic [CHANNELS-1:0]                   ret_valid,
-  input  logic [CHANNELS-1:0][WINDOW_SLOTS-1:0] ret_slot,
-  input  logic [CHANNELS-1:0][4:0]              ret_word,
-  input  logic [CHANNELS-1:0][63:0]             ret_data,
+  input  logic [CHANNELS-1:0][WINDOW_SLOTS-1:0] arrive_slot,
+  input  logic [CHANNELS-1:0][4:0]              arrive_word,
+  input  logic [CHANNELS-1:0][63:0]             arrive_data,
 
   input  logic                                  ack_valid,
   output logic                                  ack_ready,
@@ -58,70 +57,49 @@ module sga_merger
 
   localparam int SLOT_BITS = $clog2(WINDOW_SLOTS);
 
-  // arrival alignment, per channel
-  // The slot hit by the channel gives the lane rotation and the byte masks set
-  // at allocation. Push byte 8g+j takes lane (j + offset) mod 8 of word g, or of
-  // word g+1 when that lane wraps, and only bytes up to the length are kept.
-  logic [WINDOW_SLOTS-1:0][7:0]  slot_lane_select;
-  logic [WINDOW_SLOTS-1:0][7:0]  slot_high_lane;
-  logic [WINDOW_SLOTS-1:0][31:0] slot_length_mask;
-  logic [CHANNELS-1:0][7:0]      lane_select;
-  logic [CHANNELS-1:0][7:0]      high_lane;
-  logic [CHANNELS-1:0][31:0]     length_mask;
-  logic [CHANNELS-1:0][63:0]     rotated;
-  logic [CHANNELS-1:0][31:0]     byte_valid;
-  logic [CHANNELS-1:0][255:0]    aligned;
+  // channel of window word 0, from each arriving word
+  logic [CHANNELS-1:0][1:0] arrive_base;
 
   always_comb begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
-      lane_select[ch] = '0;
-      high_lane[ch] = '0;
-      length_mask[ch] = '0;
-      for (int s = 0; s < WINDOW_SLOTS; s++) begin
-        lane_select[ch] = lane_select[ch] | ({8{ret_slot[ch][s]}} & slot_lane_select[s]);
-        high_lane[ch] = high_lane[ch] | ({8{ret_slot[ch][s]}} & slot_high_lane[s]);
-        length_mask[ch] = length_mask[ch] | ({32{ret_slot[ch][s]}} & slot_length_mask[s]);
-      end
+      arrive_base[ch] = 2'(ch) - {arrive_word[ch][2] | arrive_word[ch][3], arrive_word[ch][1] | arrive_word[ch][3]};
     end
   end
 
-  always_comb begin
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      for (int j = 0; j < 8; j++) begin
-        rotated[ch][8*j +: 8] = '0;
-        for (int shift = 0; shift < 8; shift++) begin
-          rotated[ch][8*j +: 8] = rotated[ch][8*j +: 8] | ({8{lane_select[ch][shift]}} & ret_data[ch][8*((j + shift) % 8) +: 8]);
-        end
-      end
-      for (int g = 0; g < 4; g++) begin
-        for (int j = 0; j < 8; j++) begin
-          if (high_lane[ch][j]) begin
-            byte_valid[ch][8*g + j] = ret_word[ch][g+1] & length_mask[ch][8*g + j];
-          end else begin
-            byte_valid[ch][8*g + j] = ret_word[ch][g] & length_mask[ch][8*g + j];
-          end
-          aligned[ch][64*g + 8*j +: 8] = {8{byte_valid[ch][8*g + j]}} & rotated[ch][8*j +: 8];
-        end
-      end
-    end
-  end
+  // length after a void, shared by the slots
+  logic [WINDOW_SLOTS-1:0][2:0] slot_offset;
+  logic [WINDOW_SLOTS-1:0][4:0] slot_len;
+  logic [2:0]                   void_offset;
+  logic [4:0]                   void_old_len;
+  logic [2:0]                   void_words;
+  logic [2:0]                   void_kept;
+  logic [5:0]                   void_end;
+  logic [4:0]                   void_len;
+
+  assign void_offset = slot_offset[win_void_slot];
+  assign void_old_len = slot_len[win_void_slot];
+  assign void_words = 3'(({3'b000, void_offset} + {1'b0, void_old_len}) >> 3) + 3'd1;
+  assign void_kept = void_words - win_void_count;
+  assign void_end = {void_kept, 3'b000} - {3'b000, void_offset};
+  assign void_len = 5'(void_end - 6'd1);
 
   // window slots
-  logic [WINDOW_SLOTS-1:0]                   busy;
-  logic [WINDOW_SLOTS-1:0]                   waiting;
-  logic [WINDOW_SLOTS-1:0]                   done;
-  logic [WINDOW_SLOTS-1:0]                   pick;
-  logic [WINDOW_SLOTS-1:0][1:0]              slot_cluster;
-  logic [WINDOW_SLOTS-1:0][CMD_TAG_BITS-1:0] slot_tag;
-  logic [WINDOW_SLOTS-1:0]                   slot_chain_end;
-  logic [WINDOW_SLOTS-1:0][255:0]            slot_store;
+  logic [WINDOW_SLOTS-1:0]                      busy;
+  logic [WINDOW_SLOTS-1:0]                      done_next;
+  logic [WINDOW_SLOTS-1:0]                      pick_q;
+  logic [WINDOW_SLOTS-1:0][1:0]                 slot_cluster;
+  logic [WINDOW_SLOTS-1:0][CMD_TAG_BITS-1:0]    slot_tag;
+  logic [WINDOW_SLOTS-1:0]                      slot_chain_end;
+  logic [WINDOW_SLOTS-1:0][1:0]                 slot_base;
+  logic [WINDOW_SLOTS-1:0][1:0]                 slot_base_next;
+  logic [WINDOW_SLOTS-1:0][CHANNELS-1:0][63:0]  slot_store;
 
   for (genvar s = 0; s < WINDOW_SLOTS; s++) begin : g_slot
     logic [CHANNELS-1:0] hit;
 
     always_comb begin
       for (int ch = 0; ch < CHANNELS; ch++) begin
-        hit[ch] = ret_slot[ch][s];
+        hit[ch] = arrive_slot[ch][s];
       end
     end
 
@@ -137,80 +115,121 @@ module sga_merger
       .alloc_words   (win_alloc_words),
       .void_hit      (win_void_valid && (win_void_slot == SLOT_BITS'(s))),
       .void_count    (win_void_count),
+      .void_len      (void_len),
       .hit           (hit),
-      .ret_word      (ret_word),
-      .aligned       (aligned),
-      .byte_valid    (byte_valid),
-      .pick          (pick[s]),
+      .arrive_word   (arrive_word),
+      .arrive_base   (arrive_base),
+      .arrive_data   (arrive_data),
+      .pick          (pick_q[s]),
       .busy          (busy[s]),
-      .waiting       (waiting[s]),
-      .done          (done[s]),
+      .done_next     (done_next[s]),
       .cluster       (slot_cluster[s]),
       .tag           (slot_tag[s]),
       .chain_end     (slot_chain_end[s]),
-      .lane_select   (slot_lane_select[s]),
-      .high_lane     (slot_high_lane[s]),
-      .length_mask   (slot_length_mask[s]),
+      .offset        (slot_offset[s]),
+      .len           (slot_len[s]),
+      .base          (slot_base[s]),
+      .base_next     (slot_base_next[s]),
       .store         (slot_store[s])
     );
   end
 
-  // push arbitration
-  // A window that completed earlier and is still waiting goes first. Among
+  // push arbitration, one cycle ahead
+  // The pick for the next cycle is registered, so the push cycle starts from
+  // it. A window that completed earlier and is still waiting goes first. Among
   // waiting windows a rotating mask takes turns, among new ones the lowest slot.
+  logic [WINDOW_SLOTS-1:0] done_q;
+  logic [WINDOW_SLOTS-1:0] waiting_q;
   logic                    wait_any_q;
-  logic                    window_go;
+  logic [WINDOW_SLOTS-1:0] turn_mask_q;
+  logic [SLOT_BITS-1:0]    pick_slot_q;
+  logic                    pick_valid_q;
+  logic [WINDOW_SLOTS-1:0] waiting_next;
+  logic                    wait_any_next;
+  logic [WINDOW_SLOTS-1:0] pick_above;
+  logic [WINDOW_SLOTS-1:0] turn_next;
   logic [WINDOW_SLOTS-1:0] wait_masked;
   logic [WINDOW_SLOTS-1:0] wait_pick;
-  logic [WINDOW_SLOTS-1:0] done_below;
   logic [WINDOW_SLOTS-1:0] new_pick;
-  logic [WINDOW_SLOTS-1:0] turn_mask_q;
-  logic [WINDOW_SLOTS-1:0] turn_mask_d;
-  logic [WINDOW_SLOTS-1:0] waiting_d;
+  logic [WINDOW_SLOTS-1:0] pick_d;
+  logic [SLOT_BITS-1:0]    pick_slot_d;
 
-  assign wait_masked = waiting & turn_mask_q;
+  assign waiting_next = (waiting_q | done_q) & ~pick_q;
+  assign wait_any_next = |waiting_next;
+  assign turn_next = wait_any_q ? pick_above : turn_mask_q;
+  assign wait_masked = waiting_next & turn_next;
 
   always_comb begin
+    logic above_seen;
     logic masked_seen;
     logic wait_seen;
-    logic pick_seen;
+    logic done_seen;
+    above_seen = 1'b0;
     masked_seen = 1'b0;
     wait_seen = 1'b0;
+    done_seen = 1'b0;
     for (int s = 0; s < WINDOW_SLOTS; s++) begin
+      pick_above[s] = above_seen;
+      above_seen = above_seen | pick_q[s];
       if (|wait_masked) begin
         wait_pick[s] = wait_masked[s] & ~masked_seen;
       end else begin
-        wait_pick[s] = waiting[s] & ~wait_seen;
+        wait_pick[s] = waiting_next[s] & ~wait_seen;
       end
       masked_seen = masked_seen | wait_masked[s];
-      wait_seen = wait_seen | waiting[s];
-    end
-    pick_seen = 1'b0;
-    for (int s = 0; s < WINDOW_SLOTS; s++) begin
-      turn_mask_d[s] = pick_seen;
-      pick_seen = pick_seen | wait_pick[s];
+      wait_seen = wait_seen | waiting_next[s];
+      new_pick[s] = done_next[s] & ~done_seen;
+      done_seen = done_seen | done_next[s];
     end
   end
+
+  assign pick_d = wait_any_next ? wait_pick : new_pick;
 
   always_comb begin
+    pick_slot_d = '0;
     for (int s = 0; s < WINDOW_SLOTS; s++) begin
-      done_below[s] = 1'b0;
-      for (int lower = 0; lower < s; lower++) begin
-        done_below[s] = done_below[s] | done[lower];
-      end
+      pick_slot_d = pick_slot_d | ({SLOT_BITS{pick_d[s]}} & SLOT_BITS'(s));
     end
   end
 
-  assign new_pick = done & ~done_below & {WINDOW_SLOTS{~wait_any_q}};
-  assign pick = wait_pick | new_pick;
-  assign window_go = wait_any_q | (|done);
-  assign waiting_d = (waiting | done) & ~pick;
+  // rotation of the picked window, registered with the pick
+  // A new pick takes the channel of word 0 from its arriving words, because
+  // the slot registers it only at the same edge.
+  logic [4:0] wait_rotate;
+  logic [4:0] new_rotate;
+  logic [4:0] rotate_d;
+  logic [4:0] rotate_q;
+
+  always_comb begin
+    wait_rotate = '0;
+    new_rotate = '0;
+    for (int s = 0; s < WINDOW_SLOTS; s++) begin
+      wait_rotate = wait_rotate | ({5{wait_pick[s]}} & {slot_base[s], slot_offset[s]});
+      new_rotate = new_rotate | ({5{new_pick[s]}} & {slot_base_next[s], slot_offset[s]});
+    end
+  end
+
+  assign rotate_d = wait_any_next ? wait_rotate : new_rotate;
+
+  always_ff @(posedge clk) begin
+    rotate_q <= rotate_d;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      done_q <= '0;
+      waiting_q <= '0;
       wait_any_q <= 1'b0;
+      pick_q <= '0;
+      pick_slot_q <= '0;
+      pick_valid_q <= 1'b0;
     end else begin
-      wait_any_q <= |waiting_d;
+      done_q <= done_next;
+      waiting_q <= waiting_next;
+      wait_any_q <= wait_any_next;
+      pick_q <= pick_d;
+      pick_slot_q <= pick_slot_d;
+      pick_valid_q <= wait_any_next | (|done_next);
     end
   end
 
@@ -227,41 +246,44 @@ module sga_merger
     if (!rst_n) begin
       turn_mask_q <= '1;
     end else begin
-      turn_mask_q <= turn_mask_d;
+      turn_mask_q <= pick_above;
     end
   end
+
+  logic window_go;
+
+  assign window_go = pick_valid_q;
 
   // fields of the chosen slot
-  logic [1:0]              pick_cluster;
-  logic [CMD_TAG_BITS-1:0] pick_tag;
-  logic                    pick_chain_end;
-  logic [SLOT_BITS-1:0]    pick_slot;
-  logic [255:0]            pick_store;
+  logic [1:0]                pick_cluster;
+  logic [CMD_TAG_BITS-1:0]   pick_tag;
+  logic                      pick_chain_end;
+  logic [4:0]                pick_len;
+  logic [CHANNELS-1:0][63:0] pick_store;
 
-  always_comb begin
-    pick_cluster = '0;
-    pick_tag = '0;
-    pick_chain_end = 1'b0;
-    pick_slot = '0;
-    pick_store = '0;
-    for (int s = 0; s < WINDOW_SLOTS; s++) begin
-      pick_cluster = pick_cluster | ({2{pick[s]}} & slot_cluster[s]);
-      pick_tag = pick_tag | ({CMD_TAG_BITS{pick[s]}} & slot_tag[s]);
-      pick_chain_end = pick_chain_end | (pick[s] & slot_chain_end[s]);
-      pick_slot = pick_slot | ({SLOT_BITS{pick[s]}} & SLOT_BITS'(s));
-      pick_store = pick_store | ({256{pick[s]}} & slot_store[s]);
-    end
+  assign pick_cluster = slot_cluster[pick_slot_q];
+  assign pick_tag = slot_tag[pick_slot_q];
+  assign pick_chain_end = slot_chain_end[pick_slot_q];
+  assign pick_len = slot_len[pick_slot_q];
+  assign pick_store = slot_store[pick_slot_q];
+
+  // rotation into push order
+  // The store holds the window's bytes at their addresses modulo 32, so push
+  // byte i is store byte (i + 8 * base + offset) mod 32.
+  logic [5:0][255:0] rotate_stage;
+  logic [31:0]       byte_keep;
+  logic [255:0]      window_data;
+
+  assign rotate_stage[0] = pick_store;
+
+  for (genvar k = 0; k < 5; k++) begin : g_rotate
+    assign rotate_stage[k+1] = rotate_q[k] ? {rotate_stage[k][8*(2**k)-1:0], rotate_stage[k][255:8*(2**k)]} : rotate_stage[k];
   end
 
-  // words arriving for the chosen slot join its store
-  logic [CHANNELS-1:0] bypass;
-  logic [255:0]        window_data;
-
   always_comb begin
-    window_data = pick_store;
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      bypass[ch] = |(ret_slot[ch] & new_pick);
-      window_data = window_data | ({256{bypass[ch]}} & aligned[ch]);
+    for (int i = 0; i < 32; i++) begin
+      byte_keep[i] = window_go & (5'(i) <= pick_len);
+      window_data[8*i +: 8] = {8{byte_keep[i]}} & rotate_stage[5][8*i +: 8];
     end
   end
 
@@ -334,8 +356,8 @@ module sga_merger
   end
 
   // push output register
-  // The window fields are zero when no slot is chosen, so they merge with the
-  // acknowledgement by OR. push_op of a window is OP_READ, which is zero.
+  // The window fields are forced to zero when no slot is chosen, so they merge
+  // with the acknowledgement by OR. push_op of a window is OP_READ, which is zero.
   logic                    push_valid_q;
   logic [1:0]              push_cluster_q;
   logic [CMD_TAG_BITS-1:0] push_tag_q;
@@ -356,12 +378,12 @@ module sga_merger
       free_slot_q <= '0;
     end else begin
       push_valid_q <= window_go | ack_go;
-      push_cluster_q <= pick_cluster | out_ack_cluster;
-      push_tag_q <= pick_tag | out_ack_tag;
+      push_cluster_q <= ({2{window_go}} & pick_cluster) | out_ack_cluster;
+      push_tag_q <= ({CMD_TAG_BITS{window_go}} & pick_tag) | out_ack_tag;
       push_op_q <= OP_READ | out_ack_op;
-      push_status_q <= (pick_chain_end ? STATUS_CHAIN_END : STATUS_GOOD) | out_ack_status;
+      push_status_q <= ((window_go & pick_chain_end) ? STATUS_CHAIN_END : STATUS_GOOD) | out_ack_status;
       free_valid_q <= window_go;
-      free_slot_q <= pick_slot;
+      free_slot_q <= pick_slot_q;
     end
   end
 
@@ -405,11 +427,15 @@ module sga_merger
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int ch = 0; ch < CHANNELS; ch++) begin
-        assert (ret_valid[ch] ? ((ret_slot[ch] != '0) && ((ret_slot[ch] & (ret_slot[ch] - 1'b1)) == '0)) : (ret_slot[ch] == '0));
+        assert ((arrive_slot[ch] & (arrive_slot[ch] - 1'b1)) == '0);
       end
-      assert ((pick & (pick - 1'b1)) == '0);
-      assert (window_go == (pick != '0));
-      assert (wait_any_q == (waiting != '0));
+      assert ((pick_q & (pick_q - 1'b1)) == '0);
+      assert (pick_valid_q == (pick_q != '0));
+      assert (!pick_valid_q || pick_q[pick_slot_q]);
+      assert (wait_any_q == (waiting_q != '0));
+      assert ((pick_q & ~(waiting_q | done_q)) == '0);
+      assert ((waiting_q & done_q) == '0);
+      assert (!pick_valid_q || (rotate_q == {slot_base[pick_slot_q], slot_offset[pick_slot_q]}));
       assert (!(win_void_valid && win_alloc_valid && (win_void_slot == win_alloc_slot)));
     end
   end

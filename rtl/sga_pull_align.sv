@@ -86,10 +86,13 @@ module sga_pull_align
   end
 
   // alignment into memory lanes
+  // Word 4 takes only lanes below the offset and word 0 only lanes from it up,
+  // so both share one register and the data is rotated within 32 bytes.
   logic [2:0]   align_offset;
   logic [4:0]   align_len;
   logic [31:0]  window_be;
-  logic [319:0] lane_data;
+  logic [511:0] lane_pair;
+  logic [255:0] lane_data;
   logic [39:0]  lane_be;
   logic [2:0]   align_words;
 
@@ -107,7 +110,8 @@ module sga_pull_align
     end
   end
 
-  assign lane_data = {64'd0, pull_data_q} << {align_offset, 3'b000};
+  assign lane_pair = {pull_data_q, pull_data_q} << {align_offset, 3'b000};
+  assign lane_data = lane_pair[511:256];
   assign lane_be = {8'd0, window_be} << align_offset;
   assign align_words = 3'(({3'b000, align_offset} + {1'b0, align_len}) >> 3) + 3'd1;
 
@@ -122,7 +126,7 @@ module sga_pull_align
       .gclk    (slot_clk)
     );
 
-    logic [319:0] slot_data_q;
+    logic [255:0] slot_data_q;
     logic [39:0]  slot_be_q;
 
     always_ff @(posedge slot_clk) begin
@@ -130,7 +134,7 @@ module sga_pull_align
       slot_be_q <= lane_be;
     end
 
-    assign wslot_data[c] = slot_data_q;
+    assign wslot_data[c] = {slot_data_q[63:0], slot_data_q};
     assign wslot_be[c] = slot_be_q;
   end
 

@@ -9,10 +9,9 @@ module sga_rsp_xbar
   input  logic [CHANNELS-1:0][TAG_BITS-1:0]     rsp_tag,
   input  logic [CHANNELS-1:0][63:0]             rsp_data,
 
-  output logic [CHANNELS-1:0]                   ret_valid,
-  output logic [CHANNELS-1:0][WINDOW_SLOTS-1:0] ret_slot,
-  output logic [CHANNELS-1:0][4:0]              ret_word,
-  output logic [CHANNELS-1:0][63:0]             ret_data,
+  output logic [CHANNELS-1:0][WINDOW_SLOTS-1:0] arrive_slot,
+  output logic [CHANNELS-1:0][4:0]              arrive_word,
+  output logic [CHANNELS-1:0][63:0]             arrive_data,
 
   output logic [CHANNELS-1:0]                   dret_valid,
   output logic [CHANNELS-1:0]                   dret_slot,
@@ -20,77 +19,62 @@ module sga_rsp_xbar
   output logic [CHANNELS-1:0][63:0]             dret_data
 );
 
-  logic [CHANNELS-1:0]                   window_valid_q;
-  logic [CHANNELS-1:0][WINDOW_SLOTS-1:0] window_slot_q;
-  logic [CHANNELS-1:0]                   dma_valid_q;
-  logic [CHANNELS-1:0][4:0]              window_word_q;
-  logic [CHANNELS-1:0][3:0]              tag_low_q;
-  logic [CHANNELS-1:0][63:0]             data_q;
-
-  // tag decode ahead of the return register
-  logic [CHANNELS-1:0]                   window_valid_d;
-  logic [CHANNELS-1:0][WINDOW_SLOTS-1:0] window_slot_d;
-  logic [CHANNELS-1:0]                   dma_valid_d;
-  logic [CHANNELS-1:0][4:0]              window_word_d;
+  // window words, decoded for the merger's slot stores
+  // The merger registers window words in its own stores at the edge at which
+  // the return register would take them, so they pass here without a register.
+  logic [CHANNELS-1:0] window_valid;
+  logic [CHANNELS-1:0] dma_valid;
 
   always_comb begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
-      window_valid_d[ch] = rsp_valid[ch] & ~rsp_tag[ch][7];
-      dma_valid_d[ch] = rsp_valid[ch] & rsp_tag[ch][7];
+      window_valid[ch] = rsp_valid[ch] & ~rsp_tag[ch][7];
+      dma_valid[ch] = rsp_valid[ch] & rsp_tag[ch][7];
       for (int s = 0; s < WINDOW_SLOTS; s++) begin
-        window_slot_d[ch][s] = window_valid_d[ch] & (rsp_tag[ch][6:3] == 4'(s));
+        arrive_slot[ch][s] = window_valid[ch] & (rsp_tag[ch][6:3] == 4'(s));
       end
       for (int k = 0; k < 5; k++) begin
-        window_word_d[ch][k] = (rsp_tag[ch][2:0] == 3'(k));
+        arrive_word[ch][k] = (rsp_tag[ch][2:0] == 3'(k));
       end
     end
   end
 
-  // top return register, valid and slot
+  assign arrive_data = rsp_data;
+
+  // top return register, dma words
+  logic [CHANNELS-1:0]            dma_valid_q;
+  logic [CHANNELS-1:0][3:0]       tag_low_q;
+  logic [CHANNELS-1:0][63:0]      data_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_valid_q <= '0;
-      window_slot_q <= '0;
       dma_valid_q <= '0;
     end else begin
-      window_valid_q <= window_valid_d;
-      window_slot_q <= window_slot_d;
-      dma_valid_q <= dma_valid_d;
+      dma_valid_q <= dma_valid;
     end
   end
 
-  // top return register, word and data
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
-    logic data_clk;
+    logic        data_clk;
+    logic [3:0]  tag_q;
+    logic [63:0] word_data_q;
 
     sga_clock_gate u_data_gate (
       .clk     (clk),
-      .en      (rsp_valid[ch]),
+      .en      (dma_valid[ch]),
       .test_en (test_mode),
       .gclk    (data_clk)
     );
 
-    logic [4:0]  word_q;
-    logic [3:0]  tag_q;
-    logic [63:0] word_data_q;
-
     always_ff @(posedge data_clk) begin
-      word_q <= window_word_d[ch];
       tag_q <= rsp_tag[ch][3:0];
       word_data_q <= rsp_data[ch];
     end
 
-    assign window_word_q[ch] = word_q;
     assign tag_low_q[ch] = tag_q;
     assign data_q[ch] = word_data_q;
   end
 
-  // routing
-  assign ret_valid = window_valid_q;
-  assign ret_slot = window_slot_q;
-  assign ret_word = window_word_q;
-  assign ret_data = data_q;
-
+  // dma routing
   always_comb begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
       dret_slot[ch] = tag_low_q[ch][3];

@@ -479,10 +479,9 @@ module sga_top
   assign scan_out[7:4] = 4'b0000;
 
   // return path
-  logic [CHANNELS-1:0]                   ret_valid;
-  logic [CHANNELS-1:0][WINDOW_SLOTS-1:0] ret_slot;
-  logic [CHANNELS-1:0][4:0]              ret_word;
-  logic [CHANNELS-1:0][63:0]             ret_data;
+  logic [CHANNELS-1:0][WINDOW_SLOTS-1:0] arrive_slot;
+  logic [CHANNELS-1:0][4:0]              arrive_word;
+  logic [CHANNELS-1:0][63:0]             arrive_data;
   logic [CHANNELS-1:0]                   dret_valid;
   logic [CHANNELS-1:0]                   dret_slot;
   logic [CHANNELS-1:0][2:0]              dret_word;
@@ -496,10 +495,9 @@ module sga_top
     .rsp_valid(rsp_valid),
     .rsp_tag(rsp_tag),
     .rsp_data(rsp_data),
-    .ret_valid(ret_valid),
-    .ret_slot(ret_slot),
-    .ret_word(ret_word),
-    .ret_data(ret_data),
+    .arrive_slot(arrive_slot),
+    .arrive_word(arrive_word),
+    .arrive_data(arrive_data),
     .dret_valid(dret_valid),
     .dret_slot(dret_slot),
     .dret_word(dret_word),
@@ -522,10 +520,9 @@ module sga_top
     .win_void_count(win_void_count),
     .win_free_valid(win_free_valid),
     .win_free_slot(win_free_slot),
-    .ret_valid(ret_valid),
-    .ret_slot(ret_slot),
-    .ret_word(ret_word),
-    .ret_data(ret_data),
+    .arrive_slot(arrive_slot),
+    .arrive_word(arrive_word),
+    .arrive_data(arrive_data),
     .ack_valid(ack_valid),
     .ack_ready(ack_ready),
     .ack_cluster(ack_cluster),
