@@ -174,6 +174,8 @@ sga_cmd_ingress
 
 One per cluster. Input register at edge 1, then a 4-entry FIFO with a bypass when empty. The head is offered to the splitter in cycle 1.
 
+The FIFO is a ring with one-hot pointers. An entry is written only from the input register, so the splitter's pop, which is known late in cycle 1, reaches only the entry clock enables and the pointer and count registers. The next count, input valid and ``cmd_ready`` are computed for both answers of the splitter and selected by ``head_pop`` at the end. The ingress also gives the head's number of words in each channel, so that the splitter's room check does not start from the offset and length.
+
 .. list-table::
    :header-rows: 1
 
@@ -189,6 +191,9 @@ One per cluster. Input register at edge 1, then a 4-entry FIFO with a bypass whe
    * - ``head_valid``, ``head_op``, ``head_tag``, ``head_cell``, ``head_offset``, ``head_len``, ``head_link``
      - out
      - the oldest command
+   * - ``head_need[ch]``
+     - out
+     - words of the head's window in channel ``ch`` (0 to 2), whatever its op
    * - ``head_pop``
      - in
      - the splitter takes the head
@@ -201,13 +206,35 @@ sga_splitter, sga_link_mem, sga_req_xbar
 
 The splitter takes one command or one loaded write slot per cycle, in cycle 1 for a command. It chooses among the ingress heads oldest-first (by arrival cycle at the head) with a round-robin tie-break, skipping an ingress whose head cannot be queued now. A read needs a free window slot and room for all its headers in its cluster's queues. A write needs its cluster's write slot free. In cycle 1 the chosen command's cell goes to the link macro, which takes it at edge 2.
 
+The choice is built so that the link macro's address and enables come late only through the room check. For each cluster and channel, two flags say whether the queue has room for one or for two more words after the entries of the previous cycle (``voq_used`` plus ``s2_need``). Each head's ``head_need`` is compared with these flags, and the result gives the head's eligibility. The age and round-robin order of the four heads comes from registers only (head ``j`` goes before head ``c`` when it is older, or of equal age and nearer the round-robin pointer), so the choice is one and-or after eligibility. A loaded write slot, which goes ahead of commands, blocks the command only at the last gate. The macro enables (``link_men``, one per macro) and ``link_read`` and ``link_write`` come from each head's own decoded op and cell parity, and the address is an and-or of the heads' cells.
+
 At edge 2 the splitter registers the command. In cycle 2 it computes the word headers, and at edge 3 all of them enter the cluster's virtual output queues, first-cell headers complete and next-cell headers marked waiting. The link entry is registered at edge 3. In cycle 3 the waiting headers of that window are filled with ``next``, or voided when ``end`` is set; the fill is written at edge 4. A voided header retires without a channel access.
 
-A write command takes its cluster's write slot at edge 2 and sends the pull request, registered at the north edge, at edge 3. The link entry of the write's cell is kept in the slot. When the merger reports the slot loaded, the splitter queues the write's headers, with their addresses known, in a cycle in which it takes no command, and sends the acknowledgement.
+A write command takes its cluster's write slot at edge 2 and sends the pull request, registered at the north edge, at edge 3. The link entry of the write's cell, and the write's words per channel, are kept in the slot. When the merger reports the slot loaded, the splitter queues the write's headers, with their addresses known, in a cycle in which it takes no command, and sends the acknowledgement.
 
-The crossbar keeps a virtual output queue for each cluster and for DMA, per channel. Each entry holds a write flag, address, byte enables, tag, waiting and void flags, the source (cluster or DMA and word), and the stamp. All entries queued in one cycle by one source share a stamp. When the splitter and the DMA port queue in the same cycle, a round-robin pointer gives one of them the lower stamp. In cycle 3 and after, each channel looks at the five queue heads. If the oldest head is waiting, the channel grants nothing in that cycle. Otherwise it grants the oldest head if it has a credit. A granted read enters the top request register at the next edge. A granted write enters its header there at the next edge, together with its source held one-hot (cluster and word, or DMA word), and its data and byte enables are taken from the merger's write slot or the DMA data buffer through that source in the following cycle, when the request becomes valid. The channel grants nothing in that following cycle, so requests reach each channel in grant order, reads keep their latency, and a channel takes at most one write every two cycles. A void head is removed without a request or a credit, also in that cycle.
+.. list-table:: Splitter to crossbar
+   :header-rows: 1
 
-Each channel keeps a registered age matrix of its five heads, one bit per pair, so that the grant needs no stamp compare. The bit is updated at every edge from the heads of the next cycle: a head replaced by a newly queued entry is younger than every head already queued, two new heads of one cycle are ordered by the round-robin pointer of the stamps, and for a source that pops, the stamp of the entry behind its head is compared with the other head, which the queue provides ahead of the pop.
+   * - signal
+     - meaning
+   * - ``enq_need[c][ch]``
+     - registered; headers of cluster ``c`` that enter channel ``ch``'s queue at this edge (0 to 2). At most one cluster is non-zero in a cycle.
+   * - ``enq_valid``, ``enq_cluster``
+     - the splitter queues in this cycle, and for which cluster
+   * - ``enq_header[ch][h]``
+     - the headers, word ``ch - offset[4:3]`` first and word 4 second
+   * - ``fill_valid``, ``fill_cell``, ``fill_void``
+     - the link entry for the headers that were queued waiting at the previous edge
+   * - ``voq_used[c][ch]`` (crossbar to splitter)
+     - registered; entries of cluster ``c`` queued for channel ``ch`` (0 to 4)
+
+The crossbar keeps a virtual output queue for each cluster and for DMA, per channel. Each entry holds a write flag, address, tag, waiting and void flags, and the source (cluster and word of the window, or DMA word). A channel grants strictly in arrival order, so the four cluster queues of one channel are held in one 16-entry FIFO in arrival order, and each cluster's share is counted separately in ``voq_used`` for the splitter's room check. The splitter queues at most two headers per channel a cycle, and they always land in entries of opposite parity, so even entries are written only from one header bus and odd ones from the other.
+
+The DMA queue of a channel holds the two words of one cell (``ch`` and ``ch + 4``) and a count of the cluster entries that were queued before the cell. The count is taken when the cell is queued and falls with each cluster entry that leaves, and the DMA words are at the front when it is zero. When the splitter and the DMA port queue in the same cycle, a round-robin pointer decides which of them goes first, and every channel counts the splitter's entries of that cycle alike, so all channels see the pair in the same order. This is the stamp order of the specification, kept as positions instead of numbers, so no stamp is stored or compared.
+
+In cycle 3 and after, each channel looks at its front entry. If the front entry is void, the channel removes it and grants nothing else in that cycle. If it is waiting, the channel grants nothing. Otherwise it grants the front entry if it has a credit. A granted read enters the top request register at the next edge. A granted write enters its header there at the next edge, and its data and byte enables are taken from the merger's write slot or the DMA data buffer in the following cycle, when the request becomes valid. The channel grants nothing in that following cycle, so requests reach each channel in grant order, reads keep their latency, and a channel takes at most one write every two cycles.
+
+The write data is selected once for each pair of channels whose ports face each other across the spine (0 and 1, 2 and 3), from the 20 words of the four write slots and the four DMA words of the pair. The select holds the granted source one-hot, and the pair's channels use it in alternate cycles: a free-running phase bit lets even channels grant a write only in even cycles and odd channels only in odd ones. A write at the front in the other phase waits one cycle, during which the channel grants nothing. A read at the front never waits for the phase.
 
 Write data to the crossbar:
 

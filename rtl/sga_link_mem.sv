@@ -3,6 +3,7 @@ module sga_link_mem (
   input  logic        rst_n,
   input  logic        test_mode,
 
+  input  logic [1:0]  men,
   input  logic        read,
   input  logic        write,
   input  logic [9:0]  lookup_cell,
@@ -19,7 +20,6 @@ module sga_link_mem (
   output logic [15:0] bist_dout
 );
 
-  logic [1:0]  bank_men;
   logic [15:0] bank_dout [2];
   logic        read_q;
   logic        bank_q;
@@ -28,14 +28,11 @@ module sga_link_mem (
   logic [10:0] bank_entry_q [2];
   logic        entry_gclk;
 
-  // one macro per cell parity
-  assign bank_men[0] = (read | write) & ~lookup_cell[0];
-  assign bank_men[1] = (read | write) & lookup_cell[0];
-
+  // one macro per cell parity, enabled by the splitter per macro
   for (genvar b = 0; b < 2; b++) begin : g_bank
     sga_sram_512x16 u_sram (
       .clk(clk),
-      .men(bank_men[b]),
+      .men(men[b]),
       .wen(write),
       .ren(read),
       .addr(lookup_cell[9:1]),

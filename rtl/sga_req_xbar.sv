@@ -9,7 +9,7 @@ module sga_req_xbar
 
   input  logic                                      enq_valid,
   input  logic [1:0]                                enq_cluster,
-  input  logic [CHANNELS-1:0][1:0]                  enq_count,
+  input  logic [CLUSTERS-1:0][CHANNELS-1:0][1:0]    enq_need,
   input  logic [CHANNELS-1:0][1:0][HEADER_BITS-1:0] enq_header,
   input  logic                                      fill_valid,
   input  logic [9:0]                                fill_cell,
@@ -41,7 +41,11 @@ module sga_req_xbar
 
   localparam int SOURCES = CLUSTERS + 1;
   localparam int DMA = CLUSTERS;
-  localparam int ENTRY_BITS = STAMP_BITS + HEADER_BITS;
+  localparam int QUEUE_DEPTH = CLUSTERS * VOQ_DEPTH;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam int ENTRY_BITS = HEADER_BITS + 2;
+  localparam int PAIRS = CHANNELS / 2;
+  localparam int PAIR_SOURCES = CLUSTERS * 5 + 4;
 
   // entry fields
   localparam int WRITE = 20;
@@ -49,99 +53,109 @@ module sga_req_xbar
   localparam int VOID = 18;
   localparam int ADDR_LOW = 7;
   localparam int SLOT_LOW = 3;
-  localparam int STAMP_LOW = HEADER_BITS;
 
-  logic [SOURCES-1:0][CHANNELS-1:0]                 head_valid;
-  logic [SOURCES-1:0][CHANNELS-1:0][ENTRY_BITS-1:0] head;
-  logic [CLUSTERS-1:0][CHANNELS-1:0][2:0]           used;
-  logic [SOURCES-1:0][CHANNELS-1:0]                 pop;
-  logic [SOURCES-1:0][CHANNELS-1:0][STAMP_BITS-1:0] second_stamp;
+  logic [SOURCES-1:0][CHANNELS-1:0]       pop;
+  logic [CHANNELS-1:0]                    queue_valid;
+  logic [CHANNELS-1:0][ENTRY_BITS-1:0]    queue_head;
+  logic [CHANNELS-1:0][QUEUE_BITS-1:0]    queue_count;
+  logic [CHANNELS-1:0][1:0]               split_count;
+  logic [CHANNELS-1:0]                    queue_pop;
+  logic [CLUSTERS-1:0][CHANNELS-1:0][2:0] used;
 
-  // stamps, one per source and enqueue cycle
-  // when both sources enqueue together the pointer decides which takes the lower stamp
-  logic [STAMP_BITS-1:0] stamp;
-  logic                  dma_first;
-  logic                  dma_fire;
-  logic                  both_fire;
-  logic [STAMP_BITS-1:0] splitter_stamp;
-  logic [STAMP_BITS-1:0] dma_stamp;
+  // arrival order of the splitter and the dma port
+  // When both enqueue together, the pointer decides which goes first, in every channel alike.
+  logic dma_first;
+  logic dma_fire;
+  logic both_fire;
+  logic dma_leads;
 
   assign dma_fire = dma_enq_valid & dma_enq_ready;
   assign both_fire = enq_valid & dma_fire;
-  assign splitter_stamp = stamp + STAMP_BITS'(both_fire && dma_first);
-  assign dma_stamp = stamp + STAMP_BITS'(both_fire && !dma_first);
+  assign dma_leads = dma_first | ~enq_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stamp <= '0;
       dma_first <= 1'b0;
     end else begin
-      stamp <= stamp + STAMP_BITS'(enq_valid) + STAMP_BITS'(dma_fire);
       if (both_fire) begin
         dma_first <= ~dma_first;
       end
       for (int ch = 0; ch < CHANNELS; ch++) begin
-        for (int s = 0; s < SOURCES; s++) begin
-          if (head_valid[s][ch]) begin
-            assert (STAMP_BITS'(stamp - head[s][ch][STAMP_LOW +: STAMP_BITS]) != '0);
-            assert (STAMP_BITS'(stamp - head[s][ch][STAMP_LOW +: STAMP_BITS]) <= STAMP_BITS'(1 << (STAMP_BITS - 1)));
-          end
+        assert ($countones({enq_need[3][ch] != 2'd0, enq_need[2][ch] != 2'd0,
+                            enq_need[1][ch] != 2'd0, enq_need[0][ch] != 2'd0}) <= 1);
+      end
+    end
+  end
+
+  // virtual output queues
+  // A channel serves its entries strictly in arrival order, so the four cluster queues of one
+  // channel share one FIFO. Each cluster's share is still counted alone for the splitter.
+  for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_queue
+    logic [ENTRY_BITS-1:0] push_entry [2];
+
+    always_comb begin
+      split_count[ch] = '0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        split_count[ch] = split_count[ch] | enq_need[c][ch];
+      end
+    end
+
+    assign push_entry[0] = {enq_cluster, enq_header[ch][0]};
+    assign push_entry[1] = {enq_cluster, enq_header[ch][1]};
+
+    sga_voq #(
+      .DEPTH(QUEUE_DEPTH),
+      .WIDTH(ENTRY_BITS)
+    ) u_voq (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_mode(test_mode),
+      .push_count(split_count[ch]),
+      .push_entry(push_entry),
+      .pop(queue_pop[ch]),
+      .fill_valid(fill_valid),
+      .fill_cell(fill_cell),
+      .fill_void(fill_void),
+      .head_valid(queue_valid[ch]),
+      .head(queue_head[ch]),
+      .count(queue_count[ch])
+    );
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      used <= '0;
+    end else begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+          used[c][ch] <= used[c][ch] + {1'b0, enq_need[c][ch]} - {2'b00, pop[c][ch]};
+          assert ({1'b0, used[c][ch]} + {2'b00, enq_need[c][ch]} - {3'b000, pop[c][ch]} <= 4'(VOQ_DEPTH));
         end
       end
     end
   end
 
-  // virtual output queues, five sources by four channels
-
-  for (genvar s = 0; s < CLUSTERS; s++) begin : g_cluster
-    for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
-      logic [1:0]            push_count;
-      logic [ENTRY_BITS-1:0] push_entry [2];
-
-      assign push_count = (enq_valid && enq_cluster == 2'(s)) ? enq_count[ch] : 2'd0;
-      assign push_entry[0] = {splitter_stamp, enq_header[ch][0]};
-      assign push_entry[1] = {splitter_stamp, enq_header[ch][1]};
-
-      sga_voq #(
-        .DEPTH(VOQ_DEPTH),
-        .WIDTH(ENTRY_BITS),
-        .STAMP_BITS(STAMP_BITS)
-      ) u_voq (
-        .clk(clk),
-        .rst_n(rst_n),
-        .test_mode(test_mode),
-        .push_count(push_count),
-        .push_entry(push_entry),
-        .pop(pop[s][ch]),
-        .fill_valid(fill_valid),
-        .fill_cell(fill_cell),
-        .fill_void(fill_void),
-        .head_valid(head_valid[s][ch]),
-        .head(head[s][ch]),
-        .second_stamp(second_stamp[s][ch]),
-        .used(used[s][ch])
-      );
-
-      assign voq_used[s][ch] = used[s][ch];
-    end
-  end
+  assign voq_used = used;
 
   // dma queues
   // A cell puts words ch and ch + 4 into the queue of channel ch, and a new cell is taken only
   // when every queue is empty, so the two entries of each queue share one cell header.
-  logic                            dma_write;
-  logic [9:0]                      dma_cell;
-  logic                            dma_slot;
-  logic [STAMP_BITS-1:0]           dma_cell_stamp;
+  // ahead counts the cluster entries that were queued before the cell in each channel.
+  logic                                   dma_write;
+  logic [9:0]                             dma_cell;
+  logic                                   dma_slot;
   logic [CHANNELS-1:0][DMA_VOQ_DEPTH-1:0] dma_pending;
-  logic [511:0]                    dma_data;
-  logic                            dma_header_gclk;
-  logic                            dma_data_gclk;
-  logic                            dma_empty;
+  logic [CHANNELS-1:0][QUEUE_BITS-1:0]    ahead;
+  logic [CHANNELS-1:0]                    dma_front;
+  logic [511:0]                           dma_data;
+  logic                                   dma_header_gclk;
+  logic                                   dma_data_gclk;
+  logic                                   dma_empty;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dma_pending <= '0;
+      ahead <= '0;
     end else begin
       for (int ch = 0; ch < CHANNELS; ch++) begin
         if (dma_fire) begin
@@ -149,6 +163,12 @@ module sga_req_xbar
         end else if (pop[DMA][ch]) begin
           dma_pending[ch] <= {dma_pending[ch][1] & dma_pending[ch][0], 1'b0};
         end
+        if (dma_fire) begin
+          ahead[ch] <= queue_count[ch] - QUEUE_BITS'(queue_pop[ch]) + (dma_leads ? '0 : QUEUE_BITS'(split_count[ch]));
+        end else if (queue_pop[ch] && ahead[ch] != '0) begin
+          ahead[ch] <= ahead[ch] - 1'b1;
+        end
+        assert (!(dma_pending[ch] != '0 && ahead[ch] > queue_count[ch]));
       end
     end
   end
@@ -164,16 +184,10 @@ module sga_req_xbar
     dma_write <= dma_enq_write;
     dma_cell <= dma_enq_cell;
     dma_slot <= dma_enq_slot;
-    dma_cell_stamp <= dma_stamp;
   end
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_dma
-    logic high;
-
-    assign high = ~dma_pending[ch][0];
-    assign head_valid[DMA][ch] = |dma_pending[ch];
-    assign head[DMA][ch] = {dma_cell_stamp, dma_write, 2'b00, dma_cell, high, 3'b000, dma_slot, high, 2'(ch)};
-    assign second_stamp[DMA][ch] = dma_cell_stamp;
+    assign dma_front[ch] = (dma_pending[ch] != '0) & (ahead[ch] == '0);
   end
 
   assign dma_empty = dma_pending == '0;
@@ -213,168 +227,89 @@ module sga_req_xbar
     end
   end
 
-  // stamps compare modulo 2^STAMP_BITS
-  function automatic logic stamp_older(input logic [STAMP_BITS-1:0] first, input logic [STAMP_BITS-1:0] second);
-    logic [STAMP_BITS-1:0] difference;
-    difference = first - second;
-    return difference[STAMP_BITS-1];
-  endfunction
+  // write phase
+  // The two channels of a pair share one write data select. Even channels grant writes in
+  // even phases and odd channels in odd ones, so their data cycles never meet.
+  logic phase;
 
-  // heads of the next cycle, per source and channel
-  // a head that is replaced by a newly queued entry is younger than every head already queued
-  logic [SOURCES-1:0][CHANNELS-1:0]                 new_head;
-  logic [SOURCES-1:0][CHANNELS-1:0][STAMP_BITS-1:0] head_stamp;
-
-  always_comb begin
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      for (int s = 0; s < CLUSTERS; s++) begin
-        new_head[s][ch] = enq_valid & (enq_cluster == 2'(s)) & (enq_count[ch] != 2'd0)
-                        & ((used[s][ch] == 3'd0) | ((used[s][ch] == 3'd1) & pop[s][ch]));
-      end
-      new_head[DMA][ch] = dma_fire;
-      for (int s = 0; s < SOURCES; s++) begin
-        head_stamp[s][ch] = head[s][ch][STAMP_LOW +: STAMP_BITS];
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= ~phase;
     end
   end
 
-  // oldest first per channel, from a registered age matrix of the five heads
-  logic [SOURCES-1:0][CHANNELS-1:0] grant;
+  logic [CHANNELS-1:0]                   grant_write;
+  logic [CHANNELS-1:0]                   stage;
+  logic [CHANNELS-1:0][PAIR_SOURCES-1:0] granted_source;
 
+  // oldest first per channel: the queue head, unless the dma cell was queued before it
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_grant
-    logic [SOURCES-1:0]               live;
-    logic [SOURCES-1:0]               oldest;
-    logic [SOURCES-1:0]               waiting;
-    logic [SOURCES-1:0]               retire;
-    logic [SOURCES-1:0][SOURCES-1:0]  older;
-    logic [SOURCES-1:0][SOURCES-1:0]  older_q;
-    logic [SOURCES-1:0][SOURCES-1:0]  older_next;
-    logic                             stalled;
-    logic                             credit_ok;
-    logic                             stage_q;
-    logic                             granted_write;
-    logic [ENTRY_BITS-1:0]            granted;
-    logic [7:0]                       granted_tag;
-    logic [CLUSTERS-1:0][4:0]         granted_word;
-    logic [1:0]                       granted_dma_word;
-    logic [CLUSTERS-1:0][4:0]         source_q;
-    logic [1:0]                       dma_source_q;
-    logic [63:0]                      write_data;
-    logic [7:0]                       write_be;
-    logic                             header_gclk;
-    logic                             source_gclk;
-    logic                             data_gclk;
-    logic                             valid_q;
-    logic                             write_q;
-    logic [10:0]                      addr_q;
-    logic [63:0]                      data_q;
-    logic [7:0]                       be_q;
-    logic [7:0]                       tag_q;
+    logic [HEADER_BITS-1:0] dma_head;
+    logic [HEADER_BITS-1:0] front;
+    logic [1:0]             front_cluster;
+    logic                   queued;
+    logic                   retire;
+    logic                   write_turn;
+    logic                   credit_ok;
+    logic                   stage_q;
+    logic [7:0]             granted_tag;
+    logic                   header_gclk;
+    logic                   valid_q;
+    logic                   write_q;
+    logic [10:0]            addr_q;
+    logic [7:0]             tag_q;
 
-    // older[s][t] is 1 when head s entered the queues before head t
-    always_comb begin
-      for (int s = 0; s < SOURCES; s++) begin
-        live[s] = head_valid[s][ch] & ~head[s][ch][VOID];
-        waiting[s] = head_valid[s][ch] & head[s][ch][WAITING];
-        retire[s] = head_valid[s][ch] & head[s][ch][VOID];
-        for (int t = 0; t < SOURCES; t++) begin
-          if (s < t) begin
-            older[s][t] = older_q[s][t];
-          end else if (s > t) begin
-            older[s][t] = ~older_q[t][s];
-          end else begin
-            older[s][t] = 1'b0;
-          end
-        end
-      end
-      for (int s = 0; s < SOURCES; s++) begin
-        oldest[s] = live[s];
-        for (int t = 0; t < SOURCES; t++) begin
-          if (t != s && live[t] && !older[s][t]) begin
-            oldest[s] = 1'b0;
-          end
-        end
-      end
-    end
+    assign dma_head = {dma_write, 2'b00, dma_cell, ~dma_pending[ch][0], 3'b000, dma_slot, ~dma_pending[ch][0], 2'(ch)};
+    assign front = dma_front[ch] ? dma_head : queue_head[ch][HEADER_BITS-1:0];
+    assign front_cluster = queue_head[ch][HEADER_BITS +: 2];
+    assign queued = queue_valid[ch] | dma_front[ch];
 
-    assign stalled = |(oldest & waiting);
+    // A void head at the front retires without a request or a credit, and nothing else is granted.
+    // A write takes its data in the cycle after its grant, and the channel grants nothing then.
     assign credit_ok = credit[ch] != '0;
+    assign write_turn = phase == 1'(ch % 2);
+    assign retire = queued & front[VOID];
+    assign grant_any[ch] = queued & ~front[VOID] & ~front[WAITING] & credit_ok & ~stage_q &
+                           (~front[WRITE] | write_turn);
+    assign grant_write[ch] = grant_any[ch] & front[WRITE];
+    assign queue_pop[ch] = ~dma_front[ch] & queue_valid[ch] & (retire | grant_any[ch]);
+    assign stage[ch] = stage_q;
 
-    // a write takes its data in the cycle after its grant, and the channel grants nothing then
     always_comb begin
-      for (int s = 0; s < SOURCES; s++) begin
-        grant[s][ch] = oldest[s] & ~stalled & credit_ok & ~stage_q;
-        pop[s][ch] = grant[s][ch] | retire[s];
+      for (int c = 0; c < CLUSTERS; c++) begin
+        pop[c][ch] = queue_pop[ch] & (front_cluster == 2'(c));
       end
+      pop[DMA][ch] = dma_front[ch] & grant_any[ch];
     end
 
-    assign grant_any[ch] = |(oldest & ~waiting) & credit_ok & ~stage_q;
-
-    // age matrix update
-    // each pair is compared ahead for every combination of pops, so the grant only selects
-    always_comb begin
-      older_next = older_q;
-      for (int s = 0; s < SOURCES; s++) begin
-        for (int t = s + 1; t < SOURCES; t++) begin
-          if (new_head[s][ch] && new_head[t][ch]) begin
-            older_next[s][t] = (t == DMA) ? ~dma_first : 1'b0;
-          end else if (new_head[s][ch]) begin
-            older_next[s][t] = 1'b0;
-          end else if (new_head[t][ch]) begin
-            older_next[s][t] = 1'b1;
-          end else if (pop[s][ch] && pop[t][ch]) begin
-            older_next[s][t] = stamp_older(second_stamp[s][ch], second_stamp[t][ch]);
-          end else if (pop[s][ch]) begin
-            older_next[s][t] = stamp_older(second_stamp[s][ch], head_stamp[t][ch]);
-          end else if (pop[t][ch]) begin
-            older_next[s][t] = stamp_older(head_stamp[s][ch], second_stamp[t][ch]);
-          end
-        end
-      end
+    always_ff @(posedge clk) begin
+      assert (!(dma_pending[ch] != '0 && !dma_front[ch] && !queue_valid[ch]));
+      assert (!(dma_front[ch] && front[VOID]));
+      assert (!(stage_q && grant_any[ch]));
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        older_q <= '0;
+    // write source: cluster and word of the window, or dma word ch or ch + 4
+    always_comb begin
+      granted_source[ch] = '0;
+      if (dma_front[ch]) begin
+        granted_source[ch][CLUSTERS * 5 + 2 * (ch % 2) + 32'(front[2])] = 1'b1;
       end else begin
-        older_q <= older_next;
-        for (int s = 0; s < SOURCES; s++) begin
-          for (int t = s + 1; t < SOURCES; t++) begin
-            if (live[s] && live[t]) begin
-              assert (older_q[s][t] == stamp_older(head_stamp[s][ch], head_stamp[t][ch]));
-            end
-          end
-        end
-        assert ((oldest & (oldest - 1'b1)) == '0);
-        assert (!(stage_q && grant_any[ch]));
+        granted_source[ch][5 * front_cluster + 32'(front[2:0])] = 1'b1;
       end
     end
 
-    // granted header and source
     always_comb begin
-      granted = '0;
       granted_tag = '0;
-      granted_word = '0;
-      for (int s = 0; s < SOURCES; s++) begin
-        if (oldest[s]) begin
-          granted = granted | head[s][ch];
+      if (!front[WRITE]) begin
+        if (dma_front[ch]) begin
+          granted_tag = {4'b1000, front[SLOT_LOW], front[2:0]};
+        end else begin
+          granted_tag = {1'b0, front[SLOT_LOW +: 4], front[2:0]};
         end
-      end
-      for (int s = 0; s < CLUSTERS; s++) begin
-        for (int k = 0; k < 5; k++) begin
-          granted_word[s][k] = oldest[s] & (head[s][ch][2:0] == 3'(k));
-        end
-        if (oldest[s] && !head[s][ch][WRITE]) begin
-          granted_tag = granted_tag | {1'b0, head[s][ch][SLOT_LOW +: 4], head[s][ch][2:0]};
-        end
-      end
-      granted_dma_word = {oldest[DMA] & head[DMA][ch][2], oldest[DMA] & ~head[DMA][ch][2]};
-      if (oldest[DMA] && !head[DMA][ch][WRITE]) begin
-        granted_tag = granted_tag | {4'b1000, head[DMA][ch][SLOT_LOW], head[DMA][ch][2:0]};
       end
     end
-
-    assign granted_write = granted[WRITE];
 
     // top request register beside the channel port
     // a read is valid at the edge after its grant, a write one edge later with its data
@@ -383,8 +318,8 @@ module sga_req_xbar
         valid_q <= 1'b0;
         stage_q <= 1'b0;
       end else begin
-        valid_q <= (grant_any[ch] & ~granted_write) | stage_q;
-        stage_q <= grant_any[ch] & granted_write;
+        valid_q <= (grant_any[ch] & ~front[WRITE]) | stage_q;
+        stage_q <= grant_write[ch];
       end
     end
 
@@ -396,64 +331,79 @@ module sga_req_xbar
     );
 
     always_ff @(posedge header_gclk) begin
-      write_q <= granted_write;
-      addr_q <= granted[ADDR_LOW +: 11];
+      write_q <= front[WRITE];
+      addr_q <= front[ADDR_LOW +: 11];
       tag_q <= granted_tag;
-    end
-
-    sga_clock_gate u_source_gate (
-      .clk(clk),
-      .en(grant_any[ch] & granted_write),
-      .test_en(test_mode),
-      .gclk(source_gclk)
-    );
-
-    always_ff @(posedge source_gclk) begin
-      source_q <= granted_word;
-      dma_source_q <= granted_dma_word;
-    end
-
-    // write data, one flat and-or over the registered source
-    always_comb begin
-      write_data = '0;
-      write_be = '0;
-      for (int s = 0; s < CLUSTERS; s++) begin
-        for (int k = 0; k < 5; k++) begin
-          if (source_q[s][k]) begin
-            write_data = write_data | wslot_data[s][k];
-            write_be = write_be | wslot_be[s][k];
-          end
-        end
-      end
-      if (dma_source_q[0]) begin
-        write_data = write_data | dma_data[64*ch +: 64];
-      end
-      if (dma_source_q[1]) begin
-        write_data = write_data | dma_data[64*(ch+4) +: 64];
-      end
-      if (|dma_source_q) begin
-        write_be = 8'hff;
-      end
-    end
-
-    sga_clock_gate u_data_gate (
-      .clk(clk),
-      .en(stage_q),
-      .test_en(test_mode),
-      .gclk(data_gclk)
-    );
-
-    always_ff @(posedge data_gclk) begin
-      data_q <= write_data;
-      be_q <= write_be;
     end
 
     assign req_valid[ch] = valid_q;
     assign req_write[ch] = write_q;
     assign req_addr[ch] = addr_q;
-    assign req_data[ch] = data_q;
-    assign req_be[ch] = be_q;
     assign req_tag[ch] = tag_q;
+  end
+
+  // write data, one flat and-or per channel pair over the registered source
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    logic                    source_gclk;
+    logic [PAIR_SOURCES-1:0] source_q;
+    logic [63:0]             write_data;
+    logic [7:0]              write_be;
+
+    sga_clock_gate u_source_gate (
+      .clk(clk),
+      .en(grant_write[2*p] | grant_write[2*p+1]),
+      .test_en(test_mode),
+      .gclk(source_gclk)
+    );
+
+    always_ff @(posedge source_gclk) begin
+      source_q <= grant_write[2*p] ? granted_source[2*p] : granted_source[2*p+1];
+    end
+
+    always_comb begin
+      write_data = '0;
+      write_be = '0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        for (int k = 0; k < 5; k++) begin
+          if (source_q[5*c+k]) begin
+            write_data = write_data | wslot_data[c][k];
+            write_be = write_be | wslot_be[c][k];
+          end
+        end
+      end
+      for (int j = 0; j < 4; j++) begin
+        if (source_q[CLUSTERS*5+j]) begin
+          write_data = write_data | dma_data[64*(2*p + j/2 + 4*(j%2)) +: 64];
+          write_be = 8'hff;
+        end
+      end
+    end
+
+    for (genvar h = 0; h < 2; h++) begin : g_channel
+      logic        data_gclk;
+      logic [63:0] data_q;
+      logic [7:0]  be_q;
+
+      sga_clock_gate u_data_gate (
+        .clk(clk),
+        .en(stage[2*p+h]),
+        .test_en(test_mode),
+        .gclk(data_gclk)
+      );
+
+      always_ff @(posedge data_gclk) begin
+        data_q <= write_data;
+        be_q <= write_be;
+      end
+
+      assign req_data[2*p+h] = data_q;
+      assign req_be[2*p+h] = be_q;
+    end
+
+    always_ff @(posedge clk) begin
+      assert (!(grant_write[2*p] && grant_write[2*p+1]));
+      assert (!(stage[2*p] && stage[2*p+1]));
+    end
   end
 
   // words of each cluster's write slot leaving the queues, void ones included
@@ -464,7 +414,7 @@ module sga_req_xbar
     for (int s = 0; s < CLUSTERS; s++) begin
       slot_pops[s] = '0;
       for (int ch = 0; ch < CHANNELS; ch++) begin
-        slot_pops[s] = slot_pops[s] + 3'(pop[s][ch] & head[s][ch][WRITE]);
+        slot_pops[s] = slot_pops[s] + 3'(pop[s][ch] & queue_head[ch][WRITE]);
       end
     end
   end
@@ -484,10 +434,8 @@ module sga_req_xbar
       if (req_valid[ch] || credit[ch] != CREDIT_BITS'(REQ_QUEUE_DEPTH)) begin
         idle = 1'b0;
       end
-      for (int s = 0; s < SOURCES; s++) begin
-        if (head_valid[s][ch]) begin
-          idle = 1'b0;
-        end
+      if (queue_valid[ch] || dma_pending[ch] != '0) begin
+        idle = 1'b0;
       end
     end
   end

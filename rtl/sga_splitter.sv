@@ -14,8 +14,10 @@ module sga_splitter
   input  logic [CLUSTERS-1:0][5:0]                 head_offset,
   input  logic [CLUSTERS-1:0][4:0]                 head_len,
   input  logic [CLUSTERS-1:0][10:0]                head_link,
+  input  logic [CLUSTERS-1:0][CHANNELS-1:0][1:0]   head_need,
   output logic [CLUSTERS-1:0]                      head_pop,
 
+  output logic [1:0]                               link_men,
   output logic                                     link_read,
   output logic                                     link_write,
   output logic [9:0]                               link_cell,
@@ -25,7 +27,7 @@ module sga_splitter
   input  logic [CLUSTERS-1:0][CHANNELS-1:0][2:0]   voq_used,
   output logic                                     enq_valid,
   output logic [1:0]                               enq_cluster,
-  output logic [CHANNELS-1:0][1:0]                 enq_count,
+  output logic [CLUSTERS-1:0][CHANNELS-1:0][1:0]   enq_need,
   output logic [CHANNELS-1:0][1:0][HEADER_BITS-1:0] enq_header,
   output logic                                     fill_valid,
   output logic [9:0]                               fill_cell,
@@ -79,41 +81,6 @@ module sga_splitter
     window_words = 3'(({3'b000, offset} + {1'b0, len}) >> 3) + 3'd1;
   endfunction
 
-  function automatic logic [CHANNELS-1:0][1:0] channel_need(input logic [4:0] offset, input logic [4:0] len);
-    logic [2:0] words;
-    logic [1:0] distance;
-    words = window_words(offset[2:0], len);
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      distance = 2'(ch) - offset[4:3];
-      channel_need[ch] = {1'b0, {1'b0, distance} < words} + {1'b0, (distance == 2'd0) && (words == 3'd5)};
-    end
-  endfunction
-
-  function automatic logic room_for(input logic [CHANNELS-1:0][2:0] used,
-                                    input logic [CHANNELS-1:0][1:0] queued,
-                                    input logic [CHANNELS-1:0][1:0] need);
-    room_for = 1'b1;
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      if ({1'b0, used[ch]} + {2'b00, queued[ch]} + {2'b00, need[ch]} > 4'(VOQ_DEPTH)) begin
-        room_for = 1'b0;
-      end
-    end
-  endfunction
-
-  function automatic logic [CLUSTERS-1:0] round_robin(input logic [CLUSTERS-1:0] request, input logic [1:0] pointer);
-    logic found;
-    logic [1:0] index;
-    round_robin = '0;
-    found = 1'b0;
-    for (int i = 0; i < CLUSTERS; i++) begin
-      index = pointer + 2'(i);
-      if (request[index] && !found) begin
-        round_robin[index] = 1'b1;
-        found = 1'b1;
-      end
-    end
-  endfunction
-
   // registered state
   logic [CLUSTERS-1:0][CLUSTERS-1:0] head_older;
   logic [1:0]                        tie_pointer;
@@ -142,6 +109,7 @@ module sga_splitter
   logic [9:0]                        s2_next;
   logic                              s2_end;
   logic [CLUSTERS-1:0][CHANNELS-1:0][1:0] s2_need;
+  logic [CHANNELS-1:0][1:0]          s2_select_need;
 
   logic                              s3_fill;
   logic [3:0]                        s3_slot;
@@ -155,15 +123,19 @@ module sga_splitter
   logic [2:0]                        ack_count;
 
   // selection, cycle 1
-  logic [CLUSTERS-1:0][CHANNELS-1:0][1:0] head_need;
   logic [CLUSTERS-1:0][CHANNELS-1:0][1:0] slot_need;
+  logic [CLUSTERS-1:0][CHANNELS-1:0] fits_one;
+  logic [CLUSTERS-1:0][CHANNELS-1:0] fits_two;
   logic [CLUSTERS-1:0]               head_read;
   logic [CLUSTERS-1:0]               head_write;
+  logic [CLUSTERS-1:0]               head_link_write;
+  logic [CLUSTERS-1:0]               head_lookup;
   logic [CLUSTERS-1:0]               head_other;
   logic [CLUSTERS-1:0]               head_blocked;
   logic [CLUSTERS-1:0]               head_room;
   logic [CLUSTERS-1:0]               eligible;
-  logic [CLUSTERS-1:0]               candidate;
+  logic [CLUSTERS-1:0][CLUSTERS-1:0] beats;
+  logic [CLUSTERS-1:0]               choice;
   logic [CLUSTERS-1:0]               command_select;
   logic                              command_fire;
   logic [CLUSTERS-1:0]               head_new;
@@ -188,15 +160,40 @@ module sga_splitter
   logic [CHANNELS-1:0][1:0]          select_need;
   logic [1:0]                        select_cluster;
 
+  // room for one or two more words in each queue, after the entries of the previous cycle
+  // The queue occupancy comes from the spine, so only these compares wait for it.
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
-      head_need[c] = channel_need(head_offset[c][4:0], head_len[c]);
-      slot_need[c] = channel_need(slot_offset[c][4:0], slot_len[c]);
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        fits_one[c][ch] = {1'b0, voq_used[c][ch]} + {2'b00, s2_need[c][ch]} < 4'(VOQ_DEPTH);
+        fits_two[c][ch] = {1'b0, voq_used[c][ch]} + {2'b00, s2_need[c][ch]} < 4'(VOQ_DEPTH - 1);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      head_room[c] = 1'b1;
+      slot_room[c] = 1'b1;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if ((head_need[c][ch][0] && !fits_one[c][ch]) || (head_need[c][ch][1] && !fits_two[c][ch])) begin
+          head_room[c] = 1'b0;
+        end
+        if ((slot_need[c][ch][0] && !fits_one[c][ch]) || (slot_need[c][ch][1] && !fits_two[c][ch])) begin
+          slot_room[c] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) begin
       head_read[c] = head_op[c] == OP_READ;
       head_write[c] = head_op[c] == OP_WRITE;
+      head_link_write[c] = head_op[c] == OP_LINK_WRITE;
+      head_lookup[c] = head_read[c] | head_write[c] | (head_op[c] == OP_LINK_READ);
       head_other[c] = ~head_read[c] & ~head_write[c];
       head_blocked[c] = (slot_state[c] == SLOT_PULL) | (slot_state[c] == SLOT_LOADED);
-      head_room[c] = room_for(voq_used[c], s2_need[c], head_need[c]);
       slot_loaded[c] = slot_state[c] == SLOT_LOADED;
     end
   end
@@ -234,42 +231,53 @@ module sga_splitter
     end
   end
 
-  // room is found for every loaded slot at once, ahead of the choice
-  always_comb begin
-    for (int c = 0; c < CLUSTERS; c++) begin
-      slot_room[c] = room_for(voq_used[c], s2_need[c], slot_need[c]);
-    end
-  end
-
   assign queue_fire = (|(load_first & slot_room)) & ack_room;
   assign queue_select = queue_fire ? load_first : '0;
 
   // commands oldest first at the head, round robin among equals
+  // beats[j][c] is 1 when head j goes before head c. It comes from registers only, so the choice
+  // after eligibility is a single and-or. A queued write slot blocks the command at the last gate.
+  always_comb begin
+    for (int j = 0; j < CLUSTERS; j++) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        beats[j][c] = (j != c) & (head_older[j][c] |
+                      (~head_older[c][j] & (2'(j - int'(tie_pointer)) < 2'(c - int'(tie_pointer)))));
+      end
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
-      eligible[c] = head_valid[c] & ~head_blocked[c] & ~queue_fire &
+      eligible[c] = head_valid[c] & ~head_blocked[c] &
                     ((head_read[c] & head_room[c] & window_available) |
                      (head_write[c] & (slot_state[c] == SLOT_FREE)) |
                      (head_other[c] & ack_room));
     end
     for (int c = 0; c < CLUSTERS; c++) begin
-      candidate[c] = eligible[c];
+      choice[c] = eligible[c];
       for (int j = 0; j < CLUSTERS; j++) begin
-        if (j != c && eligible[j] && head_older[j][c]) begin
-          candidate[c] = 1'b0;
+        if (eligible[j] && beats[j][c]) begin
+          choice[c] = 1'b0;
         end
       end
     end
   end
 
-  assign command_select = round_robin(candidate, tie_pointer);
-  assign command_fire = |candidate;
+  assign command_select = choice & {CLUSTERS{~queue_fire}};
+  assign command_fire = |command_select;
   assign head_pop = command_select;
+
+  // kind of the command taken, from the heads' own decoded ops
+  logic fire_read;
+  logic fire_other;
+
+  assign fire_read = |(command_select & head_read);
+  assign fire_other = |(command_select & head_other);
 
   always_comb begin
     command_cluster = '0;
     for (int c = 0; c < CLUSTERS; c++) begin
-      if (command_select[c]) begin
+      if (choice[c]) begin
         command_cluster = 2'(c);
       end
     end
@@ -284,7 +292,7 @@ module sga_splitter
     select_need = '0;
     link_din = '0;
     for (int c = 0; c < CLUSTERS; c++) begin
-      if (command_select[c]) begin
+      if (choice[c]) begin
         select_op = select_op | head_op[c];
         select_tag = select_tag | head_tag[c];
         select_cell = select_cell | head_cell[c];
@@ -299,9 +307,25 @@ module sga_splitter
   assign select_cluster = queue_fire ? queue_cluster : command_cluster;
 
   // link lookup for every command that may need the entry
+  // The enables come per macro from the heads' own decoded ops, not from the selected op.
+  always_comb begin
+    link_men = '0;
+    link_read = 1'b0;
+    link_write = 1'b0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (command_select[c] && (head_lookup[c] || head_link_write[c])) begin
+        link_men[head_cell[c][0]] = 1'b1;
+      end
+      if (command_select[c] && head_lookup[c]) begin
+        link_read = 1'b1;
+      end
+      if (command_select[c] && head_link_write[c]) begin
+        link_write = 1'b1;
+      end
+    end
+  end
+
   assign link_cell = select_cell;
-  assign link_write = command_fire & (select_op == OP_LINK_WRITE);
-  assign link_read = command_fire & ((select_op == OP_READ) | (select_op == OP_WRITE) | (select_op == OP_LINK_READ));
 
   // age of the ingress heads
   assign head_new = head_pop | ~head_valid;
@@ -319,6 +343,7 @@ module sga_splitter
       if (command_fire) begin
         tie_pointer <= command_cluster + 2'd1;
       end
+      assert ((choice & (choice - 1'b1)) == '0);
     end
   end
 
@@ -328,7 +353,7 @@ module sga_splitter
       window_free <= '1;
     end else begin
       for (int i = 0; i < WINDOW_SLOTS; i++) begin
-        if (command_fire && select_op == OP_READ && window_first_free == 4'(i)) begin
+        if (fire_read && window_first_free == 4'(i)) begin
           window_free[i] <= 1'b0;
         end else if (win_free_valid && win_free_slot == 4'(i)) begin
           window_free[i] <= 1'b1;
@@ -353,12 +378,12 @@ module sga_splitter
     end else begin
       s2_valid <= select_fire;
       s2_queue <= queue_fire;
-      s2_ack <= queue_fire | (command_fire & (select_op != OP_READ) & (select_op != OP_WRITE));
+      s2_ack <= queue_fire | fire_other;
       for (int c = 0; c < CLUSTERS; c++) begin
         if (queue_fire && queue_cluster == 2'(c)) begin
           s2_need[c] <= slot_need[c];
-        end else if (command_fire && command_select[c] && select_op == OP_READ) begin
-          s2_need[c] <= select_need;
+        end else if (command_select[c] && head_read[c]) begin
+          s2_need[c] <= head_need[c];
         end else begin
           s2_need[c] <= '0;
         end
@@ -376,6 +401,7 @@ module sga_splitter
   always_ff @(posedge s2_gclk) begin
     s2_cluster <= select_cluster;
     s2_slot <= window_first_free;
+    s2_select_need <= select_need;
     if (queue_fire) begin
       s2_op <= OP_WRITE;
       s2_tag <= slot_tag[queue_cluster];
@@ -415,7 +441,6 @@ module sga_splitter
     logic       in_next;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       distance = 2'(ch) - s2_offset[4:3];
-      enq_count[ch] = {1'b0, {1'b0, distance} < s2_words} + {1'b0, (distance == 2'd0) && (s2_words == 3'd5)};
       for (int h = 0; h < 2; h++) begin
         word = (h == 0) ? {1'b0, distance} : 3'd4;
         memory_word = 2'(({1'b0, s2_offset[5:3]} + {1'b0, word}) >> 2);
@@ -433,6 +458,7 @@ module sga_splitter
 
   assign enq_valid = s2_read | (s2_valid & s2_queue);
   assign enq_cluster = s2_cluster;
+  assign enq_need = s2_need;
 
   assign win_alloc_valid = s2_read;
   assign win_alloc_slot = s2_slot;
@@ -521,7 +547,7 @@ module sga_splitter
       for (int c = 0; c < CLUSTERS; c++) begin
         case (slot_state[c])
           SLOT_FREE: begin
-            if (command_fire && command_select[c] && select_op == OP_WRITE) begin
+            if (command_select[c] && head_write[c]) begin
               slot_state[c] <= SLOT_PULL;
             end
           end
@@ -563,6 +589,7 @@ module sga_splitter
     logic [4:0] len_q;
     logic [9:0] next_q;
     logic       end_q;
+    logic [CHANNELS-1:0][1:0] need_q;
 
     assign take_command = s2_write_command & (s2_cluster == 2'(c));
     assign take_link = s3_capture & (s3_cluster == 2'(c));
@@ -579,6 +606,7 @@ module sga_splitter
       cell_q <= s2_cell;
       offset_q <= s2_offset;
       len_q <= s2_len;
+      need_q <= s2_select_need;
     end
 
     sga_clock_gate u_link_gate (
@@ -599,6 +627,7 @@ module sga_splitter
     assign slot_len[c] = len_q;
     assign slot_next[c] = next_q;
     assign slot_end[c] = end_q;
+    assign slot_need[c] = need_q;
   end
 
   // acknowledgements, written at the edge after stage 2

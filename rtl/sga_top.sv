@@ -128,6 +128,7 @@ module sga_top
   logic [CLUSTERS-1:0][5:0]      head_offset;
   logic [CLUSTERS-1:0][4:0]      head_len;
   logic [CLUSTERS-1:0][10:0]     head_link;
+  logic [CLUSTERS-1:0][CHANNELS-1:0][1:0] head_need;
   logic [CLUSTERS-1:0]           head_pop;
   logic [CLUSTERS-1:0]           ingress_empty;
 
@@ -162,12 +163,14 @@ module sga_top
       .head_offset(head_offset[c]),
       .head_len(head_len[c]),
       .head_link(head_link[c]),
+      .head_need(head_need[c]),
       .head_pop(head_pop[c]),
       .empty(ingress_empty[c])
     );
   end
 
   // splitter and link table
+  logic [1:0]                                link_men;
   logic                                      link_read;
   logic                                      link_write;
   logic [9:0]                                link_cell;
@@ -176,7 +179,7 @@ module sga_top
   logic [CLUSTERS-1:0][CHANNELS-1:0][2:0]    voq_used;
   logic                                      enq_valid;
   logic [1:0]                                enq_cluster;
-  logic [CHANNELS-1:0][1:0]                  enq_count;
+  logic [CLUSTERS-1:0][CHANNELS-1:0][1:0]    enq_need;
   logic [CHANNELS-1:0][1:0][HEADER_BITS-1:0] enq_header;
   logic                                      fill_valid;
   logic [9:0]                                fill_cell;
@@ -221,7 +224,9 @@ module sga_top
     .head_offset(head_offset),
     .head_len(head_len),
     .head_link(head_link),
+    .head_need(head_need),
     .head_pop(head_pop),
+    .link_men(link_men),
     .link_read(link_read),
     .link_write(link_write),
     .link_cell(link_cell),
@@ -230,7 +235,7 @@ module sga_top
     .voq_used(voq_used),
     .enq_valid(enq_valid),
     .enq_cluster(enq_cluster),
-    .enq_count(enq_count),
+    .enq_need(enq_need),
     .enq_header(enq_header),
     .fill_valid(fill_valid),
     .fill_cell(fill_cell),
@@ -281,6 +286,7 @@ module sga_top
     .clk(clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
+    .men(link_men),
     .read(link_read),
     .write(link_write),
     .lookup_cell(link_cell),
@@ -319,7 +325,7 @@ module sga_top
     .test_mode(test_mode),
     .enq_valid(enq_valid),
     .enq_cluster(enq_cluster),
-    .enq_count(enq_count),
+    .enq_need(enq_need),
     .enq_header(enq_header),
     .fill_valid(fill_valid),
     .fill_cell(fill_cell),
