@@ -16,9 +16,9 @@ Review of the plan
      - fix
      - covered by
    * - DR-1
-     - A window and a DMA write of the same cell are queued in one cycle with equal stamps. A tie-break at each channel lets one backlogged channel order them the other way, so the window returns old and new words of the cell.
+     - A window and a DMA write of the same cell are queued in one cycle. A tie-break at each channel lets one backlogged channel order them the other way, so the window returns old and new words of the cell.
      - high
-     - The tie is decided once, at enqueue, by a round-robin pointer that gives one source the lower stamp. Channels compare stamps only.
+     - The tie is decided once, at enqueue, by a round-robin pointer, alike in every channel. Each channel holds its cluster entries in one queue in arrival order, and its DMA cell goes to the front only when the cluster entries queued before it have left, so no channel decides a tie of its own.
      - dma, ordering model
    * - DR-2
      - A cluster writes bytes and then reads them. The read is queued before the write's pull data arrives, so it returns the old bytes.
@@ -86,7 +86,7 @@ Second review
    * - SR-1
      - A DMA cell write is queued in the same cycle as a crossing read of that cell. A channel grants the DMA write past the read's next-cell header, which still waits for its address, so the window is torn.
      - high
-     - A channel whose oldest head is waiting grants nothing in that cycle.
+     - A channel grants only its front entry, and grants nothing in a cycle in which that entry is waiting.
      - dma, soak, ordering model
    * - SR-2
      - A window that runs past the last cell of a chain has no defined outcome.

@@ -22,16 +22,13 @@ Shared constants
      - read windows in flight
    * - ``VOQ_DEPTH``
      - 4
-     - entries of each cluster's virtual output queue per channel
+     - entries of each cluster in a channel's queue, which holds the four clusters' 16 entries in arrival order
    * - ``DMA_VOQ_DEPTH``
      - 2
      - entries of the DMA queue per channel (one cell)
    * - ``DMA_READ_SLOTS``
      - 2
      - DMA cell reads in flight
-   * - ``STAMP_BITS``
-     - 8
-     - age stamp of a queue entry, compared modulo 256
    * - ``BIST_LATENCY``
      - 8
      - cycles from a BIST access on the pins to its read data
@@ -230,7 +227,7 @@ A write command takes its cluster's write slot at edge 2 and sends the pull requ
 
 The crossbar keeps a virtual output queue for each cluster and for DMA, per channel. Each entry holds a write flag, address, tag, waiting and void flags, and the source (cluster and word of the window, or DMA word). A channel grants strictly in arrival order, so the four cluster queues of one channel are held in one 16-entry FIFO in arrival order, and each cluster's share is counted separately in ``voq_used`` for the splitter's room check. The splitter queues at most two headers per channel a cycle, and they always land in entries of opposite parity, so even entries are written only from one header bus and odd ones from the other.
 
-The DMA queue of a channel holds the two words of one cell (``ch`` and ``ch + 4``) and a count of the cluster entries that were queued before the cell. The count is taken when the cell is queued and falls with each cluster entry that leaves, and the DMA words are at the front when it is zero. When the splitter and the DMA port queue in the same cycle, a round-robin pointer decides which of them goes first, and every channel counts the splitter's entries of that cycle alike, so all channels see the pair in the same order. This is the stamp order of the specification, kept as positions instead of numbers, so no stamp is stored or compared.
+The DMA queue of a channel holds the two words of one cell (``ch`` and ``ch + 4``) and a count of the cluster entries that were queued before the cell. The count is taken when the cell is queued and falls with each cluster entry that leaves, and the DMA words are at the front when it is zero. When the splitter and the DMA port queue in the same cycle, a round-robin pointer decides which of them goes first, and every channel counts the splitter's entries of that cycle alike, so all channels see the pair in the same order. This is the arrival order of the specification, held as queue positions.
 
 In cycle 3 and after, each channel looks at its front entry. If the front entry is void, the channel removes it and grants nothing else in that cycle. If it is waiting, the channel grants nothing. Otherwise it grants the front entry if it has a credit. A granted read enters the top request register at the next edge. A granted write enters its header there at the next edge, and its data and byte enables are taken from the merger's write slot or the DMA data buffer in the following cycle, when the request becomes valid. The channel grants nothing in that following cycle, so requests reach each channel in grant order, reads keep their latency, and a channel takes at most one write every two cycles.
 

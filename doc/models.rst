@@ -39,18 +39,22 @@ The model is built at the smallest size at which requests collide. Two clusters 
      - one per cluster
    * - virtual output queues
      - 2 entries per cluster and channel, 1 for DMA
-     - 4 per cluster, 2 for DMA
+     - 4 per cluster and channel, held for each channel in one 16-entry queue in arrival order, 2 for DMA
    * - channel request queue
      - 1 entry, served in order, and the channel may stall in any cycle
      - ``REQ_QUEUE_DEPTH`` entries
-   * - stamps
-     - renumbered densely every cycle
-     - 8 bits, compared modulo 256
+   * - arrival order
+     - a stamp per entry, renumbered densely every cycle, and each channel takes its oldest head
+     - position in the channel's queue, and for the DMA cell a count of the cluster entries queued before it; no stamp is stored
    * - data
      - each write writes its own value (initial, four cluster writes, the DMA write)
      - 64-bit words with byte enables
 
 Each cycle first lets the environment present commands, then takes one step of the block. In that step the channels serve their request queues, each channel grants at most one queue head, the waiting headers queued in the previous cycle are filled or voided, and the splitter and the DMA port enqueue. The splitter takes one item a cycle, either an ingress head or a loaded write slot. Which eligible item it takes is left free, so the properties hold for any arbitration. When the splitter and the DMA port enqueue in the same cycle, the round-robin pointer gives one of them the lower stamp. A write takes its slot and sends its pull request when taken. The pull data may come in any later cycle, is aligned in the next one, and the write's headers are queued by a later splitter step. Write data stays in the slot, and DMA data in the DMA buffer, until each word is granted.
+
+The stamps are the model's form of arrival order. The RTL holds the same order as queue position. The cluster entries of a channel lie in one queue in the order in which they were queued, and the DMA cell of a channel goes to the front when the cluster entries queued before it have left. In both, the round-robin pointer orders a same-cycle pair once, at enqueue, and a channel grants its entries in order of arrival, so the oldest head of a channel in the model is the front entry of that channel's queue in the RTL.
+
+The RTL also has a write phase. Channels 0 and 1 share one write-data select, as do channels 2 and 3, so a write at the front of a channel's queue can wait one cycle for its channel's phase, with the requests behind it. This wait is not in the model, and neither is the cycle after a write's grant, in which the channel grants nothing while the write takes its data. Each delays service in one channel and leaves the order of that channel unchanged. The model's channels may stall in any cycle, but a grant is withheld there only while the channel's request queue is full, so these delays are not reproduced exactly.
 
 Properties
 ~~~~~~~~~~
@@ -113,14 +117,14 @@ No error was found in the design as specified. Every property above could fail, 
 What the models leave out
 -------------------------
 
-The ordering model leaves out the widths and depths of the full design, byte-level windows (each word is read or written whole), DMA cell reads, link reads, illegal commands, resets and BIST. The splitter's take and enqueue are one step, because the pipeline between them has a fixed length for every item. The return path and the push bus answer in the cycle in which the last word arrives, and the ingress FIFOs are not limited. Stamps are renumbered every cycle, so the 8-bit wrap is not checked. Comparison modulo 256 is correct only while every live stamp is fewer than 128 counter steps older than the newest. Queue capacity alone does not bound this, since an entry held at a head lets the counter run on, so the bound rests on the counter advancing at most once a cycle and on the oldest entry of a channel being granted within 128 cycles, which the crossbar's RTL must show.
+The ordering model leaves out the widths and depths of the full design, byte-level windows (each word is read or written whole), DMA cell reads, link reads, illegal commands, resets and BIST. The splitter's take and enqueue are one step, because the pipeline between them has a fixed length for every item. The return path and the push bus answer in the cycle in which the last word arrives, and the ingress FIFOs are not limited. Stamps are renumbered every cycle. The RTL stores no stamp, so there is no wrap to check. The RTL's write-phase wait and the idle cycle after a write's grant are left out, as described above.
 
 The merge model leaves out the real bank count, rows and data width, byte enables with more than one lane cleared, the queue depth, credits, the response register timing toward the top, and BIST access.
 
 Rules decided in the models
 ---------------------------
 
-These rules were left open by the plan and are fixed here. The RTL must follow them.
+These rules were left open by the plan and are fixed here. The RTL must follow them. They are stated in stamps, as the model has them, and in the RTL the oldest head of a channel is its front entry.
 
 - The splitter enqueues one item a cycle (one window, one write's words, or nothing), so entries of two clusters never share a stamp. All entries of one item share its stamp.
 - The round-robin pointer for the splitter and the DMA port moves only when both enqueue in one cycle. After a tie, the other source gets the lower stamp at the next tie.

@@ -52,13 +52,13 @@ Units
      - wrapper of the two 512x16 link macros
    * - ``sga_req_xbar``
      - top
-     - virtual output queues per source and channel (5 x 4) with age stamps, oldest-first grant per channel, credits, top request registers
+     - per channel, one 16-entry queue that holds the entries of the four clusters in arrival order (4 per cluster) and a one-cell DMA queue, in-order grant, credits, a write-data select for each pair of channels, top request registers
    * - ``sga_rsp_xbar``
      - top
-     - top return registers, return crossbar to the merger and the DMA port
+     - tag decode of the channels' responses, window words to the merger, top return registers for DMA read words
    * - ``sga_merger``
      - top
-     - window assembly, rotation into 256-bit push data, alignment of 256-bit pull data into words with byte enables
+     - 16 window slot stores written from the channels' response ports, choice of the next push beat, rotation into 256-bit push data, four 256-bit write slots aligned from the pull data
    * - ``sga_dma_port``
      - top
      - DMA ingress and egress, two asynchronous FIFOs, cell assembly
@@ -69,12 +69,16 @@ Units
      - partition
      - request queue, in-order bank issue, per-bank merge slices, four bank wrappers, response register, BIST access
 
-The splitter is the one control-heavy unit. It takes at most one command or one loaded write slot per cycle. A read window takes one of 16 window slots and is split into 1 to 5 word headers, which enter the virtual output queues of its cluster in one cycle, all together or not at all. Headers of words in the next cell enter marked as waiting, and are filled with the next cell one cycle later, or voided when the first cell is the end of its chain. A write takes its cluster's write slot (one per cluster) and sends a pull request. Its headers enter the queues after the pull data has been aligned into the slot, and the data stays in the slot until each word is granted. While a cluster's write is not yet queued, the splitter takes no further command from that cluster. A DMA cell write is assembled whole in ``sga_dma_port`` and its eight headers enter the DMA queues in one cycle.
+The splitter is the one control-heavy unit. It takes at most one command or one loaded write slot per cycle. A read window takes one of 16 window slots and is split into 1 to 5 word headers, which enter the virtual output queues of its cluster in one cycle, all together or not at all. Each cluster's share of a channel's queue (``VOQ_DEPTH``, 4 entries) is counted on its own, so a cluster whose share is full is skipped and holds up no other cluster. Headers of words in the next cell enter marked as waiting, and are filled with the next cell one cycle later, or voided when the first cell is the end of its chain. A write takes its cluster's write slot (one per cluster) and sends a pull request. Its headers enter the queues after the pull data has been aligned into the slot, and the data stays in the slot until each word is granted. While a cluster's write is not yet queued, the splitter takes no further command from that cluster. A DMA cell write is assembled whole in ``sga_dma_port`` and its eight headers enter the DMA queues in one cycle.
 
 Ordering
 --------
 
-The entry into the virtual output queues is the ordering point of the block. Every entry carries a stamp from one counter, and each channel grants the oldest head among the five queues of its column. When the splitter and the DMA port enqueue in the same cycle, a round-robin pointer gives one of them the lower stamp, so every channel sees that pair in the same order. A channel whose oldest head is still waiting for its address grants nothing in that cycle, so a younger request can never pass a crossing window in one channel and not in another. Each channel serves its requests in arrival order.
+The entry into the virtual output queues is the ordering point of the block. The splitter queues one item a cycle, and each channel holds the entries of the four clusters in one FIFO in arrival order, so the position in that FIFO is the order of arrival. The DMA queue of a channel holds one cell and records how many cluster entries were queued before it. The cell's words go to the front when that count reaches zero. When the splitter and the DMA port enqueue in the same cycle, a round-robin pointer decides once, at enqueue, which of them goes first, and every channel counts the pair alike, so all channels see one total order. No age stamp is stored or compared.
+
+Each channel grants only its front entry. A channel whose front entry is still waiting for its address grants nothing in that cycle, so a younger request can never pass a crossing window in one channel and not in another. A void front entry is removed alone, and nothing else is granted in that cycle. Each channel serves its requests in arrival order.
+
+Channels 0 and 1, whose ports face each other across the spine, share one write-data select, and so do channels 2 and 3. Even channels grant a write only in even cycles and odd channels only in odd cycles, and a channel grants nothing in the cycle after a write's grant, in which the write takes its data. A write at the front may therefore wait one cycle for its phase, and the requests behind it wait with it. Reads never wait for the phase. These rules delay service in one channel without changing its order, so they change no outcome at the pins and no latency of an idle block.
 
 The following hold as a consequence:
 
@@ -121,16 +125,18 @@ Latency is counted from the cycle in which a command is on the pins (cycle 0) to
      - channel output register
      - channel port edge
    * - 9
-     - top return register
-     - spine, beside each channel port
+     - four words in the merger's slot store, written from the channels' response ports
+     - band centre
    * - 10
-     - fifth word in the top return register, window complete
-     - spine
+     - fifth word in the slot store, window complete, its slot and rotation registered as the next push beat
+     - band centre
    * - 11
      - push output register
      - north edge
 
-The push beat is on the pins in cycle 11, which is the limit. A window that occupies at most four words of one cell finishes one cycle earlier, because every word is granted in cycle 3 and the last word reaches the top return register at edge 9. A window that reaches the next cell takes 11 cycles whatever its word count, because its next-cell words are granted no earlier than cycle 4. The figures per window kind are given in :doc:`interface`, section Latency. The reference model has the same figures, and no stage may be added on this path. The channel boundary is registered on both sides, at edges 4 and 5 on the request side and at edges 8 and 9 on the return side.
+The push beat is on the pins in cycle 11, which is the limit. In cycle 10 the chosen slot store is read, rotated into push order by one 256-bit byte rotator and masked to the window's length. A window that occupies at most four words of one cell finishes one cycle earlier, because every word is granted in cycle 3 and the last word reaches its slot store at edge 9, together with the choice of the window. A window that reaches the next cell takes 11 cycles whatever its word count, because its next-cell words are granted no earlier than cycle 4. The figures per window kind are given in :doc:`interface`, section Latency. The reference model has the same figures, and no stage may be added on this path.
+
+Requests cross the channel boundary between two registers, the top request register beside the port at edge 4 and the channel input register at edge 5. On the return side the channel output register (edge 8) is inside the partition, but window words have no top register beside the port. They are written at edge 9 straight from each channel's response port into the merger's slot stores in the band. DMA read words are registered at edge 9 in the top return register beside the port. This departs from the plan, which registers the return side at edges 8 and 9 beside the port. With a return register about 2 mm from the merger, the push cycle ran from that register through the 16-way choice among completing windows and the slot select into the push register, which did not fit 8.70 ns (about -3 ns in the placed top). The cost is the path from each channel's response port to the merger's stores, which carries the wire through the spine to the band and up to 4.6 ns of logic (tag decode, completion test and the choice of the next push beat) in one cycle. The output budget of the channel's ``rsp_`` port must allow for this path.
 
 Rate
 ----
@@ -139,9 +145,9 @@ An unaligned window costs five word accesses, and one channel takes two of them.
 
 * the splitter taking up to one window a cycle,
 * enough window slots, since 1 / 1.25 = 0.8 windows a cycle with a slot life of about 14 cycles keep about 11 windows in flight (``WINDOW_SLOTS`` is 16),
-* a request queue deep enough to absorb the extra word of the channel that takes two (``REQ_QUEUE_DEPTH`` is 16, and 8 to 24 are allowed).
+* a request queue deep enough to absorb the extra word of the channel that takes two (``REQ_QUEUE_DEPTH`` is 24, and 8 to 24 are allowed).
 
-A cluster has one write in flight. From the cycle plan, the next write of the same cluster can be taken about ``R + 6`` cycles after the first, where ``R`` is the number of cycles from its pull request on the pins to its pull data on the pins. Each of the four clusters can write at that rate. A partial-word write holds its bank for two cycles. These write figures rest on the cycle plan and are estimates.
+A cluster has one write in flight. From the cycle plan, the next write of the same cluster can be taken about ``R + 6`` cycles after the first, where ``R`` is the number of cycles from its pull request on the pins to its pull data on the pins. Each of the four clusters can write at that rate. A write word that waits for its channel's write phase adds a cycle. A channel takes at most one write every two cycles, and a partial-word write holds its bank for two cycles. These write figures rest on the cycle plan and are estimates.
 
 Channel and read-modify-write
 -----------------------------
@@ -212,7 +218,7 @@ The spine width is set by the nets that run vertically through it where it meets
 
 The width is 2 x 1,860 + 400 = 4,120 um, and at 3:2 the height is 4,120 / 1.5 = 2,750 um. The channels and the plain channel between them take 2 x 930 + 30 = 1,890 um, which leaves a north band of 860 um. The band is sized by the outline rather than by its logic. These figures rest on the estimated channel size.
 
-The north band spans the die. It holds the command, push and pull registers in rows along the north edge, the ingress FIFOs, and at its centre above the spine the splitter with the link macros and the merger. The queues and the top request and return registers of each channel stand in the spine beside its port. The DMA port stands at the south end of the spine and the BIST port at the west end of the band. Signals may use Metal2 to TopMetal2, and over the partitions only TopMetal2 is free.
+The north band spans the die. It holds the command, push and pull registers in rows along the north edge, the ingress FIFOs, and at its centre above the spine the splitter with the link macros and the merger. The queues, the top request registers and the top return registers for DMA read words of each channel stand in the spine beside its port. Window words pass the spine without a register to the merger's slot stores in the band. The DMA port stands at the south end of the spine and the BIST port at the west end of the band. Signals may use Metal2 to TopMetal2, and over the partitions only TopMetal2 is free.
 
 Clock tree
 ----------
@@ -251,9 +257,9 @@ Budgets
    * - item
      - figure
    * - standard cells, one channel
-     - about 16,000 from the requirements, 7,000 to 8,000 by a count of the listed units at a queue depth of 16 (estimates). ``REQ_QUEUE_DEPTH`` is set within 8 to 24 at first synthesis to come nearest, and this table is then corrected
+     - about 16,000 from the requirements. The first synthesis gave 6,321 cells at a queue depth of 16, so ``REQ_QUEUE_DEPTH`` was set to 24, the nearest allowed setting, which gives 10,509 cells and 3,472 flops
    * - standard cells, top's own
-     - about 14,000 from the requirements, nearer 20,000 by a count of about 11,000 flops (estimates)
+     - about 14,000 from the requirements (estimate). The first synthesis gave about 55,000 cells without buffers and ties, from an earlier crossbar and merger. The figures for the present crossbar, merger and return path will come from the next synthesis
    * - standard-cell area, one channel
      - 300,000 um2 (estimate)
    * - SRAM macros
@@ -280,8 +286,4 @@ The sustained workload prints ``FIGURE read_latency_cycles`` and ``FIGURE read_w
 Decisions from the models
 -------------------------
 
-.. note::
-
-   This section records the decisions that the ordering model and the merge pipeline model forced on the design. The models, their sizes and what they leave out are described in :doc:`models`.
-
-No decision from the models has been recorded yet.
+The rules that the plan left open and the ordering and merge models fixed are listed in :doc:`models`, section Rules decided in the models, together with the sizes of the models and what they leave out. The RTL follows them. The ordering model states them in stamps. The RTL keeps the same order as the position in each channel's queue, so a rule on the oldest head of a channel holds in the RTL as a rule on its front entry.

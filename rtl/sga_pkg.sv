@@ -6,7 +6,6 @@ package sga_pkg;
   localparam int VOQ_DEPTH = 4;
   localparam int DMA_VOQ_DEPTH = 2;
   localparam int DMA_READ_SLOTS = 2;
-  localparam int STAMP_BITS = 8;
   localparam int BIST_LATENCY = 8;
 
   // widths

@@ -83,5 +83,7 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(common)/route_adjust.tcl
+# setup and hold are repaired after the tree; repair at global route would take hours here
+export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
