@@ -24,10 +24,26 @@ step() {
 
 mkdir -p build
 
-step "sga_top function" signoff run signoff/sga_top.toml --only lock,design,bench,coverage,mutants
-step "sga_channel function" signoff run signoff/sga_channel.toml --only lock,design,bench,coverage,mutants
+# the two levels' function checks run beside each other, each in a log of its own
+function_check() {
+  local level="$1"
+  signoff run "signoff/$level.toml" -j 4 --only lock,design,bench,coverage,mutants \
+    --out "build/signoff/$level" >"build/ci_$level.log" 2>&1
+  echo $? >"build/ci_$level.status"
+}
+
+function_check sga_top &
+top_job=$!
+function_check sga_channel &
+channel_job=$!
+
 step "flow through placement" make -f flow/flow.mk ci-flow
 step "own checks on bad inputs" make -f flow/own.mk own-cases-ci
+
+wait "$top_job" "$channel_job"
+for level in sga_top sga_channel; do
+  step "$level function" bash -c "cat build/ci_$level.log; exit \$(cat build/ci_$level.status)"
+done
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

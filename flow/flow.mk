@@ -9,7 +9,7 @@ top_results = build/sga_top/results/ihp-sg13g2/sga_top/base
 channel_views = build/sga_channel/views
 kit_lib = build/kit/ihp-sg13g2/lib
 
-.PHONY: kit synth-sga_channel final-sga_channel views-sga_channel-final final-sga_top place-sga_channel placed-sga_channel check-sga_channel views-sga_channel \
+.PHONY: eco-sga_channel kit synth-sga_channel final-sga_channel views-sga_channel-final final-sga_top place-sga_channel placed-sga_channel check-sga_channel views-sga_channel \
   synth-sga_top place-sga_top check-sga_top check-floorplan check-floorplan-bad check-floorplan-sga_top \
   timing-sga_channel timing-sga_top early-sga_channel early-sga_top ci-flow ci-channel-checks
 
@@ -58,7 +58,7 @@ VIEWS_ODB = build/sga_channel/placed.odb
 VIEWS_SPEF =
 views-sga_channel-final:
 	$(MAKE) -f flow/flow.mk views-sga_channel VIEWS_ODB=build/sga_channel/final.odb \
-	  VIEWS_SPEF=ABSTRACT_SPEF=$(CURDIR)/$(channel_results)/6_final.spef
+	  VIEWS_SPEF=ABSTRACT_SPEF=$(CURDIR)/build/sga_channel/final.spef
 
 views-sga_channel:
 	mkdir -p $(channel_views)
@@ -146,9 +146,28 @@ final-sga_channel: kit
 	$(channel_flow) finish
 	cp $(channel_results)/6_final.odb build/sga_channel/final.odb
 	cp $(channel_results)/6_final.gds build/sga_channel/final.gds
+	cp $(channel_results)/6_final.spef build/sga_channel/final.spef
 
 # sga_top from placement to GDS, on the channel's views and GDS
 final-sga_top: kit
 	$(top_flow) finish
 	cp $(top_results)/6_final.odb build/sga_top/final.odb
 	cp $(top_results)/6_final.gds build/sga_top/final.gds
+
+# repair on the routed channel against sign-off's parasitics, as a variant of the flow
+# whose fill stage is the repaired database; its report and GDS stages then run as usual
+channel_eco = build/sga_channel/results/ihp-sg13g2/sga_channel/eco
+eco-sga_channel:
+	mkdir -p $(channel_eco)
+	ECO_IN=$(channel_results)/6_final.odb ECO_OUT=$(channel_eco)/6_1_fill.odb \
+	  ECO_SPEF_DIR=build/signoff/sga_channel/parasitics ECO_PORT_BUFFERS=scan_out ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.08 \
+	  FLOW_SDC=flow/sga_channel/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(channel_slow)" \
+	  FAST_LIB_FILES="$(channel_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  openroad -threads $(FLOW_CORES) -no_init -exit flow/common/eco_hold.tcl
+	cp $(channel_results)/6_1_fill.sdc $(channel_eco)/6_1_fill.sdc
+	cp $(channel_results)/5_route.sdc $(channel_eco)/5_route.sdc
+	$(channel_flow) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	cp $(channel_eco)/6_final.odb build/sga_channel/final.odb
+	cp $(channel_eco)/6_final.gds build/sga_channel/final.gds
+	cp $(channel_eco)/6_final.spef build/sga_channel/final.spef

@@ -82,7 +82,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(common)/route_adjust.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(here)/route_adjust.tcl
 # setup and hold are repaired after the tree; repair at global route would take hours here
 export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,117 @@
+# Setup and hold repair on the routed database against sign-off's own parasitics, at the
+# slow and the fast corner, with the test pins free so that capture and shift are both covered.
+# Usage: openroad -exit eco_hold.tcl, with ECO_IN, ECO_OUT, ECO_SPEF_DIR, FLOW_SDC,
+# SLOW_LIB_FILES, FAST_LIB_FILES, PLATFORM_DIR, FILL_CELLS, MIN_ROUTING_LAYER,
+# MAX_ROUTING_LAYER, ECO_PORT_BUFFERS, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN set.
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+set ::env(FLOW_TEST_PINS_FREE) 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# pins of every signal net, to find the nets that the repair touches
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+set before [net_pins]
+set locations {}
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+}
+
+remove_fillers
+source $::env(FLOW_ROOT)/flow/common/routing_layers.tcl
+source $::env(FLOW_ROOT)/flow/common/route_adjust.tcl
+global_route -start_incremental
+
+# new nets get a route only once the incremental router watches the database
+source $::env(FLOW_ROOT)/flow/common/port_buffer.tcl
+foreach port [split $::env(ECO_PORT_BUFFERS)] {
+  buffer_output_port $port sg13g2_buf_2
+}
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement
+
+# wires of changed or moved nets are taken out, and the router lays them again
+set after [net_pins]
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $locations $name] || [dict get $locations $name] ne [$inst getLocation]} {
+    dict set moved $name 1
+  }
+}
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "eco: [dict size $moved] cells moved or added, $rewired nets to route again"
+
+global_route -end_incremental
+detailed_route -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set unrouted {}
+foreach net [$block getNets] {
+  set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[$net getSigType] eq "SIGNAL" && $terminals > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "eco: [llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
+}
+
+puts "eco: after, with the parasitics of the routing before the repair"
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(ECO_OUT)
