@@ -2,7 +2,7 @@ SHELL := /bin/bash
 NUM_CORES ?= 4
 export NUM_CORES
 
-.PHONY: check bench bench-channel model clean
+.PHONY: check bench bench-channel model clean signoff handoff
 .DEFAULT_GOAL := check
 
 -include flow/flow.mk
@@ -22,3 +22,69 @@ model:
 
 clean:
 	rm -rf build/*
+
+# From a clean checkout: every level to GDS, sign-off of both, then the own checks.
+# Every step runs whatever an earlier one gave, and each verdict is printed. A level
+# counts only with SIGNOFF PASS, so an open item fails here too.
+LEVELS = sga_channel sga_top
+
+signoff:
+	@mkdir -p build/signoff; failed=""; \
+	step() { \
+	  name=$$1; shift; \
+	  echo "=== $$name"; \
+	  if "$$@"; then echo "=== $$name: PASS"; else echo "=== $$name: FAIL"; failed="$$failed $$name"; fi; \
+	}; \
+	step build $(MAKE) -f flow/flow.mk synth-sga_channel final-sga_channel views-sga_channel-final synth-sga_top final-sga_top; \
+	for level in $(LEVELS); do \
+	  step signoff-$$level bash -c "signoff run -j $(NUM_CORES) signoff/$$level.toml --out build/signoff/$$level \
+	    | tee build/signoff/$$level.out; tail -n 1 build/signoff/$$level.out | grep -q '^SIGNOFF PASS'"; \
+	done; \
+	step own-checks $(MAKE) -f flow/own.mk own-checks; \
+	for name in build $(addprefix signoff-,$(LEVELS)) own-checks; do \
+	  case " $$failed " in *" $$name "*) echo "signoff $$name: FAIL";; *) echo "signoff $$name: PASS";; esac; \
+	done; \
+	test -z "$$failed"
+
+# hand-off views of each level: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+handoff_lib = build/kit/ihp-sg13g2/lib
+
+handoff:
+	@mkdir -p build/sga_top/views; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  [ build/sga_top/views/sga_top_$$corner.lib -nt build/sga_top/final.odb ] && continue; \
+	  memory=$$(echo $$corner | sed 's/fast_1p32V_m40C/fast_1p32V_m55C/'); \
+	  FLOW_TEST_PINS_FREE=1 ABSTRACT_ODB=build/sga_top/final.odb \
+	    ABSTRACT_SPEF=$(CURDIR)/build/sga_top/results/ihp-sg13g2/sga_top/base/6_final.spef ABSTRACT_CORNER=$$corner \
+	    ABSTRACT_LIBS="$(handoff_lib)/sg13g2_stdcell_$$corner.lib $(handoff_lib)/RM_IHPSG13_1P_512x16_c2_bm_bist_$$memory.lib build/sga_channel/views/sga_channel_$$corner.lib" \
+	    FLOW_SDC=$(CURDIR)/flow/sga_top/func.sdc ABSTRACT_DIR=$(CURDIR)/build/sga_top/views \
+	    PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
+	    openroad -threads 4 -no_init -exit flow/common/abstract.tcl >build/sga_top/views/$$corner.log 2>&1 \
+	    || echo "handoff: sga_top views at $$corner failed, see build/sga_top/views/$$corner.log"; \
+	done; \
+	missing=0; \
+	for level in $(LEVELS); do \
+	  rm -rf build/handoff/$$level; mkdir -p build/handoff/$$level; \
+	  views="build/$$level/final.gds build/$$level/views/$$level.lef"; \
+	  views="$$views $(foreach corner,$(HANDOFF_CORNERS),build/$$level/views/$${level}_$(corner).lib)"; \
+	  views="$$views build/signoff/$$level/layout/final.v build/signoff/$$level/layout/final.pg.v"; \
+	  views="$$views $(foreach corner,$(HANDOFF_CORNERS),build/signoff/$$level/parasitics/$(corner).spef)"; \
+	  views="$$views flow/$$level/func.sdc flow/$$level/scan.sdc"; \
+	  for view in $$views; do \
+	    case $$view in \
+	      */layout/final.v) target=$$level.v;; \
+	      */layout/final.pg.v) target=$$level.pg.v;; \
+	      */final.gds) target=$$level.gds;; \
+	      */parasitics/*) target=$${level}_$$(basename $$view);; \
+	      */func.sdc|*/scan.sdc) target=$${level}_$$(basename $$view);; \
+	      *) target=$$(basename $$view);; \
+	    esac; \
+	    if [ -s $$view ]; then cp $$view build/handoff/$$level/$$target; \
+	    else echo "handoff: missing $$view"; missing=$$((missing + 1)); fi; \
+	  done; \
+	  echo "handoff $$level: $$(ls build/handoff/$$level | wc -l) files in build/handoff/$$level"; \
+	done; \
+	echo "handoff: $$missing views missing"; \
+	test $$missing -eq 0
+

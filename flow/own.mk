@@ -2,33 +2,59 @@
 OWN = build/own
 OWN_CASES = tests/cases/own
 OWN_PYTHON ?= $(or $(PYTHON_EXE),python3)
+OWN_CHECKS = floorplan clock-skew four-state-reset macro-list scan-shift tm2-spacing ir-share clock-slew flat-timing
 channel_final = build/signoff/sga_channel/layout/final.v
 top_final = build/signoff/sga_top/layout/final.v
-channel_synth = build/sga_channel/results/ihp-sg13g2/sga_channel/base/1_2_yosys.v
-top_synth = build/sga_top/results/ihp-sg13g2/sga_top/base/1_2_yosys.v
+channel_synth = build/sga_channel/synth.v
+top_synth = build/sga_top/synth.v
+kit_lef = build/kit/ihp-sg13g2/lef
 
-.PHONY: own-checks own-four-state-reset own-macro-list own-scan-shift own-tm2-spacing own-ir-share \
-  own-clock-slew own-flat-timing own-cases own-cases-ci own-scan-shift-placed
+.PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) own-cases own-cases-ci own-scan-shift-placed
 
+# every check runs, each verdict is printed, and any failure fails the whole
 own-checks:
-	@failed=0; \
-	for check in four-state-reset macro-list scan-shift tm2-spacing ir-share clock-slew flat-timing; do \
-	  $(MAKE) -f flow/own.mk own-$$check || failed=$$((failed + 1)); \
+	@mkdir -p $(OWN); failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory -f flow/own.mk own-$$check >$(OWN)/$$check.log 2>&1; then \
+	    verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "own $$check: $$verdict, $$(grep -E '^(PASS|FAIL|FLOORPLAN_RESULT)' $(OWN)/$$check.log | tr '\n' ' ')"; \
 	done; \
-	echo "own checks: $$failed failed"; \
+	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed, logs in $(OWN)"; \
 	test $$failed -eq 0
 
-# the RTL, or the synthesized netlists where Icarus cannot read it
+# outline, utilization and the plain channels, from each level's routed database
+own-floorplan:
+	@mkdir -p $(OWN)
+	for level in sga_channel sga_top; do \
+	  FLOORPLAN_ODB=build/$$level/final.odb openroad -threads 4 -no_init -exit scripts/own/floorplan_figures.tcl \
+	    >$(OWN)/floorplan_$$level.log 2>&1; \
+	  grep -E '^(FIGURE|error|plain|FLOORPLAN_RESULT)' $(OWN)/floorplan_$$level.log; \
+	done
+	grep -q '^FLOORPLAN_RESULT PASS sga_channel' $(OWN)/floorplan_sga_channel.log \
+	  && grep -q '^FLOORPLAN_RESULT PASS sga_top' $(OWN)/floorplan_sga_top.log
+
+# register clock arrivals from the final netlists and sign-off's parasitics; the top flat
+own-clock-skew:
+	status=0; \
+	python3 scripts/own/clock_skew.py sga_channel --build $(OWN)/clock_skew || status=1; \
+	python3 scripts/own/clock_skew.py sga_top --build $(OWN)/clock_skew || status=1; \
+	exit $$status
+
+# the top's final netlist around the channel's
 own-four-state-reset:
-	python3 scripts/own/four_state_reset.py
+	OWN_BUILD=$(OWN)/four_state_reset python3 scripts/own/four_state_reset.py $(top_final) $(channel_final)
 
 own-macro-list:
-	python3 scripts/own/macro_list.py $(channel_synth) $(top_synth)
-	python3 scripts/own/macro_list.py $(channel_final) $(top_final)
+	status=0; \
+	python3 scripts/own/macro_list.py $(channel_synth) $(top_synth) || status=1; \
+	python3 scripts/own/macro_list.py $(channel_final) $(top_final) || status=1; \
+	exit $$status
 
 own-scan-shift:
-	python3 scripts/own/scan_shift.py --top sga_channel --build $(OWN)/scan_shift_channel $(channel_final)
-	python3 scripts/own/scan_shift.py --top sga_top --build $(OWN)/scan_shift_top $(top_final) $(channel_final)
+	status=0; \
+	python3 scripts/own/scan_shift.py --top sga_channel --build $(OWN)/scan_shift_channel $(channel_final) || status=1; \
+	python3 scripts/own/scan_shift.py --top sga_top --build $(OWN)/scan_shift_top $(top_final) $(channel_final) || status=1; \
+	exit $$status
 
 # the placed channel, whose chains the flow stitches at placement
 own-scan-shift-placed:
@@ -44,22 +70,28 @@ own-ir-share:
 	python3 scripts/own/ir_share.py build/signoff/sga_channel/report.json build/signoff/sga_top/report.json
 
 own-clock-slew:
-	python3 scripts/own/clock_slew.py sga_channel --build $(OWN)/clock_slew
-	python3 scripts/own/clock_slew.py sga_top --build $(OWN)/clock_slew
+	status=0; \
+	python3 scripts/own/clock_slew.py sga_channel --build $(OWN)/clock_slew || status=1; \
+	python3 scripts/own/clock_slew.py sga_top --build $(OWN)/clock_slew || status=1; \
+	exit $$status
 
 own-flat-timing:
 	python3 scripts/own/flat_timing.py --build $(OWN)/flat_timing
 
 # every check passes its good case and fails each bad one; the four-state
 # cases need both synthesized netlists and run in own-cases alone
+floorplan_lefs = $(kit_lef)/sg13g2_tech.lef $(kit_lef)/sg13g2_stdcell.lef $(kit_lef)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(kit_lef)/RM_IHPSG13_1P_512x16_c2_bm_bist.lef $(OWN_CASES)/floorplan/partition.lef
+
 own-cases-ci:
-	@set -e; mkdir -p $(OWN)/cases; \
+	@set -e; mkdir -p $(OWN)/cases; bash flow/kit_setup.sh >/dev/null; \
 	expect() { \
 	  verdict=$$1; shift; \
 	  if "$$@" >$(OWN)/cases/last.log 2>&1; then result=pass; else result=fail; fi; \
 	  tail -n 1 $(OWN)/cases/last.log; \
 	  if [ $$result != $$verdict ]; then echo "case expected to $$verdict: $$*"; exit 1; fi; \
 	}; \
+	expect pass python3 scripts/own/macro_list.py $(OWN_CASES)/macro_list/channel.v $(OWN_CASES)/macro_list/top.v; \
 	expect fail python3 scripts/own/macro_list.py $(OWN_CASES)/macro_list/withdrawn_channel.v $(OWN_CASES)/macro_list/top.v; \
 	expect pass python3 scripts/own/scan_shift.py --top scan_tiny --build $(OWN)/cases/scan_good $(OWN_CASES)/scan_shift/good.v; \
 	expect fail python3 scripts/own/scan_shift.py --top scan_tiny --build $(OWN)/cases/scan_link $(OWN_CASES)/scan_shift/broken_link.v; \
@@ -72,6 +104,7 @@ own-cases-ci:
 	expect pass python3 scripts/own/ir_share.py $(OWN_CASES)/ir_share/channel_pass.json $(OWN_CASES)/ir_share/top_pass.json; \
 	expect fail python3 scripts/own/ir_share.py $(OWN_CASES)/ir_share/channel_pass.json $(OWN_CASES)/ir_share/top_over.json; \
 	expect fail python3 scripts/own/ir_share.py $(OWN_CASES)/ir_share/channel_pass.json $(OWN_CASES)/ir_share/top_no_figure.json; \
+	expect fail python3 scripts/own/ir_share.py $(OWN_CASES)/ir_share/channel_pass.json $(OWN_CASES)/ir_share/top_vss_only.json; \
 	for load in light heavy; do \
 	  verdict=$$( [ $$load = light ] && echo pass || echo fail ); \
 	  expect $$verdict python3 scripts/own/clock_slew.py sga_channel --top clock_tree \
@@ -85,6 +118,18 @@ own-cases-ci:
 	    --top-spef-dir $(OWN_CASES)/flat_timing/spef/top --block-spef-dir $(OWN_CASES)/flat_timing/spef/block \
 	    --sdc $(OWN_CASES)/flat_timing/$$mode.sdc --build $(OWN)/cases/flat_$$mode; \
 	done; \
+	for block in flat_timing/block.v clock_skew/block_late.v; do \
+	  verdict=$$( [ $$block = flat_timing/block.v ] && echo pass || echo fail ); \
+	  expect $$verdict python3 scripts/own/clock_skew.py sga_top --top tiny_top \
+	    --netlists $(OWN_CASES)/flat_timing/top.v $(OWN_CASES)/$$block --instances u_block0 u_block1 \
+	    --spef-dir $(OWN_CASES)/flat_timing/spef/top --block-spef-dir $(OWN_CASES)/flat_timing/spef/block \
+	    --sdc $(OWN_CASES)/clock_skew/func.sdc --build $(OWN)/cases/clock_skew_$$verdict; \
+	done; \
+	python3 $(OWN_CASES)/floorplan/make_cases.py $(OWN)/cases/floorplan; \
+	for case in channel_good:pass channel_sparse:fail channel_square:fail top_good:pass top_wide_channel:fail top_tall:fail; do \
+	  expect $${case#*:} env FLOORPLAN_DEF=$(OWN)/cases/floorplan/$${case%:*}.def FLOORPLAN_LEFS="$(floorplan_lefs)" \
+	    bash -c 'openroad -no_init -exit scripts/own/floorplan_figures.tcl | grep -E "^(error|FLOORPLAN_RESULT)" | tee /dev/stderr | grep -q "^FLOORPLAN_RESULT PASS"'; \
+	done; \
 	echo "own cases: every check failed its bad inputs and passed its good ones"
 
 own-cases:
@@ -97,9 +142,11 @@ own-cases:
 	}; \
 	python3 $(OWN_CASES)/four_state_reset/break.py $(channel_synth) rsp_valid $(OWN)/cases/channel_rsp_valid_no_reset.v; \
 	python3 $(OWN_CASES)/four_state_reset/break.py $(top_synth) push_valid $(OWN)/cases/top_push_valid_no_reset.v; \
+	expect pass env OWN_BUILD=$(OWN)/cases/four_state_good python3 scripts/own/four_state_reset.py \
+	  $(top_synth) $(channel_synth); \
 	expect fail env OWN_BUILD=$(OWN)/cases/four_state_channel python3 scripts/own/four_state_reset.py \
 	  $(top_synth) $(OWN)/cases/channel_rsp_valid_no_reset.v; \
 	expect fail env OWN_BUILD=$(OWN)/cases/four_state_top python3 scripts/own/four_state_reset.py \
 	  $(OWN)/cases/top_push_valid_no_reset.v $(channel_synth); \
-	echo "own cases: the four-state check failed its bad netlists"
+	echo "own cases: the four-state check passed the synthesized netlists and failed their broken copies"
 	$(MAKE) -f flow/own.mk own-cases-ci

@@ -38,7 +38,7 @@ for sdc in sdcs:
         cells, memories = CORNERS[corner]
         libs = args.libs or ([f"{KIT_LIB}/sg13g2_stdcell_{cells}.lib"]
                              + [f"{KIT_LIB}/{macro}_{memories}.lib" for macro in MACROS[level]]
-                             + ([f"build/sga_channel/views/sga_channel_{corner}.lib"] if level == "sga_top" else []))
+                             + ([f"build/sga_channel/views/sga_channel_{cells}.lib"] if level == "sga_top" else []))
         environment = dict(os.environ, SLEW_SDC=sdc, SLEW_LIBS=" ".join(libs),
                            SLEW_SPEF=f"{spef_dir}/{cells}.spef")
         # the flow's setting would free the test pins, which each mode holds by case analysis

@@ -63,9 +63,12 @@ if {[info exists ::env(SLEW_ODB)]} {
   read_verilog $::env(SLEW_NETLIST)
   link_design $::env(SLEW_TOP)
 }
-# a block's SPEF comes as {-path INSTANCE FILE}
+# a block's SPEF comes as {-path INSTANCE FILE}, each read with its own divider
 foreach spef $::env(SLEW_SPEF) {
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} [lindex $spef end]] 1]
+  sta::set_path_divider $divider
   read_spef {*}$spef
+  sta::set_path_divider /
 }
 read_sdc $::env(SLEW_SDC)
 set_propagated_clock [all_clocks]

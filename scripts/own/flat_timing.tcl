@@ -30,9 +30,13 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design $::env(FLAT_TOP)
 
-# the top's SPEF, then each block instance's as {-path INSTANCE FILE}
+# the top's SPEF, then each block instance's as {-path INSTANCE FILE}, each read with
+# its own divider
 foreach spef $::env(FLAT_SPEF) {
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} [lindex $spef end]] 1]
+  sta::set_path_divider $divider
   read_spef {*}$spef
+  sta::set_path_divider /
 }
 report_parasitic_annotation
 

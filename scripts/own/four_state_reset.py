@@ -22,7 +22,7 @@ def compile_bench(sources, defines, log):
     cells = os.path.join(kit, "sg13g2_stdcell", "verilog")
     models = [os.path.join(sram, f"RM_IHPSG13_1P_{shape}_c2_bm_bist.v") for shape in ("512x64", "512x16")]
     models += [os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
-               os.path.join(cells, "sg13g2_stdcell.v"),
+               delayed_cells(cells),
                os.path.join(cells, "sg13g2_udp.v")]
     files = ["scripts/own/four_state_reset_tb.sv"] + sources + models
     for path in files:
@@ -37,6 +37,23 @@ def compile_bench(sources, defines, log):
     with open(log, "w") as handle:
         handle.write(result.stdout + result.stderr)
     return result.returncode, result.stdout + result.stderr
+
+
+def delayed_cells(folder):
+    # Flop outputs get 1 ns. Without it, a flop behind a deeper clock branch of a routed
+    # netlist takes its neighbour's new value in the same edge.
+    path = os.path.join(folder, "sg13g2_stdcell.v")
+    if not os.path.isfile(path):
+        fail(f"missing kit cell models {path}")
+    with open(path) as handle:
+        library, count = re.subn(r"^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);", r"\1buf #1 (\2, \3);",
+                                 handle.read(), flags=re.M)
+    if count == 0:
+        fail(f"no flop output found to delay in {path}")
+    copy = f"{BUILD}/sg13g2_stdcell_delayed.v"
+    with open(copy, "w") as handle:
+        handle.write(library)
+    return copy
 
 
 os.makedirs(BUILD, exist_ok=True)

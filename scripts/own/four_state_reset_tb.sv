@@ -58,17 +58,19 @@ module four_state_reset_tb;
                                   dut.u_channel1.rsp_valid, dut.u_channel0.rsp_valid};
   wire [3:0] channel_crd_valid = {dut.u_channel3.crd_valid, dut.u_channel2.crd_valid,
                                   dut.u_channel1.crd_valid, dut.u_channel0.crd_valid};
+  wire [3:0] channel_bist_idle = {dut.u_channel3.bist_idle, dut.u_channel2.bist_idle,
+                                  dut.u_channel1.bist_idle, dut.u_channel0.bist_idle};
 
   task automatic check(input string phase);
     checks++;
     // Icarus keeps a $isunknown of a concatenation true once it has been, so reduce instead
     if ((^{push_valid, pull_req_valid, cmd0_ready, cmd1_ready, cmd2_ready, cmd3_ready,
-           dma_in_ready, dma_out_valid, bist_ready, channel_rsp_valid, channel_crd_valid}) === 1'bx) begin
+           dma_in_ready, dma_out_valid, bist_ready, channel_rsp_valid, channel_crd_valid, channel_bist_idle}) === 1'bx) begin
       errors++;
       if (errors <= 20) begin
-        $display("UNKNOWN %s t=%0t push_valid=%b pull_req_valid=%b cmd_ready=%b%b%b%b dma_in_ready=%b dma_out_valid=%b bist_ready=%b channel_rsp_valid=%b channel_crd_valid=%b",
+        $display("UNKNOWN %s t=%0t push_valid=%b pull_req_valid=%b cmd_ready=%b%b%b%b dma_in_ready=%b dma_out_valid=%b bist_ready=%b channel_rsp_valid=%b channel_crd_valid=%b channel_bist_idle=%b",
                  phase, $time, push_valid, pull_req_valid, cmd3_ready, cmd2_ready, cmd1_ready, cmd0_ready,
-                 dma_in_ready, dma_out_valid, bist_ready, channel_rsp_valid, channel_crd_valid);
+                 dma_in_ready, dma_out_valid, bist_ready, channel_rsp_valid, channel_crd_valid, channel_bist_idle);
       end
     end
   endtask

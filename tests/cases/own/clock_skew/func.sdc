@@ -1,0 +1,5 @@
+create_clock -name clk -period 10.0 [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_input_delay 0.5 -clock clk [get_ports {d rst_n}]
+set_output_delay 0.5 -clock clk [get_ports q]
