@@ -359,10 +359,10 @@ module sga_bist_port (
   // no access at the macros in the cycle before or after A_BIST_EN changes; the
   // channels register bist_mode and their enables once, the link macros take both directly
   always @(posedge clk) begin
-    if (bist_mode_next != bist_mode) begin
+    if (rst_n && bist_mode_next != bist_mode) begin
       assert ((channel_bist_men == '0) && !men_q && all_idle);
     end
-    if (link_bist_mode != bist_mode) begin
+    if (rst_n && link_bist_mode != bist_mode) begin
       assert ((link_bist_men == 2'b00) && !link_men_q && all_idle);
     end
   end

@@ -285,9 +285,11 @@ module sga_req_xbar
     end
 
     always_ff @(posedge clk) begin
-      assert (!(dma_pending[ch] != '0 && !dma_front[ch] && !queue_valid[ch]));
-      assert (!(dma_front[ch] && front[VOID]));
-      assert (!(stage_q && grant_any[ch]));
+      if (rst_n) begin
+        assert (!(dma_pending[ch] != '0 && !dma_front[ch] && !queue_valid[ch]));
+        assert (!(dma_front[ch] && front[VOID]));
+        assert (!(stage_q && grant_any[ch]));
+      end
     end
 
     // write source: cluster and word of the window, or dma word ch or ch + 4
@@ -401,8 +403,10 @@ module sga_req_xbar
     end
 
     always_ff @(posedge clk) begin
-      assert (!(grant_write[2*p] && grant_write[2*p+1]));
-      assert (!(stage[2*p] && stage[2*p+1]));
+      if (rst_n) begin
+        assert (!(grant_write[2*p] && grant_write[2*p+1]));
+        assert (!(stage[2*p] && stage[2*p+1]));
+      end
     end
   end
 

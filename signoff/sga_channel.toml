@@ -51,3 +51,18 @@ reason = "scan flops and chains are inserted by the flow after synthesis; functi
 
 [power]
 workload = "test=workload"
+
+[[extra_bench]]
+top = "sga_channel_tb"
+files = ["tb/sga_channel_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=random +seed=1",
+  "+test=random +seed=2",
+  "+test=partial +seed=3",
+  "+test=partial +seed=8",
+  "+test=credits +seed=4",
+  "+test=bist +seed=5",
+  "+test=reset +seed=6",
+  "+test=soak +seed=7"
+]

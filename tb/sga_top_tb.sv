@@ -1219,6 +1219,78 @@ module sga_top_tb;
     dma_out_ready_pct = 100;
   endtask
 
+  // Bank 0 of channel 0 (word 0 of the even cells) takes a dense mix from every source at once.
+  // Each cluster writes part of word 0 in even cells of its own, row after row, and reads word 0
+  // of any even cell, so each of those reads waits behind the write phase of a partial write.
+  // DMA reads even cells and writes whole cells of its own. The push beats give the longest
+  // window and the most of these reads, one channel 0 word each, in flight at once.
+  task automatic bank_stream(int rounds);
+    command reads[$];
+    int words_in_flight;
+    int most_in_flight;
+    int longest;
+    longint first_accept;
+    longint last_push;
+    int accesses;
+    pull_delay_min = 1;
+    pull_delay_max = 2;
+    dma_out_ready_pct = 100;
+    accesses = 0;
+
+    for (int round = 0; round < rounds; round++) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        int lane;
+        lane = urand(8);
+        send(make_write(c, 2 * (5 * ((round + urand(2)) % 6) + c), lane, (lane == 0) ? urand(7) : urand(8 - lane)));
+        accesses++;
+        for (int k = 0; k < 3; k++) begin
+          command item;
+          lane = urand(8);
+          item = make_read(c, 2 * urand(30), lane, urand(8 - lane));
+          reads.push_back(item);
+          send(item);
+        end
+      end
+      void'(dma_read(2 * urand(30)));
+      accesses += 2;
+      if (round % 2 == 1) begin
+        void'(dma_write(2 * (5 * urand(6) + 4)));
+        accesses += 2;
+      end
+    end
+
+    // reads between acceptance and push
+    first_accept = -1;
+    last_push = 0;
+    most_in_flight = 0;
+    longest = 0;
+    while (!bench_idle()) begin
+      @(negedge clk);
+      words_in_flight = 0;
+      foreach (reads[i]) begin
+        if (reads[i].accepted && !reads[i].pushed) words_in_flight++;
+        if (reads[i].accepted && (first_accept < 0 || reads[i].accept_cycle < first_accept)) first_accept = reads[i].accept_cycle;
+      end
+      if (words_in_flight > most_in_flight) most_in_flight = words_in_flight;
+      if (first_accept >= 0 && cycle - first_accept > 40 * rounds + 2000) begin
+        wait_idle(1, "bank stream");
+        break;
+      end
+    end
+    foreach (reads[i]) begin
+      if (!reads[i].pushed) continue;
+      if (reads[i].push_cycle - reads[i].accept_cycle > longest) longest = int'(reads[i].push_cycle - reads[i].accept_cycle);
+      if (reads[i].push_cycle > last_push) last_push = reads[i].push_cycle;
+    end
+    accesses += reads.size();
+    $display("FIGURE bank_stream_longest_cycles %0d", longest);
+    $display("FIGURE bank_stream_words_in_flight %0d", most_in_flight);
+    $display("bank stream: %0d channel 0 accesses (%0d reads) in %0d cycles", accesses, reads.size(), last_push - first_accept);
+    if (most_in_flight < 2 * CLUSTERS) fail($sformatf("bank stream: at most %0d reads in flight", most_in_flight));
+    pull_delay_min = 1;
+    pull_delay_max = 6;
+  endtask
+
   // tests
   task automatic test_workload();
     command probe;
@@ -1444,6 +1516,7 @@ module sga_top_tb;
     wait_idle(2000, "write lengths");
 
     channel_backlog(40, 2, 1, 30);
+    bank_stream(60);
   endtask
 
   task automatic test_chains();
