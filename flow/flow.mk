@@ -9,7 +9,7 @@ top_results = build/sga_top/results/ihp-sg13g2/sga_top/base
 channel_views = build/sga_channel/views
 kit_lib = build/kit/ihp-sg13g2/lib
 
-.PHONY: eco-sga_channel kit synth-sga_channel final-sga_channel views-sga_channel-final final-sga_top place-sga_channel placed-sga_channel check-sga_channel views-sga_channel \
+.PHONY: parasitics-sga_channel eco-sga_channel kit synth-sga_channel final-sga_channel views-sga_channel-final final-sga_top place-sga_channel placed-sga_channel check-sga_channel views-sga_channel \
   synth-sga_top place-sga_top check-sga_top check-floorplan check-floorplan-bad check-floorplan-sga_top \
   timing-sga_channel timing-sga_top early-sga_channel early-sga_top ci-flow ci-channel-checks
 
@@ -157,10 +157,16 @@ final-sga_top: kit
 # repair on the routed channel against sign-off's parasitics, as a variant of the flow
 # whose fill stage is the repaired database; its report and GDS stages then run as usual
 channel_eco = build/sga_channel/results/ihp-sg13g2/sga_channel/eco
+# Its verdict is left aside, since open items fail a partial run; the extracted views must exist.
+parasitics-sga_channel:
+	-signoff run signoff/sga_channel.toml --only parasitics --out build/signoff/sga_channel_base
+	test -s build/signoff/sga_channel_base/parasitics/slow_1p08V_125C.spef
+	test -s build/signoff/sga_channel_base/parasitics/fast_1p32V_m40C.spef
+
 eco-sga_channel:
 	mkdir -p $(channel_eco)
 	ECO_IN=$(channel_results)/6_final.odb ECO_OUT=$(channel_eco)/6_1_fill.odb \
-	  ECO_SPEF_DIR=build/signoff/sga_channel/parasitics ECO_PORT_BUFFERS=scan_out ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.08 \
+	  ECO_SPEF_DIR=build/signoff/sga_channel_base/parasitics ECO_PORT_BUFFERS=scan_out ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.08 \
 	  FLOW_SDC=flow/sga_channel/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(channel_slow)" \
 	  FAST_LIB_FILES="$(channel_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \

@@ -1,0 +1,41 @@
+channel-route-1: sga_channel from RTL to GDS, first sign-off and the repair on the routed database
+=================================================================================================
+
+The channel was synthesized, placed, given its tree and routed by the committed flow (``make -f flow/flow.mk synth-sga_channel placed-sga_channel final-sga_channel``) at the same settings as channel-place-2.
+
+.. code-block:: text
+
+   clock tree      1,049 hold buffers, worst setup +0.06 ns, hold +0.05 ns (placement parasitics)
+   global route    no overflow; Metal2 43.7%, Metal3 46.1%, Metal4 22.6%, Metal5 24.3%
+   detailed route  0 violations after the third pass
+   antenna         0 net and 0 pin violations
+
+First sign-off
+--------------
+
+``signoff run signoff/sga_channel.toml`` on this database found the items below, besides rows of signoff/pending under which nothing failed any more.
+
+.. code-block:: text
+
+   setup/func/slow   -0.561 ns  u_queue.read_select[20]/Q to u_queue.held[62]/D; 16 endpoints, -3.387 ns
+   hold/func/slow    -0.102 ns  gen_bank[2].u_slice.merge_be[0]/Q to u_sram.u_macro/A_DIN[5]; 30 endpoints
+   hold/func/fast    -0.076 ns  bist_bm_q[19]/Q to u_sram.u_macro/A_BIST_BM[19]; 68 endpoints
+   capacitance       23 pins over at slow; worst hold8073/X 358 fF (at most 300)
+   port_buffers      scan_out meets logic with no buffer
+   gatesim           an assertion of the request crossbar fired before reset had acted
+
+The flow had repaired against placement parasitics, which read the queue's read select 0.6 ns faster and the macro input paths' hold 0.1 ns better than sign-off's extraction. Some of the flow's own hold buffers drove more than their load limit. The scan output was connected to the last flop of the chain after the flow had buffered the ports. The assertions waited for no reset, so a random start state fired them; they now wait for ``rst_n``.
+
+Repair on the routed database
+-----------------------------
+
+``make -f flow/flow.mk eco-sga_channel`` reads the routed database with sign-off's own SPEF at slow and fast, buffers the scan output, repairs load limits, setup (0.10 ns margin) and hold (0.08 ns margin) with the test pins free, takes out the wires of every net whose pins changed or moved, and routes them again. The flow's report and GDS stages then run as usual on that database. With sign-off's parasitics of the routing before the repair, the repair read:
+
+.. code-block:: text
+
+   before   worst slack max -0.56   min -0.10   tns -3.39
+   after    worst slack max +0.10   min +0.08
+   18 cells resized, 19 buffers for load limits, 563 hold buffers,
+   2,532 cells moved or added, 3,827 nets routed again
+
+A first attempt of this repair read sign-off's SPEF of a later database by mistake, and a second left the scan output's new net without a wire, because the buffer was added before the incremental router watched the database. The repair now adds it after, and fails if any signal net is left with no wire.
