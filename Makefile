@@ -35,8 +35,11 @@ signoff:
 	  echo "=== $$name"; \
 	  if "$$@"; then echo "=== $$name: PASS"; else echo "=== $$name: FAIL"; failed="$$failed $$name"; fi; \
 	}; \
-	step build $(MAKE) -f flow/flow.mk synth-sga_channel final-sga_channel parasitics-sga_channel eco-sga_channel \
-	  views-sga_channel-final synth-sga_top final-sga_top; \
+	step build bash -c "$(MAKE) -f flow/flow.mk synth-sga_channel final-sga_channel \
+	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=base ECO_TO=eco \
+	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=eco ECO_TO=eco2 \
+	  && $(MAKE) -f flow/flow.mk antenna-sga_channel ECO_FROM=eco2 ECO_TO=eco3 \
+	  && $(MAKE) -f flow/flow.mk views-sga_channel-final synth-sga_top final-sga_top"; \
 	for level in $(LEVELS); do \
 	  step signoff-$$level bash -c "signoff run -j $(NUM_CORES) signoff/$$level.toml --out build/signoff/$$level \
 	    | tee build/signoff/$$level.out; tail -n 1 build/signoff/$$level.out | grep -q '^SIGNOFF PASS'"; \

@@ -174,6 +174,8 @@ Clocks, resets and modes
 
 The modes are ``func`` and ``scan``. In ``scan`` both clock ports carry the 20 MHz shift clock (50 ns), and ``scan_en`` and ``test_mode`` are 1. Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in both modes, with 5% derates on cells and nets. Setup is timed at slow_1p08V_125C with maximum RC. Hold is timed at fast_1p32V_m40C with minimum RC, where the macros use their only fast view (1.32 V, -55 C), and also at the slow corner. The typical corner serves power and clock slew.
 
+The clock skew of a level is the spread of the clock arrivals at its flip-flops and latches, macro clock pins aside. It is held to what a flop that drives its neighbour directly (a scan link, ``Q`` to ``SCD``) tolerates with no delay cell, that is the scan flop's clock-to-output plus its hold time less the hold uncertainty. For ``sg13g2_sdfrbpq_1`` this is 0.293 + 0.241 - 0.05 = 0.48 ns at the slow corner and 0.124 + 0.095 - 0.05 = 0.17 ns at the fast corner.
+
 ``rst_n`` resets the core domain and also asserts into the DMA domain. ``dma_rst_n`` resets the DMA domain only. Each reset asserts asynchronously and is released through a synchronizer in the domain that it resets. Each channel's ``rst_n`` comes from the output of the top's core reset synchronizer with no register on the way, and its release is timed as recovery and removal. In ``test_mode`` every synchronizer output is replaced by its reset pin through a multiplexer. The only clock crossings are the two Gray-coded FIFOs of ``sga_dma_port`` and the reset paths between the domains. The behaviour of each reset alone and its minimum length are given in :doc:`interface`, section Resets.
 
 Ports by edge

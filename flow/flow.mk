@@ -9,7 +9,7 @@ top_results = build/sga_top/results/ihp-sg13g2/sga_top/base
 channel_views = build/sga_channel/views
 kit_lib = build/kit/ihp-sg13g2/lib
 
-.PHONY: parasitics-sga_channel eco-sga_channel kit synth-sga_channel final-sga_channel views-sga_channel-final final-sga_top place-sga_channel placed-sga_channel check-sga_channel views-sga_channel \
+.PHONY: antenna-sga_channel parasitics-sga_channel eco-sga_channel kit synth-sga_channel final-sga_channel views-sga_channel-final final-sga_top place-sga_channel placed-sga_channel check-sga_channel views-sga_channel \
   synth-sga_top place-sga_top check-sga_top check-floorplan check-floorplan-bad check-floorplan-sga_top \
   timing-sga_channel timing-sga_top early-sga_channel early-sga_top ci-flow ci-channel-checks
 
@@ -59,6 +59,7 @@ VIEWS_SPEF =
 views-sga_channel-final:
 	$(MAKE) -f flow/flow.mk views-sga_channel VIEWS_ODB=build/sga_channel/final.odb \
 	  VIEWS_SPEF=ABSTRACT_SPEF=$(CURDIR)/build/sga_channel/final.spef
+	cp build/sga_channel/final.gds $(channel_views)/sga_channel.gds
 
 views-sga_channel:
 	mkdir -p $(channel_views)
@@ -156,24 +157,42 @@ final-sga_top: kit
 
 # repair on the routed channel against sign-off's parasitics, as a variant of the flow
 # whose fill stage is the repaired database; its report and GDS stages then run as usual
-channel_eco = build/sga_channel/results/ihp-sg13g2/sga_channel/eco
-# Its verdict is left aside, since open items fail a partial run; the extracted views must exist.
+channel_variants = build/sga_channel/results/ihp-sg13g2/sga_channel
 parasitics-sga_channel:
-	-signoff run signoff/sga_channel.toml --only parasitics --out build/signoff/sga_channel_base
-	test -s build/signoff/sga_channel_base/parasitics/slow_1p08V_125C.spef
-	test -s build/signoff/sga_channel_base/parasitics/fast_1p32V_m40C.spef
+	-signoff run signoff/sga_channel.toml --only parasitics --out build/signoff/sga_channel_$(ECO_FROM)
+	test -s build/signoff/sga_channel_$(ECO_FROM)/parasitics/slow_1p08V_125C.spef
+	test -s build/signoff/sga_channel_$(ECO_FROM)/parasitics/fast_1p32V_m40C.spef
 
+# Each round reads the database of ECO_FROM with sign-off's parasitics of it and
+# writes the variant ECO_TO: base to eco, then eco to eco2.
+ECO_FROM = base
+ECO_TO = eco
 eco-sga_channel:
-	mkdir -p $(channel_eco)
-	ECO_IN=$(channel_results)/6_final.odb ECO_OUT=$(channel_eco)/6_1_fill.odb \
-	  ECO_SPEF_DIR=build/signoff/sga_channel_base/parasitics ECO_PORT_BUFFERS=scan_out ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.08 \
+	mkdir -p $(channel_variants)/$(ECO_TO)
+	ECO_IN=$(channel_variants)/$(ECO_FROM)/6_final.odb ECO_OUT=$(channel_variants)/$(ECO_TO)/6_1_fill.odb \
+	  ECO_SPEF_DIR=build/signoff/sga_channel_$(ECO_FROM)/parasitics ECO_PORT_BUFFERS=scan_out \
+	  ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.08 \
 	  FLOW_SDC=flow/sga_channel/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(channel_slow)" \
 	  FAST_LIB_FILES="$(channel_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  openroad -threads $(FLOW_CORES) -no_init -exit flow/common/eco_hold.tcl
-	cp $(channel_results)/6_1_fill.sdc $(channel_eco)/6_1_fill.sdc
-	cp $(channel_results)/5_route.sdc $(channel_eco)/5_route.sdc
-	$(channel_flow) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-	cp $(channel_eco)/6_final.odb build/sga_channel/final.odb
-	cp $(channel_eco)/6_final.gds build/sga_channel/final.gds
-	cp $(channel_eco)/6_final.spef build/sga_channel/final.spef
+	cp $(channel_results)/6_1_fill.sdc $(channel_variants)/$(ECO_TO)/6_1_fill.sdc
+	cp $(channel_results)/5_route.sdc $(channel_variants)/$(ECO_TO)/5_route.sdc
+	$(channel_flow) FLOW_VARIANT=$(ECO_TO) do-6_final.sdc do-6_report do-gds
+	cp $(channel_variants)/$(ECO_TO)/6_final.odb build/sga_channel/final.odb
+	cp $(channel_variants)/$(ECO_TO)/6_final.gds build/sga_channel/final.gds
+	cp $(channel_variants)/$(ECO_TO)/6_final.spef build/sga_channel/final.spef
+
+# antenna repair on the last repair round's database, as a variant of its own
+antenna-sga_channel:
+	mkdir -p $(channel_variants)/$(ECO_TO)
+	ECO_IN=$(channel_variants)/$(ECO_FROM)/6_final.odb ECO_OUT=$(channel_variants)/$(ECO_TO)/6_1_fill.odb \
+	  FLOW_ROOT=$(CURDIR) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  openroad -threads $(FLOW_CORES) -no_init -exit flow/common/eco_antenna.tcl
+	cp $(channel_results)/6_1_fill.sdc $(channel_variants)/$(ECO_TO)/6_1_fill.sdc
+	cp $(channel_results)/5_route.sdc $(channel_variants)/$(ECO_TO)/5_route.sdc
+	$(channel_flow) FLOW_VARIANT=$(ECO_TO) do-6_final.sdc do-6_report do-gds
+	cp $(channel_variants)/$(ECO_TO)/6_final.odb build/sga_channel/final.odb
+	cp $(channel_variants)/$(ECO_TO)/6_final.gds build/sga_channel/final.gds
+	cp $(channel_variants)/$(ECO_TO)/6_final.spef build/sga_channel/final.spef

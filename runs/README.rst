@@ -71,4 +71,41 @@ Each row is one run of the flow that decided something. WNS and TNS are setup sl
      - not run
      - 4196 x 2801
 
-Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`.
+   * - top-place-3
+     - sga_top
+     - detailed placement, repair capped; stopped in global routing
+     - -0.25 functional, -0.82 at scan_out[2] (ideal clock)
+     - -6.92
+     - not read (hold exceptions broken)
+     - not read
+     - not run
+     - 4196 x 2801
+   * - channel-route-1
+     - sga_channel
+     - routed and GDS; first sign-off
+     - -0.561 (sign-off)
+     - -3.39
+     - -0.076 (-0.102 at slow)
+     - 0
+     - 0 (router)
+     - 1864 x 934
+   * - channel-eco-1, -2 and antenna
+     - sga_channel
+     - repair rounds on the routed database against sign-off's parasitics
+     - CHANNEL_WNS
+     - CHANNEL_TNS
+     - CHANNEL_HOLD
+     - 0
+     - CHANNEL_DRC
+     - 1864 x 934
+   * - top-route-1
+     - sga_top
+     - placement, tree, global route; detailed routing not finished
+     - -0.09 placed (ideal clock); -1.34 after the tree
+     - -6.78 placed
+     - +0.05 after the tree (placement parasitics)
+     - 0 (global route)
+     - 66,172 router violations after the first pass, 28,978 after the second; stopped
+     - 4196 x 2801
+
+Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`.

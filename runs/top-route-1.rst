@@ -46,3 +46,15 @@ The first global route used the partition's layer adjustments (0.65 on Metal2, 0
    TopMetal1    160953    21691   13.5%   0
    TopMetal2     84364     3051    3.6%   0
    1,115 antenna diodes inserted
+
+Detailed routing
+----------------
+
+Pin access took 7 minutes and each pass of the router about 25 minutes on 8 threads, with the channel's repair rounds and sign-off running beside it. The violations fell from 66,172 after the first pass to 28,978 after the second, and the run was stopped in the third, since at that rate it needed several hours more. There is no routed database or GDS of the top from this run.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 66172.
+   [INFO DRT-0199]   Number of violations = 28978.
+
+The router's report of the violations by kind is written only at its fifth pass, which the run did not reach, so where they lie is not known. The spine's mouth, where the placed cells are densest and every channel's port nets turn toward the band, is the first place to read once a report exists.
