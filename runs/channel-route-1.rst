@@ -39,3 +39,23 @@ Repair on the routed database
    2,532 cells moved or added, 3,827 nets routed again
 
 A first attempt of this repair read sign-off's SPEF of a later database by mistake, and a second left the scan output's new net without a wire, because the buffer was added before the incremental router watched the database. The repair now adds it after, and fails if any signal net is left with no wire.
+
+Second sign-off and the second round
+------------------------------------
+
+Sign-off on the repaired database passed hold everywhere and left three setup endpoints (-0.341 ns, ``read2_bank[0]`` to ``rsp_data[4]``), two slew and sixteen capacitance misses at slow, the SRAM outputs ``A_DOUT[40]`` and ``A_DOUT[60]`` over their 64 fF limit, and 44 nets over an antenna ratio of 200 on the rerouted nets. A second round (``ECO_FROM=eco ECO_TO=eco2``) read that run's parasitics:
+
+.. code-block:: text
+
+   before   worst slack max -0.34   min +0.01   tns -0.58
+   after    worst slack max +0.07   min +0.08
+
+The antenna round (``make -f flow/flow.mk antenna-sga_channel ECO_FROM=eco2 ECO_TO=eco3``) then found 47 nets and 53 pins over the rule. Three rounds of diodes and rerouting left 4, then 1, then none:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 47 net violations.
+   [INFO ANT-0002] Found 4 net violations.
+   [INFO ANT-0002] Found 1 net violations.
+   [INFO ANT-0002] Found 0 net violations.
+   eco: antennas clean after 3 rounds

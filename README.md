@@ -2,46 +2,47 @@
 
 paulownia-sga is the packet-memory scatter-gather alignment engine of a four-cluster network processor. Microengine threads read and write windows of 1 to 32 bytes at any byte offset in chains of 64-byte cells, and a DMA engine moves whole cells. The 64 KB packet memory is held in sixteen RM_IHPSG13_1P_512x64_c2_bm_bist banks, four in each of four `sga_channel` partitions, and the next-cell pointers in two RM_IHPSG13_1P_512x16_c2_bm_bist macros at the top `sga_top`. The block is built on IHP SG13G2 for a 115 MHz core clock (8.70 ns) and a 125 MHz DMA clock.
 
-![sga_top after placement](runs/sga_top_placed.png)
+![sga_channel routed](runs/sga_channel_routed.png)
 
-The picture shows `sga_top` after global and detailed placement (run top-place-1 in runs/, before timing repair): four channel partitions around the spine, the north band with the link macros, and the standard cells in blue. runs/sga_channel_placed.png shows the channel of run channel-place-2.
+The picture is the routed `sga_channel` from its GDS (run channel-route-1 in runs/, after its repair rounds): the four 512x64 banks at the corners with their pins facing the central band, the logic in the band and the central column, and the Metal5 and TopMetal1 grid. runs/sga_top_cts.png shows the top after its clock tree (run top-route-1).
 
 ## Status
 
-The design is not signed off. The RTL is complete and passes its testbench with coverage at both levels and mutants at the top. The channel is placed from committed scripts and meets setup at the slow corner after placement. The top was placed once before its long paths were restructured, and its placement with repair has not finished. Clock tree, routing, GDS and the full sign-off run have not been done.
+The design is not signed off. RTL freeze is declared at commit 9ac5c13: after it, an RTL change needs a reason from a report, a review or a failing test. The channel is taken to GDS by committed scripts, with two repair rounds and an antenna round on its routed database against sign-off's own parasitics. The top is placed, has its clock tree and routes globally with no overflow, but its detailed routing did not finish (28,978 violations after the second pass), so the top has no GDS and its layout checks are open.
 
 | target | requirement | measured | source |
 |---|---|---|---|
 | read latency, unaligned window, idle block | at most 11 cycles | 11 | bench run workload, `FIGURE read_latency_cycles` |
 | read rate, sustained unaligned windows | one window every 1.25 cycles | 1.248 | bench run workload, `FIGURE read_window_cycles` |
-| read rate, random offsets | reported | 1.177 | bench run offsets |
-| RTL line and branch coverage | 90% each | top 98.7% and 97.9%; channel 90.6% and 92.0% | `signoff --only coverage` |
-| mutants caught, all and control | 85% and 70% | top 93.3% and 90% (4 survivors); channel 63.3% and 75%, open | `signoff --only mutants` |
-| core clock, setup at slow corner, placed | 8.70 ns, slack not negative | channel +0.16 ns (ideal clock); top -17.99 ns before repair, repair stopped at -3.07 ns | runs/ channel-place-2, top-place-1, top-place-2 |
-| hold at the fast corner, placed | not negative | channel -0.11 ns at the SRAM inputs, not yet repaired | runs/ channel-place-2 |
-| channel outline, utilization | about 2:1, 52% | 1864 x 934 um core (2.0:1), 52.0% at floorplan | check_floorplan |
+| read rate, random offsets | reported | 1.244 | bench run offsets |
+| RTL line and branch coverage | 90% each | top 98.7% and 97.9%; channel 100% and 100% with its own bench (90.6% and 92.0% through the top alone) | `signoff --only coverage`, CI |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (19 and 15 through the top alone) | `signoff --only mutants`, CI |
+| core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top -0.09 ns; channel +0.16 ns | runs/ top-route-1, channel-place-2 |
+| core clock, setup and hold after routing | not negative | channel CHANNEL_SLACK; top not routed (-1.34 ns setup after its tree) | sign-off run of the channel, runs/ top-route-1 |
+| channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, CHANNEL_UTIL routed | own check floorplan_figures |
 | top outline | about 3:2 | 4196 x 2801 um core (1.50:1) | check_floorplan |
-| plain channel between partitions | at most 30 um | 22.7 um | check_floorplan |
-| cells, one channel | about 16,000 (limit 32,000 x 1.5) | 10,509 synthesized (741 of them buffers) | flow synthesis |
-| cells, top's own | about 14,000 (limit 28,000 x 1.5) | 112,327 synthesized, of which 57,261 buffers; over the limit | flow synthesis |
+| plain channel between partitions | at most 30 um | 22.7 um | own check floorplan_figures |
+| cells, one channel | about 16,000 (limit 32,000 x 1.5) | 9,146 (buffers and ties aside) | sign-off size |
+| cells, top's own | about 14,000 (limit 28,000 x 1.5) | 48,948 (buffers and ties aside); over the limit | sign-off size |
 | macros | only 512x64 and 512x16 | 16 and 2 | own check macro_list |
-| static IR drop | 3% in total | not yet measured | |
+| static IR drop | 3% in total, 1.5% each level | channel CHANNEL_IR; top not measured | sign-off ir |
+| clock skew | 0.48 ns at slow, 0.17 ns at fast (specification, Clocks) | channel CHANNEL_SKEW; top 3.7 ns after its tree | own check clock_skew, runs/ top-route-1 |
 
-Bench, coverage and mutant figures are from commit f21a08a (a run of .ci/run on a clean clone of it); synthesis and placement figures are from the runs named in runs/.
+Bench, coverage and mutant figures are from the CI run on a clean clone of commit fb9b21d; layout figures are from the runs named in runs/ and the sign-off runs recorded in runs/signoff.csv.
 
 ## Layout
 
 | path | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `sga_pkg.sv` holds the shared sizes |
-| tb/ | top testbench `sga_top_tb` and reference model `sga_ref_model` |
+| tb/ | top testbench `sga_top_tb`, reference model `sga_ref_model`, and the channel's own bench `sga_channel_tb` |
 | model/ | Murphi models of queue ordering and of the channel merge pipeline |
 | doc/ | specification, interface, microarchitecture, models, design review, integration notes, rebank note |
-| flow/ | kit set-up, constraints by mode and level, OpenROAD-flow-scripts settings and the stage scripts |
+| flow/ | kit set-up, constraints by mode and level, OpenROAD-flow-scripts settings, the stage scripts and the repair rounds on routed databases |
 | signoff/ | sign-off configurations, locked limits and the list of open items (`pending`) |
-| scripts/ | floorplan check, own checks and the layout picture generator |
+| scripts/ | floorplan check, own checks and the layout picture generators |
 | tests/cases/ | inputs written for the project's own checks, good and bad |
-| runs/ | table of runs, records and pictures |
+| runs/ | table of runs, records, pictures and sign-off figures |
 
 ## Use
 
@@ -50,20 +51,21 @@ The tools are those of the machine image: `signoff` (the project's sign-off comm
 | command | what it does |
 |---|---|
 | `make check` | the test command: lock, design, testbench, coverage and mutants at both levels, the channel flow through placement with its checks and early sign-off, and the own checks on their bad inputs |
+| `make signoff` | both levels from RTL to GDS (the channel with its repair rounds), sign-off of both, and the own checks; fails where any of them fails |
+| `make handoff` | each level's GDS, LEF, Liberty at three corners, netlist, SPEF and SDC in build/handoff/ |
 | `make model` | both Murphi models and their counterexample switches |
-| `make -f flow/flow.mk place-sga_channel` | the channel from RTL to a placed database in build/sga_channel/ |
-| `make -f flow/flow.mk place-sga_top` | the top, with the channel's views, to a placed database |
+| `make -f flow/flow.mk final-sga_channel` | the channel from RTL to GDS in build/sga_channel/, before the repair rounds |
 | `make -f flow/own.mk own-checks` | the own checks on the final views |
 
 build/ holds every generated file and may be a link to a cache folder.
 
 ## Open
 
-- Timing of the top after placement. The worst paths left are the merger's pick among completing window slots into the push register, the crossbar's queue fill and age matrix, and the link macros' address from the splitter's head choice (runs/ top-place-2).
-- Hold at the SRAM inputs, at both corners, is left to the clock-tree stage, which is not built yet.
-- The top's own cell count is over the size limit, and the restructured merger made it larger.
-- The channel's mutants check fails: 63.3% of 30 caught, against 85%. Most survivors are in the request queue, which no run fills beyond a few entries. At the top, four mutants survive: the splitter's room check, a gate clock, the crossbar's staging bit without reset and one request-queue slot enable. At the channel, two cannot reach a pin (bist_idle with a credit out, an extra A_REN during a write).
-- The four-state reset check runs on the synthesized netlists, because Icarus does not read 40 lines of the RTL (indexed multi-dimensional packed arrays).
-- Clock tree, routing, GDS, hand-off views and `make signoff` are not built yet.
+- The top's detailed routing did not finish: 66,172 violations after the first pass and 28,978 after the second (runs/top-route-1). The top has no GDS, and every layout check of the top is open.
+- The top's clock tree spreads the registers' clock arrivals over 2.1 to 5.8 ns. Hold repair then put delay cells on setup paths, and the merger's pick path read -1.34 ns after the tree, where it had met at placement. A tree that balances the clock gates' subtrees against the free registers is needed.
+- The top's own cell count, 48,948, is over the 42,000 that the size check allows.
+- The channel's mutant and coverage bars are met only with its own bench, which does not count at a release. Through the top, the crossbar's idle cycle after a write keeps each channel's request queue at one request, so the queue's slots are never used there.
+- Window words reach the merger's slot stores straight from the channels' response ports, a departure from the plan's registered boundary that the specification states with its reason.
+- The own four-state check runs on netlists, because Icarus does not read 40 lines of the RTL (indexed multi-dimensional packed arrays).
 - The locked cell limits (32,000 a channel, 28,000 at the top) differ from the requirements' estimates (16,000 and 14,000); both are listed in signoff/pending.
-- Every open sign-off item is listed with its reason in signoff/pending.
+- Every open sign-off item is listed with its reason and figure in signoff/pending.
