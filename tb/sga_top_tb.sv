@@ -2002,8 +2002,8 @@ module sga_top_tb;
       cmd_len[c] = 0;
       cmd_link[c] = 0;
     end
-    rst_n = 0;
-    dma_rst_n = 0;
+    rst_n = 1;
+    dma_rst_n = 1;
     pull_rsp_valid = 0;
     pull_rsp_cluster = 0;
     pull_rsp_data = 0;
@@ -2033,7 +2033,12 @@ module sga_top_tb;
     model = new();
     $display("test %s seed %0d clk %0.2f ns dma_clk %0.2f ns", test, seed, clk_period, dma_period);
 
-    #(3 * clk_period + 0.3);
+    // power-on reset falls before the first clock edge, so that every register that
+    // resets asynchronously leaves its start state at once, as at power-up
+    #0.5;
+    rst_n = 0;
+    dma_rst_n = 0;
+    #(3 * clk_period - 0.2);
     checks_on = 1;
     #(2 * clk_period);
     rst_n = 1;
