@@ -3,6 +3,8 @@ Runs
 
 Each row is one run of the flow that decided something. WNS and TNS are setup slack at the slow corner (8.70 ns, 0.26 ns uncertainty, 5% derates), hold is the worst hold slack at the fast corner, overflow is the global placement overflow (or global routing overflow once routed), and area is the core outline. Records of the runs follow the table.
 
+RTL freeze is declared at commit 9ac5c13. Its RTL differs from that of top-route-1 only in assertions, which synthesis drops, and the channel's RTL is that of channel-route-1. After it, an RTL change needs a reason from a report, a review or a failing test, and line and branch coverage of at least 90% is checked in CI at both levels.
+
 .. list-table::
    :header-rows: 1
 
@@ -92,11 +94,11 @@ Each row is one run of the flow that decided something. WNS and TNS are setup sl
    * - channel-eco-1, -2 and antenna
      - sga_channel
      - repair rounds on the routed database against sign-off's parasitics
-     - CHANNEL_WNS
-     - CHANNEL_TNS
-     - CHANNEL_HOLD
+     - +0.123 (sign-off)
      - 0
-     - CHANNEL_DRC
+     - +0.070 (+0.271 at slow)
+     - 0
+     - 0 (router); decks not finished
      - 1864 x 934
    * - top-route-1
      - sga_top

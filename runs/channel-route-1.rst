@@ -59,3 +59,17 @@ The antenna round (``make -f flow/flow.mk antenna-sga_channel ECO_FROM=eco2 ECO_
    [INFO ANT-0002] Found 1 net violations.
    [INFO ANT-0002] Found 0 net violations.
    eco: antennas clean after 3 rounds
+
+Sign-off of the repaired channel
+--------------------------------
+
+``signoff run signoff/sga_channel.toml --record`` on the database of the antenna round (the channel's final GDS) met setup and hold in both modes at every corner, with every timing item passed:
+
+.. code-block:: text
+
+   func slow  setup +0.123 ns   hold +0.271 ns
+   func typ   setup +1.784 ns   hold +0.146 ns
+   func fast  setup +2.327 ns   hold +0.070 ns
+   scan       setup at least +37.35 ns, hold as in func
+
+Antenna, routing, LVS, the grid, IR drop, crossings, equivalence and the structure checks passed. Capacitance stays open on 16 pins (12 at slow, worst 334.5 fF against 300 fF, and the macros' ``A_DOUT`` at typical, worst 67.65 fF against 64 fF). The gate-level runs failed in this run on an assertion that saw the random start state before the first reset edge; the bench now drops its power-on reset after time zero, and a run of ``--only gatesim`` then passed 24 of 24. The project's own checks on this database read a utilization of 59.5% (target 52%), an outline of 1.992:1, clock skew 0.430 ns at slow (limit 0.48) and 0.181 ns at fast (limit 0.17), one scan chain of 3,509 flops shifting through, and only the 512x64 macros in the netlist.

@@ -18,14 +18,14 @@ The design is not signed off. RTL freeze is declared at commit 9ac5c13: after it
 | RTL line and branch coverage | 90% each | top 98.7% and 97.9%; channel 100% and 100% with its own bench (90.6% and 92.0% through the top alone) | `signoff --only coverage`, CI |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (19 and 15 through the top alone) | `signoff --only mutants`, CI |
 | core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top -0.09 ns; channel +0.16 ns | runs/ top-route-1, channel-place-2 |
-| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast; top not routed (-1.34 ns setup after its tree) | sign-off run of the channel, runs/ top-route-1 |
+| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (setup +0.123 ns at slow, hold +0.070 ns at fast); top not routed (-1.34 ns setup after its tree) | sign-off run of the channel, runs/ top-route-1 |
 | channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, 59.5% routed (over, see Open) | own check floorplan_figures |
 | top outline | about 3:2 | 4196 x 2801 um core (1.50:1) | check_floorplan |
 | plain channel between partitions | at most 30 um | 22.7 um | own check floorplan_figures |
 | cells, one channel | about 16,000 (limit 32,000 x 1.5) | 9,146 (buffers and ties aside) | sign-off size |
 | cells, top's own | about 14,000 (limit 28,000 x 1.5) | 48,948 (buffers and ties aside); over the limit | sign-off size |
 | macros | only 512x64 and 512x16 | 16 and 2 | own check macro_list |
-| static IR drop | 3% in total, 1.5% each level | channel CHANNEL_IR; top not measured | sign-off ir |
+| static IR drop | 3% in total, 1.5% each level | channel 0.03% on VDD and on VSS, fed at its 37 TopMetal1 pin shapes as ideal sources; top not measured | sign-off ir |
 | clock skew | 0.48 ns at slow, 0.17 ns at fast (specification, Clocks) | channel 0.430 ns at slow, 0.181 ns at fast (over); top 3.7 ns after its tree | own check clock_skew, runs/ top-route-1 |
 
 Bench, coverage and mutant figures are from the CI run on a clean clone of commit 9479c24; layout figures are from the runs named in runs/ and the sign-off runs recorded in runs/signoff.csv.
