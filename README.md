@@ -17,7 +17,7 @@ The design is not signed off. RTL freeze is declared at commit 9ac5c13: after it
 | read rate, random offsets | reported | 1.244 | bench run offsets |
 | RTL line and branch coverage | 90% each | top 98.7% and 97.9%; channel 100% and 100% with its own bench (90.6% and 92.0% through the top alone) | `signoff --only coverage`, CI |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (19 and 15 through the top alone) | `signoff --only mutants`, CI |
-| core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top -0.09 ns; channel +0.16 ns | runs/ top-route-1, channel-place-2 |
+| core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top -0.09 ns on functional paths, -1.65 ns on the scan ports that the functional mode times at the cluster buses' budget (scan_out[2]); channel +0.16 ns | runs/ top-route-1, channel-place-2 |
 | core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (setup +0.123 ns at slow, hold +0.070 ns at fast); top not routed (-1.34 ns setup after its tree) | sign-off run of the channel, runs/ top-route-1 |
 | channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, 59.5% routed (over, see Open) | own check floorplan_figures |
 | top outline | about 3:2 | 4196 x 2801 um core (1.50:1) | check_floorplan |
@@ -28,7 +28,7 @@ The design is not signed off. RTL freeze is declared at commit 9ac5c13: after it
 | static IR drop | 3% in total, 1.5% each level | channel 0.03% on VDD and on VSS, fed at its 37 TopMetal1 pin shapes as ideal sources; top not measured | sign-off ir |
 | clock skew | 0.48 ns at slow, 0.17 ns at fast (specification, Clocks) | channel 0.430 ns at slow, 0.181 ns at fast (over); top 3.7 ns after its tree | own check clock_skew, runs/ top-route-1 |
 
-Bench, coverage and mutant figures are from the CI run on a clean clone of commit 9479c24; layout figures are from the runs named in runs/ and the sign-off runs recorded in runs/signoff.csv.
+Bench, coverage and mutant figures are from the CI run on a clean clone of commit bf44052; layout figures are from the runs named in runs/ and the sign-off runs recorded in runs/signoff.csv.
 
 ## Layout
 
@@ -64,6 +64,7 @@ build/ holds every generated file and may be a link to a cache folder.
 - The top's detailed routing did not finish: 66,172 violations after the first pass and 28,978 after the second (runs/top-route-1). The top has no GDS, and every layout check of the top is open.
 - The top's clock tree spreads the registers' clock arrivals over 2.1 to 5.8 ns. Hold repair then put delay cells on setup paths, and the merger's pick path read -1.34 ns after the tree, where it had met at placement. A tree that balances the clock gates' subtrees against the free registers is needed.
 - The top's own cell count, 48,948, is over the 42,000 that the size check allows.
+- At the top, the functional mode times the scan ports at the cluster buses' budget, and the paths from the channels' scan outputs to the west edge miss it by up to 1.65 ns at placement.
 - The routed channel misses the own checks' utilization (59.5% against 52%, with the tree, 1,700 hold buffers and one tie cell for each flop without a reset) and fast-corner clock skew (0.181 ns against 0.17 ns), and sign-off's capacitance limits on 16 pins.
 - The channel's mutant and coverage bars are met only with its own bench, which does not count at a release. Through the top, the crossbar's idle cycle after a write keeps each channel's request queue at one request, so the queue's slots are never used there.
 - Window words reach the merger's slot stores straight from the channels' response ports, a departure from the plan's registered boundary that the specification states with its reason.
