@@ -72,4 +72,4 @@ Sign-off of the repaired channel
    func fast  setup +2.327 ns   hold +0.070 ns
    scan       setup at least +37.35 ns, hold as in func
 
-Antenna, routing, LVS, the grid, IR drop, crossings, equivalence and the structure checks passed. Capacitance stays open on 16 pins (12 at slow, worst 334.5 fF against 300 fF, and the macros' ``A_DOUT`` at typical, worst 67.65 fF against 64 fF). The gate-level runs failed in this run on an assertion that saw the random start state before the first reset edge; the bench now drops its power-on reset after time zero, and a run of ``--only gatesim`` then passed 24 of 24. The project's own checks on this database read a utilization of 59.5% (target 52%), an outline of 1.992:1, clock skew 0.430 ns at slow (limit 0.48) and 0.181 ns at fast (limit 0.17), one scan chain of 3,509 flops shifting through, and only the 512x64 macros in the netlist.
+Every deck of its DRC that had finished at landing was clean, and one (``extra4``) was still running after 77 minutes, so the run has no verdict and its figures are not yet in runs/signoff.csv. Antenna, routing, LVS, the grid, IR drop, crossings, equivalence and the structure checks passed. Capacitance stays open on 16 pins (12 at slow, worst 334.5 fF against 300 fF, and the macros' ``A_DOUT`` at typical, worst 67.65 fF against 64 fF). The gate-level runs failed in this run on an assertion that saw the random start state before the first reset edge; the bench now drops its power-on reset after time zero, and a run of ``--only gatesim`` then passed 24 of 24. The project's own checks on this database read a utilization of 59.5% (target 52%), an outline of 1.992:1, clock skew 0.430 ns at slow (limit 0.48) and 0.181 ns at fast (limit 0.17), one scan chain of 3,509 flops shifting through, and only the 512x64 macros in the netlist.

@@ -65,6 +65,7 @@ build/ holds every generated file and may be a link to a cache folder.
 - The top's clock tree spreads the registers' clock arrivals over 2.1 to 5.8 ns. Hold repair then put delay cells on setup paths, and the merger's pick path read -1.34 ns after the tree, where it had met at placement. A tree that balances the clock gates' subtrees against the free registers is needed.
 - The top's own cell count, 48,948, is over the 42,000 that the size check allows.
 - At the top, the functional mode times the scan ports at the cluster buses' budget, and the paths from the channels' scan outputs to the west edge miss it by up to 1.65 ns at placement.
+- The channel's DRC decks had not finished at landing (one deck still running after 77 minutes, every finished deck clean), so its sign-off run has no verdict or recorded figures yet.
 - The routed channel misses the own checks' utilization (59.5% against 52%, with the tree, 1,700 hold buffers and one tie cell for each flop without a reset) and fast-corner clock skew (0.181 ns against 0.17 ns), and sign-off's capacitance limits on 16 pins.
 - The channel's mutant and coverage bars are met only with its own bench, which does not count at a release. Through the top, the crossbar's idle cycle after a write keeps each channel's request queue at one request, so the queue's slots are never used there.
 - Window words reach the merger's slot stores straight from the channels' response ports, a departure from the plan's registered boundary that the specification states with its reason.
