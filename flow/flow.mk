@@ -167,11 +167,12 @@ parasitics-sga_channel:
 # writes the variant ECO_TO: base to eco, then eco to eco2.
 ECO_FROM = base
 ECO_TO = eco
+ECO_CAP_MARGIN = 0
 eco-sga_channel:
 	mkdir -p $(channel_variants)/$(ECO_TO)
 	ECO_IN=$(channel_variants)/$(ECO_FROM)/6_final.odb ECO_OUT=$(channel_variants)/$(ECO_TO)/6_1_fill.odb \
 	  ECO_SPEF_DIR=build/signoff/sga_channel_$(ECO_FROM)/parasitics ECO_PORT_BUFFERS=scan_out \
-	  ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.08 \
+	  ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.08 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  FLOW_SDC=flow/sga_channel/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(channel_slow)" \
 	  FAST_LIB_FILES="$(channel_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \

@@ -365,6 +365,13 @@ module sga_top
   logic [CHANNELS-1:0][63:0]       channel_bist_dout;
   logic [CHANNELS-1:0]             channel_idle;
 
+  // The channels' scan ports pass the top only while shifting: gated by scan_en, they hold
+  // still in the functional mode, where nothing reads them, and carry no timing there.
+  logic [3:0] channel_scan_in;
+  logic [3:0] channel_scan_out;
+  assign channel_scan_in = scan_in[3:0] & {4{scan_en}};
+  assign scan_out[3:0] = channel_scan_out & {4{scan_en}};
+
   sga_channel u_channel0 (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -390,8 +397,8 @@ module sga_top
     .bist_idle(channel_idle[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[0]),
-    .scan_out(scan_out[0])
+    .scan_in(channel_scan_in[0]),
+    .scan_out(channel_scan_out[0])
   );
 
   sga_channel u_channel1 (
@@ -419,8 +426,8 @@ module sga_top
     .bist_idle(channel_idle[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[1]),
-    .scan_out(scan_out[1])
+    .scan_in(channel_scan_in[1]),
+    .scan_out(channel_scan_out[1])
   );
 
   sga_channel u_channel2 (
@@ -448,8 +455,8 @@ module sga_top
     .bist_idle(channel_idle[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[2]),
-    .scan_out(scan_out[2])
+    .scan_in(channel_scan_in[2]),
+    .scan_out(channel_scan_out[2])
   );
 
   sga_channel u_channel3 (
@@ -477,11 +484,12 @@ module sga_top
     .bist_idle(channel_idle[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[3]),
-    .scan_out(scan_out[3])
+    .scan_in(channel_scan_in[3]),
+    .scan_out(channel_scan_out[3])
   );
 
-  // chains of the top's own flops are stitched by the flow
+  // chains of the top's own flops are stitched by the flow, which gates their outputs
+  // with scan_en as below
   assign scan_out[7:4] = 4'b0000;
 
   // return path

@@ -2,7 +2,8 @@
 # slow and the fast corner, with the test pins free so that capture and shift are both covered.
 # Usage: openroad -exit eco_hold.tcl, with ECO_IN, ECO_OUT, ECO_SPEF_DIR, FLOW_SDC,
 # SLOW_LIB_FILES, FAST_LIB_FILES, PLATFORM_DIR, FILL_CELLS, MIN_ROUTING_LAYER,
-# MAX_ROUTING_LAYER, ECO_PORT_BUFFERS, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN set.
+# MAX_ROUTING_LAYER, ECO_PORT_BUFFERS, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN set, and
+# ECO_CAP_MARGIN (percent, 0 when unset).
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
@@ -57,7 +58,14 @@ source $::env(FLOW_ROOT)/flow/common/port_buffer.tcl
 foreach port [split $::env(ECO_PORT_BUFFERS)] {
   buffer_output_port $port sg13g2_buf_2
 }
-repair_design -verbose
+# The incremental router's estimate of a net reads below sign-off's extraction (a long-wire
+# buffer's 334 fF and the memories' A_DOUT at 75 fF read under their limits here), so the
+# capacitance limits are held with a margin.
+set cap_margin 0
+if {[info exists ::env(ECO_CAP_MARGIN)]} {
+  set cap_margin $::env(ECO_CAP_MARGIN)
+}
+repair_design -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement

@@ -69,10 +69,25 @@ dict for {clock chains} $clocks {
       set previous [output_net $inst]
     }
 
-    # scan output: its tie-off in the RTL gives way to the last flop
+    # scan output: its tie-off in the RTL gives way to the last flop, through an AND with
+    # the scan enable where SCAN_OUT_GATE names the enable port, so that the output holds
+    # still outside shift
     set port [$block findBTerm $scan_out]
     set old [$port getNet]
     $port disconnect
+    if {[info exists ::env(SCAN_OUT_GATE)]} {
+      set enable [[$block findBTerm $::env(SCAN_OUT_GATE)] getNet]
+      set name [string map {[ _ ] _} $scan_out]
+      set master [[$block getDataBase] findMaster sg13g2_and2_1]
+      set gate [odb::dbInst_create $block $master "${name}gate"]
+      [$gate findITerm A] connect $previous
+      [$gate findITerm B] connect $enable
+      set previous [odb::dbNet_create $block "${name}gated"]
+      [$gate findITerm X] connect $previous
+      lassign [[lindex $members end] getLocation] x y
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+    }
     $port connect $previous
     if {$old ne "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
       foreach iterm [$old getITerms] {

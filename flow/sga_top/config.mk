@@ -55,7 +55,7 @@ export POST_MACRO_PLACE_TCL = $(here)/keepouts.tcl
 export PDN_TCL = $(here)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
 # the band's paths run up to 2 mm, and the placer must see which ones bind
 export GPL_TIMING_DRIVEN = 1
 # repair stops after this many moves, and after the worst tenth of the endpoints
@@ -67,6 +67,8 @@ export POST_RESIZE_TCL = $(common)/post_resize.tcl
 export SCAN_CHAINS = {scan_in[4] scan_out[4] clk} {scan_in[5] scan_out[5] clk} \
   {scan_in[6] scan_out[6] clk} {scan_in[7] scan_out[7] dma_clk}
 export SCAN_NOT_LAST = *sync.stage*
+# scan outputs hold still outside shift
+export SCAN_OUT_GATE = scan_en
 
 export POST_DETAIL_PLACE_TCL = $(common)/connect_supplies.tcl
 # repair buffers on nets that cross a channel land over it and must leave by up to 1 mm
@@ -78,6 +80,15 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(common)/post_cts.tcl
+# gated subtrees level with the latest quarter of the clock's flops, and shift paths'
+# hold on branches of their own (flow/common/clock_trim.tcl, scan_hold.tcl)
+export CLOCK_TRIM_CLOCKS = clk
+export CLOCK_TRIM_PERCENTILE = 75
+export CLOCK_TRIM_TOLERANCE = 0.10
+export CLOCK_TRIM_ROUNDS = 6
+export CLOCK_TRIM_GATE_BUFFER = sg13g2_buf_1
+export CLOCK_TRIM_LEAF_BUFFER = sg13g2_buf_4
+export SCAN_HOLD_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 

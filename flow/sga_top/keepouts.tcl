@@ -19,3 +19,22 @@ foreach name $blocks {
     [expr {min([$core xMax], [$box xMax] + round(10.0 * $dbu))}] \
     [expr {min([$core yMax], [$box yMax] + round(10.0 * $dbu))}] $inst
 }
+
+# The spine's middle half carries the channels' port nets upright to the band, and holds
+# no cells: the first top route packed the spine with cells to 60% and its nets met their
+# pins on Metal2, where the router left 23,122 shorts after its first pass (runs/top-route-1).
+# Cells that the port nets need stand in the quarters beside the channels' port edges.
+set channel_boxes [lmap name $blocks {
+  set inst [$block findInst $name]
+  expr {[[$inst getMaster] getName] eq "sga_channel" ? [$inst getBBox] : [continue]}
+}]
+set spine_left [tcl::mathfunc::min {*}[lmap box $channel_boxes {$box xMax}]]
+set spine_right [tcl::mathfunc::max {*}[lmap box $channel_boxes {$box xMin}]]
+set band_bottom [tcl::mathfunc::max {*}[lmap box $channel_boxes {$box yMax}]]
+set quarter [expr {($spine_right - $spine_left) / 4}]
+set ::spine_strip [list [expr {$spine_left + $quarter}] [$core yMin] \
+  [expr {$spine_right - $quarter}] $band_bottom]
+odb::dbBlockage_create $block {*}$::spine_strip
+puts [format "keepouts: spine strip %.1f to %.1f um, up to %.1f um" \
+  [expr {[lindex $::spine_strip 0] / $dbu}] [expr {[lindex $::spine_strip 2] / $dbu}] \
+  [expr {$band_bottom / $dbu}]]
