@@ -86,7 +86,7 @@ Scan hookup
 
 The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with ``scan_en`` and ``test_mode`` on the west edge. Each channel has one chain of its own, and each of four top chains passes through one channel's chain. The remaining top chains hold the top's own flops. The DMA-domain flops are on a chain of their own, because chains never mix clock domains.
 
-In scan mode both ``clk`` and ``dma_clk`` carry the 20 MHz shift clock, ``test_mode`` is 1 and ``scan_en`` is 1 during shift. ``test_mode`` replaces every reset synchronizer output by its reset pin and opens every clock gate. In functional operation ``test_mode`` and ``scan_en`` are tied to 0.
+In scan mode both ``clk`` and ``dma_clk`` carry the 20 MHz shift clock, ``test_mode`` is 1 and ``scan_en`` is 1 during shift. ``test_mode`` replaces every reset synchronizer output by its reset pin and opens every clock gate. In functional operation ``test_mode`` and ``scan_en`` are tied to 0. Every ``scan_out`` bit is gated by ``scan_en`` inside the block, and so is each channel's chain input: outside shift the scan outputs stay at 0.
 
 Hand-off views
 --------------

@@ -339,9 +339,9 @@ Scan and test
    * - ``scan_out``
      - 8
      - out
-     - chain outputs
+     - chain outputs, 0 whenever ``scan_en`` is 0
 
-In functional operation ``test_mode`` and ``scan_en`` are 0.
+In functional operation ``test_mode`` and ``scan_en`` are 0. Each chain output is the AND of its last flop and ``scan_en``, and each channel's chain input the AND of its ``scan_in`` bit and ``scan_en``, so the scan ports hold still outside shift and carry no functional timing; in the scan mode they are timed against the 50 ns shift clock. During capture (``scan_en`` 0) ``scan_out`` therefore shows 0: a tester strobes the last flop of each chain once ``scan_en`` is back at 1, before the first shift edge.
 
 Latency
 -------

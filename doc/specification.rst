@@ -227,6 +227,8 @@ Clock tree
 
 ``clk`` enters at the centre of the north edge. The top tree feeds the north register rows, the band, the spine and the four channel clock pins. It allows for the insertion delay in each channel's timing view, so that the boundary registers on both sides of each channel port are near the same mean arrival. Fanout is at most 8 on clock nets too, the Liberty limit. ``dma_clk`` has its own small tree at the south end of the spine. Each channel builds its own tree from its ``clk`` pin.
 
+The tree builder hangs each clock gate's subtree off the tree at its own depth. At the top, where 12,000 of the 13,000 core flops stand behind one of about 760 gates, that spread the flops' arrivals over 4.75 to 5.80 ns at the slow corner, against 5.14 to 5.53 ns for the free flops, and hold repair then put delay cells on the merger's pick path. After the tree, every gate and every gate-free leaf net whose latest flop arrives more than 0.10 ns before the clock's 75th percentile gets a buffer before it, a round at a time, and every scan input that misses hold and shares its net with functional loads gets a buffer of its own, so that hold repair delays the shift path alone. Scan inputs and outputs are gated by ``scan_en`` (:doc:`interface`, section Scan and test).
+
 Scan
 ----
 

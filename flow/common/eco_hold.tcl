@@ -45,8 +45,26 @@ proc net_pins {} {
 set before [net_pins]
 set locations {}
 foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
+  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# Drivers over their capacitance or slew limit under sign-off's parasitics. The repair
+# below sees changed nets through the incremental router's estimate, which read the
+# long-wire buffers of an earlier round (sg13g2_buf_1 driving 305 to 330 fF) under the
+# 300 fF limit, so these are listed here, while the extracted view stands.
+sta::redirect_string_begin
+report_check_types -max_capacitance -max_slew -violators
+set violations [sta::redirect_string_end]
+set oversized {}
+foreach line [split $violations "\n"] {
+  if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      dict set oversized $name 1
+    }
+  }
+}
+puts "eco: [dict size $oversized] buffers over a capacitance or slew limit"
 
 remove_fillers
 source $::env(FLOW_ROOT)/flow/common/routing_layers.tcl
@@ -65,6 +83,15 @@ set cap_margin 0
 if {[info exists ::env(ECO_CAP_MARGIN)]} {
   set cap_margin $::env(ECO_CAP_MARGIN)
 }
+# each listed buffer takes the next drive strength up
+set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+foreach name [dict keys $oversized] {
+  set master [[[$block findInst $name] getMaster] getName]
+  if {[dict exists $stronger $master]} {
+    replace_cell [get_cells $name] [dict get $stronger $master]
+    puts "eco: $name $master -> [dict get $stronger $master]"
+  }
+}
 repair_design -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -76,7 +103,8 @@ set after [net_pins]
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $locations $name] || [dict get $locations $name] ne [$inst getLocation]} {
+  if {![dict exists $locations $name] ||
+      [dict get $locations $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
     dict set moved $name 1
   }
 }

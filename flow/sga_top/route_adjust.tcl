@@ -1,35 +1,19 @@
 # The spine carries every channel's port nets upright on Metal2, Metal4 and TopMetal1,
-# and its width counts on 60% of their tracks, so the top keeps more of Metal2 and
-# Metal3 than a partition does.
+# and its width counts on 60% of their tracks. Its middle half holds no cells, so the
+# port nets find Metal2 free there, while in the band the cells' pins take Metal2 and
+# Metal3 tracks that the global router does not see: the first top route, with 0.3 on
+# both, left 23,122 Metal2 shorts after the router's first pass (runs/top-route-1).
+# With 0.45 on Metal2 and 0.4 on Metal3 the global route overflowed where the spine meets
+# the band (2,300 gcells after fifteen extra passes, 1,900 of them vertical, between
+# 1,500 and 1,900 um up), so both stay at 0.3 and the lower placement density and the
+# spine's free middle take the place of a higher adjustment.
+# Region adjustments would keep the band apart from the spine, but with them (0.5 on
+# Metal2 over the band and the spine's outer quarters) the global router reported
+# 17,380,398 derated Metal2 resources against 1,238,406 before derating, a rise where a
+# cut was asked, so one adjustment a layer serves both.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.1
 set_global_routing_layer_adjustment TopMetal2 0.1
-
-# Where cells stand, their pins take Metal2 and Metal3 tracks that the global router
-# does not see: the band and the spine's outer quarters keep half of those layers back,
-# and only the spine's middle half, which holds no cells, lends its Metal2 to the port nets.
-set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set core [$block getCoreArea]
-set channel_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sga_channel"} {
-    lappend channel_boxes [$inst getBBox]
-  }
-}
-set spine_left [tcl::mathfunc::min {*}[lmap box $channel_boxes {$box xMax}]]
-set spine_right [tcl::mathfunc::max {*}[lmap box $channel_boxes {$box xMin}]]
-set band_bottom [tcl::mathfunc::max {*}[lmap box $channel_boxes {$box yMax}]]
-set quarter [expr {($spine_right - $spine_left) / 4}]
-set regions [list \
-  [list [$core xMin] $band_bottom [$core xMax] [$core yMax]] \
-  [list $spine_left [$core yMin] [expr {$spine_left + $quarter}] $band_bottom] \
-  [list [expr {$spine_right - $quarter}] [$core yMin] $spine_right $band_bottom]]
-foreach region $regions {
-  set box [lmap value $region {expr {$value / $dbu}}]
-  set_global_routing_region_adjustment $box -layer Metal2 -adjustment 0.5
-  set_global_routing_region_adjustment $box -layer Metal3 -adjustment 0.45
-}
