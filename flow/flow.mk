@@ -150,8 +150,12 @@ final-sga_channel: kit
 	cp $(channel_results)/6_final.spef build/sga_channel/final.spef
 
 # sga_top from placement to GDS, on the channel's views and GDS
+# Its global route runs as a stage of the project's own, which leaves the few overflowed
+# edges where the spine meets the band to the detailed router (global_route_congested.tcl).
 final-sga_top: kit
-	$(top_flow) finish
+	$(top_flow) cts
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/global_route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(top_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	cp $(top_results)/6_final.odb build/sga_top/final.odb
 	cp $(top_results)/6_final.gds build/sga_top/final.gds
 

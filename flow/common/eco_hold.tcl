@@ -56,15 +56,38 @@ sta::redirect_string_begin
 report_check_types -max_capacitance -max_slew -violators
 set violations [sta::redirect_string_end]
 set oversized {}
+set macro_pins {}
 foreach line [split $violations "\n"] {
-  if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      dict set oversized $name 1
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    # names as the timer prints them; the database escapes brackets in its own
+    set sta_pin [sta::find_pin $name]
+    if {$sta_pin eq "" || $sta_pin eq "NULL"} {
+      error "eco: no pin $name"
+    }
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      dict set oversized [$inst getName] [get_cells -of_objects $sta_pin]
+    } elseif {[[$inst getMaster] isBlock]} {
+      # a memory output drives its net's wire alone: a buffer at the pin takes the wire over
+      dict set macro_pins $iterm $name
     }
   }
 }
-puts "eco: [dict size $oversized] buffers over a capacitance or slew limit"
+# Weak buffers on the paths that miss setup under the extracted view, for the same reason:
+# the repair below read a memory read path at +0.11 ns that sign-off read at -0.09 ns,
+# with an sg13g2_buf_1 of its own making on it.
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN)] {
+  foreach point [get_property $path_end points] {
+    set cell [get_cells -of_objects [get_property $point pin]]
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [lsearch -exact {sg13g2_buf_1 sg13g2_buf_2} [[$inst getMaster] getName]] >= 0} {
+      dict set oversized [$inst getName] $cell
+    }
+  }
+}
+puts "eco: [dict size $oversized] buffers to size up, [dict size $macro_pins] memory outputs to buffer"
 
 remove_fillers
 source $::env(FLOW_ROOT)/flow/common/routing_layers.tcl
@@ -85,12 +108,23 @@ if {[info exists ::env(ECO_CAP_MARGIN)]} {
 }
 # each listed buffer takes the next drive strength up
 set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-foreach name [dict keys $oversized] {
+dict for {name cell} $oversized {
   set master [[[$block findInst $name] getMaster] getName]
   if {[dict exists $stronger $master]} {
-    replace_cell [get_cells $name] [dict get $stronger $master]
+    replace_cell $cell [dict get $stronger $master]
     puts "eco: $name $master -> [dict get $stronger $master]"
   }
+}
+# without -buffer_name, insert_buffer stops with a segmentation fault in this version
+set count 0
+dict for {iterm name} $macro_pins {
+  lassign [$iterm getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [sta::find_pin $name]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_memory_out_$count
+  puts "eco: buffer at $name"
+  incr count
 }
 repair_design -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose

@@ -94,6 +94,9 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(here)/route_adjust.tcl
+# After thirty extra passes the global route kept 11 overflowed edges where the spine
+# meets the band (runs/top-route-2); the detailed router takes those up.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # setup and hold are repaired after the tree; repair at global route would take hours here
 export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -109,3 +109,14 @@ set_max_delay 8.0 -ignore_clock_latency -from $egress_words -to [get_clocks dma_
 set_false_path -hold -from $ingress_words -to [get_clocks clk]
 # likewise toward the dma domain
 set_false_path -hold -from $egress_words -to [get_clocks dma_clk]
+
+# shift paths in the functional mode
+# With scan_en held at 0 every scan flop takes D, so nothing reaches a flop through its scan
+# input; the timer keeps the checks on SCD under the case analysis all the same, and timed
+# the dma chain's first link from scan_in[7] at -1.44 ns after the tree (runs/top-route-2).
+# Sign-off's equivalence check, run with scan_en and test_mode at 0, proves the netlist equal
+# to the RTL, which has no scan inputs; shift is timed in the scan mode. The flow leaves the
+# test pins free and keeps these paths for hold repair.
+if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
+  set_false_path -to [get_pins -hierarchical */SCD]
+}

@@ -1,0 +1,31 @@
+# Global route of the top as a stage of its own, run by 'make run RUN_SCRIPT=...' in the
+# flow's environment. The flow's own stage routes with GLOBAL_ROUTE_ARGS, which may allow
+# congestion, but then opens and closes an incremental route for power recovery without
+# them, and that stops on any overflow left (GRT-0116). The top kept 11 overflowed edges
+# after thirty extra passes, where the spine meets the band (runs/top-route-2), which the
+# detailed router takes up; this stage does the flow's steps without the power recovery.
+utl::set_metrics_stage "globalroute__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+
+source_step_tcl PRE GLOBAL_ROUTE
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
