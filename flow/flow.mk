@@ -151,11 +151,18 @@ final-sga_channel: kit
 
 # sga_top from placement to GDS, on the channel's views and GDS
 # Its global route runs as a stage of the project's own, which leaves the few overflowed
-# edges where the spine meets the band to the detailed router (global_route_congested.tcl).
+# edges where the spine meets the band to the detailed router (global_route_congested.tcl),
+# and its antennas are repaired on the routed database (eco_antenna.tcl).
 final-sga_top: kit
 	$(top_flow) cts
 	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/global_route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt
-	$(top_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(top_flow) do-5_2_route
+	cp $(top_results)/5_2_route.odb $(top_results)/5_2_route_unrepaired.odb
+	ECO_IN=$(top_results)/5_2_route_unrepaired.odb ECO_OUT=$(top_results)/5_2_route.odb \
+	  FLOW_ROOT=$(CURDIR) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 \
+	  openroad -threads $(FLOW_CORES) -no_init -exit flow/common/eco_antenna.tcl
+	$(top_flow) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	cp $(top_results)/6_final.odb build/sga_top/final.odb
 	cp $(top_results)/6_final.gds build/sga_top/final.gds
 
@@ -176,7 +183,7 @@ eco-sga_channel:
 	mkdir -p $(channel_variants)/$(ECO_TO)
 	ECO_IN=$(channel_variants)/$(ECO_FROM)/6_final.odb ECO_OUT=$(channel_variants)/$(ECO_TO)/6_1_fill.odb \
 	  ECO_SPEF_DIR=build/signoff/sga_channel_$(ECO_FROM)/parasitics ECO_PORT_BUFFERS=scan_out \
-	  ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.08 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.08 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) $(if $(ECO_LIST_CAP_LIMIT),ECO_LIST_CAP_LIMIT=$(ECO_LIST_CAP_LIMIT)) \
 	  FLOW_SDC=flow/sga_channel/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(channel_slow)" \
 	  FAST_LIB_FILES="$(channel_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \

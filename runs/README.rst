@@ -5,6 +5,10 @@ Each row is one run of the flow that decided something. WNS and TNS are setup sl
 
 RTL freeze is declared at commit 9ac5c13. Its RTL differs from that of top-route-1 only in assertions, which synthesis drops, and the channel's RTL is that of channel-route-1. After it, an RTL change needs a reason from a report, a review or a failing test, and line and branch coverage of at least 90% is checked in CI at both levels.
 
+RTL changes after the freeze:
+
+- ad2e968, ``sga_top``: the channels' scan inputs and outputs are ANDed with ``scan_en``. Reason: the functional mode timed the scan ports at the cluster buses' budget, and ``scan_out[2]`` missed it by 1.65 ns at placement (top-route-1). The testbench passed all its runs on the changed RTL (``signoff --only lock,design,bench``, 16 of 16).
+
 .. list-table::
    :header-rows: 1
 
@@ -110,4 +114,4 @@ RTL freeze is declared at commit 9ac5c13. Its RTL differs from that of top-route
      - 66,172 router violations after the first pass, 28,978 after the second; stopped
      - 4196 x 2801
 
-Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`.
+Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`.

@@ -3,7 +3,7 @@
 # Usage: openroad -exit eco_hold.tcl, with ECO_IN, ECO_OUT, ECO_SPEF_DIR, FLOW_SDC,
 # SLOW_LIB_FILES, FAST_LIB_FILES, PLATFORM_DIR, FILL_CELLS, MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER, ECO_PORT_BUFFERS, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN set, and
-# ECO_CAP_MARGIN (percent, 0 when unset).
+# ECO_CAP_MARGIN (percent, 0 when unset) and ECO_LIST_CAP_LIMIT (optional).
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
@@ -52,6 +52,11 @@ foreach inst [$block getInsts] {
 # below sees changed nets through the incremental router's estimate, which read the
 # long-wire buffers of an earlier round (sg13g2_buf_1 driving 305 to 330 fF) under the
 # 300 fF limit, so these are listed here, while the extracted view stands.
+# ECO_LIST_CAP_LIMIT (pF), where set, lists every driver above it too: a long-wire
+# buffer that sign-off read at 300.9 fF read 300 fF here.
+if {[info exists ::env(ECO_LIST_CAP_LIMIT)]} {
+  set_max_capacitance $::env(ECO_LIST_CAP_LIMIT) [current_design]
+}
 sta::redirect_string_begin
 report_check_types -max_capacitance -max_slew -violators
 set violations [sta::redirect_string_end]

@@ -19,8 +19,10 @@ set_placement_padding -global \
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-check_placement -verbose
+# No antenna repair here: at the top its first pass found 1,112 nets, put in 1,348 jumpers
+# and 629 diodes, and its reroute of 1,395 nets was still negotiating the congestion after
+# 40 minutes (runs/top-route-2). Antennas are repaired on the routed database instead
+# (flow/common/eco_antenna.tcl), as on the channel.
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 estimate_parasitics -global_routing

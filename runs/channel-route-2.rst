@@ -1,0 +1,38 @@
+channel-route-2: further repair rounds on the routed channel
+============================================================
+
+channel-route-1 left the routed channel (its antenna round, eco3) with setup and hold met and capacitance open at slow: 12 pins over 300 fF (long-wire buffers, worst ``wire8182/X`` 334.5 fF) and the memories' ``A_DOUT`` over their 64 fF limit. Each round below reads the database of the round before with sign-off's own SPEF of it (``signoff run --only parasitics``) and runs flow/common/eco_hold.tcl or eco_antenna.tcl as it stood at the commit named; make signoff replays all of them with the scripts as they stand now. Every round ran on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - script change (commit)
+     - what the round did
+     - sign-off afterwards
+   * - eco4
+     - capacitance limits held with a 20% margin in repair (ad2e968)
+     - 40 buffers for 65 capacitance misses as the repair read them, 5 hold buffers; 224 nets routed again
+     - not run alone; see eco5
+   * - eco5
+     - antenna round
+     - 6 nets over the antenna rule, clean after one round
+     - setup -0.090 ns (``A_DOUT[50]`` through a new ``sg13g2_buf_1``), 5 pins over 300 fF (worst ``wire8173/X`` 330.1 fF), ``A_DOUT[60]`` 68.1 fF
+   * - eco6
+     - buffers over a limit under sign-off's parasitics listed before the repair and sized up; resized cells' nets routed again (8e5d688)
+     - 4 long-wire buffers from ``sg13g2_buf_1`` to ``sg13g2_buf_4``, 5 buffers and 5 resizes by the repair; 162 nets routed again
+     - setup -0.076 ns (``A_DOUT[44]``, again through a repair-made ``sg13g2_buf_1``), ``A_DOUT[60]`` 79.3 fF, 2 nets over the antenna rule
+   * - eco7
+     - weak buffers on paths under the setup margin and memory outputs over their limit listed under sign-off's parasitics; a buffer at the memory pin (2d9797a)
+     - ``wire8884`` to ``sg13g2_buf_4``, an ``sg13g2_buf_4`` at ``gen_bank[2]`` ``A_DOUT[60]``; 27 nets routed again
+     - see eco8
+   * - eco8
+     - antenna round
+     - 2 nets over the antenna rule, clean after one round
+     - setup and hold met everywhere; antenna passed; 1 pin over 300 fF (``wire8851/X`` 300.9 fF)
+   * - eco9
+     - every driver above 285 fF listed as well (ECO_LIST_CAP_LIMIT)
+     - 14 buffers sized up (9 of them ``sg13g2_buf_8`` to ``sg13g2_buf_16``); 360 nets routed again
+     - see below
+
+Why the repair itself did not see these misses: after ``global_route -start_incremental`` the repair reads every net through the incremental router's estimate. Before eco7 it read the memory read path at +0.11 ns that sign-off read at -0.09 ns, and it reported no setup violation where sign-off found one; before eco6 it chose ``sg13g2_buf_1`` for long wires that sign-off read at 305 to 330 fF. The rounds from eco6 on therefore list, while sign-off's parasitics stand, what misses and size it up before the incremental route begins, and leave to the repair only what it can see.

@@ -1,0 +1,50 @@
+top-route-2: sga_top with a free spine middle, gated scan ports and a trimmed tree
+==================================================================================
+
+The top was synthesized again from the RTL with the channels' scan ports gated by ``scan_en`` (commit ad2e968) and placed, given its tree and routed from committed scripts at commits ad2e968 to 2d9797a. The channel views were those of its repair rounds in place at each step (eco3 for synthesis and placement, eco6 for the tree, eco8 from global routing on). Runs used 8 threads up to the tree and 10 from global routing on.
+
+What changed against top-route-1, and why
+-----------------------------------------
+
+- The first top route left 23,122 Metal2 shorts and 10,558 Metal2 spacing violations after the router's first pass, with the spine packed to the placement density by cells whose pins took the same Metal2 tracks that the channels' port nets run upright on. The spine's middle half now holds no cells (a hard blockage from the core's bottom edge to the band, 1989.2 to 2214.1 um), and the placement density is 0.50 instead of 0.60, which spreads the band's logic over more of its width.
+- The functional mode timed the scan ports at the cluster buses' budget (scan_out[2] -1.65 ns placed). The channels' scan inputs and outputs are now ANDed with ``scan_en`` in the RTL and the top's own chain outputs by the stitching script, so that they hold still outside shift.
+- The tree builder left the flops behind clock gates spread over 4.75 to 5.80 ns at the slow corner, and hold repair put delay cells on the merger's pick path (-1.34 ns). A trim stage now buffers early gates and leaves after the tree, and scan inputs that miss hold get a buffer of their own before hold repair (flow/common/clock_trim.tcl and scan_hold.tcl).
+
+Placement
+---------
+
+.. image:: sga_top_placed.png
+
+The spine's free middle shows as the white column between the two halves of the spine. With the test pins tied as in sign-off's functional mode (flow/common/report_timing.tcl, slow corner, ideal clock), the worst functional path was a merger clock gate enable at -0.05 ns; the remaining miss, -0.97 ns, was the dma chain's first scan link from ``scan_in[7]``, which the timer keeps under the case analysis on ``scan_en`` and which the functional constraints now declare false (see below).
+
+Clock tree
+----------
+
+The trim stage took 458 buffers in six rounds toward the 75th percentile of the gates' and leaves' latest arrivals (5.714 ns at slow). By flop, at the slow corner with placement parasitics:
+
+.. code-block:: text
+
+                  flops   min     p10     median  p90     max    (ns)
+   top-route-1
+     free          1106   5.136   5.271   5.315   5.396   5.530
+     gated        11910   4.748   5.328   5.519   5.663   5.798
+   top-route-2
+     free          1106   5.614   5.621   5.698   6.019   6.431
+     gated        11910   5.482   5.617   5.675   5.735   5.890
+
+The gated flops came within 0.41 ns of each other, but a tenth of the free flops overshot: a buffer before a whole leaf adds more than the 0.10 ns tolerance where its leaf is long, and the stage does not take a buffer back. The spread over all flops is still 0.95 ns, against the specification's 0.48 ns at slow.
+
+At the fast corner, 14,490 scan links (a flop's ``Q`` to the next one's ``SCD``) were read after the tree: 12,626 within 0.05 ns of each other and 263 with the capture clock 0.10 ns or more late. Even at equal arrival a direct link misses hold by a few picoseconds at the fast corner with the 0.05 ns margin, since the scan input's hold time is close to the flop's clock-to-output, so the links still needed delay: 1,723 scan inputs got a buffer of their own and hold repair inserted 1,831 delay cells on those branches, none on the pick path. After the tree, with sign-off's functional case analysis and placement parasitics at slow, the functional worst path read -0.03 ns (``u_splitter.s2_cell[9]``, merger push data) and hold +0.04 ns; the merger's pick path met.
+
+Global routing
+--------------
+
+.. code-block:: text
+
+   Metal2 0.45, Metal3 0.40   2,300 overflowed edges after 15 extra passes, between 1,500 and
+                              1,900 um up where the spine meets the band; stopped
+   Metal2 0.30, Metal3 0.30   11 overflowed edges after 30 extra passes
+   region adjustments         17,380,398 derated Metal2 resources against 1,238,406: a rise,
+                              not a cut; stopped
+
+The flow's own stage stopped on the 11 edges even with ``-allow_congestion``, in the incremental pass that follows for power recovery (GRT-0116), so the route runs as the project's stage flow/common/global_route_congested.tcl, which does the flow's steps without that pass.
