@@ -117,6 +117,8 @@ set_false_path -hold -from $egress_words -to [get_clocks dma_clk]
 # Sign-off's equivalence check, run with scan_en and test_mode at 0, proves the netlist equal
 # to the RTL, which has no scan inputs; shift is timed in the scan mode. The flow leaves the
 # test pins free and keeps these paths for hold repair.
-if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
-  set_false_path -to [get_pins -hierarchical */SCD]
+# A netlist before scan replacement has no scan inputs, and gets no exception.
+set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+if {![info exists ::env(FLOW_TEST_PINS_FREE)] && [llength $scan_data_pins]} {
+  set_false_path -to $scan_data_pins
 }
