@@ -113,5 +113,23 @@ RTL changes after the freeze:
      - 0 (global route)
      - 66,172 router violations after the first pass, 28,978 after the second; stopped
      - 4196 x 2801
+   * - channel-route-2 (eco4 to eco10)
+     - sga_channel
+     - further repair rounds; eco8 kept, eco9 and eco10 set aside
+     - met at every corner and mode (eco8, sign-off)
+     - 0
+     - met (eco8); -0.074 at fast (eco10)
+     - 0
+     - 0 (router)
+     - 1864 x 934
+   * - top-route-2
+     - sga_top
+     - placement, tree and trim, global route; detailed routing running at this writing
+     - -0.05 placed (ideal clock); -0.03 after the tree and at global route (placement parasitics)
+     - -0.05 placed
+     - +0.05 after the tree (placement parasitics)
+     - 11 edges (global route)
+     - see runs/top-route-2
+     - 4196 x 2801
 
 Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`.

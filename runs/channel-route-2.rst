@@ -33,6 +33,10 @@ channel-route-1 left the routed channel (its antenna round, eco3) with setup and
    * - eco9
      - every driver above 285 fF listed as well (ECO_LIST_CAP_LIMIT)
      - 14 buffers sized up (9 of them ``sg13g2_buf_8`` to ``sg13g2_buf_16``); 360 nets routed again
-     - see below
+     - see eco10
+   * - eco10
+     - antenna round
+     - 16 nets over the antenna rule, clean after two rounds
+     - worse than eco8: hold -0.074 ns at fast (``bist_addr_q[7]`` to ``gen_bank[3]`` ``A_BIST_ADDR[7]``, 4 endpoints), 2 pins over 300 fF (``wire8905/X`` 332.7 fF, a new ``sg13g2_buf_1`` of the repair's); eco9 and eco10 were set aside and the channel's final database is eco8's
 
 Why the repair itself did not see these misses: after ``global_route -start_incremental`` the repair reads every net through the incremental router's estimate. Before eco7 it read the memory read path at +0.11 ns that sign-off read at -0.09 ns, and it reported no setup violation where sign-off found one; before eco6 it chose ``sg13g2_buf_1`` for long wires that sign-off read at 305 to 330 fF. The rounds from eco6 on therefore list, while sign-off's parasitics stand, what misses and size it up before the incremental route begins, and leave to the repair only what it can see.

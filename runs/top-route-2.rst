@@ -15,7 +15,7 @@ Placement
 
 .. image:: sga_top_placed.png
 
-The spine's free middle shows as the white column between the two halves of the spine. With the test pins tied as in sign-off's functional mode (flow/common/report_timing.tcl, slow corner, ideal clock), the worst functional path was a merger clock gate enable at -0.05 ns; the remaining miss, -0.97 ns, was the dma chain's first scan link from ``scan_in[7]``, which the timer keeps under the case analysis on ``scan_en`` and which the functional constraints now declare false (see below).
+The spine's free middle shows as the white column between the two halves of the spine. With the functional constraints as committed (test pins tied as in sign-off's functional mode, scan inputs false there; flow/common/report_timing.tcl, slow corner, ideal clock), the worst path was a merger clock-gate enable at -0.05 ns (TNS -0.05 ns), and ``dma_clk`` met with +0.23 ns. Before the scan-input exception, the dma chain's first link from ``scan_in[7]`` read -0.97 ns there.
 
 Clock tree
 ----------
@@ -47,4 +47,16 @@ Global routing
    region adjustments         17,380,398 derated Metal2 resources against 1,238,406: a rise,
                               not a cut; stopped
 
-The flow's own stage stopped on the 11 edges even with ``-allow_congestion``, in the incremental pass that follows for power recovery (GRT-0116), so the route runs as the project's stage flow/common/global_route_congested.tcl, which does the flow's steps without that pass.
+The flow's own stage stopped on the 11 edges even with ``-allow_congestion``, in the incremental pass that follows for power recovery (GRT-0116), so the route runs as the project's stage flow/common/global_route_congested.tcl, which does the flow's steps without that pass. Its antenna repair found 1,112 nets over the rule, put in 1,348 jumpers and 629 diodes, and was still rerouting 1,395 nets through the congestion 40 minutes later; it was stopped, and the stage now leaves antennas to a repair on the routed database, as on the channel. The global route itself repeated exactly (11 overflowed edges, 11,003,234 um of wire).
+
+.. code-block:: text
+
+   Layer      Resource   Demand    Usage   Overflow
+   Metal2       825784   347575   42.09%   3
+   Metal3      1021044   502897   49.25%   1
+   Metal4       998401   181380   18.17%   5
+   Metal5      1251990   229301   18.31%   1
+   TopMetal1    160953     9493    5.90%   1
+   TopMetal2     84364     2204    2.61%   0
+
+With sign-off's functional case analysis and placement parasitics on the globally routed database, the worst functional setup path read -0.03 ns and hold +0.05 ns at the slow and fast corners.

@@ -4,11 +4,11 @@ paulownia-sga is the packet-memory scatter-gather alignment engine of a four-clu
 
 ![sga_channel routed](runs/sga_channel_routed.png)
 
-The picture is the routed `sga_channel` from its GDS (run channel-route-1 in runs/, after its repair rounds): the four 512x64 banks at the corners with their pins facing the central band, the logic in the band and the central column, and the Metal5 and TopMetal1 grid. runs/sga_top_cts.png shows the top after its clock tree (run top-route-1).
+The picture is the routed `sga_channel` from its GDS (run channel-route-2 in runs/, its final repair round eco8): the four 512x64 banks at the corners with their pins facing the central band, the logic in the band and the central column, and the Metal5 and TopMetal1 grid. runs/sga_top_placed.png shows the placed top of run top-route-2, with the spine's middle kept free of cells.
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit 9ac5c13: after it, an RTL change needs a reason from a report, a review or a failing test. The channel is taken to GDS by committed scripts, with two repair rounds and an antenna round on its routed database against sign-off's own parasitics. The top is placed, has its clock tree and routes globally with no overflow, but its detailed routing did not finish (28,978 violations after the second pass), so the top has no GDS and its layout checks are open.
+The design is not signed off. RTL freeze is declared at commit 9ac5c13; the one RTL change since (commit ad2e968, the channels' scan ports gated by `scan_en`) and its reason are listed in runs/README.rst. The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco8). The top is placed, has its clock tree and routes globally with 11 overflowed edges; its detailed routing (run top-route-2) had not finished when this was written, so the top has no GDS and its layout checks are open.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -17,18 +17,19 @@ The design is not signed off. RTL freeze is declared at commit 9ac5c13: after it
 | read rate, random offsets | reported | 1.244 | bench run offsets |
 | RTL line and branch coverage | 90% each | top 98.7% and 97.9%; channel 100% and 100% with its own bench (90.6% and 92.0% through the top alone) | `signoff --only coverage`, CI |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (19 and 15 through the top alone) | `signoff --only mutants`, CI |
-| core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top -0.09 ns on functional paths, -1.65 ns on the scan ports that the functional mode times at the cluster buses' budget (scan_out[2]); channel +0.16 ns | runs/ top-route-1, channel-place-2 |
-| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (setup +0.123 ns at slow, hold +0.070 ns at fast); top not routed (-1.34 ns setup after its tree) | sign-off run of the channel, runs/ top-route-1 |
-| channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, 59.5% routed (over, see Open) | own check floorplan_figures |
+| core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top -0.05 ns; channel +0.16 ns | runs/ top-route-2, channel-place-2 |
+| core clock, setup and hold after the tree, top (placement parasitics, functional mode) | not negative | setup -0.03 ns, hold +0.05 ns | runs/ top-route-2 |
+| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast; top not routed | sign-off run of the channel (eco8), runs/signoff.csv |
+| channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, 59.5% routed before the later repair rounds (over, see Open) | own check floorplan_figures |
 | top outline | about 3:2 | 4196 x 2801 um core (1.50:1) | check_floorplan |
 | plain channel between partitions | at most 30 um | 22.7 um | own check floorplan_figures |
 | cells, one channel | about 16,000 (limit 32,000 x 1.5) | 9,146 (buffers and ties aside) | sign-off size |
 | cells, top's own | about 14,000 (limit 28,000 x 1.5) | 48,948 (buffers and ties aside); over the limit | sign-off size |
 | macros | only 512x64 and 512x16 | 16 and 2 | own check macro_list |
 | static IR drop | 3% in total, 1.5% each level | channel 0.03% on VDD and on VSS, fed at its 37 TopMetal1 pin shapes as ideal sources; top not measured | sign-off ir |
-| clock skew | 0.48 ns at slow, 0.17 ns at fast (specification, Clocks) | channel 0.430 ns at slow, 0.181 ns at fast (over); top 3.7 ns after its tree | own check clock_skew, runs/ top-route-1 |
+| clock skew | 0.48 ns at slow, 0.17 ns at fast (specification, Clocks) | channel 0.430 ns at slow, 0.181 ns at fast (over, before the later repair rounds); top 0.95 ns at slow after its tree and trim (over) | own check clock_skew, runs/ top-route-2 |
 
-Bench, coverage and mutant figures are from the CI run on a clean clone of commit bf44052; layout figures are from the runs named in runs/ and the sign-off runs recorded in runs/signoff.csv.
+Bench, coverage and mutant figures are from the CI run on a clean clone of commit bf44052 and the bench run of commit ad2e968; layout figures are from the runs named in runs/ and the sign-off runs recorded in runs/signoff.csv.
 
 ## Layout
 
@@ -61,14 +62,15 @@ build/ holds every generated file and may be a link to a cache folder.
 
 ## Open
 
-- The top's detailed routing did not finish: 66,172 violations after the first pass and 28,978 after the second (runs/top-route-1). The top has no GDS, and every layout check of the top is open.
-- The top's clock tree spreads the registers' clock arrivals over 2.1 to 5.8 ns. Hold repair then put delay cells on setup paths, and the merger's pick path read -1.34 ns after the tree, where it had met at placement. A tree that balances the clock gates' subtrees against the free registers is needed.
+- The top's detailed routing of run top-route-2 had not finished at this writing; the top has no GDS, and every layout check of the top is open. Its global route keeps 11 overflowed edges where the spine meets the band, which the flow's own global-route stage refuses, so that stage is the project's own (flow/common/global_route_congested.tcl).
+- The top's tree, after the trim stage, holds the gated flops within 0.41 ns at slow, but a tenth of the free flops overshoot and the spread over all flops is 0.95 ns against 0.48 ns. Scan links still need about 1,800 delay cells for hold at the fast corner, with one buffer more each to keep them off functional paths.
 - The top's own cell count, 48,948, is over the 42,000 that the size check allows.
-- At the top, the functional mode times the scan ports at the cluster buses' budget, and the paths from the channels' scan outputs to the west edge miss it by up to 1.65 ns at placement.
-- The channel's DRC decks had not finished at landing (one deck still running after 77 minutes, every finished deck clean), so its sign-off run has no verdict or recorded figures yet.
-- The routed channel misses the own checks' utilization (59.5% against 52%, with the tree, 1,700 hold buffers and one tie cell for each flop without a reset) and fast-corner clock skew (0.181 ns against 0.17 ns), and sign-off's capacitance limits on 16 pins.
+- The channel's final database (eco8) has one long-wire buffer at 300.9 fF against the 300 fF limit. The round that sized it up (eco9, with its antenna round eco10) broke hold at three corners and two other loads, and was set aside. The repair cannot see these misses itself, because after the incremental route starts it reads every net through the router's estimate (runs/channel-route-2).
+- make signoff replays the channel's repair rounds with the round scripts as they stand now; the recorded channel came from rounds run with the scripts of the commits named in runs/channel-route-2, so a rebuild may take different repairs.
+- The routed channel misses the own checks' utilization (59.5% against 52%, with the tree, 1,700 hold buffers and one tie cell for each flop without a reset) and fast-corner clock skew (0.181 ns against 0.17 ns); both figures are from before the later repair rounds.
 - The channel's mutant and coverage bars are met only with its own bench, which does not count at a release. Through the top, the crossbar's idle cycle after a write keeps each channel's request queue at one request, so the queue's slots are never used there.
 - Window words reach the merger's slot stores straight from the channels' response ports, a departure from the plan's registered boundary that the specification states with its reason.
 - The own four-state check runs on netlists, because Icarus does not read 40 lines of the RTL (indexed multi-dimensional packed arrays).
+- The global router's region adjustment raised capacity where a cut was asked (17,380,398 derated Metal2 resources against 1,238,406), and insert_buffer without -buffer_name stops with a segmentation fault; both are worked around in the scripts, which say so.
 - The locked cell limits (32,000 a channel, 28,000 at the top) differ from the requirements' estimates (16,000 and 14,000); both are listed in signoff/pending.
 - Every open sign-off item is listed with its reason and figure in signoff/pending.
