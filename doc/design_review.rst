@@ -58,8 +58,8 @@ Review of the plan
    * - DR-9
      - A 240 um spine has 1,105 vertical tracks on Metal2, Metal4 and TopMetal1 for about 1,020 crossing nets, so the top overflows.
      - high
-     - The spine is 400 um, derived from the crossing count at about 60% use and recomputed from the netlist.
-     - top global route record, routing
+     - The spine is 400 um, derived from the crossing count at about 60% use and recomputed from the netlist (450 um for 1,237 crossing nets). Its middle half holds no cells, so that the port nets find Metal2 free there.
+     - runs/top-route-2: no overflow in the spine; 12 overflowed gcells at the upper channels' inner corners where the spine meets the band, shown on the congestion map; routing (open until the top is routed)
    * - DR-10
      - A count of the listed units gives 7,000 to 8,000 cells a channel and about 11,000 flops at the top, against the requirements' 16,000 and 14,000.
      - medium

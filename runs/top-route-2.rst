@@ -59,4 +59,8 @@ The flow's own stage stopped on the 11 edges even with ``-allow_congestion``, in
    TopMetal1    160953     9493    5.90%   1
    TopMetal2     84364     2204    2.61%   0
 
+.. image:: sga_top_congestion.png
+
+The congestion map (scripts/layout_png.py with the router's final congestion report, each overflowed gcell drawn 30 um wide in red) shows the 12 gcells that the report lists at the two upper channels' top inner corners, where the spine meets the band: gcells of no capacity beside the channels' outline that the port nets cross. The spine itself has none.
+
 With sign-off's functional case analysis and placement parasitics on the globally routed database, the worst functional setup path read -0.03 ns and hold +0.05 ns at the slow and fast corners.
