@@ -64,3 +64,22 @@ The flow's own stage stopped on the 11 edges even with ``-allow_congestion``, in
 The congestion map (scripts/layout_png.py with the router's final congestion report, each overflowed gcell drawn 30 um wide in red) shows the 12 gcells that the report lists at the two upper channels' top inner corners, where the spine meets the band: gcells of no capacity beside the channels' outline that the port nets cross. The spine itself has none.
 
 With sign-off's functional case analysis and placement parasitics on the globally routed database, the worst functional setup path read -0.03 ns and hold +0.05 ns at the slow and fast corners.
+
+Detailed routing
+----------------
+
+The router ran on 10 threads from the globally routed database (no antenna repair yet). Against top-route-1 (66,172 and 28,978 after its first two passes), the violations fell quickly once the router's later ripup modes began:
+
+.. code-block:: text
+
+   iteration   violations   minutes
+   0 (first)       52,511     19.8
+   1               17,830     19.2
+   2               15,417     14.5
+   3                  862      8.5
+   4                  211      4.6
+   5                   77      1.1
+   6                   69      2.7
+   7                   61      2.7
+
+The first routing left Metal2 shorts (16,783) and Metal2 spacing (8,538) first, as in top-route-1. The router's report after iteration 5 lists 77 violations spread over the band and the spine, among them Metal3 spacing at a channel's port pin at its top inner corner (``u_channel1``, ``req_addr[14]``) and Metal2 spacing on a clock net of the DMA egress.
