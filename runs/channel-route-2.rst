@@ -40,3 +40,22 @@ channel-route-1 left the routed channel (its antenna round, eco3) with setup and
      - worse than eco8: hold -0.074 ns at fast (``bist_addr_q[7]`` to ``gen_bank[3]`` ``A_BIST_ADDR[7]``, 4 endpoints), 2 pins over 300 fF (``wire8905/X`` 332.7 fF, a new ``sg13g2_buf_1`` of the repair's); eco9 and eco10 were set aside and the channel's final database is eco8's
 
 Why the repair itself did not see these misses: after ``global_route -start_incremental`` the repair reads every net through the incremental router's estimate. Before eco7 it read the memory read path at +0.11 ns that sign-off read at -0.09 ns, and it reported no setup violation where sign-off found one; before eco6 it chose ``sg13g2_buf_1`` for long wires that sign-off read at 305 to 330 fF. The rounds from eco6 on therefore list, while sign-off's parasitics stand, what misses and size it up before the incremental route begins, and leave to the repair only what it can see.
+
+Sign-off of eco8
+----------------
+
+``signoff run signoff/sga_channel.toml --record`` on eco8 (the channel's final GDS, database and SPEF) took 102 minutes on 4 cores, most of them in the DRC decks, and wrote its figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   setup_slack_ns   +0.117   (worst over both modes and the three corners)
+   hold_slack_ns    +0.055
+   power_mw          8.81
+   wire_length_um   1,839,500
+   capacitance      wire8851/X 300.9 fF at slow (at most 300), open
+   drc              every deck clean (3 of 4 items passed)
+   verdict          SIGNOFF FAIL: 26 passed; failed drc and record; open electrical
+
+The two failed items are the open list's own rows: the run read signoff/pending as it stood at its start, which still held rows for the channel's decks and record, and nothing failed under them ("nothing fails under the pending row sga_channel:drc: remove the row"). Both rows are removed now; the run was not repeated, so the recorded verdict remains FAIL, and the channel's state at the next run is OPEN on the one capacitance item. Antenna, routing, LVS, the grid, IR drop, crossings, equivalence, structure, gate-level simulation, coverage and mutants passed.
+
+The own checks on eco8 read an outline of 1.992:1, a utilization of 59.52% (target 52%, fail), clock skew 0.427 ns at slow (limit 0.48, pass) and 0.180 ns at fast (limit 0.17, fail), and one scan chain of 3,509 flops shifting through.

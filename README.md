@@ -19,15 +19,15 @@ The design is not signed off. RTL freeze is declared at commit 9ac5c13; the one 
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (19 and 15 through the top alone) | `signoff --only mutants`, CI |
 | core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top -0.05 ns; channel +0.16 ns | runs/ top-route-2, channel-place-2 |
 | core clock, setup and hold after the tree, top (placement parasitics, functional mode) | not negative | setup -0.03 ns, hold +0.05 ns | runs/ top-route-2 |
-| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast; top not routed | sign-off run of the channel (eco8), runs/signoff.csv |
-| channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, 59.5% routed before the later repair rounds (over, see Open) | own check floorplan_figures |
+| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (setup +0.117 ns, hold +0.055 ns); top routed, not yet signed off | sign-off run of the channel (eco8), runs/signoff.csv |
+| channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, 59.52% routed (eco8; over, see Open) | own check floorplan_figures |
 | top outline | about 3:2 | 4196 x 2801 um core (1.50:1) | check_floorplan |
 | plain channel between partitions | at most 30 um | 22.7 um | own check floorplan_figures |
 | cells, one channel | about 16,000 (limit 32,000 x 1.5) | 9,146 (buffers and ties aside) | sign-off size |
 | cells, top's own | about 14,000 (limit 28,000 x 1.5) | 48,948 (buffers and ties aside); over the limit | sign-off size |
 | macros | only 512x64 and 512x16 | 16 and 2 | own check macro_list |
 | static IR drop | 3% in total, 1.5% each level | channel 0.03% on VDD and on VSS, fed at its 37 TopMetal1 pin shapes as ideal sources; top not measured | sign-off ir |
-| clock skew | 0.48 ns at slow, 0.17 ns at fast (specification, Clocks) | channel 0.430 ns at slow, 0.181 ns at fast (over, before the later repair rounds); top 0.95 ns at slow after its tree and trim (over) | own check clock_skew, runs/ top-route-2 |
+| clock skew | 0.48 ns at slow, 0.17 ns at fast (specification, Clocks) | channel 0.427 ns at slow, 0.180 ns at fast (over; eco8); top 0.95 ns at slow after its tree and trim (over) | own check clock_skew, runs/ top-route-2 |
 
 Bench, coverage and mutant figures are from the CI run on a clean clone of commit bf44052 and the bench run of commit ad2e968; layout figures are from the runs named in runs/ and the sign-off runs recorded in runs/signoff.csv.
 
@@ -67,7 +67,8 @@ build/ holds every generated file and may be a link to a cache folder.
 - The top's own cell count, 48,948, is over the 42,000 that the size check allows.
 - The channel's final database (eco8) has one long-wire buffer at 300.9 fF against the 300 fF limit. The round that sized it up (eco9, with its antenna round eco10) broke hold at three corners and two other loads, and was set aside. The repair cannot see these misses itself, because after the incremental route starts it reads every net through the router's estimate (runs/channel-route-2).
 - make signoff replays the channel's repair rounds with the round scripts as they stand now; the recorded channel came from rounds run with the scripts of the commits named in runs/channel-route-2, so a rebuild may take different repairs.
-- The routed channel misses the own checks' utilization (59.5% against 52%, with the tree, 1,700 hold buffers and one tie cell for each flop without a reset) and fast-corner clock skew (0.181 ns against 0.17 ns); both figures are from before the later repair rounds.
+- The routed channel (eco8) misses the own checks' utilization (59.52% against 52%, with the tree, 1,700 hold buffers and one tie cell for each flop without a reset) and fast-corner clock skew (0.180 ns against 0.17 ns).
+- The channel's recorded sign-off run (eco8) reads FAIL only because the open list it read at its start still held rows for its decks and record, under which nothing failed; every DRC deck was clean. The rows are removed, and the run was not repeated (runs/channel-route-2).
 - The channel's mutant and coverage bars are met only with its own bench, which does not count at a release. Through the top, the crossbar's idle cycle after a write keeps each channel's request queue at one request, so the queue's slots are never used there.
 - Window words reach the merger's slot stores straight from the channels' response ports, a departure from the plan's registered boundary that the specification states with its reason.
 - The own four-state check runs on netlists, because Icarus does not read 40 lines of the RTL (indexed multi-dimensional packed arrays).
