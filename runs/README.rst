@@ -129,7 +129,7 @@ RTL changes after the freeze:
      - -0.05 placed
      - +0.05 after the tree (placement parasitics)
      - 11 edges (global route)
-     - 52,511 after the first routing, 61 after iteration 7; running
+     - 52,511 after the first routing, 0 after iteration 10; antenna repair's second routing running
      - 4196 x 2801
 
 Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`.

@@ -68,7 +68,7 @@ With sign-off's functional case analysis and placement parasitics on the globall
 Detailed routing
 ----------------
 
-The router ran on 10 threads from the globally routed database (no antenna repair yet). Against top-route-1 (66,172 and 28,978 after its first two passes), the violations fell quickly once the router's later ripup modes began:
+The router ran on 10 threads from the globally routed database (no antenna repair yet) and reached 0 violations after 86 minutes of routing (5 more for pin access). Against top-route-1 (66,172 and 28,978 after its first two passes), the violations fell quickly once the router's later ripup modes began:
 
 .. code-block:: text
 
@@ -81,5 +81,23 @@ The router ran on 10 threads from the globally routed database (no antenna repai
    5                   77      1.1
    6                   69      2.7
    7                   61      2.7
+   8                   61
+   9                    1
+   10                   0
 
 The first routing left Metal2 shorts (16,783) and Metal2 spacing (8,538) first, as in top-route-1. The router's report after iteration 5 lists 77 violations spread over the band and the spine, among them Metal3 spacing at a channel's port pin at its top inner corner (``u_channel1``, ``req_addr[14]``) and Metal2 spacing on a clock net of the DMA egress.
+
+Antenna repair after routing
+----------------------------
+
+The router reached 0 violations after iteration 10. The flow's repair that follows found 1,031 nets over the antenna rule (the global-route stage had left antennas alone), inserted 1,860 diodes and routed again; the diodes moved enough cells that this second routing began from 41,031 violations:
+
+.. code-block:: text
+
+   iteration   violations
+   0               41,031
+   1                8,012
+   2                6,850
+   3                2,154
+
+It was still running when this was written, so the top has no final database, GDS or sign-off from this run. Repairing antennas before detailed routing, as the kit's notes advise for a hardened block's inputs, or in the global-route stage with fewer diodes a pass, is the change for the next run.

@@ -8,7 +8,7 @@ The picture is the routed `sga_channel` from its GDS (run channel-route-2 in run
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit 9ac5c13; the one RTL change since (commit ad2e968, the channels' scan ports gated by `scan_en`) and its reason are listed in runs/README.rst. The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco8). The top is placed, has its clock tree and routes globally with 11 overflowed edges; its detailed routing (run top-route-2) was at 61 violations after its eighth iteration and still running when this was written, so the top has no GDS yet and its layout checks are open.
+The design is not signed off. RTL freeze is declared at commit 9ac5c13; the one RTL change since (commit ad2e968, the channels' scan ports gated by `scan_en`) and its reason are listed in runs/README.rst. The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco8). The top is placed, has its clock tree and routes globally with 11 overflowed edges; its detailed routing (run top-route-2) reached 0 violations, and the flow's antenna repair after it (1,031 nets, 1,860 diodes) was routing again when this was written, so the top has no final database or GDS yet and its layout checks are open.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -19,7 +19,7 @@ The design is not signed off. RTL freeze is declared at commit 9ac5c13; the one 
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (19 and 15 through the top alone) | `signoff --only mutants`, CI |
 | core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top -0.05 ns; channel +0.16 ns | runs/ top-route-2, channel-place-2 |
 | core clock, setup and hold after the tree, top (placement parasitics, functional mode) | not negative | setup -0.03 ns, hold +0.05 ns | runs/ top-route-2 |
-| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (setup +0.117 ns, hold +0.055 ns); top routed, not yet signed off | sign-off run of the channel (eco8), runs/signoff.csv |
+| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (setup +0.117 ns, hold +0.055 ns); top not signed off (no final database) | sign-off run of the channel (eco8), runs/signoff.csv |
 | channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, 59.52% routed (eco8; over, see Open) | own check floorplan_figures |
 | top outline | about 3:2 | 4196 x 2801 um core (1.50:1) | check_floorplan |
 | plain channel between partitions | at most 30 um | 22.7 um | own check floorplan_figures |
@@ -62,7 +62,7 @@ build/ holds every generated file and may be a link to a cache folder.
 
 ## Open
 
-- The top's detailed routing of run top-route-2 had not finished at this writing (52,511 violations after its first routing, 61 after its eighth iteration); the top has no GDS, and every layout check of the top is open. Its global route keeps 11 overflowed edges where the spine meets the band, which the flow's own global-route stage refuses, so that stage is the project's own (flow/common/global_route_congested.tcl).
+- The top's detailed routing of run top-route-2 reached 0 violations (52,511 after its first routing), but the antenna repair after it inserted 1,860 diodes and its second routing was still running at this writing; the top has no GDS, and every layout check of the top is open. Its global route keeps 11 overflowed edges where the spine meets the band, which the flow's own global-route stage refuses, so that stage is the project's own (flow/common/global_route_congested.tcl).
 - The top's tree, after the trim stage, holds the gated flops within 0.41 ns at slow, but a tenth of the free flops overshoot and the spread over all flops is 0.95 ns against 0.48 ns. Scan links still need about 1,800 delay cells for hold at the fast corner, with one buffer more each to keep them off functional paths.
 - The top's own cell count, 48,948, is over the 42,000 that the size check allows.
 - The channel's final database (eco8) has one long-wire buffer at 300.9 fF against the 300 fF limit. The round that sized it up (eco9, with its antenna round eco10) broke hold at three corners and two other loads, and was set aside. The repair cannot see these misses itself, because after the incremental route starts it reads every net through the router's estimate (runs/channel-route-2).
