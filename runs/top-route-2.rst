@@ -99,5 +99,9 @@ The router reached 0 violations after iteration 10. The flow's repair that follo
    1                8,012
    2                6,850
    3                2,154
+   4                1,159
+   5                  872
+   6                  787
+   7                  686
 
 It was still running when this was written, so the top has no final database, GDS or sign-off from this run. Repairing antennas before detailed routing, as the kit's notes advise for a hardened block's inputs, or in the global-route stage with fewer diodes a pass, is the change for the next run.

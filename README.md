@@ -62,7 +62,7 @@ build/ holds every generated file and may be a link to a cache folder.
 
 ## Open
 
-- The top's detailed routing of run top-route-2 reached 0 violations (52,511 after its first routing), but the antenna repair after it inserted 1,860 diodes and its second routing was still running at this writing; the top has no GDS, and every layout check of the top is open. Its global route keeps 11 overflowed edges where the spine meets the band, which the flow's own global-route stage refuses, so that stage is the project's own (flow/common/global_route_congested.tcl).
+- The top's detailed routing of run top-route-2 reached 0 violations (52,511 after its first routing), but the antenna repair after it inserted 1,860 diodes and its second routing was at 686 violations after seven iterations and still running at this writing; the top has no GDS, and every layout check of the top is open. Its global route keeps 11 overflowed edges where the spine meets the band, which the flow's own global-route stage refuses, so that stage is the project's own (flow/common/global_route_congested.tcl).
 - The top's tree, after the trim stage, holds the gated flops within 0.41 ns at slow, but a tenth of the free flops overshoot and the spread over all flops is 0.95 ns against 0.48 ns. Scan links still need about 1,800 delay cells for hold at the fast corner, with one buffer more each to keep them off functional paths.
 - The top's own cell count, 48,948, is over the 42,000 that the size check allows.
 - The channel's final database (eco8) has one long-wire buffer at 300.9 fF against the 300 fF limit. The round that sized it up (eco9, with its antenna round eco10) broke hold at three corners and two other loads, and was set aside. The repair cannot see these misses itself, because after the incremental route starts it reads every net through the router's estimate (runs/channel-route-2).
