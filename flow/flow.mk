@@ -9,7 +9,7 @@ top_results = build/sga_top/results/ihp-sg13g2/sga_top/base
 channel_views = build/sga_channel/views
 kit_lib = build/kit/ihp-sg13g2/lib
 
-.PHONY: antenna-sga_channel parasitics-sga_channel eco-sga_channel kit synth-sga_channel final-sga_channel views-sga_channel-final final-sga_top place-sga_channel placed-sga_channel check-sga_channel views-sga_channel \
+.PHONY: antenna-sga_channel parasitics-sga_channel eco-sga_channel parasitics-sga_top eco-sga_top kit synth-sga_channel final-sga_channel views-sga_channel-final final-sga_top place-sga_channel placed-sga_channel check-sga_channel views-sga_channel \
   synth-sga_top place-sga_top check-sga_top check-floorplan check-floorplan-bad check-floorplan-sga_top \
   timing-sga_channel timing-sga_top early-sga_channel early-sga_top ci-flow ci-channel-checks
 
@@ -166,6 +166,30 @@ final-sga_top: kit
 	cp $(top_results)/6_final.odb build/sga_top/final.odb
 	cp $(top_results)/6_final.gds build/sga_top/final.gds
 
+# repair on the routed top against sign-off's parasitics, as a variant of the top's flow
+top_variants = build/sga_top/results/ihp-sg13g2/sga_top
+parasitics-sga_top:
+	-signoff run signoff/sga_top.toml --only parasitics --out build/signoff/sga_top_$(ECO_FROM)
+	test -s build/signoff/sga_top_$(ECO_FROM)/parasitics/slow_1p08V_125C.spef
+	test -s build/signoff/sga_top_$(ECO_FROM)/parasitics/fast_1p32V_m40C.spef
+
+eco-sga_top:
+	mkdir -p $(top_variants)/$(ECO_TO)
+	ECO_IN=$(top_variants)/$(ECO_FROM)/6_final.odb ECO_OUT=$(top_variants)/$(ECO_TO)/6_1_fill.odb \
+	  ECO_SPEF_DIR=build/signoff/sga_top_$(ECO_FROM)/parasitics ECO_PORT_BUFFERS= \
+	  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  $(if $(ECO_REPAIR),ECO_REPAIR=$(ECO_REPAIR)) $(if $(ECO_SIZE_CELLS),ECO_SIZE_CELLS="$(ECO_SIZE_CELLS)") \
+	  ECO_ROUTE_ADJUST=$(CURDIR)/flow/sga_top/route_adjust.tcl \
+	  FLOW_SDC=flow/sga_top/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(top_slow)" \
+	  FAST_LIB_FILES="$(top_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 \
+	  openroad -threads $(FLOW_CORES) -no_init -exit flow/common/eco_hold.tcl
+	cp $(top_results)/6_1_fill.sdc $(top_variants)/$(ECO_TO)/6_1_fill.sdc
+	cp $(top_results)/5_route.sdc $(top_variants)/$(ECO_TO)/5_route.sdc
+	$(top_flow) FLOW_VARIANT=$(ECO_TO) do-6_final.sdc do-6_report do-gds
+	cp $(top_variants)/$(ECO_TO)/6_final.odb build/sga_top/final.odb
+	cp $(top_variants)/$(ECO_TO)/6_final.gds build/sga_top/final.gds
+
 # repair on the routed channel against sign-off's parasitics, as a variant of the flow
 # whose fill stage is the repaired database; its report and GDS stages then run as usual
 channel_variants = build/sga_channel/results/ihp-sg13g2/sga_channel
@@ -183,7 +207,7 @@ eco-sga_channel:
 	mkdir -p $(channel_variants)/$(ECO_TO)
 	ECO_IN=$(channel_variants)/$(ECO_FROM)/6_final.odb ECO_OUT=$(channel_variants)/$(ECO_TO)/6_1_fill.odb \
 	  ECO_SPEF_DIR=build/signoff/sga_channel_$(ECO_FROM)/parasitics ECO_PORT_BUFFERS=scan_out \
-	  ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.08 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) $(if $(ECO_LIST_CAP_LIMIT),ECO_LIST_CAP_LIMIT=$(ECO_LIST_CAP_LIMIT)) \
+	  ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.08 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) $(if $(ECO_LIST_CAP_LIMIT),ECO_LIST_CAP_LIMIT=$(ECO_LIST_CAP_LIMIT)) $(if $(ECO_REPAIR),ECO_REPAIR=$(ECO_REPAIR)) $(if $(ECO_SIZE_CELLS),ECO_SIZE_CELLS="$(ECO_SIZE_CELLS)") \
 	  FLOW_SDC=flow/sga_channel/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(channel_slow)" \
 	  FAST_LIB_FILES="$(channel_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \

@@ -3,7 +3,8 @@
 # Usage: openroad -exit eco_hold.tcl, with ECO_IN, ECO_OUT, ECO_SPEF_DIR, FLOW_SDC,
 # SLOW_LIB_FILES, FAST_LIB_FILES, PLATFORM_DIR, FILL_CELLS, MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER, ECO_PORT_BUFFERS, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN set, and
-# ECO_CAP_MARGIN (percent, 0 when unset) and ECO_LIST_CAP_LIMIT (optional).
+# ECO_CAP_MARGIN (percent, 0 when unset), ECO_LIST_CAP_LIMIT and ECO_SIZE_CELLS (optional),
+# and ECO_REPAIR (0 sizes only the listed cells and repairs nothing else; 1 when unset).
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
@@ -92,11 +93,26 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
     }
   }
 }
+# ECO_SIZE_CELLS names buffers to size up besides, where the limit above would list
+# stronger buffers that stand within their own limits
+if {[info exists ::env(ECO_SIZE_CELLS)]} {
+  foreach name $::env(ECO_SIZE_CELLS) {
+    set cell [get_cells $name]
+    if {$cell eq ""} {
+      error "eco: no cell $name"
+    }
+    dict set oversized $name $cell
+  }
+}
 puts "eco: [dict size $oversized] buffers to size up, [dict size $macro_pins] memory outputs to buffer"
 
 remove_fillers
 source $::env(FLOW_ROOT)/flow/common/routing_layers.tcl
-source $::env(FLOW_ROOT)/flow/common/route_adjust.tcl
+if {[info exists ::env(ECO_ROUTE_ADJUST)]} {
+  source $::env(ECO_ROUTE_ADJUST)
+} else {
+  source $::env(FLOW_ROOT)/flow/common/route_adjust.tcl
+}
 global_route -start_incremental
 
 # new nets get a route only once the incremental router watches the database
@@ -131,9 +147,12 @@ dict for {iterm name} $macro_pins {
   puts "eco: buffer at $name"
   incr count
 }
-repair_design -cap_margin $cap_margin -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# a round that only sizes what it listed leaves the rest of a closed database as it is
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+  repair_design -cap_margin $cap_margin -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 detailed_placement
 check_placement
 

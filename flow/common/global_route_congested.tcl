@@ -9,6 +9,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
 source_step_tcl PRE GLOBAL_ROUTE
+if {[info exists ::env(BLOCK_DIODE_MASTERS)] && $::env(BLOCK_DIODE_MASTERS) ne ""} {
+  source $::env(FLOW_ROOT)/flow/common/block_diodes.tcl
+  block_diodes_add
+}
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
@@ -19,10 +23,22 @@ set_placement_padding -global \
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-# No antenna repair here: at the top its first pass found 1,112 nets, put in 1,348 jumpers
-# and 629 diodes, and its reroute of 1,395 nets was still negotiating the congestion after
-# 40 minutes (runs/top-route-2). Antennas are repaired on the routed database instead
-# (flow/common/eco_antenna.tcl), as on the channel.
+# Antennas are repaired here with diodes only, before detailed routing. Jumpers change
+# the layers of a net and reroute it: at the top their first pass put in 1,348 jumpers
+# beside 629 diodes and the reroute of 1,395 nets was still negotiating after 40 minutes
+# (runs/top-route-2). Repair after detailed routing made the router route the whole top
+# a second time (41,031 violations after its first pass, 686 after seven, runs/top-route-2).
+# A diode needs only a stub at its sink, so the incremental route here stays small.
+if {[info exists ::env(GRT_ANTENNA_DIODES)] && $::env(GRT_ANTENNA_DIODES)} {
+  repair_antennas -diode_only -allow_congestion \
+    -ratio_margin $::env(GRT_ANTENNA_MARGIN) -iterations 2
+  # the repair legalizes its diodes; should one overlap, the placer settles it and the
+  # detailed router absorbs the small moves
+  if {[catch {check_placement -verbose}]} {
+    detailed_placement
+    check_placement
+  }
+}
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 estimate_parasitics -global_routing

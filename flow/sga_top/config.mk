@@ -101,3 +101,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
+
+# antennas: diodes at global route, with a margin for the detailed route's own shapes
+# (global_route_congested.tcl); the flow's repair after detailed routing is off, since it
+# reroutes the whole top, and the routed database gets a check and a bounded repair
+export GRT_ANTENNA_DIODES = 1
+export GRT_ANTENNA_MARGIN = 15
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# and a diode at each crossing of a channel's edge, which the abstract leaves unchecked
+# (block_diodes.tcl)
+export BLOCK_DIODE_MASTERS = sga_channel
