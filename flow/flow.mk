@@ -178,7 +178,7 @@ eco-sga_top:
 	ECO_IN=$(top_variants)/$(ECO_FROM)/6_final.odb ECO_OUT=$(top_variants)/$(ECO_TO)/6_1_fill.odb \
 	  ECO_SPEF_DIR=build/signoff/sga_top_$(ECO_FROM)/parasitics ECO_PORT_BUFFERS= \
 	  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-	  $(if $(ECO_REPAIR),ECO_REPAIR=$(ECO_REPAIR)) $(if $(ECO_SIZE_CELLS),ECO_SIZE_CELLS="$(ECO_SIZE_CELLS)") \
+	  $(if $(ECO_REPAIR),ECO_REPAIR=$(ECO_REPAIR)) $(if $(ECO_SIZE_CELLS),ECO_SIZE_CELLS="$(ECO_SIZE_CELLS)") $(if $(ECO_DIODE_PINS),ECO_DIODE_PINS="$(ECO_DIODE_PINS)") \
 	  ECO_ROUTE_ADJUST=$(CURDIR)/flow/sga_top/route_adjust.tcl \
 	  FLOW_SDC=flow/sga_top/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(top_slow)" \
 	  FAST_LIB_FILES="$(top_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
@@ -207,7 +207,7 @@ eco-sga_channel:
 	mkdir -p $(channel_variants)/$(ECO_TO)
 	ECO_IN=$(channel_variants)/$(ECO_FROM)/6_final.odb ECO_OUT=$(channel_variants)/$(ECO_TO)/6_1_fill.odb \
 	  ECO_SPEF_DIR=build/signoff/sga_channel_$(ECO_FROM)/parasitics ECO_PORT_BUFFERS=scan_out \
-	  ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.08 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) $(if $(ECO_LIST_CAP_LIMIT),ECO_LIST_CAP_LIMIT=$(ECO_LIST_CAP_LIMIT)) $(if $(ECO_REPAIR),ECO_REPAIR=$(ECO_REPAIR)) $(if $(ECO_SIZE_CELLS),ECO_SIZE_CELLS="$(ECO_SIZE_CELLS)") \
+	  ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.08 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) $(if $(ECO_LIST_CAP_LIMIT),ECO_LIST_CAP_LIMIT=$(ECO_LIST_CAP_LIMIT)) $(if $(ECO_REPAIR),ECO_REPAIR=$(ECO_REPAIR)) $(if $(ECO_SIZE_CELLS),ECO_SIZE_CELLS="$(ECO_SIZE_CELLS)") $(if $(ECO_DIODE_PINS),ECO_DIODE_PINS="$(ECO_DIODE_PINS)") \
 	  FLOW_SDC=flow/sga_channel/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(channel_slow)" \
 	  FAST_LIB_FILES="$(channel_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \

@@ -2,14 +2,16 @@
 OWN = build/own
 OWN_CASES = tests/cases/own
 OWN_PYTHON ?= $(or $(PYTHON_EXE),python3)
-OWN_CHECKS = floorplan clock-skew four-state-reset macro-list scan-shift tm2-spacing ir-share clock-slew flat-timing
+OWN_CHECKS = floorplan clock-skew four-state-reset macro-list scan-shift tm2-spacing ir-share clock-slew flat-timing \
+  antenna-strict
 channel_final = build/signoff/sga_channel/layout/final.v
 top_final = build/signoff/sga_top/layout/final.v
 channel_synth = build/sga_channel/synth.v
 top_synth = build/sga_top/synth.v
 kit_lef = build/kit/ihp-sg13g2/lef
 
-.PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) own-cases own-cases-ci own-scan-shift-placed
+.PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) own-cases own-cases-ci own-scan-shift-placed \
+  own-antenna-strict-cases
 
 # every check runs, each verdict is printed, and any failure fails the whole
 own-checks:
@@ -131,6 +133,7 @@ own-cases-ci:
 	    bash -c 'openroad -no_init -exit scripts/own/floorplan_figures.tcl | grep -E "^(error|FLOORPLAN_RESULT)" | tee /dev/stderr | grep -q "^FLOORPLAN_RESULT PASS"'; \
 	done; \
 	echo "own cases: every check failed its bad inputs and passed its good ones"
+	$(MAKE) --no-print-directory -f flow/own.mk own-antenna-strict-cases
 
 own-cases:
 	@set -e; mkdir -p $(OWN)/cases; \
@@ -150,3 +153,26 @@ own-cases:
 	  $(OWN)/cases/top_push_valid_no_reset.v $(channel_synth); \
 	echo "own cases: the four-state check passed the synthesized netlists and failed their broken copies"
 	$(MAKE) -f flow/own.mk own-cases-ci
+
+
+# the kit's antenna deck, made strict about diodes that only a higher metal joins
+own-antenna-strict:
+	status=0; \
+	python3 scripts/own/antenna_strict.py build/sga_top/final.gds sga_top || status=1; \
+	python3 scripts/own/antenna_strict.py build/sga_channel/final.gds sga_channel || status=1; \
+	exit $$status
+
+own-antenna-strict-cases:
+	@set -e; cases=$(OWN)/antenna_strict/cases; mkdir -p $$cases; \
+	expect() { \
+	  verdict=$$1; shift; \
+	  if "$$@" >$$cases/last.log 2>&1; then result=pass; else result=fail; fi; \
+	  tail -n 1 $$cases/last.log; \
+	  if [ $$result != $$verdict ]; then echo "case expected to $$verdict: $$*"; exit 1; fi; \
+	}; \
+	$(OWN_PYTHON) $(OWN_CASES)/antenna_strict/make_cases.py $$cases; \
+	for case in good:pass tolerated:pass bad:fail late_diode:fail; do \
+	  expect $${case#*:} python3 scripts/own/antenna_strict.py $$cases/$${case%:*}.gds ANTENNA_CASE \
+	    --threads 1 --build $$cases/$${case%:*}; \
+	done; \
+	echo "own antenna cases: the strict deck passed the short and the tolerated wire and failed the long wire and the late diode"

@@ -3,8 +3,9 @@
 # Usage: openroad -exit eco_hold.tcl, with ECO_IN, ECO_OUT, ECO_SPEF_DIR, FLOW_SDC,
 # SLOW_LIB_FILES, FAST_LIB_FILES, PLATFORM_DIR, FILL_CELLS, MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER, ECO_PORT_BUFFERS, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN set, and
-# ECO_CAP_MARGIN (percent, 0 when unset), ECO_LIST_CAP_LIMIT and ECO_SIZE_CELLS (optional),
-# and ECO_REPAIR (0 sizes only the listed cells and repairs nothing else; 1 when unset).
+# ECO_CAP_MARGIN (percent, 0 when unset), ECO_LIST_CAP_LIMIT, ECO_SIZE_CELLS and
+# ECO_DIODE_PINS (optional), and ECO_REPAIR (0 sizes only the listed cells and repairs
+# nothing else; 1 when unset).
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
@@ -136,6 +137,38 @@ dict for {name cell} $oversized {
     puts "eco: $name $master -> [dict get $stronger $master]"
   }
 }
+# ECO_DIODE_PINS names gate pins that the kit's deck, made strict about diodes that only a
+# higher metal joins, reads over the antenna ratio while the router's check passes them
+# (scripts/own/antenna_strict.py). Each gets a diode just outside its macro, on the pin's side.
+set diodes 0
+if {[info exists ::env(ECO_DIODE_PINS)]} {
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  foreach name $::env(ECO_DIODE_PINS) {
+    set sta_pin [sta::find_pin $name]
+    if {$sta_pin eq "" || $sta_pin eq "NULL"} {
+      error "eco: no pin $name"
+    }
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set edges [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+      [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]] {
+      0 { set x [expr {[$box xMin] - [$diode getWidth]}] }
+      1 { set x [$box xMax] }
+      2 { set y [expr {[$box yMin] - [$diode getHeight]}] }
+      3 { set y [$box yMax] }
+    }
+    set inst [odb::dbInst_create $block $diode eco_diode_$diodes]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$iterm getNet]
+    global_connect
+    puts "eco: diode at $name"
+    incr diodes
+  }
+}
+
 # without -buffer_name, insert_buffer stops with a segmentation fault in this version
 set count 0
 dict for {iterm name} $macro_pins {
