@@ -454,6 +454,8 @@ It registers the ``bist_`` pins at the west edge (edge 1), passes the access thr
 
 For an access on the pins in cycle ``k``, the channels' ``bist_`` inputs carry it in cycle ``k+2`` and the link macros' pins in cycle ``k+3``. Both reach the macros at the edge that ends cycle ``k+3``.
 
+No request reaches a channel or the link memory while ``bist_mode`` is 1, and neither unit defines the result of one. A read issued then would return the ``A_DOUT`` that the last BIST access left in its macro.
+
 The sequencer waits, after ``close`` rises, until all idle inputs (registered once) have been 1 for 4 consecutive cycles. That covers an idle signal that lags the unit's registers by up to 3 cycles more than another's. A further cycle with no access follows, ``bist_mode`` rises, and ``bist_ready`` rises one cycle later. If ``bist_en`` falls before ``bist_mode`` has risen, ``close`` is released at once. With ``bist_en`` low on the pins from cycle ``x``, the exit takes these cycles.
 
 .. list-table::
