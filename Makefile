@@ -46,6 +46,8 @@ signoff:
 	  && $(MAKE) -f flow/flow.mk antenna-sga_channel ECO_FROM=eco7 ECO_TO=eco8 \
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=eco8 ECO_TO=eco11 \
 	       ECO_SIZE_CELLS=wire8851 ECO_REPAIR=0 \
+	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=eco11 ECO_TO=eco12 \
+	       'ECO_DIODE_PINS=gen_bank[3].u_sram.u_macro/A_BIST_ADDR[7]' ECO_REPAIR=0 \
 	  && $(MAKE) -f flow/flow.mk views-sga_channel-final synth-sga_top final-sga_top"; \
 	for level in $(LEVELS); do \
 	  step signoff-$$level bash -c "signoff run -j $(NUM_CORES) signoff/$$level.toml --out build/signoff/$$level \
