@@ -95,3 +95,8 @@ reason = "scan flops and chains are inserted by the flow after synthesis; functi
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd*_link[11]", "cmd*_link[12]", "cmd*_link[13]", "cmd*_link[14]", "cmd*_link[15]"]
+reason = "the link entry's bits 15 to 11 are reserved: a link write stores them as zero whatever the command carries (Interface, link entry)"
