@@ -129,7 +129,25 @@ RTL changes after the freeze:
      - -0.05 placed
      - +0.05 after the tree (placement parasitics)
      - 11 edges (global route)
-     - 52,511 after the first routing, 0 after iteration 10; antenna repair's second routing running
+     - 52,511 after the first routing, 0 after iteration 10; antenna repair's second routing stopped at 686 by the session's end
+     - 4196 x 2801
+   * - channel-route-2 (eco11, eco12)
+     - sga_channel
+     - one long-wire buffer sized up, one diode at a memory input; eco12 final
+     - met at every corner and mode (sign-off)
+     - 0
+     - met (sign-off)
+     - 0
+     - 0 (router)
+     - 1864 x 934
+   * - top-route-3
+     - sga_top
+     - diodes at the channels' edges and at global route; detailed routing; sign-off without drc (route3u)
+     - -2.509 (sign-off; channel ports detoured round the upper channels)
+     - -237.4 (sign-off)
+     - -0.072 functional at fast; -0.245 scan at slow (sign-off)
+     - 1 edge (global route)
+     - 53,148 after the first routing, 0 after iteration 11; 135 antenna nets, repair rounds running
      - 4196 x 2801
 
-Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`.
+Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`mutants-1`.

@@ -89,10 +89,9 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
   foreach point [get_property $path_end points] {
     set cell [get_cells -quiet -of_objects [get_property $point pin]]
     # a path's ports have no cell
-    if {$cell eq ""} {
+    if {$cell eq "" || [catch {sta::sta_to_db_inst $cell} inst]} {
       continue
     }
-    set inst [sta::sta_to_db_inst $cell]
     if {$inst ne "NULL" && [lsearch -exact {sg13g2_buf_1 sg13g2_buf_2} [[$inst getMaster] getName]] >= 0} {
       dict set oversized [$inst getName] $cell
     }

@@ -2,13 +2,15 @@
 
 paulownia-sga is the packet-memory scatter-gather alignment engine of a four-cluster network processor. Microengine threads read and write windows of 1 to 32 bytes at any byte offset in chains of 64-byte cells, and a DMA engine moves whole cells. The 64 KB packet memory is held in sixteen RM_IHPSG13_1P_512x64_c2_bm_bist banks, four in each of four `sga_channel` partitions, and the next-cell pointers in two RM_IHPSG13_1P_512x16_c2_bm_bist macros at the top `sga_top`. The block is built on IHP SG13G2 for a 115 MHz core clock (8.70 ns) and a 125 MHz DMA clock.
 
-![sga_channel routed](runs/sga_channel_routed.png)
+![sga_top routed](runs/sga_top_routed.png)
 
-The picture is the routed `sga_channel` from its GDS (run channel-route-2 in runs/, its final repair round eco8): the four 512x64 banks at the corners with their pins facing the central band, the logic in the band and the central column, and the Metal5 and TopMetal1 grid. runs/sga_top_placed.png shows the placed top of run top-route-2, with the spine's middle kept free of cells.
+The picture is the routed `sga_top` from its GDS (run top-route-3 in runs/, before its antenna repair): the four channels with their memories in yellow, the spine between them, the band of top logic above with the two link memories, and the TopMetal1 and TopMetal2 grid. runs/sga_channel_routed.png shows the routed channel (channel-route-2, its final round eco12), runs/sga_top_congestion.png the top's global-route congestion.
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit 9ac5c13; the one RTL change since (commit ad2e968, the channels' scan ports gated by `scan_en`) and its reason are listed in runs/README.rst. The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco8). The top is placed, has its clock tree and routes globally with 11 overflowed edges; its detailed routing (run top-route-2) reached 0 violations, and the flow's antenna repair after it (1,031 nets, 1,860 diodes) was routing again when this was written, so the top has no final database or GDS yet and its layout checks are open.
+The design is not signed off. RTL freeze is declared at commit 9ac5c13; the one RTL change since (commit ad2e968, the channels' scan ports gated by `scan_en`) and its reason are listed in runs/README.rst.
+
+The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco12). Its final round, eco12, passes every sign-off group that had reported at this writing, setup and hold at every corner and mode and every electrical item included; its recorded run was in its last DRC deck (runs/channel-route-2). The top is routed (run top-route-3): diodes at the channels' edges and at global route, 1 overflowed global-route edge, 0 router violations after 11 iterations, and a GDS. Its sign-off without the DRC decks passes 20 groups and fails on setup (-2.509 ns), hold, slew, load and antennas, with the reasons in runs/top-route-3: the upper channels' port nets detour round the channels where the spine meets the band, and the routed top had no repair round. Repair rounds on the routed top (antennas, then setup, hold and loads) were running at this writing.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -19,14 +21,15 @@ The design is not signed off. RTL freeze is declared at commit 9ac5c13; the one 
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (19 and 15 through the top alone) | `signoff --only mutants`, CI |
 | core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top -0.05 ns; channel +0.16 ns | runs/ top-route-2, channel-place-2 |
 | core clock, setup and hold after the tree, top (placement parasitics, functional mode) | not negative | setup -0.03 ns, hold +0.05 ns | runs/ top-route-2 |
-| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (setup +0.117 ns, hold +0.055 ns); top not signed off (no final database) | sign-off run of the channel (eco8), runs/signoff.csv |
+| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (eco12); top setup -2.509 ns, hold -0.072 ns functional and -0.245 ns scan (over; top-route-3 before repair) | sign-off runs of the channel (eco12) and of the top (top-route-3, route3u) |
 | channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, 59.52% routed (eco8; over, see Open) | own check floorplan_figures |
-| top outline | about 3:2 | 4196 x 2801 um core (1.50:1) | check_floorplan |
+| top outline | about 3:2 | 4184.6 x 2793.4 um core, 4203.8 x 2816.1 um die (1.49:1) | sign-off placement figures, top-route-3 |
 | plain channel between partitions | at most 30 um | 22.7 um | own check floorplan_figures |
 | cells, one channel | about 16,000 (limit 32,000 x 1.5) | 9,146 (buffers and ties aside) | sign-off size |
-| cells, top's own | about 14,000 (limit 28,000 x 1.5) | 48,948 (buffers and ties aside); over the limit | sign-off size |
+| cells, top's own | about 14,000 (limit 28,000 x 1.5) | 48,866 (buffers and ties aside); over the limit | sign-off size |
 | macros | only 512x64 and 512x16 | 16 and 2 | own check macro_list |
-| static IR drop | 3% in total, 1.5% each level | channel 0.03% on VDD and on VSS, fed at its 37 TopMetal1 pin shapes as ideal sources; top not measured | sign-off ir |
+| static IR drop | 3% in total, 1.5% each level | channel 0.03% on VDD and on VSS, fed at its 37 TopMetal1 pin shapes as ideal sources; top 0.069% (0.83 mV), fed at its TopMetal2 pin shapes | sign-off ir |
+| power, workload activity | reported | channel 8.81 mW (eco8); top 79.9 mW, of which clock 39.8 mW, without the channels' own (their views carry no power) | sign-off power |
 | clock skew | 0.48 ns at slow, 0.17 ns at fast (specification, Clocks) | channel 0.427 ns at slow, 0.180 ns at fast (over; eco8); top 0.95 ns at slow after its tree and trim (over) | own check clock_skew, runs/ top-route-2 |
 
 Bench, coverage and mutant figures are from the CI run on a clean clone of commit bf44052 and the bench run of commit ad2e968; layout figures are from the runs named in runs/ and the sign-off runs recorded in runs/signoff.csv.
@@ -62,14 +65,15 @@ build/ holds every generated file and may be a link to a cache folder.
 
 ## Open
 
-- The top's detailed routing of run top-route-2 reached 0 violations (52,511 after its first routing), but the antenna repair after it inserted 1,860 diodes and its second routing was at 686 violations after seven iterations and still running at this writing; the top has no GDS, and every layout check of the top is open. Its global route keeps 11 overflowed edges where the spine meets the band, which the flow's own global-route stage refuses, so that stage is the project's own (flow/common/global_route_congested.tcl).
-- The top's tree, after the trim stage, holds the gated flops within 0.41 ns at slow, but a tenth of the free flops overshoot and the spread over all flops is 0.95 ns against 0.48 ns. Scan links still need about 1,800 delay cells for hold at the fast corner, with one buffer more each to keep them off functional paths.
-- The top's own cell count, 48,948, is over the 42,000 that the size check allows.
-- The channel's final database (eco8) has one long-wire buffer at 300.9 fF against the 300 fF limit. The round that sized it up (eco9, with its antenna round eco10) broke hold at three corners and two other loads, and was set aside. The repair cannot see these misses itself, because after the incremental route starts it reads every net through the router's estimate (runs/channel-route-2).
-- make signoff replays the channel's repair rounds with the round scripts as they stand now; the recorded channel came from rounds run with the scripts of the commits named in runs/channel-route-2, so a rebuild may take different repairs.
-- The routed channel (eco8) misses the own checks' utilization (59.52% against 52%, with the tree, 1,700 hold buffers and one tie cell for each flop without a reset) and fast-corner clock skew (0.180 ns against 0.17 ns).
-- The channel's recorded sign-off run (eco8) reads FAIL only because the open list it read at its start still held rows for its decks and record, under which nothing failed; every DRC deck was clean. The rows are removed, and the run was not repeated (runs/channel-route-2).
-- The channel's mutant and coverage bars are met only with its own bench, which does not count at a release. Through the top, the crossbar's idle cycle after a write keeps each channel's request queue at one request, so the queue's slots are never used there.
+- The top misses setup by 2.509 ns after routing (563 endpoints), and hold, slew, load and clock-slew items, in its sign-off run without the DRC decks (run top-route-3). The upper channels' port nets were sent round the channels by the global route, where the spine meets the band (a 1.45 mm span routed in 5.19 mm), and the routed top had no repair round yet. The spine's mouth needs more routing room, or the port nets the upper layers, before the next route; repair rounds on this route were running at this writing.
+- The top's antennas: 135 nets after detailed routing in spite of the diodes at global route; the repair round on the routed database was running at this writing, and the GDS that the top's sign-off run read is the unrepaired one.
+- The top's DRC decks were not run; at its size they take hours.
+- The top's LVS and levels groups need the channel's own run on the same GDS to have passed; it had not ended when the top's run read it.
+- The top's tree: the spread over all flops was 0.95 ns at slow after the trim (top-route-2), against 0.48 ns. Scan links still need about 1,800 delay cells for hold at the fast corner, and 4 gated-clock roots drive 16 sinks against the fanout limit of 8.
+- The top's own cell count, 48,866, is over the 42,000 that the size check allows.
+- make signoff replays the channel's repair rounds with the round scripts as they stand now, and names cells by the instance names of the recorded rounds (eco11 and eco12); a rebuild may take different repairs and stop where a named cell does not exist. It has not been run end to end.
+- The routed channel misses the own checks' utilization (59.52% against 52%, with the tree, 1,700 hold buffers and one tie cell for each flop without a reset) and fast-corner clock skew (0.180 ns against 0.17 ns).
+- Surviving mutants (channel 33 and 109, top 20, 99 and 101) change nothing at the pins under the interface's rules, shown by proofs on scratch copies of the RTL that are not kept in the repository (runs/mutants-1). The channel's mutant and coverage bars are met only with its own bench, which does not count at a release: through the top a write never directly follows another request on a channel's port, so the channel's request queue never fills past its head.
 - Window words reach the merger's slot stores straight from the channels' response ports, a departure from the plan's registered boundary that the specification states with its reason.
 - The own four-state check runs on netlists, because Icarus does not read 40 lines of the RTL (indexed multi-dimensional packed arrays).
 - The global router's region adjustment raised capacity where a cut was asked (17,380,398 derated Metal2 resources against 1,238,406), and insert_buffer without -buffer_name stops with a segmentation fault; both are worked around in the scripts, which say so.
