@@ -74,3 +74,22 @@ eco11 and eco12
 The capacitance item of eco8 is a long-wire buffer, ``wire8851`` (``sg13g2_buf_1``), that carries a BIST address bit about 1 mm across the band to the next long-wire buffer, at 300.9 fF against 300 fF, with 4.69 ns of setup and 2.00 ns of hold slack on its path. eco9 had sized it up together with every driver above 285 fF and the repair's own passes, and lost hold. eco11 sizes up this one buffer to ``sg13g2_buf_4`` and repairs nothing else, so only its two nets were routed again. Its sign-off run passed every electrical item (19 of 19), with slack, corners, routing, LVS, antenna and the other groups passing as on eco8; it was stopped in its last DRC deck once eco12 was made.
 
 The own strict antenna check (scripts/own/antenna_strict.py, the kit's deck made strict about diodes that only a higher metal joins) read eco11 at a ratio of 257.0 on ``gen_bank[3]`` ``A_BIST_ADDR[7]``: 71.3 um2 of Metal2 and 184.8 um2 of Metal3 over a gate of 0.20 um2, with the driver joined only at Metal4. The kit's own deck and the router's check pass that net. eco12 puts a diode beside that pin, and the strict check then passed, with 4 nets tolerated at ratios from 200.45 to 209.40 (at most 220 may stand). eco12 is the channel's final database, and the channel's views were written again from it, one corner a session; against eco8's, the slow view's arcs moved by under 1 ps and the LEF is the same.
+
+Sign-off of eco12
+-----------------
+
+``signoff run -j 4 --record signoff/sga_channel.toml`` on eco12 took 123 minutes, 7,399 s of them in the DRC decks, and wrote its figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   setup_slack_ns   +0.117   (worst over both modes and the three corners)
+   hold_slack_ns    +0.055
+   power_mw          8.81
+   ir_drop_pct       0.040
+   wire_length_um   1,839,513
+   electrical       19 of 19
+   drc              3 of 3 (density not checked by the tool)
+   verdict          SIGNOFF PASS sga_channel: 28 passed; not applicable: frozen, rebuilt,
+                    levels, goals, faults, record
+
+The own checks on eco12 read a utilization of 59.52% (target 52%, fail) and clock skew 0.427 ns at slow (limit 0.48, pass) and 0.180 ns at fast (limit 0.17, fail); the strict antenna check passed.

@@ -8,9 +8,9 @@ The picture is the routed `sga_top` from its GDS (run top-route-3 in runs/, befo
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit 9ac5c13; the one RTL change since (commit ad2e968, the channels' scan ports gated by `scan_en`) and its reason are listed in runs/README.rst.
+The design as a whole is not signed off. RTL freeze is declared at commit 9ac5c13; the one RTL change since (commit ad2e968, the channels' scan ports gated by `scan_en`) and its reason are listed in runs/README.rst.
 
-The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco12). Its final round, eco12, passes every sign-off group that had reported at this writing, setup and hold at every corner and mode and every electrical item included; its recorded run was in its last DRC deck (runs/channel-route-2). The top is routed (run top-route-3): diodes at the channels' edges and at global route, 1 overflowed global-route edge, 0 router violations after 11 iterations, and a GDS. Its sign-off without the DRC decks passes 20 groups and fails on setup (-2.509 ns), hold, slew, load and antennas, with the reasons in runs/top-route-3: the upper channels' port nets detour round the channels where the spine meets the band, and the routed top had no repair round. Repair rounds on the routed top (antennas, then setup, hold and loads) were running at this writing.
+The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco12). Its final round, eco12, is signed off: `signoff run --record signoff/sga_channel.toml` read SIGNOFF PASS (28 groups passed, setup +0.117 ns and hold +0.055 ns over both modes and three corners, every DRC deck clean; runs/channel-route-2, runs/signoff.csv). The top is routed (run top-route-3): diodes at the channels' edges and at global route, 1 overflowed global-route edge, 0 router violations after 11 iterations, and a GDS. Its sign-off without the DRC decks passes 20 groups and fails on setup (-2.509 ns), hold, slew, load and antennas, with the reasons in runs/top-route-3: the upper channels' port nets detour round the channels where the spine meets the band, and the routed top had no repair round. Repair rounds on the routed top (antennas, then setup, hold and loads) were running at this writing.
 
 | target | requirement | measured | source |
 |---|---|---|---|
