@@ -83,8 +83,8 @@ The worst paths start at the channels' ports. ``u_channel0``'s ``rsp_data[52]`` 
 Repair on the routed database
 -----------------------------
 
-- Antennas (flow/common/eco_antenna.tcl, 10 threads): the first round inserted 183 diodes on the 135 nets, and the router's incremental passes went from 7,151 violations to 3,595, 3,555, 94 and 5, and then to 0. A second round found 13 nets, inserted 22 diodes and reached 604, 30 and then 5 violations, where it was at this writing.
-- Setup, hold and loads (flow/common/eco_hold.tcl on route3u with sign-off's parasitics, 6 threads): it read setup -2.68 ns, hold -0.24 ns and TNS -243.6 ns before repair. It was running at this writing.
+- Antennas (flow/common/eco_antenna.tcl, 10 threads, 108 minutes): the first round inserted 183 diodes on the 135 nets, and the router's incremental passes went from 7,151 violations to 3,595, 3,555, 94, 5 and then 0. The second round found 13 nets and inserted 22 diodes (604, 30, 5, then 0 violations), and the third found 2 nets and inserted 2 diodes (26, then 0). One net still broke the rule after the third round, and the script stopped as written, before it saved the database, so the three rounds' work was lost. The script now saves the database first and then fails, so that a later round can start from it.
+- Setup, hold and loads (flow/common/eco_hold.tcl on route3u with sign-off's parasitics, 6 threads): before repair it read setup -2.68 ns, hold -0.24 ns and TNS -243.6 ns (test pins free). It sized up 305 buffers on failing paths and over their loads and buffered 21 channel and memory outputs at their pins; repair_design then inserted 204 buffers in 297 nets and resized 28 cells, repair_timing resized 277 cells and swapped pins on 125 but could not raise the worst slack (-2.677 ns, RSZ-0062), since the detoured wires stay as they are, and hold repair inserted 848 buffers. 4,149 cells moved or were added and 6,143 nets were to be routed again; the incremental global route was running at this writing.
 
 Next run
 --------

@@ -14,12 +14,14 @@ while {[check_antennas] && $rounds < 3} {
   detailed_route -verbose 1
   incr rounds
 }
-if {[check_antennas]} {
-  error "eco: antenna violations remain after $rounds rounds"
-}
-puts "eco: antennas clean after $rounds rounds"
+set remaining [check_antennas]
 
+# the rounds' work is kept even where a net remains, and the stage then fails
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 write_db $::env(ECO_OUT)
+if {$remaining} {
+  error "eco: antenna violations remain after $rounds rounds"
+}
+puts "eco: antennas clean after $rounds rounds"
