@@ -70,7 +70,10 @@ The routed database was taken through fill, the final report and GDS as a varian
    clocks     12 clock pins over 150 ps at typical (348 ps)
    antenna    135 nets over the rule
    lvs, levels  the channel's own run on its final GDS had not ended, so nothing showed
-              that GDS clean
+              that GDS clean; run again once it had passed (``--only lvs,levels``, 40
+              minutes), the top's LVS passed with the channel as a block that its own run
+              passed, and levels passed; the run's only failures were the open list's rows
+              for the two groups, read at its start, which are removed
    structure  20 unread inputs, the link entry's reserved bits; listed as allowed since,
               and the group then passed (7 of 7)
    power      79.9 mW; wire 9.15 m; 58,323 cells in the synthesized netlist
@@ -90,3 +93,24 @@ Next run
 --------
 
 The spine's mouth into the band decides the top. The channels' response and request ports on the upper channels' inner edges must reach the band without a detour: either the mouth gets more routing room (a wider spine at its top, or no cells near the mouth), or the long port nets are given the upper layers, where Metal4, Metal5 and TopMetal1 stand below 20% use. The global route's timing under its own parasitics, with sign-off's case analysis, is to be read before detailed routing starts, and a repair round follows the route.
+
+Own checks
+----------
+
+``make -f flow/own.mk own-checks`` ran on the channel's eco12 and the top's route3u (their sign-off runs' netlists and parasitics). By landing it had given:
+
+.. code-block:: text
+
+   floorplan          top PASS: outline 1.493:1, utilization 76.08% (channels and memories
+                      included), plain channels between the channels 22.68 um;
+                      channel FAIL: utilization 59.52% outside 47 to 57%
+   clock-skew         top FAIL: flat with the channels' registers, clk 1.445 ns at slow and
+                      0.542 ns at fast (27,052 registers), dma_clk 0.461 and 0.208 ns;
+                      channel FAIL at fast (0.180 ns against 0.17), PASS at slow (0.427 ns)
+   four-state-reset   PASS: 147 samples with every control output known
+   macro-list         PASS at synthesis and on the final netlists
+   scan-shift         channel PASS (one chain of 3,509 flops); the top's simulation of its
+                      28,530 scan flops was still running after 45 minutes, and its chain
+                      count before the simulation read 0 flops on chains, which needs a look
+
+The remaining checks (TopMetal2 spacing, IR share, clock slew, flat timing and the strict antenna deck on the top's GDS) had not run by landing.

@@ -10,7 +10,7 @@ The picture is the routed `sga_top` from its GDS (run top-route-3 in runs/, befo
 
 The design as a whole is not signed off. RTL freeze is declared at commit 9ac5c13; the one RTL change since (commit ad2e968, the channels' scan ports gated by `scan_en`) and its reason are listed in runs/README.rst.
 
-The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco12). Its final round, eco12, is signed off: `signoff run --record signoff/sga_channel.toml` read SIGNOFF PASS (28 groups passed, setup +0.117 ns and hold +0.055 ns over both modes and three corners, every DRC deck clean; runs/channel-route-2, runs/signoff.csv). The top is routed (run top-route-3): diodes at the channels' edges and at global route, 1 overflowed global-route edge, 0 router violations after 11 iterations, and a GDS. Its sign-off without the DRC decks passes 20 groups and fails on setup (-2.509 ns), hold, slew, load and antennas, with the reasons in runs/top-route-3: the upper channels' port nets detour round the channels where the spine meets the band, and the routed top had no repair round. Three antenna rounds on the routed top left one net and were not saved; a repair round for setup, hold and loads was running at this writing.
+The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco12). Its final round, eco12, is signed off: `signoff run --record signoff/sga_channel.toml` read SIGNOFF PASS (28 groups passed, setup +0.117 ns and hold +0.055 ns over both modes and three corners, every DRC deck clean; runs/channel-route-2, runs/signoff.csv). The top is routed (run top-route-3): diodes at the channels' edges and at global route, 1 overflowed global-route edge, 0 router violations after 11 iterations, and a GDS. Its sign-off without the DRC decks passes 20 groups, and LVS and levels passed in a run of their own once the channel was signed off; it fails on setup (-2.509 ns), hold, slew, load and antennas, with the reasons in runs/top-route-3: the upper channels' port nets detour round the channels where the spine meets the band, and the routed top had no repair round. Three antenna rounds on the routed top left one net and were not saved; a repair round for setup, hold and loads was running at this writing.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -68,7 +68,6 @@ build/ holds every generated file and may be a link to a cache folder.
 - The top misses setup by 2.509 ns after routing (563 endpoints), and hold, slew, load and clock-slew items, in its sign-off run without the DRC decks (run top-route-3). The upper channels' port nets were sent round the channels by the global route, where the spine meets the band (a 1.45 mm span routed in 5.19 mm), and the routed top had no repair round yet. The spine's mouth needs more routing room, or the port nets the upper layers, before the next route; repair rounds on this route were running at this writing.
 - The top's antennas: 135 nets after detailed routing in spite of the diodes at global route. Three repair rounds on the routed database brought them to 1 net, and the round script then stopped before saving the database (it now saves first); the GDS that the top's sign-off run read is the unrepaired one.
 - The top's DRC decks were not run; at its size they take hours.
-- The top's LVS and levels groups need the channel's own run on the same GDS to have passed; it had not ended when the top's run read it.
 - The top's tree: the spread over all flops was 0.95 ns at slow after the trim (top-route-2), against 0.48 ns. Scan links still need about 1,800 delay cells for hold at the fast corner, and 4 gated-clock roots drive 16 sinks against the fanout limit of 8.
 - The top's own cell count, 48,866, is over the 42,000 that the size check allows.
 - make signoff replays the channel's repair rounds with the round scripts as they stand now, and names cells by the instance names of the recorded rounds (eco11 and eco12); a rebuild may take different repairs and stop where a named cell does not exist. It has not been run end to end.
