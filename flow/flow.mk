@@ -151,8 +151,9 @@ final-sga_channel: kit
 
 # sga_top from placement to GDS, on the channel's views and GDS
 # Its global route runs as a stage of the project's own, which leaves the few overflowed
-# edges where the spine meets the band to the detailed router (global_route_congested.tcl),
-# and its antennas are repaired on the routed database (eco_antenna.tcl).
+# edges where the spine meets the band to the detailed router (global_route_congested.tcl)
+# and puts antenna diodes at the channels' edges and on the nets over the rule there; what
+# the detailed route leaves over the rule is repaired on the routed database (eco_antenna.tcl).
 final-sga_top: kit
 	$(top_flow) cts
 	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/global_route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt

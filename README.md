@@ -22,17 +22,17 @@ The channel is taken to GDS by committed scripts, with repair rounds on its rout
 | core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top -0.05 ns; channel +0.16 ns | runs/ top-route-2, channel-place-2 |
 | core clock, setup and hold after the tree, top (placement parasitics, functional mode) | not negative | setup -0.03 ns, hold +0.05 ns | runs/ top-route-2 |
 | core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (eco12); top setup -2.509 ns, hold -0.072 ns functional and -0.245 ns scan (over; top-route-3 before repair) | sign-off runs of the channel (eco12) and of the top (top-route-3, route3u) |
-| channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, 59.52% routed (eco8; over, see Open) | own check floorplan_figures |
+| channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, 59.52% routed (eco12; over, see Open) | own check floorplan_figures |
 | top outline | about 3:2 | 4184.6 x 2793.4 um core, 4203.8 x 2816.1 um die (1.49:1) | sign-off placement figures, top-route-3 |
 | plain channel between partitions | at most 30 um | 22.7 um | own check floorplan_figures |
 | cells, one channel | about 16,000 (limit 32,000 x 1.5) | 9,146 (buffers and ties aside) | sign-off size |
 | cells, top's own | about 14,000 (limit 28,000 x 1.5) | 48,866 (buffers and ties aside); over the limit | sign-off size |
 | macros | only 512x64 and 512x16 | 16 and 2 | own check macro_list |
 | static IR drop | 3% in total, 1.5% each level | channel 0.040%, fed at its 37 TopMetal1 pin shapes as ideal sources; top 0.069% (0.83 mV), fed at its TopMetal2 pin shapes | sign-off ir |
-| power, workload activity | reported | channel 8.81 mW (eco8); top 79.9 mW, of which clock 39.8 mW, without the channels' own (their views carry no power) | sign-off power |
+| power, workload activity | reported | channel 8.81 mW (eco12); top 79.9 mW, of which clock 39.8 mW, without the channels' own (their views carry no power) | sign-off power |
 | clock skew | 0.48 ns at slow, 0.17 ns at fast (specification, Clocks) | channel 0.427 ns at slow, 0.180 ns at fast (over; eco12); top, flat with the channels' registers, 1.445 ns at slow and 0.542 ns at fast on clk, 0.461 and 0.208 ns on dma_clk (over; top-route-3) | own check clock_skew |
 
-Bench, coverage and mutant figures are from the CI run on a clean clone of commit bf44052 and the bench run of commit ad2e968; layout figures are from the runs named in runs/ and the sign-off runs recorded in runs/signoff.csv.
+Bench, coverage and mutant figures are from the CI run on a clean clone of commit bf44052 and the bench run of commit ad2e968; layout figures are from the runs named in runs/, the channel's sign-off run recorded in runs/signoff.csv (eco12, commit 295aa73) and the top's sign-off run of top-route-3 (commit e8ff7ef, not recorded, since it left the DRC decks out).
 
 ## Layout
 
