@@ -32,7 +32,7 @@ The channel is taken to GDS by committed scripts, with repair rounds on its rout
 | power, workload activity | reported | channel 8.81 mW (eco12); top 79.9 mW, of which clock 39.8 mW, without the channels' own (their views carry no power) | sign-off power |
 | clock skew | 0.48 ns at slow, 0.17 ns at fast (specification, Clocks) | channel 0.427 ns at slow, 0.180 ns at fast (over; eco12); top, flat with the channels' registers, 1.445 ns at slow and 0.542 ns at fast on clk, 0.461 and 0.208 ns on dma_clk (over; top-route-3) | own check clock_skew |
 
-Bench, coverage and mutant figures are from the CI run on a clean clone of commit bf44052 and the bench run of commit ad2e968; layout figures are from the runs named in runs/, the channel's sign-off run recorded in runs/signoff.csv (eco12, commit 295aa73) and the top's sign-off run of top-route-3 (commit e8ff7ef, not recorded, since it left the DRC decks out).
+Bench, coverage and mutant figures are from the CI run on a clean clone of commit bf44052 and the bench run of commit ad2e968; layout figures are from the runs named in runs/, the channel's sign-off run recorded in runs/signoff.csv (eco12, commit 295aa73) and the top's sign-off run of top-route-3 (commit b21e93d, not recorded, since it left the DRC decks out).
 
 ## Layout
 
