@@ -99,6 +99,9 @@ own-cases-ci:
 	expect fail python3 scripts/own/scan_shift.py --top scan_tiny --build $(OWN)/cases/scan_link $(OWN_CASES)/scan_shift/broken_link.v; \
 	expect fail python3 scripts/own/scan_shift.py --top scan_tiny --build $(OWN)/cases/scan_enable $(OWN_CASES)/scan_shift/no_enable.v; \
 	expect fail python3 scripts/own/scan_shift.py --top scan_tiny --build $(OWN)/cases/scan_unchained $(OWN_CASES)/scan_shift/unchained.v; \
+	expect pass python3 scripts/own/scan_shift.py --top scan_tiny --build $(OWN)/cases/scan_gated $(OWN_CASES)/scan_shift/gated_good.v; \
+	expect fail python3 scripts/own/scan_shift.py --top scan_tiny --build $(OWN)/cases/scan_gated_functional $(OWN_CASES)/scan_shift/gated_functional.v; \
+	expect fail python3 scripts/own/scan_shift.py --top scan_tiny --build $(OWN)/cases/scan_block_low $(OWN_CASES)/scan_shift/block_enable_low.v; \
 	mkdir -p $(OWN)/cases/tm2_spacing; \
 	$(OWN_PYTHON) $(OWN_CASES)/tm2_spacing/make_cases.py $(OWN)/cases/tm2_spacing; \
 	expect pass $(OWN_PYTHON) scripts/own/tm2_spacing.py $(OWN)/cases/tm2_spacing/pass.gds; \

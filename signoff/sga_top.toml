@@ -1,5 +1,7 @@
 include = "signoff/sga_top.limits.toml"
 design = "design.json"
+# the decks and flat timing at the top take hours; every tool time-out is multiplied
+patience = 4
 
 [files]
 synth = "build/sga_top/synth.v"

@@ -23,6 +23,37 @@ set_placement_padding -global \
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
+# Repair under the global route's parasitics, with the flow's margins, and the changed nets
+# routed again. Once the spine's top was kept free of the placer's cells the route had no
+# overflow and took two minutes, and the repair can run here, before detailed routing.
+if {[env_var_equals GRT_REPAIR 1]} {
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  # Setup is repaired as sign-off times the functional mode. With the test pins free, the
+  # repair spent its passes on shift paths into the channels, which shift at 50 ns in the
+  # scan mode. Hold is then repaired with the pins free again, shift paths included.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+  if {[llength $scan_data_pins]} {
+    set_false_path -setup -to $scan_data_pins
+  }
+  repair_timing_helper -setup
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  if {[llength $scan_data_pins]} {
+    unset_path_exceptions -setup -to $scan_data_pins
+  }
+  repair_timing_helper -hold
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+
 # Antennas are repaired here with diodes only, before detailed routing. Jumpers change
 # the layers of a net and reroute it: at the top their first pass put in 1,348 jumpers
 # beside 629 diodes and the reroute of 1,395 nets was still negotiating after 40 minutes
@@ -47,3 +78,21 @@ report_worst_slack -min
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+
+# Before detailed routing: nets routed far round their pins, and timing under sign-off's
+# functional case analysis (the flow leaves the test pins free, which puts shift paths into
+# the report above). Both come after the SDC is written, which must not carry them.
+source $::env(FLOW_ROOT)/flow/common/route_detours.tcl
+route_detours $::env(REPORTS_DIR)/grt_detours.rpt
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+if {[llength $scan_data_pins]} {
+  set_false_path -to $scan_data_pins
+}
+puts "global route, functional case analysis:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 3

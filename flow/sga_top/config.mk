@@ -52,6 +52,9 @@ export IO_CONSTRAINTS = $(here)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(here)/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export POST_MACRO_PLACE_TCL = $(here)/keepouts.tcl
+# soft keep-outs at the spine's top and the band's strip above it (keepouts.tcl)
+export TOP_SPINE_SOFT_HEIGHT = 2000
+export TOP_MOUTH_HEIGHT = 150
 export PDN_TCL = $(here)/pdn.tcl
 
 # placement
@@ -97,8 +100,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(here)/route_adjust.tcl
 # After thirty extra passes the global route kept 11 overflowed edges where the spine
 # meets the band (runs/top-route-2); the detailed router takes those up.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# setup and hold are repaired after the tree; repair at global route would take hours here
+# The flow's own repair at global route stays off, since its power recovery afterwards stops
+# on any overflow; the project's global-route stage repairs instead (GRT_REPAIR).
 export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
 

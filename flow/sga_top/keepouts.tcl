@@ -38,3 +38,32 @@ odb::dbBlockage_create $block {*}$::spine_strip
 puts [format "keepouts: spine strip %.1f to %.1f um, up to %.1f um" \
   [expr {[lindex $::spine_strip 0] / $dbu}] [expr {[lindex $::spine_strip 2] / $dbu}] \
   [expr {$band_bottom / $dbu}]]
+
+# Soft blockages keep the global placer's cells off the spine's top and the band's strip
+# just above it, while repair buffers may still stand there. The third route sent 19 of
+# the upper channels' port nets round the channels (one 5.19 mm for a 1.45 mm span),
+# since the spine's outer quarters were packed to 86 to 95% where they meet the band and
+# Metal4 overflowed there (runs/top-route-3). With the outer quarters free of the
+# placer's cells, their Metal2 tracks, which the cells' pins took, carry port nets too.
+# TOP_SPINE_SOFT_HEIGHT reaches down from the band's bottom over the outer quarters, and
+# TOP_MOUTH_HEIGHT up from it over the spine's width.
+set spine_soft [expr {round($::env(TOP_SPINE_SOFT_HEIGHT) * $dbu)}]
+set mouth [expr {round($::env(TOP_MOUTH_HEIGHT) * $dbu)}]
+if {$spine_soft > 0} {
+  set low [expr {max([$core yMin], $band_bottom - $spine_soft)}]
+  foreach box [list \
+    [list $spine_left $low [lindex $::spine_strip 0] $band_bottom] \
+    [list [lindex $::spine_strip 2] $low $spine_right $band_bottom]] {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setSoft
+  }
+  puts [format "keepouts: spine's outer quarters soft from %.1f to %.1f um" \
+    [expr {$low / $dbu}] [expr {$band_bottom / $dbu}]]
+}
+if {$mouth > 0} {
+  set blockage [odb::dbBlockage_create $block $spine_left $band_bottom $spine_right \
+    [expr {min([$core yMax], $band_bottom + $mouth)}]]
+  $blockage setSoft
+  puts [format "keepouts: mouth soft from %.1f to %.1f um" \
+    [expr {$band_bottom / $dbu}] [expr {($band_bottom + $mouth) / $dbu}]]
+}

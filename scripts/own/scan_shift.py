@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import itertools
 import os
 import random
 import re
@@ -8,8 +9,8 @@ import subprocess
 import sys
 
 NAME = "scan_shift"
-PASS_CELLS = {"sg13g2_buf": ("A", "X", False), "sg13g2_dlygate": ("A", "X", False),
-              "sg13g2_inv": ("A", "Y", True), "sg13g2_dllrq": ("D", "Q", False)}
+LOCKUP_LATCH = "sg13g2_dllrq"
+SHIFT_PORTS = {"scan_en": 1, "test_mode": 1}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--top", required=True)
@@ -64,6 +65,89 @@ for name, module in modules.items():
     loads[name] = table
 
 
+# combinational cell functions from the kit's Liberty
+liberty = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lib",
+                       "sg13g2_stdcell_typ_1p20V_25C.lib")
+try:
+    with open(liberty) as handle:
+        liberty_text = handle.read()
+except OSError:
+    fail(f"missing kit Liberty {liberty}")
+functions = {}
+for cell, body in re.findall(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{(.*?)(?=\bcell\s*\(|\Z)", liberty_text, re.S):
+    if re.search(r"\b(ff|latch|statetable)\s*\(", body):
+        continue
+    inputs, outputs = set(), {}
+    for pin, group in re.findall(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)(?=\bpin\s*\(|\Z)", body, re.S):
+        direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", group)
+        function = re.search(r"[^_]\bfunction\s*:\s*\"([^\"]*)\"", group)
+        if direction and direction.group(1) == "input":
+            inputs.add(pin)
+        elif direction and direction.group(1) == "output" and function:
+            outputs[pin] = function.group(1)
+    if not outputs or any(set(re.findall(r"[A-Za-z_]\w*", f)) - inputs for f in outputs.values()):
+        continue
+    python = {pin: compile(re.sub(r"!", " not ", f).replace("*", " and ").replace("+", " or ").strip(), cell, "eval")
+              for pin, f in outputs.items()}
+    functions[cell] = (sorted(inputs), python)
+
+
+def level(known, net):
+    literal = re.fullmatch(r"\d*'[bB]([01])", net or "")
+    return int(literal.group(1)) if literal else known.get(net)
+
+
+def follows(master, pin, connections, known):
+    # outputs of a gate that copy or invert one input whatever its unknown inputs are
+    inputs, python = functions[master]
+    fixed = {other: level(known, connections.get(other)) for other in inputs if other != pin}
+    free = [other for other, value in fixed.items() if value is None]
+    result = {}
+    for output, code in python.items():
+        responses = set()
+        for values in itertools.product((0, 1), repeat=len(free)):
+            env = {**fixed, **dict(zip(free, values))}
+            responses.add(tuple(int(bool(eval(code, {}, {**env, pin: bit}))) for bit in (0, 1)))
+        if responses in ({(0, 1)}, {(1, 0)}) and connections.get(output):
+            result[connections[output]] = responses == {(1, 0)}
+    return result
+
+
+def settle(master, connections, known):
+    # outputs of a gate held constant by its known inputs
+    inputs, python = functions[master]
+    fixed = {pin: level(known, connections.get(pin)) for pin in inputs}
+    free = [pin for pin, value in fixed.items() if value is None]
+    result = {}
+    for output, code in python.items():
+        responses = {int(bool(eval(code, {}, {**fixed, **dict(zip(free, values))})))
+                     for values in itertools.product((0, 1), repeat=len(free))}
+        if len(responses) == 1 and connections.get(output):
+            result[connections[output]] = responses.pop()
+    return result
+
+
+# nets held constant in shift: scan enable and test mode high
+shift_levels = {}
+for name, module in modules.items():
+    known = {port: value for port, value in SHIFT_PORTS.items() if port in module["ports"]}
+    pending = [(master, connections) for master, _, connections in module["instances"] if master in functions]
+    pending += [("assign", {"A": source, "X": target}) for target, source in module["assigns"]]
+    while pending:
+        master, connections = pending.pop()
+        if master == "assign":
+            found = {} if level(known, connections["A"]) is None else {connections["X"]: level(known, connections["A"])}
+        else:
+            found = settle(master, connections, known)
+        for net, value in found.items():
+            if net in known:
+                continue
+            known[net] = value
+            pending += [(load[0], load[3]) for load in loads[name].get(net, []) if load[0] in functions]
+            pending += [("assign", load[3]) for load in loads[name].get(net, []) if load[0] == "assign"]
+    shift_levels[name] = known
+
+
 def outputs(name):
     return {bit for port, (direction, width) in modules[name]["ports"].items()
             if direction == "output" and port.startswith("scan_out") for bit in bits(port, width)}
@@ -85,11 +169,13 @@ def trace(name, net, path):
             if current in ends:
                 reached.append(("port", current, parity, None))
             for master, instance, pin, connections in loads[name].get(current, []):
-                kind = next((cell for cell in PASS_CELLS if master.startswith(cell)), None)
                 if master == "assign":
                     frontier.append((connections["X"], parity))
-                elif kind and pin == PASS_CELLS[kind][0]:
-                    frontier.append((connections.get(PASS_CELLS[kind][1], ""), parity ^ PASS_CELLS[kind][2]))
+                elif master in functions:
+                    for output, flipped in follows(master, pin, connections, shift_levels[name]).items():
+                        frontier.append((output, parity ^ flipped))
+                elif master.startswith(LOCKUP_LATCH) and pin == "D":
+                    frontier.append((connections.get("Q", ""), parity))
                 elif master.startswith("sg13g2_sdf") and pin == "SCD":
                     reached.append(("flop", instance, parity, connections))
                 elif master in modules and pin.startswith("scan_in"):
@@ -110,6 +196,9 @@ def trace(name, net, path):
                 raise ValueError(f"{path}: flop {where} of {name} drives nothing")
         else:
             master, pin, connections = data
+            for port, value in SHIFT_PORTS.items():
+                if port in modules[master]["ports"] and level(shift_levels[name], connections.get(port)) != value:
+                    raise ValueError(f"{path}: {port} of {where} is not held at {value} in shift")
             inner, flipped, port = trace(master, pin, f"{path}/{where}")
             flops += inner
             inverted ^= flipped
