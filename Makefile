@@ -48,7 +48,8 @@ signoff:
 	       ECO_SIZE_CELLS=wire8851 ECO_REPAIR=0 \
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=eco11 ECO_TO=eco12 \
 	       'ECO_DIODE_PINS=gen_bank[3].u_sram.u_macro/A_BIST_ADDR[7]' ECO_REPAIR=0 \
-	  && $(MAKE) -f flow/flow.mk views-sga_channel-final synth-sga_top final-sga_top"; \
+	  && $(MAKE) -f flow/flow.mk views-sga_channel-final synth-sga_top final-sga_top \
+	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=base ECO_TO=eco"; \
 	for level in $(LEVELS); do \
 	  step signoff-$$level bash -c "signoff run -j $(NUM_CORES) signoff/$$level.toml --out build/signoff/$$level \
 	    | tee build/signoff/$$level.out; tail -n 1 build/signoff/$$level.out | grep -q '^SIGNOFF PASS'"; \
@@ -69,7 +70,7 @@ handoff:
 	  [ build/sga_top/views/sga_top_$$corner.lib -nt build/sga_top/final.odb ] && continue; \
 	  memory=$$(echo $$corner | sed 's/fast_1p32V_m40C/fast_1p32V_m55C/'); \
 	  FLOW_TEST_PINS_FREE=1 ABSTRACT_ODB=build/sga_top/final.odb \
-	    ABSTRACT_SPEF=$(CURDIR)/build/sga_top/results/ihp-sg13g2/sga_top/base/6_final.spef ABSTRACT_CORNER=$$corner \
+	    ABSTRACT_SPEF=$(CURDIR)/build/sga_top/final.spef ABSTRACT_CORNER=$$corner \
 	    ABSTRACT_LIBS="$(handoff_lib)/sg13g2_stdcell_$$corner.lib $(handoff_lib)/RM_IHPSG13_1P_512x16_c2_bm_bist_$$memory.lib build/sga_channel/views/sga_channel_$$corner.lib" \
 	    FLOW_SDC=$(CURDIR)/flow/sga_top/func.sdc ABSTRACT_DIR=$(CURDIR)/build/sga_top/views \
 	    PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \

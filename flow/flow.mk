@@ -150,22 +150,19 @@ final-sga_channel: kit
 	cp $(channel_results)/6_final.spef build/sga_channel/final.spef
 
 # sga_top from placement to GDS, on the channel's views and GDS
-# Its global route runs as a stage of the project's own, which leaves the few overflowed
-# edges where the spine meets the band to the detailed router (global_route_congested.tcl)
-# and puts antenna diodes at the channels' edges and on the nets over the rule there; what
-# the detailed route leaves over the rule is repaired on the routed database (eco_antenna.tcl).
+# Its global route runs as a stage of the project's own, which repairs under the global
+# route's parasitics and puts antenna diodes at the channels' edges and on the nets over the
+# rule (global_route_congested.tcl). What the detailed route leaves over the antenna rule,
+# and the setup, hold and load misses under sign-off's parasitics, are repaired on the
+# routed database by the round that follows (parasitics-sga_top, eco-sga_top).
 final-sga_top: kit
 	$(top_flow) cts
 	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/global_route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(top_flow) do-5_2_route
-	cp $(top_results)/5_2_route.odb $(top_results)/5_2_route_unrepaired.odb
-	ECO_IN=$(top_results)/5_2_route_unrepaired.odb ECO_OUT=$(top_results)/5_2_route.odb \
-	  FLOW_ROOT=$(CURDIR) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 \
-	  openroad -threads $(FLOW_CORES) -no_init -exit flow/common/eco_antenna.tcl
 	$(top_flow) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	cp $(top_results)/6_final.odb build/sga_top/final.odb
 	cp $(top_results)/6_final.gds build/sga_top/final.gds
+	cp $(top_results)/6_final.spef build/sga_top/final.spef
 
 # repair on the routed top against sign-off's parasitics, as a variant of the top's flow
 top_variants = build/sga_top/results/ihp-sg13g2/sga_top
@@ -180,16 +177,18 @@ eco-sga_top:
 	  ECO_SPEF_DIR=build/signoff/sga_top_$(ECO_FROM)/parasitics ECO_PORT_BUFFERS= \
 	  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  $(if $(ECO_REPAIR),ECO_REPAIR=$(ECO_REPAIR)) $(if $(ECO_SIZE_CELLS),ECO_SIZE_CELLS="$(ECO_SIZE_CELLS)") $(if $(ECO_DIODE_PINS),ECO_DIODE_PINS="$(ECO_DIODE_PINS)") \
+	  ECO_SETUP_FUNCTIONAL=1 ECO_ANTENNA_ROUNDS=3 \
 	  ECO_ROUTE_ADJUST=$(CURDIR)/flow/sga_top/route_adjust.tcl \
 	  FLOW_SDC=flow/sga_top/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(top_slow)" \
 	  FAST_LIB_FILES="$(top_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 \
 	  openroad -threads $(FLOW_CORES) -no_init -exit flow/common/eco_hold.tcl
-	cp $(top_results)/6_1_fill.sdc $(top_variants)/$(ECO_TO)/6_1_fill.sdc
-	cp $(top_results)/5_route.sdc $(top_variants)/$(ECO_TO)/5_route.sdc
+	cp $(top_variants)/$(ECO_FROM)/6_1_fill.sdc $(top_variants)/$(ECO_TO)/6_1_fill.sdc
+	cp $(top_variants)/$(ECO_FROM)/5_route.sdc $(top_variants)/$(ECO_TO)/5_route.sdc
 	$(top_flow) FLOW_VARIANT=$(ECO_TO) do-6_final.sdc do-6_report do-gds
 	cp $(top_variants)/$(ECO_TO)/6_final.odb build/sga_top/final.odb
 	cp $(top_variants)/$(ECO_TO)/6_final.gds build/sga_top/final.gds
+	cp $(top_variants)/$(ECO_TO)/6_final.spef build/sga_top/final.spef
 
 # repair on the routed channel against sign-off's parasitics, as a variant of the flow
 # whose fill stage is the repaired database; its report and GDS stages then run as usual

@@ -149,5 +149,23 @@ RTL changes after the freeze:
      - 1 edge (global route)
      - 53,148 after the first routing, 0 after iteration 11; 135 antenna nets, repair rounds running
      - 4196 x 2801
+   * - top-route-4 (r4a)
+     - sga_top
+     - soft keep-outs over the spine's outer quarters and above the spine; global route without repair
+     - -1.26 (global route's parasitics, functional case analysis)
+     - -120.8 (same)
+     - -0.11 functional at fast (same)
+     - 0 (global route; no detours)
+     - not routed
+     - 4196 x 2801
+   * - top-route-4 (r4c)
+     - sga_top
+     - as r4a, with repair at global route; detailed routing; sign-off without drc, before its repair round
+     - -1.299 (sign-off; the link memory's address pin at a slew of 1.07 ns)
+     - -63.4 (sign-off)
+     - -0.122 functional at slow, -0.077 at fast; -0.221 scan at slow (sign-off)
+     - 0 (global route), 1 gcell after the repair's incremental routes, in the band
+     - 49,564 after the first routing, 0 after iteration 7; 93 antenna nets
+     - 4196 x 2801
 
-Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`mutants-1`.
+Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`mutants-1`.

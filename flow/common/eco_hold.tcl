@@ -186,7 +186,25 @@ dict for {iterm name} $macro_pins {
 # a round that only sizes what it listed leaves the rest of a closed database as it is
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   repair_design -cap_margin $cap_margin -verbose
+  # ECO_SETUP_FUNCTIONAL repairs setup under sign-off's functional case analysis, so that
+  # the passes go to functional paths and not to shift paths, which shift at 50 ns
+  set functional [expr {[info exists ::env(ECO_SETUP_FUNCTIONAL)] && $::env(ECO_SETUP_FUNCTIONAL)}]
+  set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+  if {$functional} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    if {[llength $scan_data_pins]} {
+      set_false_path -setup -to $scan_data_pins
+    }
+  }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  if {$functional} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    if {[llength $scan_data_pins]} {
+      unset_path_exceptions -setup -to $scan_data_pins
+    }
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 detailed_placement
@@ -226,6 +244,18 @@ puts "eco: [dict size $moved] cells moved or added, $rewired nets to route again
 
 global_route -end_incremental
 detailed_route -verbose 1
+
+# ECO_ANTENNA_ROUNDS repairs antennas on the routed result too, which saves the top a
+# second incremental route of its own
+set rounds 0
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
+  while {$rounds < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
+    repair_antennas
+    detailed_route -verbose 1
+    incr rounds
+  }
+  puts "eco: [check_antennas] antenna nets left after $rounds rounds"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -97,8 +97,8 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(here)/route_adjust.tcl
-# After thirty extra passes the global route kept 11 overflowed edges where the spine
-# meets the band (runs/top-route-2); the detailed router takes those up.
+# Overflow left after the extra passes goes to the detailed router (runs/top-route-2 kept
+# 11 edges where the spine meets the band; top-route-4, with the soft keep-outs, none).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # The flow's own repair at global route stays off, since its power recovery afterwards stops
 # on any overflow; the project's global-route stage repairs instead (GRT_REPAIR).

@@ -4,13 +4,13 @@ paulownia-sga is the packet-memory scatter-gather alignment engine of a four-clu
 
 ![sga_top routed](runs/sga_top_routed.png)
 
-The picture is the routed `sga_top` from its GDS (run top-route-3 in runs/, before its antenna repair): the four channels with their memories in yellow, the spine between them, the band of top logic above with the two link memories, and the TopMetal1 and TopMetal2 grid. runs/sga_channel_routed.png shows the routed channel (channel-route-2, its final round eco12), runs/sga_top_congestion.png the top's global-route congestion.
+The picture is the routed `sga_top` from its GDS (run top-route-4 in runs/, variant r4c, before its repair round): the four channels with their memories in yellow, the spine between them, the band of top logic above with the two link memories, and the TopMetal1 and TopMetal2 grid. runs/sga_channel_routed.png shows the routed channel (channel-route-2, its final round eco12), runs/sga_top_congestion.png the top's global-route congestion.
 
 ## Status
 
 The design as a whole is not signed off. RTL freeze is declared at commit 9ac5c13; the one RTL change since (commit ad2e968, the channels' scan ports gated by `scan_en`) and its reason are listed in runs/README.rst.
 
-The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco12). Its final round, eco12, is signed off: `signoff run --record signoff/sga_channel.toml` read SIGNOFF PASS (28 groups passed, setup +0.117 ns and hold +0.055 ns over both modes and three corners, every DRC deck clean; runs/channel-route-2, runs/signoff.csv). The top is routed (run top-route-3): diodes at the channels' edges and at global route, 1 overflowed global-route edge, 0 router violations after 11 iterations, and a GDS. Its sign-off without the DRC decks passes 20 groups, and LVS and levels passed in a run of their own once the channel was signed off; it fails on setup (-2.509 ns), hold, slew, load and antennas, with the reasons in runs/top-route-3: the upper channels' port nets detour round the channels where the spine meets the band, and the routed top had no repair round. Three antenna rounds on the routed top left one net and were not saved; a repair round for setup, hold and loads was running at this writing.
+The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco12). Its final round, eco12, is signed off: `signoff run --record signoff/sga_channel.toml` read SIGNOFF PASS (28 groups passed, setup +0.117 ns and hold +0.055 ns over both modes and three corners, every DRC deck clean; runs/channel-route-2, runs/signoff.csv). The top is routed (run top-route-4): the spine's outer quarters and the band's strip above the spine are kept free of the placer's cells, so the global route has no overflow and no detoured net, and it repairs setup and hold before detailed routing, which ends with 0 violations after 7 iterations. Its sign-off with every group that reads the layout, the DRC decks aside, passes 18 groups, LVS and levels among them; it fails on setup (-1.299 ns at slow, 286 endpoints), hold (-0.122 ns functional, -0.221 ns scan), 21 slew and 46 load pins, 6 unbuffered scan ports, clock slew at 8 pins, 93 antenna nets and the cell count, before any repair on the routed database. A repair round for setup, hold, loads and antennas on that database was running at this writing. The top's DRC decks have not run to their end (on the third route's GDS the ones that ended read 0 errors).
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -21,18 +21,18 @@ The channel is taken to GDS by committed scripts, with repair rounds on its rout
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (19 and 15 through the top alone) | `signoff --only mutants`, CI |
 | core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top -0.05 ns; channel +0.16 ns | runs/ top-route-2, channel-place-2 |
 | core clock, setup and hold after the tree, top (placement parasitics, functional mode) | not negative | setup -0.03 ns, hold +0.05 ns | runs/ top-route-2 |
-| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (eco12); top setup -2.509 ns, hold -0.072 ns functional and -0.245 ns scan (over; top-route-3 before repair) | sign-off runs of the channel (eco12) and of the top (top-route-3, route3u) |
+| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (eco12); top setup -1.299 ns, hold -0.122 ns functional and -0.221 ns scan (over; top-route-4, r4c, before its repair round) | sign-off runs of the channel (eco12) and of the top (top-route-4, r4c) |
 | channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, 59.52% routed (eco12; over, see Open) | own check floorplan_figures |
 | top outline | about 3:2 | 4184.6 x 2793.4 um core, 4203.8 x 2816.1 um die (1.49:1) | sign-off placement figures, top-route-3 |
 | plain channel between partitions | at most 30 um | 22.7 um | own check floorplan_figures |
 | cells, one channel | about 16,000 (limit 32,000 x 1.5) | 9,146 (buffers and ties aside) | sign-off size |
 | cells, top's own | about 14,000 (limit 28,000 x 1.5) | 48,866 (buffers and ties aside); over the limit | sign-off size |
 | macros | only 512x64 and 512x16 | 16 and 2 | own check macro_list |
-| static IR drop | 3% in total, 1.5% each level | channel 0.040%, fed at its 37 TopMetal1 pin shapes as ideal sources; top 0.069% (0.83 mV), fed at its TopMetal2 pin shapes | sign-off ir |
-| power, workload activity | reported | channel 8.81 mW (eco12); top 79.9 mW, of which clock 39.8 mW, without the channels' own (their views carry no power) | sign-off power |
+| static IR drop | 3% in total, 1.5% each level | channel 0.040%, fed at its 37 TopMetal1 pin shapes as ideal sources; top 0.082% (0.98 mV), fed at its TopMetal2 pin shapes (top-route-4, r4c) | sign-off ir |
+| power, workload activity | reported | channel 8.81 mW (eco12); top 111.4 mW with the four channels at 8.81 mW each, of which clock 36.0 mW (top-route-4, r4c) | sign-off power |
 | clock skew | 0.48 ns at slow, 0.17 ns at fast (specification, Clocks) | channel 0.427 ns at slow, 0.180 ns at fast (over; eco12); top, flat with the channels' registers, 1.445 ns at slow and 0.542 ns at fast on clk, 0.461 and 0.208 ns on dma_clk (over; top-route-3) | own check clock_skew |
 
-Bench, coverage and mutant figures are from the CI run on a clean clone of commit bf44052 and the bench run of commit ad2e968; layout figures are from the runs named in runs/, the channel's sign-off run recorded in runs/signoff.csv (eco12, commit 295aa73) and the top's sign-off run of top-route-3 (commit b21e93d, not recorded, since it left the DRC decks out).
+Bench, coverage and mutant figures are from the CI run on a clean clone of commit bf44052 and the bench run of commit ad2e968; layout figures are from the runs named in runs/, the channel's sign-off run recorded in runs/signoff.csv (eco12, commit 295aa73) and the top's sign-off run of top-route-4, r4c (commit 5800053, not recorded, since it left the DRC decks and the RTL's bench out).
 
 ## Layout
 
@@ -65,11 +65,12 @@ build/ holds every generated file and may be a link to a cache folder.
 
 ## Open
 
-- The top misses setup by 2.509 ns after routing (563 endpoints), and hold, slew, load and clock-slew items, in its sign-off run without the DRC decks (run top-route-3). The upper channels' port nets were sent round the channels by the global route, where the spine meets the band (a 1.45 mm span routed in 5.19 mm), and the routed top had no repair round yet. The spine's mouth needs more routing room, or the port nets the upper layers, before the next route; repair rounds on this route were running at this writing.
-- The top's antennas: 135 nets after detailed routing in spite of the diodes at global route. Three repair rounds on the routed database brought them to 1 net, and the round script then stopped before saving the database (it now saves first); the GDS that the top's sign-off run read is the unrepaired one.
-- The top's DRC decks were not run; at its size they take hours.
-- The top's tree: the spread over all flops was 0.95 ns at slow after the trim (top-route-2), against 0.48 ns. Scan links still need about 1,800 delay cells for hold at the fast corner, and 4 gated-clock roots drive 16 sinks against the fanout limit of 8.
+- The top misses setup by 1.299 ns at slow after routing (286 endpoints, TNS -63.4 ns), hold by 0.122 ns functional and 0.221 ns scan, with 21 slew and 46 load pins over their limits and 6 scan ports without a port buffer, in its sign-off run without the DRC decks (top-route-4, r4c). These are figures before any repair on the routed database; the round that repairs them (setup under the functional case analysis, hold, loads and antennas) was running at this writing.
+- The top's antennas: 93 nets after detailed routing in spite of the diodes at global route (r4c); the repair round above includes antenna rounds.
+- The top's DRC decks have not run to their end. On the third route's GDS they ran for 4 hours 20 minutes on 3 cores: the maximum rule set and three latch-up decks read 0 errors, and the main deck, the wells and two more decks had not ended.
+- The top's tree: sign-off reads a clock skew of 0.782 ns and a latency of 5.30 ns at slow (r4c), against 0.48 ns of skew; a register pair in the DMA port sat 0.95 ns apart. Clock slew at typical is over 150 ps at 8 pins (205 ps).
 - The top's own cell count, 48,866, is over the 42,000 that the size check allows.
+- The own checks at the top last ran on the third route (route3u), not yet on the fourth: scan shift passes (8 chains, 28,530 flops, every chain shifting a pattern through its whole length), TopMetal2 spacing passes (no TopMetal2 line is wider than 5 um, so the rule never applies), the IR shares pass (0.095% on VDD and 0.109% on VSS in total), clock slew has nothing to judge (no SDC sets a clock-path slew limit), flat timing fails with the top's setup and hold misses, and the strict antenna deck fails at 122 nets of the top. Their weaknesses: the scan simulation runs without delays, compares 64 bits after each chain's length and exercises neither capture nor the scan outputs' gating; the top's IR run counts the channels with no current.
 - make signoff replays the channel's repair rounds with the round scripts as they stand now, and names cells by the instance names of the recorded rounds (eco11 and eco12); a rebuild may take different repairs and stop where a named cell does not exist. It has not been run end to end.
 - The routed channel misses the own checks' utilization (59.52% against 52%, with the tree, 1,700 hold buffers and one tie cell for each flop without a reset) and fast-corner clock skew (0.180 ns against 0.17 ns).
 - Surviving mutants (channel 33 and 109, top 20, 99 and 101) change nothing at the pins under the interface's rules, shown by proofs on scratch copies of the RTL that are not kept in the repository (runs/mutants-1). The channel's mutant and coverage bars are met only with its own bench, which does not count at a release: through the top a write never directly follows another request on a channel's port, so the channel's request queue never fills past its head.
