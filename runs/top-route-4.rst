@@ -100,3 +100,24 @@ Top DRC decks on the third route's GDS
 --------------------------------------
 
 ``signoff run --only drc`` ran on route3u's GDS beside this route, for 4 hours 20 minutes on 3 cores. The maximum rule set (42 minutes) and three latch-up decks read 0 errors. The main deck, the wells deck and two more had not ended when the run was stopped to free the cores for the repair round, so the top's DRC is still not judged.
+
+Own checks
+----------
+
+``make -f flow/own.mk`` on r4c's database, GDS and sign-off views, before its repair round:
+
+.. code-block:: text
+
+   floorplan          top PASS: 1.493:1, utilization 76.1% (channels and memories included),
+                      plain channels 22.68 um (the channel's utilization miss stands, 59.52%)
+   macro-list         PASS at synthesis and on the final netlists
+   tm2-spacing        PASS: no TopMetal2 line wider than 5 um, so the rule never applies
+   ir-share           PASS: 0.108% on VDD and 0.115% on VSS over both levels, against 3%
+   four-state-reset   PASS: 147 samples with every control output known
+   flat-timing        FAIL: functional setup -1.299 ns and hold -0.309 ns at slow, hold
+                      -0.127 ns at fast; scan hold -0.408 ns at slow and -0.205 ns at fast
+   clock-skew         top FAIL on clk: 1.444 ns at slow, 0.477 ns at fast (27,052 registers,
+                      flat with the channels'); dma_clk PASS: 0.142 and 0.108 ns
+   scan-shift         PASS: 8 chains, 28,530 flops, each pattern seen after its chain's length
+
+Flat timing reads hold worse than sign-off does with the channel's views (-0.309 against -0.122 ns at slow), since it times the channels' own registers beside the top's. The strict antenna deck ran on the third route only, where it failed at 122 of the top's nets.

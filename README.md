@@ -30,7 +30,7 @@ The channel is taken to GDS by committed scripts, with repair rounds on its rout
 | macros | only 512x64 and 512x16 | 16 and 2 | own check macro_list |
 | static IR drop | 3% in total, 1.5% each level | channel 0.040%, fed at its 37 TopMetal1 pin shapes as ideal sources; top 0.082% (0.98 mV), fed at its TopMetal2 pin shapes (top-route-4, r4c) | sign-off ir |
 | power, workload activity | reported | channel 8.81 mW (eco12); top 111.4 mW with the four channels at 8.81 mW each, of which clock 36.0 mW (top-route-4, r4c) | sign-off power |
-| clock skew | 0.48 ns at slow, 0.17 ns at fast (specification, Clocks) | channel 0.427 ns at slow, 0.180 ns at fast (over; eco12); top, flat with the channels' registers, 1.445 ns at slow and 0.542 ns at fast on clk, 0.461 and 0.208 ns on dma_clk (over; top-route-3) | own check clock_skew |
+| clock skew | 0.48 ns at slow, 0.17 ns at fast (specification, Clocks) | channel 0.427 ns at slow, 0.180 ns at fast (over; eco12); top, flat with the channels' registers, 1.444 ns at slow and 0.477 ns at fast on clk (over), 0.142 and 0.108 ns on dma_clk (top-route-4, r4c) | own check clock_skew |
 
 Bench, coverage and mutant figures are from the CI run on a clean clone of commit bf44052 and the bench run of commit ad2e968; layout figures are from the runs named in runs/, the channel's sign-off run recorded in runs/signoff.csv (eco12, commit 295aa73) and the top's sign-off run of top-route-4, r4c (commit 5800053, not recorded, since it left the DRC decks and the RTL's bench out).
 
@@ -70,7 +70,7 @@ build/ holds every generated file and may be a link to a cache folder.
 - The top's DRC decks have not run to their end. On the third route's GDS they ran for 4 hours 20 minutes on 3 cores: the maximum rule set and three latch-up decks read 0 errors, and the main deck, the wells and two more decks had not ended.
 - The top's tree: sign-off reads a clock skew of 0.782 ns and a latency of 5.30 ns at slow (r4c), against 0.48 ns of skew; a register pair in the DMA port sat 0.95 ns apart. Clock slew at typical is over 150 ps at 8 pins (205 ps).
 - The top's own cell count, 48,866, is over the 42,000 that the size check allows.
-- The own checks at the top last ran on the third route (route3u), not yet on the fourth: scan shift passes (8 chains, 28,530 flops, every chain shifting a pattern through its whole length), TopMetal2 spacing passes (no TopMetal2 line is wider than 5 um, so the rule never applies), the IR shares pass (0.095% on VDD and 0.109% on VSS in total), clock slew has nothing to judge (no SDC sets a clock-path slew limit), flat timing fails with the top's setup and hold misses, and the strict antenna deck fails at 122 nets of the top. Their weaknesses: the scan simulation runs without delays, compares 64 bits after each chain's length and exercises neither capture nor the scan outputs' gating; the top's IR run counts the channels with no current.
+- The own checks at the top on the fourth route (r4c, before its repair round): floorplan passes (1.493:1, 76.1% with the channels and memories, plain channels 22.68 um), the macro list, TopMetal2 spacing (no TopMetal2 line is wider than 5 um, so the rule never applies), the IR shares (0.108% on VDD and 0.115% on VSS in total) and the four-state reset pass; flat timing fails (functional setup -1.299 ns and hold -0.309 ns at slow, scan hold -0.408 ns at slow); clock skew fails on clk (1.444 ns at slow, 0.477 ns at fast, flat with the channels' registers) and passes on dma_clk (0.142 and 0.108 ns); clock slew has nothing to judge (no SDC sets a clock-path slew limit). Scan shift passes (8 chains, 28,530 flops, every chain shifting a pattern through its whole length). The strict antenna deck failed at 122 nets of the top on the third route and had not run on the fourth at this writing. Their weaknesses: the scan simulation runs without delays, compares 64 bits after each chain's length and exercises neither capture nor the scan outputs' gating; the top's IR run counts the channels with no current.
 - make signoff replays the channel's repair rounds with the round scripts as they stand now, and names cells by the instance names of the recorded rounds (eco11 and eco12); a rebuild may take different repairs and stop where a named cell does not exist. It has not been run end to end.
 - The routed channel misses the own checks' utilization (59.52% against 52%, with the tree, 1,700 hold buffers and one tie cell for each flop without a reset) and fast-corner clock skew (0.180 ns against 0.17 ns).
 - Surviving mutants (channel 33 and 109, top 20, 99 and 101) change nothing at the pins under the interface's rules, shown by proofs on scratch copies of the RTL that are not kept in the repository (runs/mutants-1). The channel's mutant and coverage bars are met only with its own bench, which does not count at a release: through the top a write never directly follows another request on a channel's port, so the channel's request queue never fills past its head.
