@@ -166,6 +166,9 @@ final-sga_top: kit
 
 # repair on the routed top against sign-off's parasitics, as a variant of the top's flow
 top_variants = build/sga_top/results/ihp-sg13g2/sga_top
+# clock pins over this slew at the slow corner (ns) get a stronger clock buffer: 150 ps
+# at typical read 1.6 times that at slow on the fourth route
+TOP_ECO_CLOCK_SLEW = 0.20
 parasitics-sga_top:
 	-signoff run signoff/sga_top.toml --only parasitics --out build/signoff/sga_top_$(ECO_FROM)
 	test -s build/signoff/sga_top_$(ECO_FROM)/parasitics/slow_1p08V_125C.spef
@@ -174,10 +177,10 @@ parasitics-sga_top:
 eco-sga_top:
 	mkdir -p $(top_variants)/$(ECO_TO)
 	ECO_IN=$(top_variants)/$(ECO_FROM)/6_final.odb ECO_OUT=$(top_variants)/$(ECO_TO)/6_1_fill.odb \
-	  ECO_SPEF_DIR=build/signoff/sga_top_$(ECO_FROM)/parasitics ECO_PORT_BUFFERS= \
+	  ECO_SPEF_DIR=build/signoff/sga_top_$(ECO_FROM)/parasitics ECO_PORT_BUFFERS="scan_in* scan_out*" \
 	  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  $(if $(ECO_REPAIR),ECO_REPAIR=$(ECO_REPAIR)) $(if $(ECO_SIZE_CELLS),ECO_SIZE_CELLS="$(ECO_SIZE_CELLS)") $(if $(ECO_DIODE_PINS),ECO_DIODE_PINS="$(ECO_DIODE_PINS)") \
-	  ECO_SETUP_FUNCTIONAL=1 ECO_ANTENNA_ROUNDS=3 \
+	  ECO_SETUP_FUNCTIONAL=1 ECO_ANTENNA_ROUNDS=3 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
 	  ECO_ROUTE_ADJUST=$(CURDIR)/flow/sga_top/route_adjust.tcl \
 	  FLOW_SDC=flow/sga_top/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(top_slow)" \
 	  FAST_LIB_FILES="$(top_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \

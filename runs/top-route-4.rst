@@ -96,10 +96,10 @@ Sign-off of the routed top, before its repair round
 
 Against top-route-3, the worst setup slack rose from -2.509 to -1.299 ns and the failing endpoints fell from 563 to 286, the slew misses from 387 to 21 pins and the load misses from 87 to 46, with no repair after detailed routing in either. The worst path now runs from an ingress read pointer to the second link memory's address pin, whose net carries a diode from the antenna repair at global route and reaches the pin at a slew of 1.07 ns.
 
-Top DRC decks on the third route's GDS
---------------------------------------
+Top DRC decks
+-------------
 
-``signoff run --only drc`` ran on route3u's GDS beside this route, for 4 hours 20 minutes on 3 cores. The maximum rule set (42 minutes) and three latch-up decks read 0 errors. The main deck, the wells deck and two more had not ended when the run was stopped to free the cores for the repair round, so the top's DRC is still not judged.
+``signoff run --only drc`` on r4c's GDS ran the kit's main rules in three decks (front end, back end, wells) in 79 minutes, one core each: 590 KLayout rules, 0 markers, and the GDS held every shape and cell of the database. The kit's extra rules were left out, as a release run leaves them out above 10,000 cells (signoff/sga_top.toml). On the third route's GDS the extra decks that ended (the maximum rule set and three latch-up decks, 4 hours 20 minutes on 3 cores) had read 0 errors before that run was stopped.
 
 Own checks
 ----------

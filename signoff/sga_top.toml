@@ -102,3 +102,8 @@ workload = "test=workload"
 what = "unread_input"
 names = ["cmd*_link[11]", "cmd*_link[12]", "cmd*_link[13]", "cmd*_link[14]", "cmd*_link[15]"]
 reason = "the link entry's bits 15 to 11 are reserved: a link write stores them as zero whatever the command carries (Interface, link entry)"
+
+# Over 10,000 cells a release run leaves the kit's extra rules out, and so does every run of
+# the top here. On the third route's GDS the extra decks that ended read 0 errors.
+[decks]
+extra_rules = false

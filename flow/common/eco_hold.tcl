@@ -2,9 +2,9 @@
 # slow and the fast corner, with the test pins free so that capture and shift are both covered.
 # Usage: openroad -exit eco_hold.tcl, with ECO_IN, ECO_OUT, ECO_SPEF_DIR, FLOW_SDC,
 # SLOW_LIB_FILES, FAST_LIB_FILES, PLATFORM_DIR, FILL_CELLS, MIN_ROUTING_LAYER,
-# MAX_ROUTING_LAYER, ECO_PORT_BUFFERS, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN set, and
+# MAX_ROUTING_LAYER, ECO_PORT_BUFFERS (port name patterns), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN set, and
 # ECO_CAP_MARGIN (percent, 0 when unset), ECO_LIST_CAP_LIMIT, ECO_SIZE_CELLS and
-# ECO_DIODE_PINS (optional), and ECO_REPAIR (0 sizes only the listed cells and repairs
+# ECO_DIODE_PINS and ECO_CLOCK_SLEW (optional), and ECO_REPAIR (0 sizes only the listed cells and repairs
 # nothing else; 1 when unset).
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -108,6 +108,29 @@ if {[info exists ::env(ECO_SIZE_CELLS)]} {
     dict set oversized $name $cell
   }
 }
+# ECO_CLOCK_SLEW (ns, at the slow corner) lists the clock-tree buffers whose flops' clock
+# pins it reads above that slew: sign-off holds clock pins to 150 ps at typical, and the
+# tree's trim buffers (sg13g2_buf_4 on leaves of six or seven flops) reached 205 ps there
+# after routing (runs/top-route-4, r4c)
+if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
+  set clock_drivers 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $::env(ECO_CLOCK_SLEW)} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![dict exists $oversized [$inst getName]]} {
+        dict set oversized [$inst getName] $cell
+        puts "eco: clock buffer [$inst getName] drives [get_full_name $pin] at $slew ns"
+        incr clock_drivers
+      }
+    }
+  }
+  puts "eco: $clock_drivers clock buffers over the clock slew"
+}
 puts "eco: [dict size $oversized] buffers to size up, [dict size $macro_pins] memory outputs to buffer"
 
 remove_fillers
@@ -121,9 +144,8 @@ global_route -start_incremental
 
 # new nets get a route only once the incremental router watches the database
 source $::env(FLOW_ROOT)/flow/common/port_buffer.tcl
-foreach port [split $::env(ECO_PORT_BUFFERS)] {
-  buffer_output_port $port sg13g2_buf_2
-}
+# ECO_PORT_BUFFERS holds name patterns; a port that already meets a buffer is left alone
+buffer_ports [split $::env(ECO_PORT_BUFFERS)] sg13g2_buf_2
 # The incremental router's estimate of a net reads below sign-off's extraction (a long-wire
 # buffer's 334 fF and the memories' A_DOUT at 75 fF read under their limits here), so the
 # capacitance limits are held with a margin.

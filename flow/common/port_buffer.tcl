@@ -13,8 +13,10 @@ proc buffer_output_port {name master_name} {
     }
   }
   set master [[ord::get_db] findMaster $master_name]
-  set buffer [odb::dbInst_create $block $master ${name}_port_buffer]
-  set outer [odb::dbNet_create $block ${name}_port]
+  # brackets of a bus bit become underscores in the new names
+  set base [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $master ${base}_port_buffer]
+  set outer [odb::dbNet_create $block ${base}_port]
   $port disconnect
   $port connect $outer
   [$buffer findITerm A] connect $net
@@ -26,4 +28,58 @@ proc buffer_output_port {name master_name} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "port buffer: $name"
+}
+
+# an input port that meets logic straight (antenna diodes aside) gets a buffer of its own
+# beside the port; the port's old net, with its loads and diodes, hangs on the buffer's output
+proc buffer_input_port {name master_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    error "port $name is not connected"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] ne "sg13g2_antennanp"} {
+      lappend loads [$master getName]
+    }
+  }
+  if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [lindex $loads 0]]} {
+    return
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  # brackets of a bus bit become underscores in the new names
+  set base [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $master ${base}_port_buffer]
+  set outer [odb::dbNet_create $block ${base}_port]
+  $port disconnect
+  $port connect $outer
+  [$buffer findITerm A] connect $outer
+  [$buffer findITerm X] connect $net
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "port buffer: $name"
+}
+
+# every port whose name matches one of the patterns, inputs and outputs alike
+proc buffer_ports {patterns master_name} {
+  foreach port [[ord::get_db_block] getBTerms] {
+    set name [$port getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        if {[$port getIoType] eq "INPUT"} {
+          buffer_input_port $name $master_name
+        } else {
+          buffer_output_port $name $master_name
+        }
+        break
+      }
+    }
+  }
 }
