@@ -91,6 +91,11 @@ export CLOCK_TRIM_TOLERANCE = 0.10
 export CLOCK_TRIM_ROUNDS = 6
 export CLOCK_TRIM_GATE_BUFFER = sg13g2_buf_1
 export CLOCK_TRIM_LEAF_BUFFER = sg13g2_buf_4
+# the channels count at their registers' mean insertion delay at slow, 2.13 ns in the
+# channel's own clock-skew check (eco12), where their views give 1.86 to 2.01 ns
+export CLOCK_TRIM_BLOCKS = sga_channel
+export CLOCK_TRIM_BLOCK_PIN = clk
+export CLOCK_TRIM_BLOCK_INSERTION = 2.13
 export SCAN_HOLD_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
