@@ -9,7 +9,7 @@ top_results = build/sga_top/results/ihp-sg13g2/sga_top/base
 channel_views = build/sga_channel/views
 kit_lib = build/kit/ihp-sg13g2/lib
 
-.PHONY: antenna-sga_channel parasitics-sga_channel eco-sga_channel parasitics-sga_top eco-sga_top kit synth-sga_channel final-sga_channel views-sga_channel-final final-sga_top place-sga_channel placed-sga_channel check-sga_channel views-sga_channel \
+.PHONY: antenna-sga_channel parasitics-sga_channel eco-sga_channel parasitics-sga_top eco-sga_top names-sga_top kit synth-sga_channel final-sga_channel views-sga_channel-final final-sga_top place-sga_channel placed-sga_channel check-sga_channel views-sga_channel \
   synth-sga_top place-sga_top check-sga_top check-floorplan check-floorplan-bad check-floorplan-sga_top \
   timing-sga_channel timing-sga_top early-sga_channel early-sga_top ci-flow ci-channel-checks
 
@@ -186,6 +186,18 @@ eco-sga_top:
 	  FAST_LIB_FILES="$(top_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 \
 	  openroad -threads $(FLOW_CORES) -no_init -exit flow/common/eco_hold.tcl
+	cp $(top_variants)/$(ECO_FROM)/6_1_fill.sdc $(top_variants)/$(ECO_TO)/6_1_fill.sdc
+	cp $(top_variants)/$(ECO_FROM)/5_route.sdc $(top_variants)/$(ECO_TO)/5_route.sdc
+	$(top_flow) FLOW_VARIANT=$(ECO_TO) do-6_final.sdc do-6_report do-gds
+	cp $(top_variants)/$(ECO_TO)/6_final.odb build/sga_top/final.odb
+	cp $(top_variants)/$(ECO_TO)/6_final.gds build/sga_top/final.gds
+	cp $(top_variants)/$(ECO_TO)/6_final.spef build/sga_top/final.spef
+
+# nets that carry a port's name without the port, renamed on a routed top (no metal changes)
+names-sga_top:
+	mkdir -p $(top_variants)/$(ECO_TO)
+	ECO_IN=$(top_variants)/$(ECO_FROM)/6_final.odb ECO_OUT=$(top_variants)/$(ECO_TO)/6_1_fill.odb \
+	  FLOW_ROOT=$(CURDIR) openroad -no_init -exit flow/common/eco_names.tcl
 	cp $(top_variants)/$(ECO_FROM)/6_1_fill.sdc $(top_variants)/$(ECO_TO)/6_1_fill.sdc
 	cp $(top_variants)/$(ECO_FROM)/5_route.sdc $(top_variants)/$(ECO_TO)/5_route.sdc
 	$(top_flow) FLOW_VARIANT=$(ECO_TO) do-6_final.sdc do-6_report do-gds

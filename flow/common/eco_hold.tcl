@@ -293,6 +293,8 @@ if {[llength $unrouted]} {
   error "eco: [llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
 }
 
+puts "eco: [rename_port_named_nets] nets renamed"
+
 puts "eco: after, with the parasitics of the routing before the repair"
 report_worst_slack -max
 report_worst_slack -min
