@@ -92,7 +92,8 @@ proc buffer_ports {patterns master_name} {
 }
 
 # A net that carries a port's name without that port is renamed, since the netlist would
-# join it to the port. Returns the number of nets renamed.
+# join it to the port, and an input port's net takes the port's name. Returns the number
+# of nets renamed.
 proc rename_port_named_nets {} {
   set block [ord::get_db_block]
   set renamed 0
@@ -109,6 +110,18 @@ proc rename_port_named_nets {} {
     }
     $net rename $new
     puts "net renamed: $name -> $new"
+    incr renamed
+  }
+  # the netlist joins an output port to its net by an assignment, but an input port only
+  # through a net of the port's own name
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getName] eq $name} {
+      continue
+    }
+    puts "net renamed: [$net getName] -> $name"
+    $net rename $name
     incr renamed
   }
   return $renamed
