@@ -227,11 +227,15 @@ A write command takes its cluster's write slot at edge 2 and sends the pull requ
 
 The crossbar keeps a virtual output queue for each cluster and for DMA, per channel. Each entry holds a write flag, address, tag, waiting and void flags, and the source (cluster and word of the window, or DMA word). A channel grants strictly in arrival order, so the four cluster queues of one channel are held in one 16-entry FIFO in arrival order, and each cluster's share is counted separately in ``voq_used`` for the splitter's room check. The splitter queues at most two headers per channel a cycle, and they always land in entries of opposite parity, so even entries are written only from one header bus and odd ones from the other.
 
+A fill reaches only the entries queued at the previous edge, at most two in a row, and the headers queued in the same cycle land in the next one or two entries. Taken modulo 4, the entries of the fill and those of the push therefore never share a group. The cell, waiting and void fields of the four entries of a group are written from one bus per group, which carries the push when the group takes one and the fill otherwise, so no entry has a multiplexer of its own.
+
 The DMA queue of a channel holds the two words of one cell (``ch`` and ``ch + 4``) and a count of the cluster entries that were queued before the cell. The count is taken when the cell is queued and falls with each cluster entry that leaves, and the DMA words are at the front when it is zero. When the splitter and the DMA port queue in the same cycle, a round-robin pointer decides which of them goes first, and every channel counts the splitter's entries of that cycle alike, so all channels see the pair in the same order. This is the arrival order of the specification, held as queue positions.
 
-In cycle 3 and after, each channel looks at its front entry. If the front entry is void, the channel removes it and grants nothing else in that cycle. If it is waiting, the channel grants nothing. Otherwise it grants the front entry if it has a credit. A granted read enters the top request register at the next edge. A granted write enters its header there at the next edge, and its data and byte enables are taken from the merger's write slot or the DMA data buffer in the following cycle, when the request becomes valid. The channel grants nothing in that following cycle, so requests reach each channel in grant order, reads keep their latency, and a channel takes at most one write every two cycles.
+In cycle 3 and after, each channel looks at its front entry. If the front entry is void, the channel removes it and grants nothing else in that cycle. If it is waiting, the channel grants nothing. Otherwise it grants the front entry if it has a credit. A granted read enters the top request register at the next edge. A granted write enters its header there at the next edge, and its data and byte enables are taken from the merger's write slot or the DMA port's assembly registers in the following cycle, when the request becomes valid. The channel grants nothing in that following cycle, so requests reach each channel in grant order, reads keep their latency, and a channel takes at most one write every two cycles.
 
-The write data is selected once for each pair of channels whose ports face each other across the spine (0 and 1, 2 and 3), from the 20 words of the four write slots and the four DMA words of the pair. The select holds the granted source one-hot, and the pair's channels use it in alternate cycles: a free-running phase bit lets even channels grant a write only in even cycles and odd channels only in odd ones. A write at the front in the other phase waits one cycle, during which the channel grants nothing. A read at the front never waits for the phase.
+The write data is selected once for each pair of channels whose ports face each other across the spine (0 and 1, 2 and 3), from the 16 words of the four write slots and the four DMA words of the pair. Word 4 of a write slot is held in the register of word 0, so the two take one term of the select. The select holds the granted source one-hot, and the pair's channels use it in alternate cycles: a free-running phase bit lets even channels grant a write only in even cycles and odd channels only in odd ones. A write at the front in the other phase waits one cycle, during which the channel grants nothing. A read at the front never waits for the phase.
+
+The byte enables are not stored. Lane ``m`` of a write slot (word ``m / 8``, byte ``m mod 8``) holds window byte ``m - offset mod 8``, so the enable of a lane is 1 when that difference, taken in six bits, is at most ``len``. The pair computes it from the granted word and the slot's ``wslot_offset`` and ``wslot_len``. A DMA word is always a full word. The DMA words are read from the DMA port's assembly registers (``dma_enq_data``), which the port holds until the crossbar has granted the cell's last word.
 
 Write data to the crossbar:
 
@@ -243,10 +247,10 @@ Write data to the crossbar:
      - meaning
    * - ``wslot_data[c][k]``
      - out
-     - 64-bit word ``k`` (0 to 4) of cluster ``c``'s write slot, aligned to memory lanes
-   * - ``wslot_be[c][k]``
+     - 64-bit word ``k`` (0 to 3) of cluster ``c``'s write slot, aligned to memory lanes; word 4 is held in word 0
+   * - ``wslot_offset[c]``, ``wslot_len[c]``
      - out
-     - its byte enables
+     - 3 and 5 bits; offset mod 8 and length of the write, from which the byte enables follow
    * - ``wslot_grant[c]``
      - in
      - registered; the number of cluster ``c``'s write words that left the queues in the previous cycle, void ones included (up to four, one per channel), so a slot is released only after its last word's data has been taken
@@ -284,7 +288,7 @@ The return crossbar decodes the tag of each channel's ``rsp_`` in the cycle in w
 Window slots
 ~~~~~~~~~~~~
 
-Each of the 16 window slots holds a 32-byte store with one word per channel in memory lanes: lane ``j`` of channel ``ch`` is store byte ``8 ch + j``. Window byte ``i`` therefore lies at store byte ``(8 b + offset mod 8 + i) mod 32``, where ``b`` is the channel of window word 0, and no two bytes of a window share a store byte. Each channel writes only its own word of every store, straight from ``arrive_data``, with a clock gate per byte and no multiplexer. In a window of five words the channel of word 0 also brings word 4. Word 0 writes the lanes from ``offset mod 8`` up and word 4 the lanes below it, so neither overwrites the bytes of the other. Bytes outside the window are neither cleared nor written, and they are masked at the push.
+Each of the 16 window slots holds a 32-byte store with one word per channel in memory lanes: lane ``j`` of channel ``ch`` is store byte ``8 ch + j``. Window byte ``i`` therefore lies at store byte ``(8 b + offset mod 8 + i) mod 32``, where ``b`` is the channel of window word 0, and no two bytes of a window share a store byte. Each channel writes only its own word of every store, straight from ``arrive_data``, with a clock gate per byte and no multiplexer. In a window of five words the channel of word 0 also brings word 4, always in a later cycle, because that channel queues and serves word 0 first. Word 0 writes all eight lanes and word 4 only the lanes below ``offset mod 8``, so word 4 replaces just the bytes from outside the window that word 0 left there. Bytes outside the window are not cleared, and they are masked at the push.
 
 .. list-table:: Window slot registers
    :header-rows: 1
@@ -295,36 +299,31 @@ Each of the 16 window slots holds a 32-byte store with one word per channel in m
    * - busy
      - 1
      - set at allocation, cleared at the edge at which the beat enters the push output register
-   * - cluster, tag, offset mod 8
-     - 2, 5, 3
-     - at allocation
+   * - cluster, tag, offset mod 8, channel of word 0
+     - 2, 5, 3, 2
+     - at allocation; the channel of word 0 is ``win_alloc_offset[4:3]``
    * - length
      - 5
-     - ``win_alloc_len`` at allocation; a void cuts it to the last byte of the first cell, ``8 k - (offset mod 8) - 1`` for ``k`` words kept
+     - ``win_alloc_len`` at allocation; a void sets it to ``win_void_len``, the last byte of the first cell
    * - chain end
      - 1
      - cleared at allocation, set by a void
-   * - expected words
-     - 5
-     - one bit for each of ``win_alloc_words`` words at allocation; a void shifts the last ``win_void_count`` words out, and each word clears its bit at the edge at which its store takes it
-   * - words still expected
+   * - channels owing a word
      - 4
-     - the number of bits in the vector above, one-hot for 1 to 4
-   * - channel of word 0
-     - 2
-     - ``(ch - word) mod 4`` of the words arriving for the slot, at each arrival
+     - at allocation the channels of the ``win_alloc_words`` words, at a void those of the ``win_void_words`` words kept; a channel's bit clears when it hits the slot and owes no second word
+   * - second word owed
+     - 1
+     - set at allocation of a window of five words, when the channel of word 0 also owes word 4; cleared when that channel first hits the slot
    * - store
      - 256
      - one word per channel, one clock gate per byte
 
-``win_alloc_offset`` carries only the offset within the word, so the channel of word 0 is taken from the words themselves. All channels that hit a slot in one cycle give the same value.
-
 Push arbitration
 ~~~~~~~~~~~~~~~~
 
-Channels that hit one slot in the same cycle bring different words, so a window completes at the edge at which the number of channels hitting its slot on ``arrive_slot`` equals the number of words still expected. The merger finds the completing windows in the cycle before that edge. At the edge it registers the window to be pushed in the next cycle, as a one-hot vector and as a slot number, together with that window's rotation ``8 b + offset mod 8``. A window that completes while another window is waiting, or together with a window of a lower slot number, waits as complete. Waiting windows go first, one per cycle in rotating order. Whether any window waits comes from a register.
+A channel returns at most one word a cycle, so a window completes at the edge at which every channel that owes it a word hits its slot on ``arrive_slot`` and no channel owes a second word. The merger finds the completing windows in the cycle before that edge. At the edge it registers the window to be pushed in the next cycle, as a one-hot vector and as a slot number. A window that completes while another window is waiting, or together with a window of a lower slot number, waits as complete. Waiting windows go first, one per cycle in rotating order. Whether any window waits comes from a register.
 
-In the push cycle the registered slot number selects the store, the registered rotation turns it into push order, and the bytes past the slot's length are cleared. The push output register loads the result at the next edge. A window whose last word is on ``rsp_`` in cycle 8 is therefore on the push pins in cycle 10, and one whose fifth word is there in cycle 9 is on the pins in cycle 11.
+In the push cycle the one-hot vector selects the store and the slot's fields by a flat and-or, the rotation ``8 b + offset mod 8`` turns the store into push order, and the last step of the rotation, a turn by 16 bytes, also clears the bytes past the slot's length. Every field of a slot is registered at allocation or at a void, so the selected rotation is ready at the start of the push cycle, in parallel with the store. The push output register loads the result at the next edge. A window whose last word is on ``rsp_`` in cycle 8 is therefore on the push pins in cycle 10, and one whose fifth word is there in cycle 9 is on the pins in cycle 11.
 
 Acknowledgements from the splitter take the push bus in cycles that no window takes. ``ack_ready`` comes from a register: it is 0 only while the merger holds one acknowledgement that met a window, and the held one goes out before any other. The slot is freed at the edge at which its beat enters the push output register, and ``win_free_valid`` is 1 in the cycle in which the beat is on the pins. The push output register loads every cycle and holds zeros when ``push_valid`` is 0.
 
@@ -333,10 +332,10 @@ Acknowledgements from the splitter take the push bus in cycles that no window ta
 
    * - signal
      - meaning
-   * - ``win_alloc_valid``, ``win_alloc_slot``, ``win_alloc_cluster``, ``win_alloc_tag``, ``win_alloc_offset`` (3 bits), ``win_alloc_len``, ``win_alloc_words``
+   * - ``win_alloc_valid``, ``win_alloc_slot``, ``win_alloc_cluster``, ``win_alloc_tag``, ``win_alloc_offset`` (5 bits, ``offset[4:0]``), ``win_alloc_len``, ``win_alloc_words``
      - a read window entered the queues at this edge with this many headers
-   * - ``win_void_valid``, ``win_void_slot``, ``win_void_count``
-     - that many of the window's last headers were voided; the status becomes chain end. It must come before the window's first word is on a channel's ``rsp_``, and at most once per window
+   * - ``win_void_valid``, ``win_void_slot``, ``win_void_words``, ``win_void_len``
+     - the window's headers in the next cell were voided, and it keeps this many words and this length (``63 - offset``, the last byte of the first cell); the status becomes chain end. It must come before the window's first word is on a channel's ``rsp_``, and at most once per window
    * - ``win_free_valid``, ``win_free_slot`` (merger to splitter)
      - the slot's push beat is on the pins in this cycle
    * - ``ack_valid``, ``ack_cluster``, ``ack_tag``, ``ack_op``, ``ack_status``, ``ack_data`` (16 bits); ``ack_ready`` back
@@ -351,12 +350,16 @@ Acknowledgements from the splitter take the push bus in cycles that no window ta
 Write slots
 ~~~~~~~~~~~
 
-The merger registers ``pull_rsp_`` at the north edge. In the next cycle it aligns the data of a cluster whose write slot expects pull data: window byte ``i`` goes to byte ``(offset mod 8 + i) mod 8`` of word ``(offset mod 8 + i) / 8``, with its byte enable set for ``i`` up to ``len``. Word 4 has enabled bytes only below ``offset mod 8`` and word 0 only from it up, so the two share one register and the alignment is a rotation within 32 bytes. ``wslot_data[c][4]`` equals ``wslot_data[c][0]``, and a byte whose enable is 0 carries no defined value. The slot's words and enables are registered at the next edge, and ``wr_loaded[c]`` rises in that cycle, two cycles after the pull data was on the pins. Pull data for a cluster whose slot expects none is dropped. The words stay until ``wslot_grant[c]`` has counted ``(offset mod 8 + len) / 8 + 1`` words, void ones included, and ``wr_loaded[c]`` then falls. Set-up for a cluster is allowed again from the cycle after it falls.
+The merger registers ``pull_rsp_`` at the north edge. In the next cycle it aligns the data of a cluster whose write slot expects pull data: window byte ``i`` goes to byte ``(offset mod 8 + i) mod 8`` of word ``(offset mod 8 + i) / 8``, with its byte enable set for ``i`` up to ``len``. Word 4 has enabled bytes only below ``offset mod 8`` and word 0 only from it up, so the two share one register and the alignment is a rotation within 32 bytes. A byte whose enable is 0 carries no defined value. The enables are not stored: the crossbar derives them from ``wslot_offset`` and ``wslot_len``, which are the slot's set-up registers and hold until the slot is set up again. The slot's words are registered at the next edge, and ``wr_loaded[c]`` rises in that cycle, two cycles after the pull data was on the pins. Pull data for a cluster whose slot expects none is dropped. The words stay until ``wslot_grant[c]`` has counted ``(offset mod 8 + len) / 8 + 1`` words, void ones included, and ``wr_loaded[c]`` then falls. Set-up for a cluster is allowed again from the cycle after it falls.
 
 sga_dma_port
 ------------
 
-The port has a half on each clock. The ``dma_clk`` half registers ``dma_in_`` (edge of the south pins), writes each beat into an 8-entry ingress FIFO and drives ``dma_out_`` from an output register. The ``clk`` half assembles the four beats of a cell write into ``dma_enq_data``, raises ``dma_enq_valid`` once a cell is whole or a read beat is taken, and collects read words and completions in an 8-entry egress buffer. Both FIFOs use 4-bit Gray pointers, and their storage has no reset.
+The port has a half on each clock. The ``dma_clk`` half writes each beat taken on ``dma_in_`` straight into an 8-entry ingress FIFO, whose entries are the registers at the south pins, and drives ``dma_out_`` from an output register. The ``clk`` half assembles the four beats of a cell write into ``dma_enq_data`` and raises ``dma_enq_valid`` once a cell is whole or a read beat is taken. The crossbar reads the write data from these assembly registers until it has granted each word, so a beat of the next cell write is popped only when ``dma_enq_valid`` is 0 and the crossbar reports both words of that beat of the previous cell granted (``dma_taken``). The ingress FIFO holds two cells while the previous one is being granted. Both FIFOs use 4-bit Gray pointers, and their storage has no reset.
+
+The ingress FIFO has no input register in front of it. The data pins reach the entries through a buffer tree alone, and each entry's clock enable is formed from ``dma_in_valid``, the registered ``dma_in_ready`` and the decoded write pointer. The path from a pin is thus a fanout of 8 and a few gates, inside the 4.04 ns left after the input budget as long as the entries stand at the south pins.
+
+The egress buffer keeps eight headers (read beats and write completions) in queue order. Read data is kept apart from the headers: beat ``k`` of read slot ``s`` is held at position ``4 s + k``, so each half of a position is written by one channel only (word ``w`` returns on channel ``w mod 4``) and needs no select. Read slots are taken in turn, 0 then 1, so the read beats leave in the order of their positions, and the ``dma_clk`` half keeps a one-hot ring of its own for the data position, which moves on each read beat loaded into the output register. A read is reserved only while at most four egress entries are in use, so the read that held the same slot before has left the buffer by then.
 
 .. list-table::
    :header-rows: 1
@@ -381,10 +384,13 @@ The port has a half on each clock. The ``dma_clk`` half registers ``dma_in_`` (e
      - eight headers of one cell enter the DMA queues at an edge where both are 1
    * - ``dma_enq_write``, ``dma_enq_cell``, ``dma_enq_slot`` (1 bit), ``dma_enq_data`` (512 bits)
      - out
-     - the transfer; word ``w`` at bits ``64w+63:64w``; the crossbar holds the write data until each word is granted
+     - the transfer; word ``w`` at bits ``64w+63:64w``; the assembly registers hold the write data until the crossbar has granted each word
    * - ``dma_busy``
      - in
      - the crossbar still holds DMA headers or DMA write data
+   * - ``dma_taken[b]``
+     - in
+     - both words of beat ``b`` (words ``2b`` and ``2b + 1``) of the cell in the DMA queues are granted, or that cell is a read; the port may load beat ``b`` of its assembly registers from this cycle
    * - ``dret_valid[ch]``, ``dret_slot[ch]``, ``dret_word[ch]`` (3 bits), ``dret_data[ch]`` (64 bits)
      - in
      - DMA read words from the return crossbar, packed per channel; word ``w`` arrives on channel ``w mod 4``
@@ -401,17 +407,7 @@ A cell write whose last beat was taken before a DMA reset can still be queued, i
 
 ``close`` is passed to the DMA half as a four-phase request. The DMA half keeps ``dma_in_ready`` high until the last beat of a cell write already begun, then drops it and returns an acknowledgement through 5 stages, one more than the pointers, so that it never arrives ahead of the last ingress write. A second request waits until the previous acknowledgement has fallen. ``idle`` is also 1 while the DMA domain is held in reset and the core half has nothing left.
 
-.. list-table:: Measured in the port's own testbench
-   :header-rows: 1
-
-   * - quantity
-     - value
-   * - read beat taken on ``dma_in`` to first read beat on ``dma_out``, idle crossbar with 6 cycles from enqueue to the first word
-     - 152 to 160 ns (19 to 20 ``dma_clk`` cycles)
-   * - ``dma_enq`` accepted to completion beat on ``dma_out``
-     - 32.7 to 40.6 ns
-   * - ``dma_in_ready`` after the later reset pin rises, nothing to drain
-     - at most 8 ``dma_clk`` cycles after a core reset, 9 after both
+In the top testbench (``dma`` run), with ``dma_in_valid`` and ``dma_out_ready`` held at 1 and ``dma_clk`` at 8.00 ns, a stream of cell writes completes one cell every 60.9 ns and a stream of cell reads one cell every 84.7 ns. The write rate is set on the core side, where a beat of a cell is popped only once the crossbar has granted both words of the same beat of the previous cell, and the ingress FIFO stays full.
 
 sga_bist_port
 -------------

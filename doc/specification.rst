@@ -128,7 +128,7 @@ Latency is counted from the cycle in which a command is on the pins (cycle 0) to
      - four words in the merger's slot store, written from the channels' response ports
      - band centre
    * - 10
-     - fifth word in the slot store, window complete, its slot and rotation registered as the next push beat
+     - fifth word in the slot store, window complete, its slot registered as the next push beat
      - band centre
    * - 11
      - push output register
@@ -263,7 +263,7 @@ Budgets
    * - standard cells, one channel
      - about 16,000 from the requirements. The first synthesis gave 6,321 cells at a queue depth of 16, so ``REQ_QUEUE_DEPTH`` was set to 24, the nearest allowed setting, which gives 10,509 cells and 3,472 flops
    * - standard cells, top's own
-     - about 14,000 from the requirements (estimate). The first synthesis gave about 55,000 cells without buffers and ties, from an earlier crossbar and merger. The figures for the present crossbar, merger and return path will come from the next synthesis
+     - about 14,000 from the requirements (estimate). The flow's synthesis gives 39,945 cells without buffers and ties, 13,627 of them flops, which is under the 42,000 that sign-off allows for the 28,000 planned. The merger holds about 19,700 of them (16 window slot stores, the push rotator and four write slots), the request crossbar about 9,800, the DMA port about 5,600 and the splitter about 2,100
    * - standard-cell area, one channel
      - 300,000 um2 (estimate)
    * - SRAM macros

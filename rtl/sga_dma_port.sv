@@ -27,6 +27,7 @@ module sga_dma_port (
   output logic                               dma_enq_slot,
   output logic [511:0]                       dma_enq_data,
   input  logic                               dma_busy,
+  input  logic [3:0]                         dma_taken,
 
   input  logic [sga_pkg::CHANNELS-1:0]                dret_valid,
   input  logic [sga_pkg::CHANNELS-1:0]                dret_slot,
@@ -135,24 +136,10 @@ module sga_dma_port (
     .q    (quiet_core)
   );
 
-  // dma input register
-  logic                  in_accept;
-  logic                  in_valid_q;
-  logic [ENTRY_BITS-1:0] in_entry_q;
-  logic                  in_gclk;
+  // dma input
+  logic in_accept;
 
   assign in_accept = dma_in_valid & dma_in_ready;
-
-  sga_clock_gate u_in_gate (
-    .clk    (dma_clk),
-    .en     (dma_in_valid),
-    .test_en(test_mode),
-    .gclk   (in_gclk)
-  );
-
-  always_ff @(posedge in_gclk) begin
-    in_entry_q <= {dma_in_write, dma_in_cell, dma_in_tag, dma_in_data};
-  end
 
   // beat position of a cell write
   logic [1:0] in_beat;
@@ -169,7 +156,7 @@ module sga_dma_port (
     end
   end
 
-  // ingress storage, written on dma_clk
+  // ingress storage, written on dma_clk straight from the pins
   wire  [DEPTH-1:0][ENTRY_BITS-1:0] in_storage;
   logic [3:0]                       in_wptr_bin;
 
@@ -180,7 +167,7 @@ module sga_dma_port (
 
     sga_clock_gate u_gate (
       .clk    (dma_clk),
-      .en     (in_valid_q & (in_wptr_bin[2:0] == i)),
+      .en     (in_accept & (in_wptr_bin[2:0] == i)),
       .test_en(test_mode),
       .gclk   (gclk)
     );
@@ -188,7 +175,7 @@ module sga_dma_port (
     logic [ENTRY_BITS-1:0] entry;
 
     always_ff @(posedge gclk) begin
-      entry <= in_entry_q;
+      entry <= {dma_in_write, dma_in_cell, dma_in_tag, dma_in_data};
     end
 
     assign in_storage[i] = entry;
@@ -202,22 +189,20 @@ module sga_dma_port (
   logic       quiet_next;
 
   assign in_rptr_dma_bin = from_gray(in_rptr_dma);
-  assign in_occupancy = in_wptr_bin + {3'd0, in_valid_q} - in_rptr_dma_bin;
+  assign in_occupancy = in_wptr_bin - in_rptr_dma_bin;
   assign in_demand = {1'b0, in_occupancy} + {4'd0, in_accept};
-  assign in_ready_next = dma_open & (in_demand < 5'd8) & ~(dma_closing & (in_beat_next == 2'd0));
-  assign quiet_next = dma_closing & ~dma_in_ready & ~in_valid_q & (in_beat == 2'd0);
+  assign in_ready_next = dma_open & (in_demand < 5'(DEPTH)) & ~(dma_closing & (in_beat_next == 2'd0));
+  assign quiet_next = dma_closing & ~dma_in_ready & (in_beat == 2'd0);
 
   always_ff @(posedge dma_clk or negedge dma_side_rst_n) begin
     if (!dma_side_rst_n) begin
-      in_valid_q <= 1'b0;
       in_beat <= 2'd0;
       in_wptr <= 4'd0;
       dma_in_ready <= 1'b0;
       quiet <= 1'b0;
     end else begin
-      in_valid_q <= in_accept;
       in_beat <= in_beat_next;
-      if (in_valid_q) begin
+      if (in_accept) begin
         in_wptr <= to_gray(in_wptr_bin + 4'd1);
       end
       dma_in_ready <= in_ready_next;
@@ -232,6 +217,7 @@ module sga_dma_port (
   logic [3:0]           out_wptr_dma_bin;
   logic [3:0]           out_load_bin;
   logic [OUT_DEPTH-1:0] out_load_select;
+  logic [OUT_DEPTH-1:0] out_data_select;
   logic                 out_take;
   logic                 out_load;
   logic                 out_gclk;
@@ -247,15 +233,26 @@ module sga_dma_port (
   assign out_take = dma_out_valid & dma_out_ready;
   assign out_load = dma_open & (out_load_bin != out_wptr_dma_bin) & (~dma_out_valid | dma_out_ready);
 
+  logic [OUT_DEPTH-1:0] load_data_select;
+
   always_comb begin
     load_header = '0;
-    load_data = '0;
     for (int entry = 0; entry < OUT_DEPTH; entry++) begin
       if (out_load_select[entry]) begin
         load_header = load_header | out_header[entry];
       end
-      // a completion carries zero data
-      if (out_load_select[entry] && !out_header[entry][HEADER_BITS-1]) begin
+    end
+  end
+
+  // Read beats are loaded in queue order and their read slots alternate, so the
+  // data position of the next read beat is a ring of its own that moves on each
+  // read beat loaded. A completion carries zero data.
+  assign load_data_select = out_data_select & {OUT_DEPTH{~load_header[HEADER_BITS-1]}};
+
+  always_comb begin
+    load_data = '0;
+    for (int entry = 0; entry < OUT_DEPTH; entry++) begin
+      if (load_data_select[entry]) begin
         load_data = load_data | out_storage[entry];
       end
     end
@@ -279,6 +276,7 @@ module sga_dma_port (
       out_rptr <= 4'd0;
       out_load_bin <= 4'd0;
       out_load_select <= OUT_DEPTH'(1);
+      out_data_select <= OUT_DEPTH'(1);
     end else begin
       dma_out_valid <= out_load | (dma_out_valid & ~dma_out_ready);
       if (out_take) begin
@@ -287,6 +285,9 @@ module sga_dma_port (
       if (out_load) begin
         out_load_bin <= out_load_bin + 4'd1;
         out_load_select <= {out_load_select[OUT_DEPTH-2:0], out_load_select[OUT_DEPTH-1]};
+      end
+      if (out_load && !load_header[HEADER_BITS-1]) begin
+        out_data_select <= {out_data_select[OUT_DEPTH-2:0], out_data_select[OUT_DEPTH-1]};
       end
       assert (out_load_bin == out_rptr_bin + {3'd0, dma_out_valid});
     end
@@ -350,7 +351,7 @@ module sga_dma_port (
   logic        enq_free;
   logic        head_read;
   logic        head_last;
-  logic        free_slot;
+  logic        next_slot;
   logic        slot_available;
   logic        pop;
   logic        reserve_read;
@@ -362,15 +363,19 @@ module sga_dma_port (
   assign enq_accept = dma_enq_valid & dma_enq_ready;
   assign head_read = (asm_beat == 2'd0) & ~head_write;
   assign head_last = (asm_beat == 2'd3);
-  assign free_slot = slot_busy[0];
-  assign slot_available = ~&slot_busy;
+  assign slot_available = ~slot_busy[next_slot];
 
   always_comb begin
     pop = live & (in_wptr_core != in_rptr) & enq_free;
     if (head_read) begin
       pop = pop & slot_available & (out_used <= 4'd4);
-    end else if (head_last) begin
-      pop = pop & (out_used <= 4'd7);
+    end else begin
+      // the crossbar reads the write data from the assembly registers, so a beat of the
+      // next cell replaces one of the previous cell only once both its words are granted
+      pop = pop & ~dma_enq_valid & dma_taken[asm_beat];
+      if (head_last) begin
+        pop = pop & (out_used <= 4'd7);
+      end
     end
   end
 
@@ -429,7 +434,7 @@ module sga_dma_port (
   );
 
   always_ff @(posedge slot_gclk) begin
-    dma_enq_slot <= free_slot;
+    dma_enq_slot <= next_slot;
     complete_entry <= out_alloc[2:0];
   end
 
@@ -441,6 +446,7 @@ module sga_dma_port (
       in_read_select <= DEPTH'(1);
       asm_beat <= 2'd0;
       dma_enq_valid <= 1'b0;
+      next_slot <= 1'b0;
     end else begin
       draining <= draining_next;
       core_ready <= ~draining_next;
@@ -448,11 +454,15 @@ module sga_dma_port (
         in_rptr <= 4'd0;
         in_read_select <= DEPTH'(1);
         asm_beat <= 2'd0;
+        next_slot <= 1'b0;
       end else if (pop) begin
         in_rptr <= to_gray(in_rptr_bin + 4'd1);
         in_read_select <= {in_read_select[DEPTH-2:0], in_read_select[DEPTH-1]};
         if (!head_read) begin
           asm_beat <= asm_beat + 2'd1;
+        end
+        if (head_read) begin
+          next_slot <= ~next_slot;
         end
       end
       if (reserve_read | reserve_write) begin
@@ -480,7 +490,7 @@ module sga_dma_port (
       slot_base <= '0;
     end else begin
       for (int slot = 0; slot < sga_pkg::DMA_READ_SLOTS; slot++) begin
-        if (reserve_read & (free_slot == slot[0])) begin
+        if (reserve_read & (next_slot == slot[0])) begin
           slot_busy[slot] <= 1'b1;
           slot_words[slot] <= 8'd0;
           slot_base[slot] <= out_alloc[2:0];
@@ -495,6 +505,9 @@ module sga_dma_port (
   end
 
   // egress entries, written on clk
+  // Headers are kept in queue order. The data of beat k of read slot s is kept at
+  // position 4 s + k, so each half of a position is written by one channel only
+  // (word w returns on channel w mod 4).
   logic [sga_pkg::CHANNELS-1:0][2:0] return_entry;
 
   for (c = 0; c < sga_pkg::CHANNELS; c++) begin : g_return
@@ -522,19 +535,22 @@ module sga_dma_port (
 
     assign out_header[e] = header;
 
-    // each half has two sources, the channels of its parity
     for (h = 0; h < 2; h++) begin : g_half
+      localparam int CHANNEL = h + 2 * (e % 2);
+
       logic low_hit;
       logic high_hit;
+      logic word_hit;
       logic gclk;
 
       assign low_hit = dret_valid[h] & (return_entry[h] == e);
       assign high_hit = dret_valid[h+2] & (return_entry[h+2] == e);
       assign out_fill[e][h] = low_hit | high_hit | (enq_accept & dma_enq_write & (complete_entry == e));
+      assign word_hit = dret_valid[CHANNEL] & (dret_slot[CHANNEL] == 1'(e / 4)) & (dret_word[CHANNEL][2:1] == 2'(e % 4));
 
       sga_clock_gate u_gate (
         .clk    (clk),
-        .en     (low_hit | high_hit),
+        .en     (word_hit),
         .test_en(test_mode),
         .gclk   (gclk)
       );
@@ -542,7 +558,7 @@ module sga_dma_port (
       logic [63:0] word;
 
       always_ff @(posedge gclk) begin
-        word <= high_hit ? dret_data[h+2] : dret_data[h];
+        word <= dret_data[CHANNEL];
       end
 
       assign out_storage[e][h] = word;

@@ -9,13 +9,14 @@ module sga_merger
   input  logic [$clog2(WINDOW_SLOTS)-1:0]       win_alloc_slot,
   input  logic [1:0]                            win_alloc_cluster,
   input  logic [CMD_TAG_BITS-1:0]               win_alloc_tag,
-  input  logic [2:0]                            win_alloc_offset,
+  input  logic [4:0]                            win_alloc_offset,
   input  logic [4:0]                            win_alloc_len,
   input  logic [2:0]                            win_alloc_words,
 
   input  logic                                  win_void_valid,
   input  logic [$clog2(WINDOW_SLOTS)-1:0]       win_void_slot,
-  input  logic [2:0]                            win_void_count,
+  input  logic [2:0]                            win_void_words,
+  input  logic [4:0]                            win_void_len,
 
   output logic                                  win_free_valid,
   output logic [$clog2(WINDOW_SLOTS)-1:0]       win_free_slot,
@@ -48,8 +49,9 @@ module sga_merger
   input  logic [2:0]                            wr_setup_offset,
   input  logic [4:0]                            wr_setup_len,
   output logic [CLUSTERS-1:0]                   wr_loaded,
-  output logic [CLUSTERS-1:0][4:0][63:0]        wslot_data,
-  output logic [CLUSTERS-1:0][4:0][7:0]         wslot_be,
+  output logic [CLUSTERS-1:0][3:0][63:0]        wslot_data,
+  output logic [CLUSTERS-1:0][2:0]              wslot_offset,
+  output logic [CLUSTERS-1:0][4:0]              wslot_len,
   input  logic [CLUSTERS-1:0][2:0]              wslot_grant,
 
   output logic                                  idle
@@ -57,41 +59,33 @@ module sga_merger
 
   localparam int SLOT_BITS = $clog2(WINDOW_SLOTS);
 
-  // channel of window word 0, from each arriving word
-  logic [CHANNELS-1:0][1:0] arrive_base;
+  // channels that owe a word after an allocation and after a void
+  // Word k of a window is in channel (b + k) mod 4, b being the channel of word 0.
+  logic [WINDOW_SLOTS-1:0][1:0] slot_base;
+  logic [1:0]                   void_base;
+  logic [CHANNELS-1:0]          alloc_owe;
+  logic                         alloc_two;
+  logic [CHANNELS-1:0]          void_owe;
+
+  assign void_base = slot_base[win_void_slot];
+  assign alloc_two = win_alloc_words == 3'd5;
 
   always_comb begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
-      arrive_base[ch] = 2'(ch) - {arrive_word[ch][2] | arrive_word[ch][3], arrive_word[ch][1] | arrive_word[ch][3]};
+      alloc_owe[ch] = {1'b0, 2'(2'(ch) - win_alloc_offset[4:3])} < win_alloc_words;
+      void_owe[ch] = {1'b0, 2'(2'(ch) - void_base)} < win_void_words;
     end
   end
 
-  // length after a void, shared by the slots
-  logic [WINDOW_SLOTS-1:0][2:0] slot_offset;
-  logic [WINDOW_SLOTS-1:0][4:0] slot_len;
-  logic [2:0]                   void_offset;
-  logic [4:0]                   void_old_len;
-  logic [2:0]                   void_words;
-  logic [2:0]                   void_kept;
-  logic [5:0]                   void_end;
-  logic [4:0]                   void_len;
-
-  assign void_offset = slot_offset[win_void_slot];
-  assign void_old_len = slot_len[win_void_slot];
-  assign void_words = 3'(({3'b000, void_offset} + {1'b0, void_old_len}) >> 3) + 3'd1;
-  assign void_kept = void_words - win_void_count;
-  assign void_end = {void_kept, 3'b000} - {3'b000, void_offset};
-  assign void_len = 5'(void_end - 6'd1);
-
   // window slots
+  logic [WINDOW_SLOTS-1:0][2:0]                 slot_offset;
+  logic [WINDOW_SLOTS-1:0][4:0]                 slot_len;
   logic [WINDOW_SLOTS-1:0]                      busy;
   logic [WINDOW_SLOTS-1:0]                      done_next;
   logic [WINDOW_SLOTS-1:0]                      pick_q;
   logic [WINDOW_SLOTS-1:0][1:0]                 slot_cluster;
   logic [WINDOW_SLOTS-1:0][CMD_TAG_BITS-1:0]    slot_tag;
   logic [WINDOW_SLOTS-1:0]                      slot_chain_end;
-  logic [WINDOW_SLOTS-1:0][1:0]                 slot_base;
-  logic [WINDOW_SLOTS-1:0][1:0]                 slot_base_next;
   logic [WINDOW_SLOTS-1:0][CHANNELS-1:0][63:0]  slot_store;
 
   for (genvar s = 0; s < WINDOW_SLOTS; s++) begin : g_slot
@@ -112,13 +106,13 @@ module sga_merger
       .alloc_tag     (win_alloc_tag),
       .alloc_offset  (win_alloc_offset),
       .alloc_len     (win_alloc_len),
-      .alloc_words   (win_alloc_words),
+      .alloc_owe     (alloc_owe),
+      .alloc_two     (alloc_two),
       .void_hit      (win_void_valid && (win_void_slot == SLOT_BITS'(s))),
-      .void_count    (win_void_count),
-      .void_len      (void_len),
+      .void_owe      (void_owe),
+      .void_len      (win_void_len),
       .hit           (hit),
       .arrive_word   (arrive_word),
-      .arrive_base   (arrive_base),
       .arrive_data   (arrive_data),
       .pick          (pick_q[s]),
       .busy          (busy[s]),
@@ -129,7 +123,6 @@ module sga_merger
       .offset        (slot_offset[s]),
       .len           (slot_len[s]),
       .base          (slot_base[s]),
-      .base_next     (slot_base_next[s]),
       .store         (slot_store[s])
     );
   end
@@ -192,29 +185,6 @@ module sga_merger
     end
   end
 
-  // rotation of the picked window, registered with the pick
-  // A new pick takes the channel of word 0 from its arriving words, because
-  // the slot registers it only at the same edge.
-  logic [4:0] wait_rotate;
-  logic [4:0] new_rotate;
-  logic [4:0] rotate_d;
-  logic [4:0] rotate_q;
-
-  always_comb begin
-    wait_rotate = '0;
-    new_rotate = '0;
-    for (int s = 0; s < WINDOW_SLOTS; s++) begin
-      wait_rotate = wait_rotate | ({5{wait_pick[s]}} & {slot_base[s], slot_offset[s]});
-      new_rotate = new_rotate | ({5{new_pick[s]}} & {slot_base_next[s], slot_offset[s]});
-    end
-  end
-
-  assign rotate_d = wait_any_next ? wait_rotate : new_rotate;
-
-  always_ff @(posedge clk) begin
-    rotate_q <= rotate_d;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_q <= '0;
@@ -259,31 +229,51 @@ module sga_merger
   logic [CMD_TAG_BITS-1:0]   pick_tag;
   logic                      pick_chain_end;
   logic [4:0]                pick_len;
+  logic [4:0]                pick_rotate;
   logic [CHANNELS-1:0][63:0] pick_store;
 
-  assign pick_cluster = slot_cluster[pick_slot_q];
-  assign pick_tag = slot_tag[pick_slot_q];
-  assign pick_chain_end = slot_chain_end[pick_slot_q];
-  assign pick_len = slot_len[pick_slot_q];
-  assign pick_store = slot_store[pick_slot_q];
+  // The one-hot pick selects the slot as a flat and-or, which is far smaller
+  // than a mux tree on the slot number across 256 bits.
+  always_comb begin
+    pick_cluster = '0;
+    pick_tag = '0;
+    pick_chain_end = 1'b0;
+    pick_len = '0;
+    pick_rotate = '0;
+    pick_store = '0;
+    for (int s = 0; s < WINDOW_SLOTS; s++) begin
+      pick_cluster = pick_cluster | ({2{pick_q[s]}} & slot_cluster[s]);
+      pick_tag = pick_tag | ({CMD_TAG_BITS{pick_q[s]}} & slot_tag[s]);
+      pick_chain_end = pick_chain_end | (pick_q[s] & slot_chain_end[s]);
+      pick_len = pick_len | ({5{pick_q[s]}} & slot_len[s]);
+      pick_rotate = pick_rotate | ({5{pick_q[s]}} & {slot_base[s], slot_offset[s]});
+      pick_store = pick_store | ({256{pick_q[s]}} & slot_store[s]);
+    end
+  end
 
   // rotation into push order
   // The store holds the window's bytes at their addresses modulo 32, so push
   // byte i is store byte (i + 8 * base + offset) mod 32.
-  logic [5:0][255:0] rotate_stage;
+  logic [4:0][255:0] rotate_stage;
   logic [31:0]       byte_keep;
+  logic [31:0]       keep_turned;
+  logic [31:0]       keep_straight;
   logic [255:0]      window_data;
 
   assign rotate_stage[0] = pick_store;
 
-  for (genvar k = 0; k < 5; k++) begin : g_rotate
-    assign rotate_stage[k+1] = rotate_q[k] ? {rotate_stage[k][8*(2**k)-1:0], rotate_stage[k][255:8*(2**k)]} : rotate_stage[k];
+  for (genvar k = 0; k < 4; k++) begin : g_rotate
+    assign rotate_stage[k+1] = pick_rotate[k] ? {rotate_stage[k][8*(2**k)-1:0], rotate_stage[k][255:8*(2**k)]} : rotate_stage[k];
   end
 
+  // the last step, a turn by 16 bytes, also clears the bytes past the length
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       byte_keep[i] = window_go & (5'(i) <= pick_len);
-      window_data[8*i +: 8] = {8{byte_keep[i]}} & rotate_stage[5][8*i +: 8];
+      keep_turned[i] = byte_keep[i] & pick_rotate[4];
+      keep_straight[i] = byte_keep[i] & ~pick_rotate[4];
+      window_data[8*i +: 8] = ({8{keep_turned[i]}} & rotate_stage[4][8*((i+16)%32) +: 8]) |
+                              ({8{keep_straight[i]}} & rotate_stage[4][8*i +: 8]);
     end
   end
 
@@ -416,7 +406,8 @@ module sga_merger
     .wr_setup_len     (wr_setup_len),
     .wr_loaded        (wr_loaded),
     .wslot_data       (wslot_data),
-    .wslot_be         (wslot_be),
+    .wslot_offset     (wslot_offset),
+    .wslot_len        (wslot_len),
     .wslot_grant      (wslot_grant),
     .pending          (pull_pending)
   );
@@ -435,8 +426,14 @@ module sga_merger
       assert (wait_any_q == (waiting_q != '0));
       assert ((pick_q & ~(waiting_q | done_q)) == '0);
       assert ((waiting_q & done_q) == '0);
-      assert (!pick_valid_q || (rotate_q == {slot_base[pick_slot_q], slot_offset[pick_slot_q]}));
       assert (!(win_void_valid && win_alloc_valid && (win_void_slot == win_alloc_slot)));
+      if (win_alloc_valid) begin
+        assert ((win_alloc_words >= 3'd1) && (win_alloc_words <= 3'd5));
+        assert (({3'b000, win_alloc_offset[2:0]} + {1'b0, win_alloc_len}) >> 3 == 6'(win_alloc_words - 3'd1));
+      end
+      if (win_void_valid) begin
+        assert ((win_void_words != 3'd0) && ({3'b000, win_void_words} <= (({3'b000, slot_offset[win_void_slot]} + {1'b0, slot_len[win_void_slot]}) >> 3)));
+      end
     end
   end
 

@@ -15,8 +15,9 @@ module sga_pull_align
   input  logic [4:0]                           wr_setup_len,
 
   output logic [CLUSTERS-1:0]                  wr_loaded,
-  output logic [CLUSTERS-1:0][4:0][63:0]       wslot_data,
-  output logic [CLUSTERS-1:0][4:0][7:0]        wslot_be,
+  output logic [CLUSTERS-1:0][3:0][63:0]       wslot_data,
+  output logic [CLUSTERS-1:0][2:0]             wslot_offset,
+  output logic [CLUSTERS-1:0][4:0]             wslot_len,
   input  logic [CLUSTERS-1:0][2:0]             wslot_grant,
 
   output logic                                 pending
@@ -85,15 +86,16 @@ module sga_pull_align
     assign len_q[c] = setup_len_q;
   end
 
+  assign wslot_offset = offset_q;
+  assign wslot_len = len_q;
+
   // alignment into memory lanes
   // Word 4 takes only lanes below the offset and word 0 only lanes from it up,
   // so both share one register and the data is rotated within 32 bytes.
   logic [2:0]   align_offset;
   logic [4:0]   align_len;
-  logic [31:0]  window_be;
   logic [511:0] lane_pair;
   logic [255:0] lane_data;
-  logic [39:0]  lane_be;
   logic [2:0]   align_words;
 
   always_comb begin
@@ -105,14 +107,10 @@ module sga_pull_align
         align_len = len_q[c];
       end
     end
-    for (int i = 0; i < 32; i++) begin
-      window_be[i] = (5'(i) <= align_len);
-    end
   end
 
   assign lane_pair = {pull_data_q, pull_data_q} << {align_offset, 3'b000};
   assign lane_data = lane_pair[511:256];
-  assign lane_be = {8'd0, window_be} << align_offset;
   assign align_words = 3'(({3'b000, align_offset} + {1'b0, align_len}) >> 3) + 3'd1;
 
   // write slots
@@ -127,15 +125,12 @@ module sga_pull_align
     );
 
     logic [255:0] slot_data_q;
-    logic [39:0]  slot_be_q;
 
     always_ff @(posedge slot_clk) begin
       slot_data_q <= lane_data;
-      slot_be_q <= lane_be;
     end
 
-    assign wslot_data[c] = {slot_data_q[63:0], slot_data_q};
-    assign wslot_be[c] = slot_be_q;
+    assign wslot_data[c] = slot_data_q;
   end
 
   // set-up, load and drain

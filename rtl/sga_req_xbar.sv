@@ -16,8 +16,9 @@ module sga_req_xbar
   input  logic                                      fill_void,
   output logic [CLUSTERS-1:0][CHANNELS-1:0][2:0]    voq_used,
 
-  input  logic [CLUSTERS-1:0][4:0][63:0]            wslot_data,
-  input  logic [CLUSTERS-1:0][4:0][7:0]             wslot_be,
+  input  logic [CLUSTERS-1:0][3:0][63:0]            wslot_data,
+  input  logic [CLUSTERS-1:0][2:0]                  wslot_offset,
+  input  logic [CLUSTERS-1:0][4:0]                  wslot_len,
   output logic [CLUSTERS-1:0][2:0]                  wslot_grant,
 
   input  logic                                      dma_enq_valid,
@@ -27,6 +28,7 @@ module sga_req_xbar
   input  logic                                      dma_enq_slot,
   input  logic [511:0]                              dma_enq_data,
   output logic                                      dma_busy,
+  output logic [3:0]                                dma_taken,
 
   output logic [CHANNELS-1:0]                       req_valid,
   output logic [CHANNELS-1:0]                       req_write,
@@ -147,9 +149,7 @@ module sga_req_xbar
   logic [CHANNELS-1:0][DMA_VOQ_DEPTH-1:0] dma_pending;
   logic [CHANNELS-1:0][QUEUE_BITS-1:0]    ahead;
   logic [CHANNELS-1:0]                    dma_front;
-  logic [511:0]                           dma_data;
   logic                                   dma_header_gclk;
-  logic                                   dma_data_gclk;
   logic                                   dma_empty;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,16 +194,14 @@ module sga_req_xbar
   assign dma_enq_ready = dma_empty;
   assign dma_busy = ~dma_empty;
 
-  // dma write data, held until every word is granted
-  sga_clock_gate u_dma_data_gate (
-    .clk(clk),
-    .en(dma_fire & dma_enq_write),
-    .test_en(test_mode),
-    .gclk(dma_data_gclk)
-  );
-
-  always_ff @(posedge dma_data_gclk) begin
-    dma_data <= dma_enq_data;
+  // beats of the held cell whose two words have both been granted
+  // Beat b carries words 2b and 2b + 1, which are entry b / 2 of channels 2b mod 4 and
+  // 2b + 1 mod 4. A granted word's data is taken at the edge after the next, so the dma port
+  // may load the beat's register from the cycle after the grant.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      dma_taken[b] = ~dma_write | (~dma_pending[(2*b) % 4][b/2] & ~dma_pending[(2*b+1) % 4][b/2]);
+    end
   end
 
   // credits for each channel's request queue
@@ -345,11 +343,18 @@ module sga_req_xbar
   end
 
   // write data, one flat and-or per channel pair over the registered source
+  // Word 4 of a write slot shares the register of word 0, so both take one term. The byte
+  // enables follow from the slot's offset and length, lane m of the slot being window byte
+  // m - offset.
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     logic                    source_gclk;
     logic [PAIR_SOURCES-1:0] source_q;
     logic [63:0]             write_data;
     logic [7:0]              write_be;
+    logic                    dma_source;
+    logic [2:0]              source_word;
+    logic [2:0]              source_offset;
+    logic [4:0]              source_len;
 
     sga_clock_gate u_source_gate (
       .clk(clk),
@@ -364,20 +369,33 @@ module sga_req_xbar
 
     always_comb begin
       write_data = '0;
-      write_be = '0;
+      source_word = '0;
+      source_offset = '0;
+      source_len = '0;
       for (int c = 0; c < CLUSTERS; c++) begin
-        for (int k = 0; k < 5; k++) begin
-          if (source_q[5*c+k]) begin
+        for (int k = 0; k < 4; k++) begin
+          if (source_q[5*c+k] || (k == 0 && source_q[5*c+4])) begin
             write_data = write_data | wslot_data[c][k];
-            write_be = write_be | wslot_be[c][k];
           end
         end
+        for (int k = 0; k < 5; k++) begin
+          if (source_q[5*c+k]) begin
+            source_word = source_word | 3'(k);
+          end
+        end
+        if (source_q[5*c +: 5] != '0) begin
+          source_offset = source_offset | wslot_offset[c];
+          source_len = source_len | wslot_len[c];
+        end
       end
+      dma_source = source_q[CLUSTERS*5 +: 4] != '0;
       for (int j = 0; j < 4; j++) begin
         if (source_q[CLUSTERS*5+j]) begin
-          write_data = write_data | dma_data[64*(2*p + j/2 + 4*(j%2)) +: 64];
-          write_be = 8'hff;
+          write_data = write_data | dma_enq_data[64*(2*p + j/2 + 4*(j%2)) +: 64];
         end
+      end
+      for (int j = 0; j < 8; j++) begin
+        write_be[j] = dma_source | ((6'({source_word, 3'(j)}) - 6'(source_offset)) <= 6'(source_len));
       end
     end
 

@@ -38,12 +38,13 @@ module sga_splitter
   output logic [3:0]                               win_alloc_slot,
   output logic [1:0]                               win_alloc_cluster,
   output logic [4:0]                               win_alloc_tag,
-  output logic [2:0]                               win_alloc_offset,
+  output logic [4:0]                               win_alloc_offset,
   output logic [4:0]                               win_alloc_len,
   output logic [2:0]                               win_alloc_words,
   output logic                                     win_void_valid,
   output logic [3:0]                               win_void_slot,
-  output logic [2:0]                               win_void_count,
+  output logic [2:0]                               win_void_words,
+  output logic [4:0]                               win_void_len,
   input  logic                                     win_free_valid,
   input  logic [3:0]                               win_free_slot,
 
@@ -113,7 +114,8 @@ module sga_splitter
 
   logic                              s3_fill;
   logic [3:0]                        s3_slot;
-  logic [2:0]                        s3_next_words;
+  logic [2:0]                        s3_kept_words;
+  logic [4:0]                        s3_void_len;
   logic                              s3_capture;
   logic [1:0]                        s3_cluster;
 
@@ -464,7 +466,7 @@ module sga_splitter
   assign win_alloc_slot = s2_slot;
   assign win_alloc_cluster = s2_cluster;
   assign win_alloc_tag = s2_tag;
-  assign win_alloc_offset = s2_offset[2:0];
+  assign win_alloc_offset = s2_offset[4:0];
   assign win_alloc_len = s2_len;
   assign win_alloc_words = s2_words;
 
@@ -519,7 +521,8 @@ module sga_splitter
 
   always_ff @(posedge s3_gclk) begin
     s3_slot <= s2_slot;
-    s3_next_words <= s2_next_words;
+    s3_kept_words <= s2_words - s2_next_words;
+    s3_void_len <= ~s2_offset[4:0];
     s3_cluster <= s2_cluster;
   end
 
@@ -529,7 +532,10 @@ module sga_splitter
 
   assign win_void_valid = s3_fill & link_entry[10];
   assign win_void_slot = s3_slot;
-  assign win_void_count = s3_next_words;
+  // the words and the last byte that stay in the first cell, for a window that reaches the next
+  // one (offset 33 or more, so 63 - offset fits five bits)
+  assign win_void_words = s3_kept_words;
+  assign win_void_len = s3_void_len;
 
   // write slots
   always_comb begin

@@ -185,18 +185,20 @@ module sga_top
   logic [9:0]                                fill_cell;
   logic                                      fill_void;
   logic [CLUSTERS-1:0][2:0]                  wslot_grant;
-  logic [CLUSTERS-1:0][4:0][63:0]            wslot_data;
-  logic [CLUSTERS-1:0][4:0][7:0]             wslot_be;
+  logic [CLUSTERS-1:0][3:0][63:0]            wslot_data;
+  logic [CLUSTERS-1:0][2:0]                  wslot_offset;
+  logic [CLUSTERS-1:0][4:0]                  wslot_len;
   logic                                      win_alloc_valid;
   logic [3:0]                                win_alloc_slot;
   logic [1:0]                                win_alloc_cluster;
   logic [4:0]                                win_alloc_tag;
-  logic [2:0]                                win_alloc_offset;
+  logic [4:0]                                win_alloc_offset;
   logic [4:0]                                win_alloc_len;
   logic [2:0]                                win_alloc_words;
   logic                                      win_void_valid;
   logic [3:0]                                win_void_slot;
-  logic [2:0]                                win_void_count;
+  logic [2:0]                                win_void_words;
+  logic [4:0]                                win_void_len;
   logic                                      win_free_valid;
   logic [3:0]                                win_free_slot;
   logic                                      ack_valid;
@@ -250,7 +252,8 @@ module sga_top
     .win_alloc_words(win_alloc_words),
     .win_void_valid(win_void_valid),
     .win_void_slot(win_void_slot),
-    .win_void_count(win_void_count),
+    .win_void_words(win_void_words),
+    .win_void_len(win_void_len),
     .win_free_valid(win_free_valid),
     .win_free_slot(win_free_slot),
     .ack_valid(ack_valid),
@@ -310,6 +313,7 @@ module sga_top
   logic                            dma_enq_slot;
   logic [511:0]                    dma_enq_data;
   logic                            dma_busy;
+  logic [3:0]                      dma_taken;
   logic [CHANNELS-1:0]             req_valid;
   logic [CHANNELS-1:0]             req_write;
   logic [CHANNELS-1:0][10:0]       req_addr;
@@ -332,7 +336,8 @@ module sga_top
     .fill_void(fill_void),
     .voq_used(voq_used),
     .wslot_data(wslot_data),
-    .wslot_be(wslot_be),
+    .wslot_offset(wslot_offset),
+    .wslot_len(wslot_len),
     .wslot_grant(wslot_grant),
     .dma_enq_valid(dma_enq_valid),
     .dma_enq_ready(dma_enq_ready),
@@ -341,6 +346,7 @@ module sga_top
     .dma_enq_slot(dma_enq_slot),
     .dma_enq_data(dma_enq_data),
     .dma_busy(dma_busy),
+    .dma_taken(dma_taken),
     .req_valid(req_valid),
     .req_write(req_write),
     .req_addr(req_addr),
@@ -531,7 +537,8 @@ module sga_top
     .win_alloc_words(win_alloc_words),
     .win_void_valid(win_void_valid),
     .win_void_slot(win_void_slot),
-    .win_void_count(win_void_count),
+    .win_void_words(win_void_words),
+    .win_void_len(win_void_len),
     .win_free_valid(win_free_valid),
     .win_free_slot(win_free_slot),
     .arrive_slot(arrive_slot),
@@ -559,7 +566,8 @@ module sga_top
     .wr_setup_len(wr_setup_len),
     .wr_loaded(wr_loaded),
     .wslot_data(wslot_data),
-    .wslot_be(wslot_be),
+    .wslot_offset(wslot_offset),
+    .wslot_len(wslot_len),
     .wslot_grant(wslot_grant),
     .idle(merger_idle)
   );
@@ -593,6 +601,7 @@ module sga_top
     .dma_enq_slot(dma_enq_slot),
     .dma_enq_data(dma_enq_data),
     .dma_busy(dma_busy),
+    .dma_taken(dma_taken),
     .dret_valid(dret_valid),
     .dret_slot(dret_slot),
     .dret_word(dret_word),

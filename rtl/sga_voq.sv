@@ -68,6 +68,25 @@ module sga_voq #(
   assign bank_entry[0] = write_odd ? push_entry[1] : push_entry[0];
   assign bank_entry[1] = write_odd ? push_entry[0] : push_entry[1];
 
+  // fill field, one bus for every fourth entry
+  // A fill reaches only the entries pushed at the previous edge, at most two in a row, and
+  // this cycle's push lands in the next one or two, so the two never meet in one group of
+  // entries taken modulo 4. Each group's bus carries either the push or the fill.
+  logic [3:0]                    group_write;
+  logic [3:0]                    group_push;
+  logic [3:0][WAITING:CELL_LOW]  group_fill;
+
+  always_comb begin
+    group_write = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      group_write[i % 4] = group_write[i % 4] | write_pointer[i];
+    end
+    for (int g = 0; g < 4; g++) begin
+      group_push[g] = (group_write[g] & (push_count != 2'd0)) | (group_write[(g + 3) % 4] & push_count[1]);
+      group_fill[g] = group_push[g] ? bank_entry[g % 2][WAITING:CELL_LOW] : {1'b0, fill_void, fill_cell};
+    end
+  end
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic                    first_here;
     logic                    second_here;
@@ -99,10 +118,12 @@ module sga_voq #(
 
     // a waiting header takes the next cell, or turns void at a chain end
     always_ff @(posedge fill_gclk) begin
-      if (first_here | second_here) begin
-        fill_q <= bank_entry[i % 2][WAITING:CELL_LOW];
-      end else begin
-        fill_q <= {1'b0, fill_void, fill_cell};
+      fill_q <= group_fill[i % 4];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(fill_here && group_push[i % 4] && !(first_here || second_here)));
       end
     end
 

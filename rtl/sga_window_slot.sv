@@ -8,17 +8,17 @@ module sga_window_slot
   input  logic                       alloc,
   input  logic [1:0]                 alloc_cluster,
   input  logic [CMD_TAG_BITS-1:0]    alloc_tag,
-  input  logic [2:0]                 alloc_offset,
+  input  logic [4:0]                 alloc_offset,
   input  logic [4:0]                 alloc_len,
-  input  logic [2:0]                 alloc_words,
+  input  logic [3:0]                 alloc_owe,
+  input  logic                       alloc_two,
 
   input  logic                       void_hit,
-  input  logic [2:0]                 void_count,
+  input  logic [3:0]                 void_owe,
   input  logic [4:0]                 void_len,
 
   input  logic [CHANNELS-1:0]        hit,
   input  logic [CHANNELS-1:0][4:0]   arrive_word,
-  input  logic [CHANNELS-1:0][1:0]   arrive_base,
   input  logic [CHANNELS-1:0][63:0]  arrive_data,
 
   input  logic                       pick,
@@ -31,96 +31,64 @@ module sga_window_slot
   output logic [2:0]                 offset,
   output logic [4:0]                 len,
   output logic [1:0]                 base,
-  output logic [1:0]                 base_next,
   output logic [CHANNELS-1:0][63:0]  store
 );
 
-  logic       busy_q;
-  logic [4:0] expect_q;
-  logic [3:0] need_q;
-
-  // expected words, cleared by arrivals
-  // A void comes before any word of the window, while the vector still holds
-  // one bit per word from word 0 up, so a shift drops the last words.
-  logic [4:0] arrived;
-  logic [4:0] alloc_mask;
-  logic [4:0] kept;
-  logic [4:0] remain;
-  logic [4:0] expect_d;
-  logic [2:0] expect_count;
-  logic [3:0] need_d;
-
-  always_comb begin
-    arrived = '0;
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      arrived = arrived | ({5{hit[ch]}} & arrive_word[ch]);
-    end
-    for (int k = 0; k < 5; k++) begin
-      alloc_mask[k] = (3'(k) < alloc_words);
-    end
-  end
-
-  assign kept = void_hit ? (expect_q >> void_count) : expect_q;
-  assign remain = kept & ~arrived;
-
-  always_comb begin
-    expect_d = alloc ? alloc_mask : remain;
-    expect_count = '0;
-    for (int k = 0; k < 5; k++) begin
-      expect_count = expect_count + 3'(expect_d[k]);
-    end
-    for (int n = 1; n <= 4; n++) begin
-      need_d[n-1] = (expect_count == 3'(n));
-    end
-  end
-
   // completion
-  // Channels that hit the slot bring different expected words, so the last
-  // words enter the store at this edge when the number of hits equals the
-  // words still expected. need_q holds that number one-hot (1 to 4), so the
-  // term needs no word compare. No word arrives in the cycle of an allocation
-  // or a void.
-  logic [1:0] hit_pair;
-  logic [1:0] hit_both;
-  logic       hits_one;
-  logic       hits_two;
-  logic       hits_three;
-  logic       hits_four;
+  // owe_q marks the channels that still owe a word, and two_q that the channel of
+  // word 0 owes two (words 0 and 4). A channel returns one word a cycle, so the
+  // window completes at the edge at which every channel that owes a word hits the
+  // slot and none owes two. No word arrives in the cycle of an allocation or a void.
+  logic       busy_q;
+  logic [3:0] owe_q;
+  logic       two_q;
+  logic [3:0] owe_d;
+  logic       two_d;
+  logic [1:0] base_q;
+  logic [3:0] base_channel;
 
-  assign hit_pair[0] = hit[0] | hit[1];
-  assign hit_pair[1] = hit[2] | hit[3];
-  assign hit_both[0] = hit[0] & hit[1];
-  assign hit_both[1] = hit[2] & hit[3];
-  assign hits_one = hit_pair[0] | hit_pair[1];
-  assign hits_two = hit_both[0] | hit_both[1] | (hit_pair[0] & hit_pair[1]);
-  assign hits_three = (hit_both[0] & hit_pair[1]) | (hit_both[1] & hit_pair[0]);
-  assign hits_four = hit_both[0] & hit_both[1];
+  always_comb begin
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      base_channel[ch] = (base_q == 2'(ch));
+    end
+  end
 
-  assign done_next = (need_q[0] & hits_one) | (need_q[1] & hits_two) | (need_q[2] & hits_three) | (need_q[3] & hits_four);
+  assign done_next = (hit != '0) & ((owe_q & ~hit) == '0) & ~two_q;
+
+  // a void comes before any word of the window and keeps the words of the first cell
+  always_comb begin
+    if (alloc) begin
+      owe_d = alloc_owe;
+      two_d = alloc_two;
+    end else if (void_hit) begin
+      owe_d = void_owe;
+      two_d = 1'b0;
+    end else begin
+      owe_d = owe_q & ~(hit & ~({CHANNELS{two_q}} & base_channel));
+      two_d = two_q & ((hit & base_channel) == '0);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
-      expect_q <= '0;
-      need_q <= '0;
+      owe_q <= '0;
+      two_q <= 1'b0;
     end else begin
       busy_q <= alloc | (busy_q & ~pick);
-      expect_q <= expect_d;
-      need_q <= need_d;
+      owe_q <= owe_d;
+      two_q <= two_d;
     end
   end
 
   // window fields, set at allocation
   logic                    alloc_clk;
   logic                    void_clk;
-  logic                    base_clk;
   logic [1:0]              cluster_q;
   logic [CMD_TAG_BITS-1:0] tag_q;
   logic [2:0]              offset_q;
   logic                    chain_end_q;
   logic [4:0]              len_q;
-  logic [1:0]              base_q;
-  logic [1:0]              base_d;
 
   sga_clock_gate u_alloc_gate (
     .clk     (clk),
@@ -132,7 +100,8 @@ module sga_window_slot
   always_ff @(posedge alloc_clk) begin
     cluster_q <= alloc_cluster;
     tag_q <= alloc_tag;
-    offset_q <= alloc_offset;
+    offset_q <= alloc_offset[2:0];
+    base_q <= alloc_offset[4:3];
   end
 
   // a void shortens the length to the last byte of the first cell
@@ -148,51 +117,28 @@ module sga_window_slot
     len_q <= alloc ? alloc_len : void_len;
   end
 
-  // channel of window word 0, from any arriving word
-  always_comb begin
-    base_d = '0;
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      base_d = base_d | ({2{hit[ch]}} & arrive_base[ch]);
-    end
-  end
-
-  sga_clock_gate u_base_gate (
-    .clk     (clk),
-    .en      (hit != '0),
-    .test_en (test_mode),
-    .gclk    (base_clk)
-  );
-
-  always_ff @(posedge base_clk) begin
-    base_q <= base_d;
-  end
-
   // window store, one word per channel in memory lanes, one gate per byte
-  // The channel of word 0 also brings word 4. Word 0 fills the lanes from the
-  // offset up and word 4 the lanes below it, so neither overwrites the other.
-  // Bytes outside the window are left as they are and masked at the push.
-  logic [7:0] low_lane;
+  // The channel of word 0 also brings word 4, always in a later cycle, since the
+  // channel serves word 0 first. Word 0 writes every lane and word 4 only the
+  // lanes below the offset, so word 4 replaces just the lanes that word 0 filled
+  // with bytes from outside the window. Bytes outside the window are masked at
+  // the push.
+  logic [7:0] high_lane;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      low_lane[j] = (3'(j) < offset_q);
+      high_lane[j] = (3'(j) >= offset_q);
     end
   end
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
-    logic high_write;
-    logic low_write;
-
-    assign high_write = hit[ch] & ~arrive_word[ch][4];
-    assign low_write = hit[ch] & ~arrive_word[ch][0];
-
     for (genvar j = 0; j < 8; j++) begin : g_lane
       logic       lane_clk;
       logic [7:0] lane_q;
 
       sga_clock_gate u_lane_gate (
         .clk     (clk),
-        .en      (low_lane[j] ? low_write : high_write),
+        .en      (hit[ch] & ~(arrive_word[ch][4] & high_lane[j])),
         .test_en (test_mode),
         .gclk    (lane_clk)
       );
@@ -213,36 +159,33 @@ module sga_window_slot
   assign offset = offset_q;
   assign len = len_q;
   assign base = base_q;
-  assign base_next = base_d;
 
   // slot checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (done_next == ((hit != '0) && (remain == '0)));
+      assert (!two_q || ((owe_q & base_channel) != '0));
       if (alloc) begin
         assert (!busy_q);
         assert (hit == '0);
-        assert ((alloc_words >= 3'd1) && (alloc_words <= 3'd5));
-        assert (({3'b000, alloc_offset} + {1'b0, alloc_len}) >> 3 == 6'(alloc_words - 3'd1));
+        assert (alloc_owe != '0);
       end
       if (void_hit) begin
         assert (busy_q && !alloc && (hit == '0));
         assert (!chain_end_q);
-        assert ((void_count != 3'd0) && ((expect_q >> void_count) != 5'd0));
-        assert ((expect_q & (expect_q + 5'd1)) == 5'd0);
+        assert ((void_owe != '0) && ((void_owe & ~owe_q) == '0) && ((void_owe != owe_q) || two_q));
         assert (void_len < len_q);
       end
       if (hit != '0) begin
         assert (busy_q && !alloc);
-        assert ((arrived & ~expect_q) == 5'd0);
+        assert ((hit & ~owe_q) == '0);
       end
       if (pick) begin
-        assert (busy_q && (expect_q == 5'd0));
+        assert (busy_q && (owe_q == '0) && !two_q);
       end
       for (int ch = 0; ch < CHANNELS; ch++) begin
         if (hit[ch]) begin
           assert ((arrive_word[ch] != 5'd0) && ((arrive_word[ch] & (arrive_word[ch] - 5'd1)) == 5'd0));
-          assert (arrive_base[ch] == base_d);
+          assert (2'(ch) == 2'(base_q + {arrive_word[ch][2] | arrive_word[ch][3], arrive_word[ch][1] | arrive_word[ch][3]}));
         end
         for (int other = 0; other < ch; other++) begin
           if (hit[ch] && hit[other]) begin

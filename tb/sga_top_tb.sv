@@ -1593,9 +1593,49 @@ module sga_top_tb;
     wait_idle(800, "illegal ops in traffic");
   endtask
 
+  // back-to-back cell writes, then reads of the same cells, with both DMA handshakes always on;
+  // the rate is taken between answers on dma_out once the ingress FIFO has filled
+  task automatic dma_stream(int first_cell, int count);
+    dma_transfer writes[$];
+    dma_transfer reads[$];
+    int first;
+    int last;
+    real write_ns;
+    real read_ns;
+    first = 8;
+    last = count - 1;
+
+    for (int k = 0; k < count; k++) writes.push_back(dma_write(first_cell + k));
+    wait_idle(20 * count + 400, "DMA write stream");
+    for (int k = 0; k < count; k++) reads.push_back(dma_read(first_cell + k));
+    wait_idle(20 * count + 400, "DMA read stream");
+
+    write_ns = 999.0;
+    read_ns = 999.0;
+    if (writes[last].answered && writes[first].answered)
+      write_ns = (writes[last].answer_ns - writes[first].answer_ns) / real'(last - first);
+    if (reads[last].answered && reads[first].answered)
+      read_ns = (reads[last].answer_ns - reads[first].answer_ns) / real'(last - first);
+    $display("FIGURE dma_write_cell_ns %0.2f", write_ns);
+    $display("FIGURE dma_read_cell_ns %0.2f", read_ns);
+
+    // no other source writes these cells, so each read returns its write whole
+    for (int k = 0; k < count; k++) begin
+      int wrong;
+      wrong = 0;
+      if (!writes[k].answered || !reads[k].answered) begin
+        fail($sformatf("DMA stream cell %0d not answered", first_cell + k));
+        continue;
+      end
+      for (int i = 0; i < 64; i++) if (reads[k].read_data[i] != writes[k].data[i]) wrong++;
+      if (wrong != 0) fail($sformatf("DMA stream cell %0d read back with %0d bytes wrong", first_cell + k, wrong));
+    end
+  endtask
+
   task automatic test_dma();
     init_links(0, 64, 0);
     init_cells(0, 64);
+    dma_stream(64, 48);
 
     // a read issued after the completion beat sees the new cell
     for (int k = 0; k < 8; k++) begin
