@@ -135,7 +135,6 @@ module sga_merger
   logic [WINDOW_SLOTS-1:0] waiting_q;
   logic                    wait_any_q;
   logic [WINDOW_SLOTS-1:0] turn_mask_q;
-  logic [SLOT_BITS-1:0]    pick_slot_q;
   logic                    pick_valid_q;
   logic [WINDOW_SLOTS-1:0] waiting_next;
   logic                    wait_any_next;
@@ -145,7 +144,6 @@ module sga_merger
   logic [WINDOW_SLOTS-1:0] wait_pick;
   logic [WINDOW_SLOTS-1:0] new_pick;
   logic [WINDOW_SLOTS-1:0] pick_d;
-  logic [SLOT_BITS-1:0]    pick_slot_d;
 
   assign waiting_next = (waiting_q | done_q) & ~pick_q;
   assign wait_any_next = |waiting_next;
@@ -178,27 +176,18 @@ module sga_merger
 
   assign pick_d = wait_any_next ? wait_pick : new_pick;
 
-  always_comb begin
-    pick_slot_d = '0;
-    for (int s = 0; s < WINDOW_SLOTS; s++) begin
-      pick_slot_d = pick_slot_d | ({SLOT_BITS{pick_d[s]}} & SLOT_BITS'(s));
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_q <= '0;
       waiting_q <= '0;
       wait_any_q <= 1'b0;
       pick_q <= '0;
-      pick_slot_q <= '0;
       pick_valid_q <= 1'b0;
     end else begin
       done_q <= done_next;
       waiting_q <= waiting_next;
       wait_any_q <= wait_any_next;
       pick_q <= pick_d;
-      pick_slot_q <= pick_slot_d;
       pick_valid_q <= wait_any_next | (|done_next);
     end
   end
@@ -356,6 +345,15 @@ module sga_merger
   logic [255:0]            push_data_q;
   logic                    free_valid_q;
   logic [SLOT_BITS-1:0]    free_slot_q;
+  logic [SLOT_BITS-1:0]    pick_slot;
+
+  // freed slot number, encoded after the pick register, off the completion path
+  always_comb begin
+    pick_slot = '0;
+    for (int s = 0; s < WINDOW_SLOTS; s++) begin
+      pick_slot = pick_slot | ({SLOT_BITS{pick_q[s]}} & SLOT_BITS'(s));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -373,7 +371,7 @@ module sga_merger
       push_op_q <= OP_READ | out_ack_op;
       push_status_q <= ((window_go & pick_chain_end) ? STATUS_CHAIN_END : STATUS_GOOD) | out_ack_status;
       free_valid_q <= window_go;
-      free_slot_q <= pick_slot_q;
+      free_slot_q <= pick_slot;
     end
   end
 
@@ -422,7 +420,6 @@ module sga_merger
       end
       assert ((pick_q & (pick_q - 1'b1)) == '0);
       assert (pick_valid_q == (pick_q != '0));
-      assert (!pick_valid_q || pick_q[pick_slot_q]);
       assert (wait_any_q == (waiting_q != '0));
       assert ((pick_q & ~(waiting_q | done_q)) == '0);
       assert ((waiting_q & done_q) == '0);

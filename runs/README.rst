@@ -11,6 +11,8 @@ RTL changes after the freeze:
 
 - ``sga_top``, the size cut: the merger's slot select is an and-or on the one-hot pick register in place of a multiplexer on the slot number, its rotation register goes, and a window slot tracks the channels that still owe a word in place of a five-bit word vector; the crossbar computes byte enables from each write slot's offset and length, shares one select between words 0 and 4, and reads DMA write data from the DMA port's assembly registers in place of a copy of its own; the queues write their fields from one bus per group of entries; the DMA port keeps read data at a fixed position per slot and beat and takes DMA input beats straight from the pins into its 8-entry ingress FIFO. Reason: sign-off's size check read 48,866 cells of the top's own against the 42,000 allowed (top-route-4). The flow's synthesis now gives 39,945 cells (13,627 flops), and the testbench, coverage and mutants pass (``signoff --only lock,design,bench,coverage,mutants``: 12 runs, 98.69% of lines and 98.21% of branches, 28 of 30 mutants and 18 of 20 in control). A stream of DMA cell writes now completes a cell every 60.9 ns, against 44.7 ns before (the testbench's new ``dma_write_cell_ns`` figure), since a beat of a cell is popped only once both words of the same beat of the previous cell are granted; the specification sets no DMA rate.
 
+- ``sga_top``, the merger's freed slot number is encoded from the pick register, one stage after the pick, in place of a register loaded from the encoded next pick. Reason: the placed top of the size cut (top-route-5) missed setup by 0.65 ns at slow from a channel's ``rsp_valid`` through the window completion and the push arbitration into that register (``pick_slot_q``). The freed slot leaves in the same cycle as before, and the testbench, coverage and mutants pass (16 of 16 items, 28 of 30 mutants).
+
 .. list-table::
    :header-rows: 1
 
