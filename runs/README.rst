@@ -172,4 +172,32 @@ RTL changes after the freeze:
      - 49,564 after the first routing, 0 after iteration 7; 93 antenna nets
      - 4196 x 2801
 
-Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`mutants-1`.
+   * - top-route-4 (r4g)
+     - sga_top
+     - r4c after one repair round on the routed database (r4e) and the names stage; full sign-off
+     - -0.435 (sign-off)
+     - -3.95 (sign-off)
+     - functional met; -0.018 scan at fast (sign-off)
+     - not read
+     - 0 after the round's detailed routes; 0 antenna nets; DRC 0 markers (main rules)
+     - 4196 x 2801
+   * - top-route-5
+     - sga_top
+     - size cut (commit f9b32cd): placement and tree; global route stopped, not converging
+     - -0.65 placed (ideal clocks); -1.20 clk and -2.18 dma_clk after the tree (functional case analysis)
+     - -2.38 placed; -31.5 after the tree
+     - +0.03 after the tree (functional case analysis)
+     - 2,701 edges after 3 extra passes, where the spine meets the band
+     - not routed
+     - 4196 x 2801
+   * - top-route-5 (commit 8b78ad4)
+     - sga_top
+     - the merger fix: placement and tree, stopped before global route
+     - 0.00 placed (ideal clocks); -0.48 clk and -0.18 dma_clk after the tree (functional case analysis)
+     - 0 placed; -3.33 after the tree
+     - +0.04 after the tree (functional case analysis)
+     - not routed
+     - not routed
+     - 4196 x 2801
+
+Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`mutants-1`.

@@ -121,3 +121,31 @@ Own checks
    scan-shift         PASS: 8 chains, 28,530 flops, each pattern seen after its chain's length
 
 Flat timing reads hold worse than sign-off does with the channel's views (-0.309 against -0.122 ns at slow), since it times the channels' own registers beside the top's. The strict antenna deck ran on the third route only, where it failed at 122 of the top's nets.
+
+Repair round on the routed top (r4e) and names stage (r4g)
+-----------------------------------------------------------
+
+``make -f flow/flow.mk eco-sga_top ECO_FROM=r4c ECO_TO=r4e`` (8 threads, 2 hours 30 minutes with the final report and GDS) read r4c with sign-off's parasitics of it. It sized up 267 buffers, 8 of them clock buffers whose flops' clock pins were over 0.20 ns of slew at slow, put buffers at 12 link-memory pins and at 6 scan ports that met logic straight, inserted 74 buffers for slew and load, sized up 105 cells for setup under the functional case analysis and inserted 285 hold buffers. 1,827 cells were moved or added and 2,923 nets routed again. The detailed route reached 0 violations (15,912 after its first pass). Two antenna rounds followed: 122 nets took 186 diodes, then 8 nets took 22, and none was left.
+
+r4e's netlist tied three scan inputs to the outputs of their new buffers. The port buffer had moved the port to a new net and left the logic on a net that kept the port's name, and OpenROAD's netlist writer joins an input port only to a net of the port's own name. Sign-off's structure check found 3 undriven pins and 3 ports with fighting drivers. The port buffers now keep the port on its net and move the logic, and ``make -f flow/flow.mk names-sga_top`` renamed the 6 nets on r4e's database with no change to the metal (variant r4g).
+
+``signoff run signoff/sga_top.toml`` on r4g, every group, with the configuration of commit ccc1e1b (whose RTL is that of the layout), read SIGNOFF FAIL: 25 groups passed, setup, electrical and size stayed open, and it failed on two pending rows with nothing left under them (clocks and antenna, since removed) and on the record group (the run was not recorded):
+
+.. code-block:: text
+
+   setup      -0.435 ns at slow, functional (42 of 16,374 endpoints, TNS -3.95 ns), from a request
+              queue's read pointer to a crossbar source register
+   hold       functional met at every corner; scan -0.018 ns at fast (1 endpoint)
+   electrical 3 slew pins at slow (2.535 ns against 2.507 ns), 11 load pins (381 fF against 300 fF)
+   clocks     pass (the clock slew at typical is now within 150 ps)
+   antenna    pass (0 nets)
+   lvs        pass
+   drc        pass: the kit's main rules, 0 markers (90 minutes on 3 cores)
+   size       48,866 cells of the RTL before the size cut
+   power      111.5 mW with the four channels at 8.81 mW each, clock 36.0 mW
+   ir         0.077% (0.92 mV)
+   skew       0.606 ns (sign-off's figure), clock latency 5.30 ns at slow
+
+Own checks on r4g (``make -f flow/own.mk``): floorplan (top), the macro list, TopMetal2 spacing, scan shift, four-state reset and clock slew pass. Flat timing fails with functional setup -0.435 ns at slow and hold -0.039 ns at fast in both modes. Clock skew fails on clk with 1.257 ns at slow and 0.408 ns at fast (r4c: 1.444 and 0.477 ns), and dma_clk passes.  The IR shares pass (0.103% on VDD and 0.115% on VSS over both levels), and so does the strict antenna deck, with 0 nets over the rule and 42 tolerated items (ratio up to 220 against 200) on 5 nets; on the third route it had failed at 122 nets.
+
+A second round from r4g (r4h: 94 buffers sized up, 13 buffers for loads, 8 cells sized for setup, 13 hold buffers, 491 nets routed again) was in its detailed route at this writing.

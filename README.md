@@ -8,31 +8,37 @@ The picture is the routed `sga_top` from its GDS (run top-route-4 in runs/, vari
 
 ## Status
 
-The design as a whole is not signed off. RTL freeze is declared at commit 9ac5c13; the one RTL change since (commit ad2e968, the channels' scan ports gated by `scan_en`) and its reason are listed in runs/README.rst.
+The design as a whole is not signed off. RTL freeze is declared at commit 9ac5c13; the RTL changes since (the channels' scan ports gated by `scan_en`, the top's size cut and a merger timing fix) and their reasons are listed in runs/README.rst.
 
-The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco12). Its final round, eco12, is signed off: `signoff run --record signoff/sga_channel.toml` read SIGNOFF PASS (28 groups passed, setup +0.117 ns and hold +0.055 ns over both modes and three corners, every DRC deck clean; runs/channel-route-2, runs/signoff.csv). The top is routed (run top-route-4): the spine's outer quarters and the band's strip above the spine are kept free of the placer's cells, so the global route has no overflow and no detoured net, and it repairs setup and hold before detailed routing, which ends with 0 violations after 7 iterations. Its sign-off with every group that reads the layout, the DRC decks aside, passes 18 groups, LVS and levels among them; it fails on setup (-1.299 ns at slow, 286 endpoints), hold (-0.122 ns functional, -0.221 ns scan), 21 slew and 46 load pins, 6 unbuffered scan ports, clock slew at 8 pins, 93 antenna nets and the cell count, before any repair on the routed database. A repair round for setup, hold, loads and antennas on that database was running at this writing. The top's DRC decks have not run to their end (on the third route's GDS the ones that ended read 0 errors).
+The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco12). Its final round, eco12, is signed off: `signoff run --record signoff/sga_channel.toml` read SIGNOFF PASS (28 groups passed, setup +0.117 ns and hold +0.055 ns over both modes and three corners, every DRC deck clean; runs/channel-route-2, runs/signoff.csv).
+
+The top is routed from the RTL before the size cut (run top-route-4). The global route has no overflow and no detoured net, and detailed routing ends with 0 violations. One repair round on the routed database against sign-off's parasitics (r4e) sized and added buffers for setup, hold and loads, gave six scan ports a buffer, strengthened eight clock buffers and repaired the antennas in two rounds; a names stage then renamed the nets that carried a port's name (r4g). `signoff run signoff/sga_top.toml` on r4g, every group, read SIGNOFF FAIL with 25 groups passed, DRC (the kit's main rules, 0 markers), LVS, antenna, clocks, routing, structure, equivalence and the RTL comparison among them. Open are setup (-0.435 ns at slow), scan hold (-0.018 ns at fast), 3 slew and 11 load pins, and the size of that RTL. Two pending rows that nothing failed under any longer (clocks and antenna) and the record group, since the run was not recorded, failed it. A second repair round (r4h) was running at this writing.
+
+The size cut brings the top's own synthesized cells to 39,945, under the 42,000 allowed, with the testbench, coverage and mutants passing. The RTL on main has been placed and given its tree (top-route-5): setup is met at placement, and it reads -0.48 ns after the tree in the functional mode. It has not been routed, since the placer puts the DMA port's FIFO entries in the band, 2 mm from their pins, and the global route then overflows where the spine meets the band. The routed figures below are therefore of the RTL before the cut (commit ccc1e1b).
 
 | target | requirement | measured | source |
 |---|---|---|---|
 | read latency, unaligned window, idle block | at most 11 cycles | 11 | bench run workload, `FIGURE read_latency_cycles` |
 | read rate, sustained unaligned windows | one window every 1.25 cycles | 1.248 | bench run workload, `FIGURE read_window_cycles` |
-| read rate, random offsets | reported | 1.244 | bench run offsets |
-| RTL line and branch coverage | 90% each | top 98.7% and 97.9%; channel 100% and 100% with its own bench (90.6% and 92.0% through the top alone) | `signoff --only coverage`, CI |
+| read rate, random offsets | reported | 1.239 | bench run offsets |
+| RTL line and branch coverage | 90% each | top 98.68% and 98.21%; channel 100% and 100% with its own bench (90.6% and 92.0% through the top alone) | `signoff --only coverage`, CI |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (19 and 15 through the top alone) | `signoff --only mutants`, CI |
-| core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top -0.05 ns; channel +0.16 ns | runs/ top-route-2, channel-place-2 |
-| core clock, setup and hold after the tree, top (placement parasitics, functional mode) | not negative | setup -0.03 ns, hold +0.05 ns | runs/ top-route-2 |
-| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (eco12); top setup -1.299 ns, hold -0.122 ns functional and -0.221 ns scan (over; top-route-4, r4c, before its repair round) | sign-off runs of the channel (eco12) and of the top (top-route-4, r4c) |
+| core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top 0.00 ns (size cut, commit 8b78ad4); channel +0.16 ns | runs/ top-route-5, channel-place-2 |
+| core clock, setup and hold after the tree, top (placement parasitics, functional mode) | not negative | setup -0.48 ns on clk and -0.18 ns on dma_clk, hold +0.04 ns (size cut, commit 8b78ad4; over) | runs/ top-route-5 |
+| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (eco12); top setup -0.435 ns at slow (42 endpoints), functional hold met, scan hold -0.018 ns at fast (1 endpoint) (over; RTL before the size cut, top-route-4, r4g) | sign-off runs of the channel (eco12) and of the top (r4g) |
 | channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, 59.52% routed (eco12; over, see Open) | own check floorplan_figures |
 | top outline | about 3:2 | 4184.6 x 2793.4 um core, 4203.8 x 2816.1 um die (1.49:1) | sign-off placement figures, top-route-3 |
 | plain channel between partitions | at most 30 um | 22.7 um | own check floorplan_figures |
 | cells, one channel | about 16,000 (limit 32,000 x 1.5) | 9,146 (buffers and ties aside) | sign-off size |
-| cells, top's own | about 14,000 (limit 28,000 x 1.5) | 48,866 (buffers and ties aside); over the limit | sign-off size |
+| cells, top's own | about 14,000 (limit 28,000 x 1.5) | 39,945 (buffers and ties aside) after the size cut; the routed r4g, of the RTL before it, 48,866 | sign-off size |
 | macros | only 512x64 and 512x16 | 16 and 2 | own check macro_list |
-| static IR drop | 3% in total, 1.5% each level | channel 0.040%, fed at its 37 TopMetal1 pin shapes as ideal sources; top 0.082% (0.98 mV), fed at its TopMetal2 pin shapes (top-route-4, r4c) | sign-off ir |
-| power, workload activity | reported | channel 8.81 mW (eco12); top 111.4 mW with the four channels at 8.81 mW each, of which clock 36.0 mW (top-route-4, r4c) | sign-off power |
-| clock skew | 0.48 ns at slow, 0.17 ns at fast (specification, Clocks) | channel 0.427 ns at slow, 0.180 ns at fast (over; eco12); top, flat with the channels' registers, 1.444 ns at slow and 0.477 ns at fast on clk (over), 0.142 and 0.108 ns on dma_clk (top-route-4, r4c) | own check clock_skew |
+| static IR drop | 3% in total, 1.5% each level | channel 0.040%, fed at its 37 TopMetal1 pin shapes as ideal sources; top 0.077% (0.92 mV), fed at its TopMetal2 pin shapes (r4g) | sign-off ir |
+| power, workload activity | reported | channel 8.81 mW (eco12); top 111.5 mW with the four channels at 8.81 mW each, of which clock 36.0 mW (r4g) | sign-off power |
+| clock skew | 0.48 ns at slow, 0.17 ns at fast (specification, Clocks) | channel 0.427 ns at slow, 0.180 ns at fast (over; eco12); top, flat with the channels' registers, 1.257 ns at slow and 0.408 ns at fast on clk (over), 0.143 and 0.108 ns on dma_clk (r4g) | own check clock_skew |
 
-Bench, coverage and mutant figures are from the CI run on a clean clone of commit bf44052 and the bench run of commit ad2e968; layout figures are from the runs named in runs/, the channel's sign-off run recorded in runs/signoff.csv (eco12, commit 295aa73) and the top's sign-off run of top-route-4, r4c (commit 5800053, not recorded, since it left the DRC decks and the RTL's bench out).
+| DMA cell rate, back-to-back | reported | writes 60.92 ns a cell, reads 84.72 ns a cell | bench run dma, `FIGURE dma_write_cell_ns`, `FIGURE dma_read_cell_ns` |
+
+Bench, coverage and mutant figures are from the CI run on a clean clone of commit 8b78ad4; layout figures are from the runs named in runs/, the channel's sign-off run recorded in runs/signoff.csv (eco12, commit 295aa73) and the top's full sign-off run of top-route-4, r4g (configuration of commit ccc1e1b, whose RTL is that of the layout).
 
 ## Layout
 
@@ -65,17 +71,17 @@ build/ holds every generated file and may be a link to a cache folder.
 
 ## Open
 
-- The top misses setup by 1.299 ns at slow after routing (286 endpoints, TNS -63.4 ns), hold by 0.122 ns functional and 0.221 ns scan, with 21 slew and 46 load pins over their limits and 6 scan ports without a port buffer, in its sign-off run without the DRC decks (top-route-4, r4c). These are figures before any repair on the routed database; the round that repairs them (setup under the functional case analysis, hold, loads and antennas) was running at this writing.
-- The top's antennas: 93 nets after detailed routing in spite of the diodes at global route (r4c); the repair round above includes antenna rounds.
-- The top's DRC decks have not run to their end. On the third route's GDS they ran for 4 hours 20 minutes on 3 cores: the maximum rule set and three latch-up decks read 0 errors, and the main deck, the wells and two more decks had not ended.
-- The top's tree: sign-off reads a clock skew of 0.782 ns and a latency of 5.30 ns at slow (r4c), against 0.48 ns of skew; a register pair in the DMA port sat 0.95 ns apart. Clock slew at typical is over 150 ps at 8 pins (205 ps).
-- The top's own cell count, 48,866, is over the 42,000 that the size check allows.
-- The own checks at the top on the fourth route (r4c, before its repair round): floorplan passes (1.493:1, 76.1% with the channels and memories, plain channels 22.68 um), the macro list, TopMetal2 spacing (no TopMetal2 line is wider than 5 um, so the rule never applies), the IR shares (0.108% on VDD and 0.115% on VSS in total) and the four-state reset pass; flat timing fails (functional setup -1.299 ns and hold -0.309 ns at slow, scan hold -0.408 ns at slow); clock skew fails on clk (1.444 ns at slow, 0.477 ns at fast, flat with the channels' registers) and passes on dma_clk (0.142 and 0.108 ns); clock slew has nothing to judge (no SDC sets a clock-path slew limit). Scan shift passes (8 chains, 28,530 flops, every chain shifting a pattern through its whole length). The strict antenna deck failed at 122 nets of the top on the third route and had not run on the fourth at this writing. Their weaknesses: the scan simulation runs without delays, compares 64 bits after each chain's length and exercises neither capture nor the scan outputs' gating; the top's IR run counts the channels with no current.
+- The top after its repair round (r4g, RTL before the size cut): setup -0.435 ns at slow in the functional mode (42 endpoints, TNS -3.95 ns, from a request queue's read pointer to a crossbar source register), scan hold -0.018 ns at fast (1 endpoint), 3 slew pins (2.535 ns against 2.507 ns) and 11 load pins (381 fF against 300 fF) over their limits. A second round (r4h) was running at this writing.
+- The size cut is not routed. Its placement puts the DMA port's FIFO entries in the band, 2 mm from their pins on the south edge, and the global route overflows where the spine meets the band (2,701 overflowed edges after 3 extra passes, top-route-5). The DMA port needs a placement region at the spine's south end or an input register at its pins. After the tree it reads -0.48 ns on clk (ingress clock-gate enables) and -0.18 ns on dma_clk.
+- The size cut lowers the DMA write rate: a stream of cell writes takes 60.9 ns a cell (44.7 ns before), since a beat of a cell is popped only once both words of the same beat of the previous cell are granted. The specification sets no DMA rate.
+- The top's tree: its registers' flat spread on clk is 1.257 ns at slow and 0.408 ns at fast (r4g), against 0.48 and 0.17 ns. The tree builder delays the register tree by a chain of buf_16 stages to meet the channels' insertion delay (latency about 5.3 ns at slow), the lower channels' registers came 0.3 ns before the upper channels', and trim buffers on mixed leaf nets delayed whole subtrees. The clock trim now takes the channels as trim points and delays only a leaf net's flops (commit e699f7a); on the size cut's tree it left the trim points within 0.29 ns at slow. No routed top has that trim yet.
+- The own checks on r4g: floorplan (top), the macro list, TopMetal2 spacing, scan shift (8 chains), four-state reset and clock slew pass; flat timing fails (functional setup -0.435 ns at slow, hold -0.039 ns at fast in both modes); the IR shares (0.103% on VDD and 0.115% on VSS over both levels) and the strict antenna deck (0 nets over the rule, 42 tolerated items up to a ratio of 220 on 5 nets) pass; clock skew fails as above. Their weaknesses: the scan simulation runs without delays, compares 64 bits after each chain's length and exercises neither capture nor the scan outputs' gating; the top's IR run counts the channels with no current.
 - make signoff replays the channel's repair rounds with the round scripts as they stand now, and names cells by the instance names of the recorded rounds (eco11 and eco12); a rebuild may take different repairs and stop where a named cell does not exist. It has not been run end to end.
 - The routed channel misses the own checks' utilization (59.52% against 52%, with the tree, 1,700 hold buffers and one tie cell for each flop without a reset) and fast-corner clock skew (0.180 ns against 0.17 ns).
-- Surviving mutants (channel 33 and 109, top 20, 99 and 101) change nothing at the pins under the interface's rules, shown by proofs on scratch copies of the RTL that are not kept in the repository (runs/mutants-1). The channel's mutant and coverage bars are met only with its own bench, which does not count at a release: through the top a write never directly follows another request on a channel's port, so the channel's request queue never fills past its head.
+- Surviving mutants in the CI run of commit 8b78ad4: channel 33 and 109; top 6, 20, 98 and 101. Channel 33 and 109, top 20, 101 and 98 (the stage register that loses its reset, numbered 99 before the size cut) change nothing at the pins under the interface's rules, by proofs and a bounded run on scratch copies of the RTL that are not kept in the repository (runs/mutants-1). Top 6 inverts a bit of a channel's request-queue slot beyond its head, which the top's bench never fills (below); it has no better test at the top. The channel's mutant and coverage bars are met only with its own bench, which does not count at a release: through the top a write never directly follows another request on a channel's port, so the channel's request queue never fills past its head.
 - Window words reach the merger's slot stores straight from the channels' response ports, a departure from the plan's registered boundary that the specification states with its reason.
 - The own four-state check runs on netlists, because Icarus does not read 40 lines of the RTL (indexed multi-dimensional packed arrays).
-- The global router's region adjustment raised capacity where a cut was asked (17,380,398 derated Metal2 resources against 1,238,406), and insert_buffer without -buffer_name stops with a segmentation fault; both are worked around in the scripts, which say so.
+- The global router's region adjustment raised capacity where a cut was asked (17,380,398 derated Metal2 resources against 1,238,406), and insert_buffer without -buffer_name stops with a segmentation fault; both are worked around in the scripts, which say so. OpenROAD's netlist writer joins an input port only to a net of the port's own name, so the port buffers keep the port's net and a names stage guards routed databases.
+- The top's DRC runs the kit's main rules only; the extra rules are left out above 10,000 cells, as at a release.
 - The locked cell limits (32,000 a channel, 28,000 at the top) differ from the requirements' estimates (16,000 and 14,000); both are listed in signoff/pending.
 - Every open sign-off item is listed with its reason and figure in signoff/pending.
