@@ -17,6 +17,7 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 
+set legalize_args [expr {[info exists ::env(LEGALIZE_ARGS)] ? $::env(LEGALIZE_ARGS) : {}}]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -29,7 +30,7 @@ estimate_parasitics -global_routing
 if {[env_var_equals GRT_REPAIR 1]} {
   repair_design_helper
   global_route -start_incremental
-  detailed_placement
+  detailed_placement {*}$legalize_args
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   # Setup is repaired as sign-off times the functional mode. With the test pins free, the
@@ -49,7 +50,7 @@ if {[env_var_equals GRT_REPAIR 1]} {
   }
   repair_timing_helper -hold
   global_route -start_incremental
-  detailed_placement
+  detailed_placement {*}$legalize_args
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
@@ -66,7 +67,7 @@ if {[info exists ::env(GRT_ANTENNA_DIODES)] && $::env(GRT_ANTENNA_DIODES)} {
   # the repair legalizes its diodes; should one overlap, the placer settles it and the
   # detailed router absorbs the small moves
   if {[catch {check_placement -verbose}]} {
-    detailed_placement
+    detailed_placement {*}$legalize_args
     check_placement
   }
 }

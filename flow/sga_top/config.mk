@@ -55,6 +55,16 @@ export POST_MACRO_PLACE_TCL = $(here)/keepouts.tcl
 # soft keep-outs at the spine's top and the band's strip above it (keepouts.tcl)
 export TOP_SPINE_SOFT_HEIGHT = 2000
 export TOP_MOUTH_HEIGHT = 150
+# the DMA domain's fence at the spine's south end (keepouts.tcl), sized for this utilization
+export TOP_DMA_REGION_UTILIZATION = 0.55
+export TOP_DMA_REGION_CLOCK = dma_clk
+export TOP_DMA_REGION_EXTRA = u_dma_port.in_read_select*
+# flops matched by name or by the net they drive
+export TOP_DMA_REGION_EXCLUDE = u_dma_port.dma_out_* u_dma_port.out_*
+export TOP_DMA_REGION_DEPTH = 8
+# and its own placement rounds, on nets up to this fanout (dma_place.tcl)
+export TOP_DMA_PLACE_ROUNDS = 12
+export TOP_DMA_PLACE_FANOUT = 40
 export PDN_TCL = $(here)/pdn.tcl
 
 # placement
@@ -64,7 +74,7 @@ export GPL_TIMING_DRIVEN = 1
 # repair stops after this many moves, and after the worst tenth of the endpoints
 export FLOW_SETUP_ITERATIONS = 1500
 export TNS_END_PERCENT = 10
-export POST_GLOBAL_PLACE_TCL = $(common)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(here)/dma_place.tcl
 export PRE_RESIZE_TCL = $(common)/reset_trees.tcl
 export POST_RESIZE_TCL = $(common)/post_resize.tcl
 export SCAN_CHAINS = {scan_in[4] scan_out[4] clk} {scan_in[5] scan_out[5] clk} \
@@ -76,6 +86,9 @@ export SCAN_OUT_GATE = scan_en
 export POST_DETAIL_PLACE_TCL = $(common)/connect_supplies.tcl
 # repair buffers on nets that cross a channel land over it and must leave by up to 1 mm
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2500 300}
+# and so must the repairs' buffers after the tree and at the global route, where the
+# legalizer's default reach (500 sites, 100 rows) left one stranded (top-route-6)
+export LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

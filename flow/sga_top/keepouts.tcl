@@ -31,8 +31,152 @@ set channel_boxes [lmap name $blocks {
 set spine_left [tcl::mathfunc::min {*}[lmap box $channel_boxes {$box xMax}]]
 set spine_right [tcl::mathfunc::max {*}[lmap box $channel_boxes {$box xMin}]]
 set band_bottom [tcl::mathfunc::max {*}[lmap box $channel_boxes {$box yMax}]]
+set spine_bottom [$core yMin]
+
+# dma port region
+# The DMA domain of the port stands in a fence at the spine's south end, beside its pins.
+# Left free, the placer drew the ingress FIFO entries up to the band, where their data
+# nets ran the spine's whole height and the entries crowded its mouth, and the global
+# route overflowed there (runs/top-route-5). The fence takes the flops clocked by dma_clk
+# and their clock gates, the ingress read selects, and the logic cells that read only
+# from these and the DMA pins. The egress read side stays with its FIFO entries in the
+# band, since its selects and its multiplexer's data would otherwise cross the spine
+# twice in one dma_clk cycle, and only its output registers' nets run to the pins.
+if {$::env(TOP_DMA_REGION_UTILIZATION) > 0} {
+  set dma_clock [$block findNet $::env(TOP_DMA_REGION_CLOCK)]
+  set members {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $::env(TOP_DMA_REGION_EXTRA) {
+      if {[string match $pattern $name]} {
+        dict set members $name 1
+      }
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set output [$inst findITerm Q]
+    set output [expr {$output ne "NULL" && [$output getNet] ne "NULL" ? [[$output getNet] getName] : ""}]
+    set excluded 0
+    foreach pattern $::env(TOP_DMA_REGION_EXCLUDE) {
+      if {[string match $pattern $name] || [string match $pattern $output]} {
+        set excluded 1
+      }
+    }
+    if {$excluded} {
+      continue
+    }
+    set clock_net [$clock_pin getNet]
+    if {$clock_net eq $dma_clock} {
+      dict set members $name 1
+      continue
+    }
+    foreach driver [$clock_net getITerms] {
+      set gate [$driver getInst]
+      if {[$driver isOutputSignal] && [string match *lgcp* [[$gate getMaster] getName]] && \
+          [[$gate findITerm CLK] getNet] eq $dma_clock} {
+        dict set members $name 1
+        dict set members [$gate getName] 1
+      }
+    }
+  }
+  set seeds [dict size $members]
+
+  # logic cells that read only from the fence and the DMA pins, and its ties
+  set logic {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst findITerm CLK] ne "NULL"} {
+      continue
+    }
+    lappend logic $inst
+  }
+  for {set round 0} {$round < $::env(TOP_DMA_REGION_DEPTH)} {incr round} {
+    set added 0
+    foreach inst $logic {
+      if {[dict exists $members [$inst getName]]} {
+        continue
+      }
+      set inputs 0
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+          continue
+        }
+        incr inputs
+        set driven 0
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [dict exists $members [[$driver getInst] getName]]} {
+            set driven 1
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          if {[string match dma_* [$bterm getName]]} {
+            set driven 1
+          }
+        }
+        if {!$driven} {
+          set inside 0
+          break
+        }
+      }
+      if {$inputs == 0} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+            continue
+          }
+          foreach load [$net getITerms] {
+            if {$load ne $iterm && ![dict exists $members [[$load getInst] getName]]} {
+              set inside 0
+            }
+          }
+        }
+      }
+      if {$inside} {
+        dict set members [$inst getName] 1
+        incr added
+      }
+    }
+    if {$added == 0} {
+      break
+    }
+  }
+
+  set area 0.0
+  foreach name [dict keys $members] {
+    set master [[$block findInst $name] getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set halo [expr {round(10.0 * $dbu)}]
+  set width [expr {$spine_right - $spine_left - 2 * $halo}]
+  set row [[lindex [$block getRows] 0] getSite]
+  set row_height [$row getHeight]
+  set height [expr {$area / $::env(TOP_DMA_REGION_UTILIZATION) / $width}]
+  set height [expr {int(ceil($height / $row_height)) * $row_height}]
+  set fence [list [expr {$spine_left + $halo}] [$core yMin] \
+    [expr {$spine_right - $halo}] [expr {[$core yMin] + $height}]]
+  set region [odb::dbRegion_create $block dma_port]
+  odb::dbBox_create $region {*}$fence
+  foreach name [dict keys $members] {
+    $region addInst [$block findInst $name]
+  }
+
+  # The global placer of this release reads a region's free area as negative when the
+  # core holds blocks, so it sees the fence as a soft keep-out, and dma_place.tcl then
+  # places the fence's cells.
+  set blockage [odb::dbBlockage_create $block {*}$fence]
+  $blockage setSoft
+  set spine_bottom [expr {[$core yMin] + $height + $halo}]
+  puts [format "keepouts: dma port fence %d cells (%d flops and gates), %.0f um2, %.1f x %.1f um" \
+    [dict size $members] $seeds [expr {$area / $dbu / $dbu}] [expr {$width / $dbu}] \
+    [expr {$height / $dbu}]]
+}
+
 set quarter [expr {($spine_right - $spine_left) / 4}]
-set ::spine_strip [list [expr {$spine_left + $quarter}] [$core yMin] \
+set ::spine_strip [list [expr {$spine_left + $quarter}] $spine_bottom \
   [expr {$spine_right - $quarter}] $band_bottom]
 odb::dbBlockage_create $block {*}$::spine_strip
 puts [format "keepouts: spine strip %.1f to %.1f um, up to %.1f um" \
@@ -50,7 +194,7 @@ puts [format "keepouts: spine strip %.1f to %.1f um, up to %.1f um" \
 set spine_soft [expr {round($::env(TOP_SPINE_SOFT_HEIGHT) * $dbu)}]
 set mouth [expr {round($::env(TOP_MOUTH_HEIGHT) * $dbu)}]
 if {$spine_soft > 0} {
-  set low [expr {max([$core yMin], $band_bottom - $spine_soft)}]
+  set low [expr {max($spine_bottom, $band_bottom - $spine_soft)}]
   foreach box [list \
     [list $spine_left $low [lindex $::spine_strip 0] $band_bottom] \
     [list [lindex $::spine_strip 2] $low $spine_right $band_bottom]] {
