@@ -10,7 +10,7 @@ channel_views = build/sga_channel/views
 kit_lib = build/kit/ihp-sg13g2/lib
 
 .PHONY: antenna-sga_channel parasitics-sga_channel eco-sga_channel parasitics-sga_top eco-sga_top names-sga_top kit synth-sga_channel final-sga_channel views-sga_channel-final final-sga_top place-sga_channel placed-sga_channel check-sga_channel views-sga_channel \
-  synth-sga_top place-sga_top check-sga_top check-floorplan check-floorplan-bad check-floorplan-sga_top \
+  synth-sga_top place-sga_top check-sga_top check-floorplan check-floorplan-bad check-floorplan-sga_top check-floorplan-sga_top-bad \
   timing-sga_channel timing-sga_top early-sga_channel early-sga_top ci-flow ci-channel-checks
 
 kit:
@@ -121,6 +121,17 @@ check-floorplan-bad:
 check-floorplan-sga_top:
 	CHECK_ODB=build/sga_top/placed.odb CHECK_CONFIG=flow/sga_top/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-sga_top-bad:
+	BAD_IN=build/sga_top/placed.odb BAD_OUT=build/sga_top/floorplan_bad.odb \
+	  openroad -no_init -exit tests/cases/floorplan_top_bad/break.tcl
+	if CHECK_ODB=build/sga_top/floorplan_bad.odb CHECK_CONFIG=flow/sga_top/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl >build/sga_top/floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad top floorplan"; exit 1; fi
+	while read -r finding; do \
+	  grep -qF -- "$$finding" build/sga_top/floorplan_bad.log || { echo "missed: $$finding"; exit 1; }; \
+	done <tests/cases/floorplan_top_bad/expected.txt
+	echo "check_floorplan failed the bad top floorplan as expected"
 
 # sign-off's early checks: constraints in every mode and corner, and taps
 early-sga_channel:

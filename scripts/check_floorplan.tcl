@@ -152,6 +152,27 @@ if {$inside > 0} {
   fail "$inside cells stand in keep-outs"
 }
 
+# members of a placement region stand inside it
+foreach region [$block getRegions] {
+  set outside 0
+  foreach inst [$region getRegionInsts] {
+    set box [$inst getBBox]
+    set held 0
+    foreach fence [$region getBoundaries] {
+      if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] && \
+          [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
+        set held 1
+      }
+    }
+    if {!$held} {
+      incr outside
+    }
+  }
+  if {$outside > 0} {
+    fail "$outside cells of region [$region getName] stand outside it"
+  }
+}
+
 # port sides and layers
 set band_low [$core yMin]
 set band_high [$core yMax]
@@ -207,14 +228,57 @@ foreach bterm [$block getBTerms] {
 }
 
 # loads of a net, looking through buffers and inverter pairs that repair adds
+# nets that carry scan_en through buffers and inverters
+set enable_nets [dict create]
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $enable_nets $net]} {
+    continue
+  }
+  dict set enable_nets $net 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+}
+
+# A chain passes buffers, inverters and the gates that hold it still outside shift,
+# whose other inputs are all on scan_en.
+proc passes {iterm} {
+  global enable_nets
+  set inst [$iterm getInst]
+  if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+    return 1
+  }
+  if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach other [$inst getITerms] {
+    set net [$other getNet]
+    if {$other eq $iterm || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$other isOutputSignal]} {
+      continue
+    }
+    if {![dict exists $enable_nets $net]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal]} {
       continue
     }
-    if {[string match sg13g2_buf* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+    if {[passes $iterm]} {
       foreach out [[$iterm getInst] getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend found {*}[sinks [$out getNet]]
