@@ -216,7 +216,7 @@ The macros sit at the corners. The upper pair is unmirrored with pins facing dow
 
 ``sga_top`` is a rectangle of about 3:2. The channels stand in two columns of two, separated by a vertical spine of top logic. The left pair is unmirrored with ports facing east and the right pair is mirrored about y with ports facing west, so all four port edges face the spine. The plain channel between an upper and a lower partition is 30 um at most.
 
-The spine width is set by the nets that run vertically through it where it meets the band, about 1,020 (requests and returns of four channels, credits, the BIST bus, DMA data, scan and reset). The vertical layers in the technology LEF give 1 / 0.48 = 2.08 tracks per um on Metal2, 2.08 on Metal4 and 1 / 2.28 = 0.44 on TopMetal1, 4.61 tracks per um in all. At 60% use that is 2.76 nets per um, so 1,020 nets need 370 um, and the spine is 400 um. The count is recomputed from the netlist before the floorplan is fixed.
+The spine width is set by the nets that run vertically through it where it meets the band, about 1,020 (requests and returns of four channels, credits, the BIST bus, DMA data, scan and reset). The vertical layers in the technology LEF give 1 / 0.48 = 2.08 tracks per um on Metal2, 2.08 on Metal4 and 1 / 2.28 = 0.44 on TopMetal1, 4.61 tracks per um in all. At 60% use that is 2.76 nets per um, so 1,020 nets need 370 um, and the spine is 400 um. The count is recomputed from the netlist before the floorplan is fixed. Placed, the size-cut netlist put 1,790 nets across the spine's top against the 1,237 counted at the channels' ports, so the floorplan sizes the spine at 42% use of these tracks, which gives 640 um.
 
 The width is 2 x 1,860 + 400 = 4,120 um, and at 3:2 the height is 4,120 / 1.5 = 2,750 um. The channels and the plain channel between them take 2 x 930 + 30 = 1,890 um, which leaves a north band of 860 um. The band is sized by the outline rather than by its logic. These figures rest on the estimated channel size.
 

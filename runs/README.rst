@@ -199,5 +199,23 @@ RTL changes after the freeze:
      - not routed
      - not routed
      - 4196 x 2801
+   * - top-route-6 (E)
+     - sga_top
+     - the DMA port fenced at the spine's south end: placement and tree; global route stopped, not converging
+     - -0.56 placed (ideal clocks, functional paths); -2.71 placed and -2.52 after the tree on the flow's scan port budget
+     - -17.57 placed
+     - +0.05 after the tree
+     - 11,402 gcells (total 16,099) after 10 extra passes, over the spine and the upper channels beside it
+     - not routed
+     - 4196 x 2801
+   * - top-route-6 (F)
+     - sga_top
+     - E with the spine widened to 640 um: placement, tree and global route (running at this writing)
+     - -0.98 placed (ideal clocks, functional paths); -1.52 placed on the flow's scan port budget; -1.98 after the tree
+     - -108.71 placed
+     - +0.05 after the tree
+     - 3 gcells (total 6) after 5 extra passes, at the right upper channel's inner top corner
+     - not routed
+     - 4394 x 2941
 
-Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`mutants-1`.
+Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`mutants-1`.

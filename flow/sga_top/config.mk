@@ -41,6 +41,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 # floorplan
 export CORE_UTILIZATION = 30
+# The spine is sized from the nets at the channels' ports (floorplan.tcl). The size cut's
+# netlist put 1,790 nets across the spine's top against the 1,237 counted there, and its
+# global route overflowed over the whole spine at 60% use (top-route-6).
+export TOP_SPINE_TRACK_USE = 0.42
 export CORE_ASPECT_RATIO = 0.667
 export CORE_MARGIN = 10.0
 export MAKE_TRACKS = $(common)/tracks.tcl

@@ -3,7 +3,7 @@ source $::env(FLOW_ROOT)/flow/common/scan_replace.tcl
 # spine width
 # Every net of a channel's port and the DMA port's data runs upright through the spine
 # where it meets the band. Metal2 and Metal4 give a track each 0.48 um and TopMetal1
-# one each 2.28 um; at 60% use that sets the width.
+# one each 2.28 um; at the use that TOP_SPINE_TRACK_USE sets that gives the width.
 set block [ord::get_db_block]
 set crossing {}
 set channel_master ""
@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 set dma_ports [llength [lsearch -all [lmap b [$block getBTerms] {$b getName}] dma_*]]
 set nets [expr {[dict size $crossing] + $dma_ports / 2}]
 set tracks_per_um [expr {2 / 0.48 + 1 / 2.28}]
-set spine [expr {ceil($nets / ($tracks_per_um * 0.6) / 10.0) * 10.0}]
+set spine [expr {ceil($nets / ($tracks_per_um * $::env(TOP_SPINE_TRACK_USE)) / 10.0) * 10.0}]
 puts "floorplan: $nets nets cross the band's edge, spine $spine um"
 
 # outline
