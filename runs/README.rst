@@ -210,11 +210,11 @@ RTL changes after the freeze:
      - 4196 x 2801
    * - top-route-6 (F)
      - sga_top
-     - E with the spine widened to 640 um: placement, tree and global route (running at this writing)
+     - E with the spine widened to 640 um: placement, tree and global route; its repair and the detailed route running at this writing
      - -0.98 placed (ideal clocks, functional paths); -1.52 placed on the flow's scan port budget; -1.98 after the tree
      - -108.71 placed
      - +0.05 after the tree
-     - 3 gcells (total 6) after 5 extra passes, at the right upper channel's inner top corner
+     - 0 after 6 extra passes (3 gcells, total 6, after 5)
      - not routed
      - 4394 x 2941
 

@@ -61,10 +61,25 @@ floorplan.tcl now takes the spine's track use from ``TOP_SPINE_TRACK_USE``, set 
    placed, ideal clocks, functional mode              -0.98 (g_asm beat[0], functional)    TNS -108.71 ns; -1.52 on the flow's scan port budget;
                                                                                             dma_clk -1.18 (scan_in[7] to SCD)
    after the tree (flow's own reading, test pins free) -1.98                               hold +0.05 ns
+   global route, before its repair                     -1.97 (g_asm beat[4])               766 endpoints
 
 The wider floorplan lengthens the path from the fence's multiplexer up to the assembly registers in the band, which now binds (-0.98 ns placed, -1.84 ns during the tree's setup repair).
 
-The global route's congestion report after 5 extra passes lists 3 overflowed gcells with a total overflow of 6, all horizontal, at 2,513 um across and 1,908 to 1,930 um up: the right upper channel's inner top corner, where the spine meets the band, with the channels' ``req_data``, ``req_be`` and buffered nets. E read 12,295 gcells at the same pass. The run was left going towards the detailed route when this record was written, so its final overflow, the detailed route and the routed timing are not in it.
+The global route's congestion report after 5 extra passes lists 3 overflowed gcells with a total overflow of 6, all horizontal, at 2,513 um across and 1,908 to 1,930 um up: the right upper channel's inner top corner, where the spine meets the band, with the channels' ``req_data``, ``req_be`` and buffered nets. E read 12,295 gcells at the same pass. After the sixth pass the router's final report read no overflow on any layer (GRT-0096), in 3 min 32 s:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2         1010145        400276           39.63%             0 /  0 /  0
+   Metal3         1252439        503668           40.21%             0 /  0 /  0
+   Metal4         1221604        267566           21.90%             0 /  0 /  0
+   Metal5         1535734        235373           15.33%             0 /  0 /  0
+   TopMetal1       196343         18337            9.34%             0 /  0 /  0
+   TopMetal2       104198          3096            2.97%             0 /  0 /  0
+   Total          5320463       1428316           26.85%             0 /  0 /  0
+   Total wirelength: 11892232 um, routed nets: 75687
+
+The stage's repair under the global route's parasitics then began at -1.97 ns (the assembly registers). The run was left going towards the detailed route when this record was written, so the repair's result, the detailed route and the routed timing are not in it.
 
 .. image:: sga_top_placed_6f.png
 
