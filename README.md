@@ -38,7 +38,7 @@ The size cut brings the top's own synthesized cells to 39,945, under the 42,000 
 
 | DMA cell rate, back-to-back | reported | writes 60.92 ns a cell, reads 84.72 ns a cell | bench run dma, `FIGURE dma_write_cell_ns`, `FIGURE dma_read_cell_ns` |
 
-Bench, coverage and mutant figures are from the CI run on a clean clone of commit 8b78ad4; layout figures are from the runs named in runs/, the channel's sign-off run recorded in runs/signoff.csv (eco12, commit 295aa73) and the top's full sign-off run of top-route-4, r4g (configuration of commit ccc1e1b, whose RTL is that of the layout).
+Bench, coverage and mutant figures are from the CI run on a clean clone of commit 826409f (unchanged since commit 8b78ad4); layout figures are from the runs named in runs/, the channel's sign-off run recorded in runs/signoff.csv (eco12, commit 295aa73) and the top's full sign-off run of top-route-4, r4g (configuration of commit ccc1e1b, whose RTL is that of the layout).
 
 ## Layout
 
@@ -79,7 +79,7 @@ build/ holds every generated file and may be a link to a cache folder.
 - The own checks on r4g: floorplan (top), the macro list, TopMetal2 spacing, scan shift (8 chains), four-state reset and clock slew pass; flat timing fails (functional setup -0.435 ns at slow, hold -0.039 ns at fast in both modes); the IR shares (0.103% on VDD and 0.115% on VSS over both levels) and the strict antenna deck (0 nets over the rule, 42 tolerated items up to a ratio of 220 on 5 nets) pass; clock skew fails as above. Their weaknesses: the scan simulation runs without delays, compares 64 bits after each chain's length and exercises neither capture nor the scan outputs' gating; the top's IR run counts the channels with no current.
 - make signoff replays the channel's repair rounds with the round scripts as they stand now, and names cells by the instance names of the recorded rounds (eco11 and eco12); a rebuild may take different repairs and stop where a named cell does not exist. It has not been run end to end.
 - The routed channel misses the own checks' utilization (59.52% against 52%, with the tree, 1,700 hold buffers and one tie cell for each flop without a reset) and fast-corner clock skew (0.180 ns against 0.17 ns).
-- Surviving mutants in the CI run of commit 8b78ad4: channel 33 and 109; top 6, 20, 98 and 101. Channel 33 and 109, top 20, 101 and 98 (the stage register that loses its reset, numbered 99 before the size cut) change nothing at the pins under the interface's rules, by proofs and a bounded run on scratch copies of the RTL that are not kept in the repository (runs/mutants-1). Top 6 inverts a data bit of a channel's request-queue slot read, and unbounded proofs show that through the top no queue slot is ever written, so no test at the top's pins can reach it (runs/mutants-1). The channel's mutant and coverage bars are met only with its own bench, which does not count at a release: through the top a write never directly follows another request on a channel's port, so the channel's request queue never fills past its head.
+- Surviving mutants in the CI run of commit 826409f: channel 33 and 109; top 6, 20, 98 and 101. Channel 33 and 109, top 20, 101 and 98 (the stage register that loses its reset, numbered 99 before the size cut) change nothing at the pins under the interface's rules, by proofs and a bounded run on scratch copies of the RTL that are not kept in the repository (runs/mutants-1). Top 6 inverts a data bit of a channel's request-queue slot read, and unbounded proofs show that through the top no queue slot is ever written, so no test at the top's pins can reach it (runs/mutants-1). The channel's mutant and coverage bars are met only with its own bench, which does not count at a release: through the top a write never directly follows another request on a channel's port, so the channel's request queue never fills past its head.
 - Window words reach the merger's slot stores straight from the channels' response ports, a departure from the plan's registered boundary that the specification states with its reason.
 - The own four-state check runs on netlists, because Icarus does not read 40 lines of the RTL (indexed multi-dimensional packed arrays).
 - The global router's region adjustment raised capacity where a cut was asked (17,380,398 derated Metal2 resources against 1,238,406), and insert_buffer without -buffer_name stops with a segmentation fault; both are worked around in the scripts, which say so. OpenROAD's netlist writer joins an input port only to a net of the port's own name, so the port buffers keep the port's net and a names stage guards routed databases.
