@@ -90,5 +90,5 @@ What follows
 
 - Route F and take it through the repair round on the routed database and sign-off.
 - The ingress FIFO's read side (the multiplexer in the fence, the pop decision and the assembly registers in the band) binds setup, by 0.56 ns in E and 0.98 ns in F at placement.
-- Three fence cells stand one row above the fence after detailed placement in E (the floorplan check's finding).
+- Three fence cells in E, and five in F, stand outside the fence after detailed placement (the floorplan check's finding; F's check is otherwise clean at a utilization of 0.660).
 - The flow's scan port budget, which sign-off does not use, takes repair moves from the functional paths.

@@ -72,7 +72,7 @@ build/ holds every generated file and may be a link to a cache folder.
 ## Open
 
 - The top after its repair round (r4g, RTL before the size cut): setup -0.435 ns at slow in the functional mode (42 endpoints, TNS -3.95 ns, from a request queue's read pointer to a crossbar source register), scan hold -0.018 ns at fast (1 endpoint), 3 slew pins (2.535 ns against 2.507 ns) and 11 load pins (381 fF against 300 fF) over their limits. A second repair round (r4h) was stopped in its second antenna round and left no database.
-- The size cut is not routed. With the DMA port fenced at the spine's south end (top-route-6), the global route overflowed over the whole spine and over the upper channels beside it (11,402 overflowed gcells after 10 extra passes), since 1,790 nets cross the spine's top against the 1,237 it was sized for. With the spine widened to 640 um (top-route-6, F) the global route ends with no overflow after 6 extra passes; its detailed route, the repair round on the routed database and sign-off are still to come. The ingress FIFO's read side misses setup by 0.56 ns at placement (0.98 ns with the wider spine), since the head entry's header is read through the fence's multiplexer, decides the pop in the band and sets the read select in the fence again. Three of the fence's cells stand one row above it after detailed placement, and the top's floorplan check fails on them; the check's bad case (a fence flop moved up the spine) shows the same finding, so it does not tell the two apart.
+- The size cut is not routed. With the DMA port fenced at the spine's south end (top-route-6), the global route overflowed over the whole spine and over the upper channels beside it (11,402 overflowed gcells after 10 extra passes), since 1,790 nets cross the spine's top against the 1,237 it was sized for. With the spine widened to 640 um (top-route-6, F) the global route ends with no overflow after 6 extra passes; its detailed route, the repair round on the routed database and sign-off are still to come. The ingress FIFO's read side misses setup by 0.56 ns at placement (0.98 ns with the wider spine), since the head entry's header is read through the fence's multiplexer, decides the pop in the band and sets the read select in the fence again. Three of the fence's cells in E and five in F stand outside it after detailed placement, and the top's floorplan check fails on them (F: utilization 0.660, otherwise clean); the check's bad case (a fence flop moved up the spine) shows the same finding, so it does not tell the two apart.
 - The flow's own budget for the scan ports (5.65 ns at 8.70 ns, with the test pins free) is missed by up to 2.7 ns at placement on the channels' scan outputs and on chain 7, which now runs from the west edge to the fence and back. Sign-off times these ports in the scan mode, at 10 ns of a 50 ns shift, and this flow budget takes repair moves from functional paths.
 - The size cut lowers the DMA write rate: a stream of cell writes takes 60.9 ns a cell (44.7 ns before), since a beat of a cell is popped only once both words of the same beat of the previous cell are granted. The specification sets no DMA rate.
 - The top's tree: its registers' flat spread on clk is 1.257 ns at slow and 0.408 ns at fast (r4g), against 0.48 and 0.17 ns. The tree builder delays the register tree by a chain of buf_16 stages to meet the channels' insertion delay (latency about 5.3 ns at slow), the lower channels' registers came 0.3 ns before the upper channels', and trim buffers on mixed leaf nets delayed whole subtrees. The clock trim now takes the channels as trim points and delays only a leaf net's flops (commit e699f7a); on the size cut's tree it left the trim points within 0.29 ns at slow. No routed top has that trim yet.
