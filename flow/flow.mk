@@ -192,7 +192,7 @@ eco-sga_top:
 	  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  $(if $(ECO_REPAIR),ECO_REPAIR=$(ECO_REPAIR)) $(if $(ECO_SIZE_CELLS),ECO_SIZE_CELLS="$(ECO_SIZE_CELLS)") $(if $(ECO_DIODE_PINS),ECO_DIODE_PINS="$(ECO_DIODE_PINS)") \
 	  ECO_SETUP_FUNCTIONAL=1 ECO_ANTENNA_ROUNDS=3 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
-	  ECO_ROUTE_ADJUST=$(CURDIR)/flow/sga_top/route_adjust.tcl \
+	  ECO_ROUTE_ADJUST=$(CURDIR)/flow/sga_top/route_adjust.tcl LEGALIZE_ARGS="-max_displacement {2500 300}" \
 	  FLOW_SDC=flow/sga_top/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(top_slow)" \
 	  FAST_LIB_FILES="$(top_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 \

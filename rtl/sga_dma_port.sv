@@ -299,7 +299,9 @@ module sga_dma_port (
   logic live;
   logic drained;
   logic fifos_clear;
-  logic drain_start;
+  // kept as a net, with pop below, so that the floorplan can place the decision beside
+  // the read selects in the DMA port's fence (runs/top-route-7)
+  (* keep *) logic drain_start;
 
   logic [3:0] in_rptr_bin;
   logic [3:0] out_rptr_core_bin;
@@ -353,7 +355,7 @@ module sga_dma_port (
   logic        head_last;
   logic        next_slot;
   logic        slot_available;
-  logic        pop;
+  (* keep *) logic pop;
   logic        reserve_read;
   logic        reserve_write;
   logic        enq_accept;

@@ -13,6 +13,8 @@ RTL changes after the freeze:
 
 - ``sga_top``, the merger's freed slot number is encoded from the pick register, one stage after the pick, in place of a register loaded from the encoded next pick. Reason: the placed top of the size cut (top-route-5) missed setup by 0.65 ns at slow from a channel's ``rsp_valid`` through the window completion and the push arbitration into that register (``pick_slot_q``). The freed slot leaves in the same cycle as before, and the testbench, coverage and mutants pass (16 of 16 items, 28 of 30 mutants).
 
+- ``sga_top``, the DMA port's ``pop`` and ``drain_start`` are kept as nets by a synthesis attribute, with no change of logic. Reason: the placed size cut missed setup by 0.98 ns at slow on the ingress FIFO's read side (top-route-6, F), and the floorplan needs these nets by name to place the pop decision beside the read selects in the DMA fence (top-route-7). With them the placed functional setup is 0.00 ns (top-route-7, H).
+
 .. list-table::
    :header-rows: 1
 

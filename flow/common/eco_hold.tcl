@@ -229,7 +229,8 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
-detailed_placement
+# the top's repair buffers that land over a channel must leave by up to 1 mm (LEGALIZE_ARGS)
+detailed_placement {*}[expr {[info exists ::env(LEGALIZE_ARGS)] ? $::env(LEGALIZE_ARGS) : {}}]
 check_placement
 
 # wires of changed or moved nets are taken out, and the router lays them again

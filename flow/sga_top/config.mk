@@ -62,7 +62,14 @@ export TOP_MOUTH_HEIGHT = 150
 # the DMA domain's fence at the spine's south end (keepouts.tcl), sized for this utilization
 export TOP_DMA_REGION_UTILIZATION = 0.55
 export TOP_DMA_REGION_CLOCK = dma_clk
-export TOP_DMA_REGION_EXTRA = u_dma_port.in_read_select*
+export TOP_DMA_REGION_EXTRA = u_dma_port.in_read_select* u_dma_port.in_rptr* u_dma_port.asm_beat* \
+  u_dma_port.next_slot* u_dma_port.g_asm* u_dma_port.asm_write* u_dma_port.asm_cell* \
+  u_dma_port.asm_tag* u_dma_port.u_asm_header_gate*
+# nets whose driving cones join the fence, each cone cell once all its loads are inside
+export TOP_DMA_REGION_CONE = u_dma_port.pop u_dma_port.drain_start
+# Those nets are marked before the floorplan's buffer removal (keep_nets.tcl), in the
+# footprint hook, which also skips the io step's pin placer. pins.tcl places every pin.
+export FOOTPRINT_TCL = $(here)/keep_nets.tcl
 # flops matched by name or by the net they drive
 export TOP_DMA_REGION_EXCLUDE = u_dma_port.dma_out_* u_dma_port.out_*
 export TOP_DMA_REGION_DEPTH = 8

@@ -83,6 +83,86 @@ if {$::env(TOP_DMA_REGION_UTILIZATION) > 0} {
   }
   set seeds [dict size $members]
 
+  # the core half's read control
+  # The ingress read selects, the read pointer, the beat count and the slot toggle move on
+  # each pop, which is decided from the head entry's header and from registers in the band.
+  # With the decision in the band, the header crossed the spine and came back in one core
+  # cycle (runs/top-route-6). Here the logic that drives the nets named in
+  # TOP_DMA_REGION_CONE joins the fence, and so does the logic that drives the fence's
+  # registers, each cell once all its loads stand inside, so that only register outputs
+  # and the decision itself cross the spine. Nets over TOP_DMA_PLACE_FANOUT loads (resets,
+  # scan enable) are not followed.
+  set cone [dict create]
+  set stack {}
+  foreach name $::env(TOP_DMA_REGION_CONE) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "keepouts: no net $name in the netlist"
+    }
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        dict set members [$inst getName] 1
+        lappend stack $inst
+      }
+    }
+  }
+  foreach name [dict keys $members] {
+    lappend stack [$block findInst $name]
+  }
+  while {[llength $stack] > 0} {
+    set inst [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal] || \
+          [llength [$net getITerms]] > $::env(TOP_DMA_PLACE_FANOUT) + 1} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {![$driver isOutputSignal] || [$master isBlock] || [$master getType] ne "CORE" || \
+            [$source findITerm CLK] ne "NULL" || [dict exists $cone [$source getName]] || \
+            [dict exists $members [$source getName]]} {
+          continue
+        }
+        dict set cone [$source getName] 1
+        lappend stack $source
+      }
+    }
+  }
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach name [dict keys $cone] {
+      set inside 1
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+          continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          set inside 0
+        }
+        foreach load [$net getITerms] {
+          if {$load ne $iterm && ![dict exists $members [[$load getInst] getName]]} {
+            set inside 0
+          }
+        }
+      }
+      if {$inside} {
+        dict set members $name 1
+        dict unset cone $name
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  puts "keepouts: $joined cells of the read control's cones join the fence"
+
   # logic cells that read only from the fence and the DMA pins, and its ties
   set logic {}
   foreach inst [$block getInsts] {
