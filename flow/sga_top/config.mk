@@ -94,7 +94,8 @@ export SCAN_NOT_LAST = *sync.stage*
 # scan outputs hold still outside shift
 export SCAN_OUT_GATE = scan_en
 
-export POST_DETAIL_PLACE_TCL = $(common)/connect_supplies.tcl
+# the fence's stragglers back inside, then the supplies (fence_hold.tcl)
+export POST_DETAIL_PLACE_TCL = $(here)/fence_hold.tcl
 # repair buffers on nets that cross a channel land over it and must leave by up to 1 mm
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2500 300}
 # and so must the repairs' buffers after the tree and at the global route, where the
