@@ -212,7 +212,7 @@ RTL changes after the freeze:
      - 4196 x 2801
    * - top-route-6 (F)
      - sga_top
-     - E with the spine widened to 640 um: placement, tree and global route; its repair and the detailed route running at this writing
+     - E with the spine widened to 640 um: placement, tree and global route; stopped when the session ended in the global route's repair, which stood between -1.70 and -2.81 ns on the assembly registers after 670 iterations, leaving no routed database
      - -0.98 placed (ideal clocks, functional paths); -1.52 placed on the flow's scan port budget; -1.98 after the tree
      - -108.71 placed
      - +0.05 after the tree
@@ -220,4 +220,23 @@ RTL changes after the freeze:
      - not routed
      - 4394 x 2941
 
-Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`mutants-1`.
+   * - top-route-7 (G)
+     - sga_top
+     - F with the ingress read control's cones in the fence: placement
+     - -0.13 placed (ideal clocks, functional paths); -2.08 placed on the flow's scan port budget
+     - -10.74 placed
+     - not run
+     - not routed
+     - not routed
+     - 4394 x 2941
+   * - top-route-7 (H)
+     - sga_top
+     - G with the assembly registers in the fence: placement; tree and routes running at this writing
+     - 0.00 placed (ideal clocks, functional paths); -2.46 placed on the flow's scan port budget
+     - -11.12 placed
+     - not run
+     - not routed
+     - not routed
+     - 4394 x 2941
+
+Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`mutants-1`.

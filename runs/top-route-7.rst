@@ -1,0 +1,41 @@
+top-route-7: the ingress read control in the DMA fence
+======================================================
+
+The seventh top run takes the RTL of the size cut, with ``pop`` and ``drain_start`` of the DMA port kept as nets (commit 5bd5d17), from synthesis through placement in two variants, G and H, on 6 threads each, with the 640 um spine of top-route-6 F and the channel views of eco12. H then goes on through the tree and the routes on 8 threads.
+
+The miss it answers
+-------------------
+
+In top-route-6 F the placed functional setup was -0.98 ns at slow, from ``u_dma_port.in_read_select[6]`` to ``u_dma_port.g_asm[0].beat[0]``. The read select stood in the fence, and the logic that loads it again (the drain and pop multiplexer on its data input) stood in the band at (2686, 2239) um, since it reads ``pop`` and ``drain_start`` from there. The select's net therefore ran up the spine, and the repair buffered it as one tree, so the fence's own multiplexer gates were reached through buffers about 2 mm away. The report:
+
+.. code-block:: text
+
+   u_dma_port.in_read_select[6]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)   0.448
+   place41136/X (sg13g2_buf_2)                                      3.303
+   wire45521/X (sg13g2_buf_8)                                       4.130
+   _33583_/Y (sg13g2_a221oi_1)                                      5.728
+   _33587_/Y (sg13g2_nand4_1)                                       7.352
+   wire44977/X (sg13g2_buf_8)                                       9.008
+   u_dma_port.g_asm[0].beat[0]$_DFF_P_/D                            9.045   slack -0.980
+
+After F's tree the worst path of this kind (``in_read_select[3]`` to ``g_asm[1].beat[116]``) read -2.01 ns, with the select clocked 1.26 ns after the assembly register (launch latency 6.62 ns through the free register tree's delay chain, capture 5.36 ns behind the assembly register's clock gate).
+
+The change
+----------
+
+The pop decision, the read pointer, the read selects, the beat count and the slot toggle now stand in the fence. In keepouts.tcl the cells that drive the nets in ``TOP_DMA_REGION_CONE`` (``u_dma_port.pop``, ``u_dma_port.drain_start``) join the fence. The cones behind them and behind the fence's registers are followed back to registers, and a cone cell joins once all its loads stand inside, so logic shared with the band stays there. Synthesis keeps the two nets on a buffer each (an RTL attribute), and keep_nets.tcl marks them before the floorplan's buffer removal, which would otherwise merge them into their drivers' nets. Only register outputs and the pop decision itself cross the spine.
+
+.. code-block:: text
+
+   variant  fence members                                    fence             worst functional setup (ns)   TNS (ns)
+   F        dma_clk flops, gates, read selects, forward logic 619.8 x 279.7 um  -0.98 (g_asm beat)            -108.71
+   G        F and the read control's cones (1,243 cells)      619.8 x 279.7 um  -0.13 (u_merger.pick_valid_q)  -10.74
+   H        G and the assembly registers with their gates     619.8 x 389.3 um   0.00 (u_req_xbar.wslot_grant) -11.12
+
+The readings are from flow/common/report_timing.tcl at slow with placement parasitics, ideal clocks and the test pins free. What is left of TNS is scan shift paths under the flow's own scan port budget (5.65 ns at 8.70 ns): ``scan_out[0..3]`` at -1.19 to -2.46 ns in H and the DMA chain's first flops at -1.00 ns. Sign-off times these ports in the scan mode at 10 ns of a 50 ns shift. In G the assembly registers stood in the band beside the crossbar and the multiplexer's data ran up the spine to them (-0.07 ns). In H they stand in the fence, and the assembled beats run up the spine from registers. H's fence holds 5,261 cells (139,021 um2) in 103 rows. H is the configuration of this commit.
+
+.. image:: sga_top_placed_7.png
+
+The picture (scripts/layout_png.py) is H's placement: the taller fence at the spine's south end, the spine's outer quarters with repair buffers only, and the band.
+
+The detailed placer left 16 of H's fence members in the row just above the fence, with their bottom edge on its top edge, and the top's floorplan check failed on them. fence_hold.tcl, run after detailed placement, now moves such cells to the nearest free sites inside the fence. On a copy of H's placed database it moved the 16 cells, check_placement found no violation and the floorplan check read clean. H's own tree and routes were started before this stage existed and keep the 16 cells where they are.
