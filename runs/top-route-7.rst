@@ -39,3 +39,26 @@ The readings are from flow/common/report_timing.tcl at slow with placement paras
 The picture (scripts/layout_png.py) is H's placement: the taller fence at the spine's south end, the spine's outer quarters with repair buffers only, and the band.
 
 The detailed placer left 16 of H's fence members in the row just above the fence, with their bottom edge on its top edge, and the top's floorplan check failed on them. fence_hold.tcl, run after detailed placement, now moves such cells to the nearest free sites inside the fence. On a copy of H's placed database it moved the 16 cells, check_placement found no violation and the floorplan check read clean. H's own tree and routes were started before this stage existed and keep the 16 cells where they are.
+
+The tree's trim
+---------------
+
+After F's tree the registers of ``clk`` arrived from 5.751 to 6.619 ns at slow (median 5.978 ns, 75th percentile 6.008 ns), with the channels counted at their clock pin plus 2.13 ns. The eight read selects in the fence were the late end. They stretched the free register tree's sink region to the spine's south end (CTS-0024 ``Normalized sink region [(18.08,13.56),(198.48,154.05)]``), and hung from ``clkbuf_5_17_1_clk_regs`` in the band through about 1,900 um of wire with one repair buffer (1.10 ns from that buffer's input to the flops). The trim then only added delay before early points, so the latest stayed at 6.619 ns through its six rounds. The early end was the merger's five ``pull_align`` gates (5.751 to 5.956 ns within each gate). The free tree and the gated tree part right after the clock port's first buffer, so a path between them gets 0.033 ns of common-path credit, and the 5% derates on about 6 ns of insertion cost it about 0.6 ns.
+
+clock_trim.tcl now works on both sides. The target is the 75th percentile of the flops' arrivals, taken once. Early clock gates, leaf nets (gated ones included) and the channels get a buffer a round as before. A late subtree, taken up to the highest tree element whose flops all lie within the tolerance of each other, is connected to an earlier net of its own gating domain through ``sg13g2_buf_16`` repeaters every 400 um (0.16 ns each, estimated within 0.08 ns of the arrival measured afterwards), and a buffer standing more than 400 um from its loads is first moved to them. The trim now runs eight rounds.
+
+Rebuilt from F's placed database with the tree stage and the same post-tree steps, on 4 threads:
+
+.. code-block:: text
+
+                                       old trim          new trim
+   spread of clk at slow               5.751-6.619 ns    5.885-6.097 ns (0.212 ns)
+   spread of clk at fast               0.636 ns          0.253 ns
+   trim buffers                        313 (3,636 um2)   452 (6,964 um2; 329 buf_4, 89 buf_1, 34 buf_16)
+   setup WNS / TNS after repair (ns)   -2.007 / -586.7   -1.295 / -48.65 (scan_in[3] to u_channel3/scan_in)
+   setup endpoints left                621               188
+   hold at slow / fast (ns)            +0.086 / +0.045   +0.064 / +0.048
+   hold buffers                        1,777             1,971
+   trim and repair time                174 s + 1,182 s   237 s + 682 s
+
+The fast spread (0.253 ns) is still over the 0.17 ns of the specification, since the trim balances at slow only, and the derates between the free and the gated trees remain. These runs used placement parasitics and the functional constraints, and were not routed.

@@ -108,14 +108,20 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(common)/post_cts.tcl
-# gated subtrees level with the latest quarter of the clock's flops, and shift paths'
-# hold on branches of their own (flow/common/clock_trim.tcl, scan_hold.tcl)
+# registers level with the latest quarter of the clock's flops, within the tolerance either
+# side, and shift paths' hold on branches of their own (flow/common/clock_trim.tcl, scan_hold.tcl)
 export CLOCK_TRIM_CLOCKS = clk
 export CLOCK_TRIM_PERCENTILE = 75
 export CLOCK_TRIM_TOLERANCE = 0.10
-export CLOCK_TRIM_ROUNDS = 6
+export CLOCK_TRIM_ROUNDS = 8
 export CLOCK_TRIM_GATE_BUFFER = sg13g2_buf_1
 export CLOCK_TRIM_LEAF_BUFFER = sg13g2_buf_4
+# Late subtrees are moved to an earlier net through repeaters of the tree's own buffer. The
+# delay is one repeater and its wire at slow, which came within 0.08 ns of the arrival
+# measured afterwards on the top's tree.
+export CLOCK_TRIM_WIRE_BUFFER = sg13g2_buf_16
+export CLOCK_TRIM_WIRE_SPACING = 400
+export CLOCK_TRIM_WIRE_DELAY = 0.16
 # the channels count at their registers' mean insertion delay at slow, 2.13 ns in the
 # channel's own clock-skew check (eco12), where their views give 1.86 to 2.01 ns
 export CLOCK_TRIM_BLOCKS = sga_channel
