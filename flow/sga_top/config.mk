@@ -62,9 +62,14 @@ export TOP_MOUTH_HEIGHT = 150
 # the DMA domain's fence at the spine's south end (keepouts.tcl), sized for this utilization
 export TOP_DMA_REGION_UTILIZATION = 0.55
 export TOP_DMA_REGION_CLOCK = dma_clk
+# The assembly registers stay in the band: in the fence (top-route-7, H) their 512 outputs
+# ran up the spine and its global route did not converge. Synthesis names the assembled
+# header's registers after the ports they drive (dma_enq_cell, dma_enq_write).
 export TOP_DMA_REGION_EXTRA = u_dma_port.in_read_select* u_dma_port.in_rptr* u_dma_port.asm_beat* \
-  u_dma_port.next_slot* u_dma_port.g_asm* u_dma_port.asm_write* u_dma_port.asm_cell* \
-  u_dma_port.asm_tag* u_dma_port.u_asm_header_gate*
+  u_dma_port.next_slot* u_dma_port.asm_write* u_dma_port.asm_cell* \
+  u_dma_port.asm_tag* u_dma_port.u_asm_header_gate* u_dma_port.dma_enq_cell* \
+  u_dma_port.dma_enq_write* u_dma_port.dma_enq_slot* u_dma_port.dma_enq_valid* \
+  u_dma_port.complete_entry* u_dma_port.u_slot_gate*
 # nets whose driving cones join the fence, each cone cell once all its loads are inside
 export TOP_DMA_REGION_CONE = u_dma_port.pop u_dma_port.drain_start
 # Those nets are marked before the floorplan's buffer removal (keep_nets.tcl), in the
@@ -108,6 +113,8 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(common)/post_cts.tcl
+# the tree stage's setup repair in the functional case (post_cts.tcl)
+export FLOW_SETUP_FUNCTIONAL = 1
 # registers level with the latest quarter of the clock's flops, within the tolerance either
 # side, and shift paths' hold on branches of their own (flow/common/clock_trim.tcl, scan_hold.tcl)
 export CLOCK_TRIM_CLOCKS = clk
