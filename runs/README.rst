@@ -13,7 +13,7 @@ RTL changes after the freeze:
 
 - ``sga_top``, the merger's freed slot number is encoded from the pick register, one stage after the pick, in place of a register loaded from the encoded next pick. Reason: the placed top of the size cut (top-route-5) missed setup by 0.65 ns at slow from a channel's ``rsp_valid`` through the window completion and the push arbitration into that register (``pick_slot_q``). The freed slot leaves in the same cycle as before, and the testbench, coverage and mutants pass (16 of 16 items, 28 of 30 mutants).
 
-- ``sga_top``, the DMA port's ``pop`` and ``drain_start`` are kept as nets by a synthesis attribute, with no change of logic. Reason: the placed size cut missed setup by 0.98 ns at slow on the ingress FIFO's read side (top-route-6, F), and the floorplan needs these nets by name to place the pop decision beside the read selects in the DMA fence (top-route-7). With them the placed functional setup is 0.00 ns (top-route-7, H).
+- ``sga_top``, the DMA port's ``pop`` and ``drain_start`` are kept as nets by a synthesis attribute, with no change of logic. Reason: the placed size cut missed setup by 0.98 ns at slow on the ingress FIFO's read side (top-route-6, F), and the floorplan needs these nets by name to place the pop decision beside the read selects in the DMA fence (top-route-7). With them the placed functional setup is -0.01 ns (top-route-7, I).
 
 .. list-table::
    :header-rows: 1
@@ -231,9 +231,18 @@ RTL changes after the freeze:
      - 4394 x 2941
    * - top-route-7 (H)
      - sga_top
-     - G with the assembly registers in the fence: placement; tree and routes running at this writing
-     - 0.00 placed (ideal clocks, functional paths); -2.46 placed on the flow's scan port budget
-     - -11.12 placed
+     - G with the assembly registers in the fence: placement and tree; global route stopped, not ending after 15 of 30 extra passes
+     - 0.00 placed (ideal clocks, functional paths); -2.46 placed on the flow's scan port budget; -1.33 after the tree (functional, a clock gate cloned into the band)
+     - -11.12 placed; -30.86 after the tree
+     - +0.05 after the tree
+     - not reported (stopped)
+     - not routed
+     - 4394 x 2941
+   * - top-route-7 (I)
+     - sga_top
+     - G with the assembled header, read slot and request valid registers in the fence: placement; tree and routes running at this writing
+     - -0.01 placed (ideal clocks, functional paths); -0.06 on ``dma_out_cell[6]``; -1.87 placed on the flow's scan port budget
+     - -10.45 placed
      - not run
      - not routed
      - not routed

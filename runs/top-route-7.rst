@@ -31,14 +31,20 @@ The pop decision, the read pointer, the read selects, the beat count and the slo
    F        dma_clk flops, gates, read selects, forward logic 619.8 x 279.7 um  -0.98 (g_asm beat)            -108.71
    G        F and the read control's cones (1,243 cells)      619.8 x 279.7 um  -0.13 (u_merger.pick_valid_q)  -10.74
    H        G and the assembly registers with their gates     619.8 x 389.3 um   0.00 (u_req_xbar.wslot_grant) -11.12
+   I        G and the assembled header, read slot and         619.8 x 287.3 um  -0.01 (u_merger.pick_valid_q)  -10.45
+            request valid registers with their gates                            dma_clk -0.06 (dma_out_cell[6])
 
-The readings are from flow/common/report_timing.tcl at slow with placement parasitics, ideal clocks and the test pins free. What is left of TNS is scan shift paths under the flow's own scan port budget (5.65 ns at 8.70 ns): ``scan_out[0..3]`` at -1.19 to -2.46 ns in H and the DMA chain's first flops at -1.00 ns. Sign-off times these ports in the scan mode at 10 ns of a 50 ns shift. In G the assembly registers stood in the band beside the crossbar and the multiplexer's data ran up the spine to them (-0.07 ns). In H they stand in the fence, and the assembled beats run up the spine from registers. H's fence holds 5,261 cells (139,021 um2) in 103 rows. H is the configuration of this commit.
+The readings are from flow/common/report_timing.tcl at slow with placement parasitics, ideal clocks and the test pins free. What is left of TNS is scan shift paths under the flow's own scan port budget (5.65 ns at 8.70 ns): ``scan_out[0..3]`` at -1.19 to -2.46 ns in H and the DMA chain's first flops at -1.00 ns. Sign-off times these ports in the scan mode at 10 ns of a 50 ns shift. In G the assembly registers stood in the band beside the crossbar and the multiplexer's data ran up the spine to them (-0.07 ns). In H they stand in the fence, and the assembled beats run up the spine from registers. H's fence holds 5,261 cells (139,021 um2) in 103 rows.
+
+H went on through the tree. There the clock tree builder gave the assembled header's clock gate a clone in the band (``clone_1_u_dma_port.u_asm_header_gate.u_icg`` at (2675, 2245) um), since synthesis names those header registers after the ports they drive (``dma_enq_cell``, ``dma_enq_write``) and the fence's name patterns had missed them. The pop decision reached the clone's enable 1.8 ns after the clone's clock, and the read selects in the fence were clocked at 6.91 ns against the clone's 5.12 ns (-1.33 ns). After the tree H read -30.86 ns TNS with the test pins free, and -0.67 ns on the egress entries' headers, which take the head entry's header from the fence. Its global route then ran 15 of its 30 extra passes in 26 minutes without ending, where F ended after 6, with the 512 assembled beats now running up the spine. It was stopped there.
+
+I keeps the assembly registers in the band as in G, and takes into the fence the registers that the pop decision loads for the crossbar, found by the names synthesis gives them: the assembled cell's header, its read slot, the request valid and the slot's clock gate. Its fence holds 4,144 cells (103,125 um2) in 76 rows, and fence_hold.tcl moved 20 stragglers inside after detailed placement. The top's floorplan check reads clean on it. I is the configuration of this commit.
 
 .. image:: sga_top_placed_7.png
 
-The picture (scripts/layout_png.py) is H's placement: the taller fence at the spine's south end, the spine's outer quarters with repair buffers only, and the band.
+The picture (scripts/layout_png.py) is I's placement: the fence at the spine's south end, the spine's outer quarters with repair buffers only, and the band.
 
-The detailed placer left 16 of H's fence members in the row just above the fence, with their bottom edge on its top edge, and the top's floorplan check failed on them. fence_hold.tcl, run after detailed placement, now moves such cells to the nearest free sites inside the fence. On a copy of H's placed database it moved the 16 cells, check_placement found no violation and the floorplan check read clean. H's own tree and routes were started before this stage existed and keep the 16 cells where they are.
+The detailed placer left 16 of H's fence members in the row just above the fence, with their bottom edge on its top edge, and the top's floorplan check failed on them. fence_hold.tcl, run after detailed placement, now moves such cells to the nearest free sites inside the fence. On a copy of H's placed database it moved the 16 cells, check_placement found no violation and the floorplan check read clean.
 
 The tree's trim
 ---------------

@@ -14,7 +14,7 @@ The channel is taken to GDS by committed scripts, with repair rounds on its rout
 
 The top is routed from the RTL before the size cut (run top-route-4). The global route has no overflow and no detoured net, and detailed routing ends with 0 violations. One repair round on the routed database against sign-off's parasitics (r4e) sized and added buffers for setup, hold and loads, gave six scan ports a buffer, strengthened eight clock buffers and repaired the antennas in two rounds; a names stage then renamed the nets that carried a port's name (r4g). `signoff run signoff/sga_top.toml` on r4g, every group, read SIGNOFF FAIL with 25 groups passed, DRC (the kit's main rules, 0 markers), LVS, antenna, clocks, routing, structure, equivalence and the RTL comparison among them. Open are setup (-0.435 ns at slow), scan hold (-0.018 ns at fast), 3 slew and 11 load pins, and the size of that RTL. Two pending rows that nothing failed under any longer (clocks and antenna) and the record group, since the run was not recorded, failed it. A second repair round (r4h) was stopped in its second antenna round and left no database. `make handoff` on r4g wrote every hand-off view of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, SDC of both modes; 12 files a level).
 
-The size cut brings the top's own synthesized cells to 39,945, under the 42,000 allowed, with the testbench, coverage and mutants passing. Its RTL is not routed yet. The DMA port's `dma_clk` domain now stands in a placement fence at the spine's south end beside its pins, placed by a stage of the project's own, since the global placer of this release cannot place a region (top-route-6). With the spine at 450 um the global route overflowed, since 1,790 nets cross the spine's top against the 1,237 it was sized for. The spine is now 640 um wide (core 4,374.7 x 2,918.2 um), and the global route ends with no overflow on any layer after 6 extra passes; its repair and the detailed route were still running at this writing. With the 640 um spine, setup at placement first missed by 0.98 ns at slow in the functional mode on the ingress FIFO's read side, which ran from the fence to the band and back in one core cycle. The read control (pop decision, pointer, selects, beat count) and the assembly registers now stand in the fence as well, and placed functional setup is 0.00 ns at slow (top-route-7, H), within the 5% allowed. The routed figures below are still of the RTL before the cut (commit ccc1e1b).
+The size cut brings the top's own synthesized cells to 39,945, under the 42,000 allowed, with the testbench, coverage and mutants passing. Its RTL is not routed yet. The DMA port's `dma_clk` domain now stands in a placement fence at the spine's south end beside its pins, placed by a stage of the project's own, since the global placer of this release cannot place a region (top-route-6). With the spine at 450 um the global route overflowed, since 1,790 nets cross the spine's top against the 1,237 it was sized for. The spine is now 640 um wide (core 4,374.7 x 2,918.2 um), and the global route ends with no overflow on any layer after 6 extra passes; its repair and the detailed route were still running at this writing. With the 640 um spine, setup at placement first missed by 0.98 ns at slow in the functional mode on the ingress FIFO's read side, which ran from the fence to the band and back in one core cycle. The read control (pop decision, pointer, selects, beat count) and the registers it loads for the crossbar now stand in the fence as well, and placed functional setup is -0.01 ns at slow (top-route-7, I), within the 5% allowed. The routed figures below are still of the RTL before the cut (commit ccc1e1b).
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -23,11 +23,11 @@ The size cut brings the top's own synthesized cells to 39,945, under the 42,000 
 | read rate, random offsets | reported | 1.239 | bench run offsets |
 | RTL line and branch coverage | 90% each | top 98.68% and 98.21%; channel 100% and 100% with its own bench (90.6% and 92.0% through the top alone) | `signoff --only coverage`, CI |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (19 and 15 through the top alone) | `signoff --only mutants`, CI |
-| core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top 0.00 ns with the read control and the assembly registers in the DMA fence (variant H), the flow's scan port budget aside; -0.98 ns before (top-route-6, F); channel +0.16 ns | runs/ top-route-7, top-route-6, channel-place-2 |
+| core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top -0.01 ns with the read control in the DMA fence (variant I), the flow's scan port budget aside; -0.98 ns before (top-route-6, F); channel +0.16 ns | runs/ top-route-7, top-route-6, channel-place-2 |
 | core clock, setup and hold after the tree, top (placement parasitics, functional mode) | not negative | setup -0.48 ns on clk and -0.18 ns on dma_clk, hold +0.04 ns (size cut, commit 8b78ad4; over) | runs/ top-route-5 |
 | core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (eco12); top setup -0.435 ns at slow (42 endpoints), functional hold met, scan hold -0.018 ns at fast (1 endpoint) (over; RTL before the size cut, top-route-4, r4g) | sign-off runs of the channel (eco12) and of the top (r4g) |
 | channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, 59.52% routed (eco12; over, see Open) | own check floorplan_figures |
-| top outline | about 3:2 | 4374.7 x 2918.2 um core (1.50:1) with the 640 um spine of this configuration (top-route-6 F, top-route-7 H); the routed r4g has a 4184.6 x 2793.4 um core, 4203.8 x 2816.1 um die (1.49:1) | floorplan log, top-route-6; sign-off placement figures, top-route-3 |
+| top outline | about 3:2 | 4374.7 x 2918.2 um core (1.50:1) with the 640 um spine of this configuration (top-route-6 F, top-route-7 I); the routed r4g has a 4184.6 x 2793.4 um core, 4203.8 x 2816.1 um die (1.49:1) | floorplan log, top-route-6; sign-off placement figures, top-route-3 |
 | plain channel between partitions | at most 30 um | 22.7 um | own check floorplan_figures |
 | cells, one channel | about 16,000 (limit 32,000 x 1.5) | 9,146 (buffers and ties aside) | sign-off size |
 | cells, top's own | about 14,000 (limit 28,000 x 1.5) | 39,945 (buffers and ties aside) after the size cut; the routed r4g, of the RTL before it, 48,866 | sign-off size |
@@ -72,7 +72,7 @@ build/ holds every generated file and may be a link to a cache folder.
 ## Open
 
 - The top after its repair round (r4g, RTL before the size cut): setup -0.435 ns at slow in the functional mode (42 endpoints, TNS -3.95 ns, from a request queue's read pointer to a crossbar source register), scan hold -0.018 ns at fast (1 endpoint), 3 slew pins (2.535 ns against 2.507 ns) and 11 load pins (381 fF against 300 fF) over their limits. A second repair round (r4h) was stopped in its second antenna round and left no database.
-- The size cut is not routed. With the DMA port fenced at the spine's south end (top-route-6), the global route overflowed over the whole spine and over the upper channels beside it (11,402 overflowed gcells after 10 extra passes), since 1,790 nets cross the spine's top against the 1,237 it was sized for. With the spine widened to 640 um (top-route-6, F) the global route ends with no overflow after 6 extra passes. F was stopped in its global route's repair, and H (top-route-7) is the configuration now taken through the tree and the routes; its detailed route, the repair round on the routed database and sign-off are still to come. The detailed placer left fence members in the row just above the fence (16 in H), and the top's floorplan check failed on them. fence_hold.tcl now moves them inside after detailed placement (clean on a copy of H's placed database), but H's own run predates it.
+- The size cut is not routed. With the DMA port fenced at the spine's south end (top-route-6), the global route overflowed over the whole spine and over the upper channels beside it (11,402 overflowed gcells after 10 extra passes), since 1,790 nets cross the spine's top against the 1,237 it was sized for. With the spine widened to 640 um (top-route-6, F) the global route ends with no overflow after 6 extra passes. F was stopped in its global route's repair, H's global route (the assembly registers in the fence, so that 512 assembled bits ran up the spine in place of the 128-bit head entry) did not end, and I (top-route-7) is the configuration now taken through the tree and the routes; its detailed route, the repair round on the routed database and sign-off are still to come. The detailed placer left fence members in the row just above the fence (16 in H, 20 in I), and the top's floorplan check failed on them. fence_hold.tcl now moves them inside after detailed placement, and the check reads clean on I.
 - The flow's own budget for the scan ports (5.65 ns at 8.70 ns, with the test pins free) is missed by up to 2.7 ns at placement on the channels' scan outputs and on chain 7, which now runs from the west edge to the fence and back. Sign-off times these ports in the scan mode, at 10 ns of a 50 ns shift, and this flow budget takes repair moves from functional paths.
 - The size cut lowers the DMA write rate: a stream of cell writes takes 60.9 ns a cell (44.7 ns before), since a beat of a cell is popped only once both words of the same beat of the previous cell are granted. The specification sets no DMA rate.
 - The top's tree: its registers' flat spread on clk is 1.257 ns at slow and 0.408 ns at fast (r4g), against 0.48 and 0.17 ns. The tree builder delays the register tree by a chain of buf_16 stages to meet the channels' insertion delay (latency about 5.3 ns at slow), the lower channels' registers came 0.3 ns before the upper channels', and trim buffers on mixed leaf nets delayed whole subtrees. The clock trim now takes the channels as trim points and delays only a leaf net's flops (commit e699f7a); on the size cut's tree it left the trim points within 0.29 ns at slow. No routed top has that trim yet.
