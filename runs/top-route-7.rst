@@ -68,3 +68,18 @@ Rebuilt from F's placed database with the tree stage and the same post-tree step
    trim and repair time                174 s + 1,182 s   237 s + 682 s
 
 The fast spread (0.253 ns) is still over the 0.17 ns of the specification, since the trim balances at slow only, and the derates between the free and the gated trees remain. These runs used placement parasitics and the functional constraints, and were not routed.
+
+I's tree
+--------
+
+On I the new trim ran five rounds and left the registers of ``clk`` from 5.988 to 6.192 ns at slow (745 buffers, 12 late subtrees given an earlier net), with setup repaired in the functional case and hold with the test pins free. After the tree, with placement parasitics and the test pins free:
+
+.. code-block:: text
+
+   setup at slow, clk, functional paths      -0.17 ns (u_merger.pick_valid_q), 8 more endpoints to -0.01 ns
+   setup at slow, dma_clk                    -1.13 ns (dma_out_ready to the egress output gate u_dma_port.u_out_gate)
+   setup at slow, scan ports (flow budget)   -1.77 ns (scan_in[3] to u_channel3/scan_in)
+   TNS                                       -16.47 ns, 25 endpoints
+   hold at fast                              +0.05 ns
+
+The ``dma_clk`` miss is a port path. The egress output registers and their clock gate stand in the band with the egress read side, and ``dma_out_ready`` runs from its pin at the south edge up the spine to the gate's enable (3.41 ns of wire and logic after its 3.7 ns external delay), where the gate's clock arrives 1.53 ns before the mean of the ``dma_clk`` registers that the budget is taken from.

@@ -75,7 +75,7 @@ build/ holds every generated file and may be a link to a cache folder.
 - The size cut is not routed. With the DMA port fenced at the spine's south end (top-route-6), the global route overflowed over the whole spine and over the upper channels beside it (11,402 overflowed gcells after 10 extra passes), since 1,790 nets cross the spine's top against the 1,237 it was sized for. With the spine widened to 640 um (top-route-6, F) the global route ends with no overflow after 6 extra passes. F was stopped in its global route's repair, H's global route (the assembly registers in the fence, so that 512 assembled bits ran up the spine in place of the 128-bit head entry) did not end, and I (top-route-7) is the configuration now taken through the tree and the routes; its detailed route, the repair round on the routed database and sign-off are still to come. The detailed placer left fence members in the row just above the fence (16 in H, 20 in I), and the top's floorplan check failed on them. fence_hold.tcl now moves them inside after detailed placement, and the check reads clean on I.
 - The flow's own budget for the scan ports (5.65 ns at 8.70 ns, with the test pins free) is missed by up to 2.7 ns at placement on the channels' scan outputs and on chain 7, which now runs from the west edge to the fence and back. Sign-off times these ports in the scan mode, at 10 ns of a 50 ns shift, and this flow budget takes repair moves from functional paths.
 - The size cut lowers the DMA write rate: a stream of cell writes takes 60.9 ns a cell (44.7 ns before), since a beat of a cell is popped only once both words of the same beat of the previous cell are granted. The specification sets no DMA rate.
-- The top's tree: its registers' flat spread on clk is 1.257 ns at slow and 0.408 ns at fast (r4g), against 0.48 and 0.17 ns. The tree builder delays the register tree by a chain of buf_16 stages to meet the channels' insertion delay (latency about 5.3 ns at slow), the lower channels' registers came 0.3 ns before the upper channels', and trim buffers on mixed leaf nets delayed whole subtrees. The clock trim now takes the channels as trim points and delays only a leaf net's flops (commit e699f7a); on the size cut's tree it left the trim points within 0.29 ns at slow. No routed top has that trim yet.
+- The top's tree: its registers' flat spread on clk is 1.257 ns at slow and 0.408 ns at fast on the routed r4g, against 0.48 and 0.17 ns. The tree builder delays the free register tree by a chain of buf_16 stages to meet the channels' insertion delay, hangs each clock gate's subtree at its own depth, and hung the DMA fence's registers 1,900 um below their branch. The clock trim now also gives late subtrees an earlier net through repeaters (top-route-7): rebuilt on F's placement the spread went from 0.868 to 0.212 ns at slow and from 0.636 to 0.253 ns at fast (still over 0.17 ns, since the trim balances at slow only), and on I it left clk's registers from 5.988 to 6.192 ns at slow. About 0.6 ns of 5% derate remains on paths between the free and the gated trees, which part at the clock port's first buffer. No routed top has the new trim yet.
 - The own checks on r4g: floorplan (top), the macro list, TopMetal2 spacing, scan shift (8 chains), four-state reset and clock slew pass; flat timing fails (functional setup -0.435 ns at slow, hold -0.039 ns at fast in both modes); the IR shares (0.103% on VDD and 0.115% on VSS over both levels) and the strict antenna deck (0 nets over the rule, 42 tolerated items up to a ratio of 220 on 5 nets) pass; clock skew fails as above. Their weaknesses: the scan simulation runs without delays, compares 64 bits after each chain's length and exercises neither capture nor the scan outputs' gating; the top's IR run counts the channels with no current.
 - make signoff replays the channel's repair rounds with the round scripts as they stand now, and names cells by the instance names of the recorded rounds (eco11 and eco12); a rebuild may take different repairs and stop where a named cell does not exist. It has not been run end to end.
 - The routed channel misses the own checks' utilization (59.52% against 52%, with the tree, 1,700 hold buffers and one tie cell for each flop without a reset) and fast-corner clock skew (0.180 ns against 0.17 ns).
