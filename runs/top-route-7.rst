@@ -83,3 +83,22 @@ On I the new trim ran five rounds and left the registers of ``clk`` from 5.988 t
    hold at fast                              +0.05 ns
 
 The ``dma_clk`` miss is a port path. The egress output registers and their clock gate stand in the band with the egress read side, and ``dma_out_ready`` runs from its pin at the south edge up the spine to the gate's enable (3.41 ns of wire and logic after its 3.7 ns external delay), where the gate's clock arrives 1.53 ns before the mean of the ``dma_clk`` registers that the budget is taken from.
+
+J: the egress output registers in the fence
+-------------------------------------------
+
+J is I with the egress output registers (``u_dma_port.dma_out_*``) and their clock gate in the fence, beside the pins they drive, while the egress read selects and entries stay in the band. The multiplexer's data then crosses the spine once, from the band to the output registers, with the whole ``dma_clk`` cycle, and ``dma_out_ready`` reaches the gate's enable within the fence. J was taken through placement (3 threads) and the tree (3 threads), not routed.
+
+.. code-block:: text
+
+                                         I            J
+   fence                                 4,144 cells  4,708 cells, 619.8 x 340.2 um (40 stragglers moved inside)
+   placed, clk, functional paths         -0.01 ns     -0.05 ns (u_dma_port.in_read_select[0])
+   placed, dma_clk                       -0.06 ns     -0.11 ns (u_dma_port.dma_out_data[26], from the band)
+   placed TNS                            -10.45 ns    -11.10 ns
+   after the tree, clk, functional       -0.17 ns     -0.18 ns (an ingress entry's clock gate)
+   after the tree, dma_clk               -1.13 ns     no functional endpoint among the 30 worst
+   after the tree, TNS                   -16.47 ns    -17.44 ns
+   clk registers after the trim, slow    5.988-6.192  6.176-6.398 ns
+
+J's configuration is that of this commit. I, routed below, was started from the configuration before it (commit 071157c).
