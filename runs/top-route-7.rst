@@ -102,3 +102,19 @@ J is I with the egress output registers (``u_dma_port.dma_out_*``) and their clo
    clk registers after the trim, slow    5.988-6.192  6.176-6.398 ns
 
 J's configuration is that of this commit. I, routed below, was started from the configuration before it (commit 071157c).
+
+I's global route
+----------------
+
+The global route of I ended with no overflow on any layer after 15 extra passes (11 min 46 s, total wirelength 12,909,117 um), where F needed 6. The project's stage then repaired under the global route's parasitics: repair_design added 319 buffers on 303 nets (261 slew and 83 load violations, 734 s), setup repair in the functional case stopped at -1.098 ns (``u_dma_port.u_out_gate``'s enable, 11 endpoints left, 157 s), and hold repair added 25 buffers in 1,704 s and left -0.087 ns on ``u_bist_port.link_wen_q``'s scan input. After the incremental route and 1,503 antenna diodes (and 1,625 at the channels' edges), the stage's own report under sign-off's functional case read:
+
+.. code-block:: text
+
+   worst setup at slow    -3.22 ns (u_dma_port.g_asm[2].beat[47], the head entry's data up the spine)
+   setup TNS              -50.69 ns
+   worst hold             -0.08 ns
+   clk, next endpoints    g_asm beat[28] -2.98 to -3.09 ns, u_link_mem bank 0 A_WEN -2.74 ns, g_asm beat[22] -1.79 ns
+   dma_clk                u_out_gate enable -0.59 ns, dma_out_data[18] -0.55 ns and seven more output ports
+   route detours          12 of 71,525 routed nets
+
+The worst paths are detours. With placement parasitics the same path from ``in_read_select[2]`` to ``g_asm[2].beat[47]`` meets by 0.73 ns, but three nets of the head entry's data (``net44525``, ``net44828``, ``net44591``, spans of 1,154 to 1,418 um) were routed out to the die's east edge and back, 2,940 to 2,983 um of guides each, in a box from x 2,383 to 4,394 um and y 958 to 1,930 um, beside the upper right channel where only TopMetal2 crosses. Nine shorter nets in the band take 856 to 2,009 um of guides. The spine's vertical tracks beside the upper channels were therefore full for these nets, although the router reports no overflow. The detailed route follows these guides, so the routed top keeps these misses unless the spine gets more room for the head entry's data or the nets are routed again.
