@@ -24,7 +24,7 @@ The size cut brings the top's own synthesized cells to 39,945, under the 42,000 
 | RTL line and branch coverage | 90% each | top 98.68% and 98.21%; channel 100% and 100% with its own bench (90.6% and 92.0% through the top alone) | `signoff --only coverage`, CI |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (19 and 15 through the top alone) | `signoff --only mutants`, CI |
 | core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top -0.01 ns with the read control in the DMA fence (variant I), the flow's scan port budget aside; -0.98 ns before (top-route-6, F); channel +0.16 ns | runs/ top-route-7, top-route-6, channel-place-2 |
-| core clock, setup and hold after the tree, top (placement parasitics, functional mode) | not negative | setup -0.48 ns on clk and -0.18 ns on dma_clk, hold +0.04 ns (size cut, commit 8b78ad4; over) | runs/ top-route-5 |
+| core clock, setup and hold after the tree, top (placement parasitics, functional paths) | not negative | J: setup -0.18 ns on clk, dma_clk met on its 30 worst endpoints, hold +0.05 ns; I: -0.17 ns on clk, -1.13 ns on dma_clk (over) | runs/ top-route-7 |
 | core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (eco12); top setup -0.435 ns at slow (42 endpoints), functional hold met, scan hold -0.018 ns at fast (1 endpoint) (over; RTL before the size cut, top-route-4, r4g) | sign-off runs of the channel (eco12) and of the top (r4g) |
 | channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, 59.52% routed (eco12; over, see Open) | own check floorplan_figures |
 | top outline | about 3:2 | 4374.7 x 2918.2 um core (1.50:1) with the 640 um spine of this configuration (top-route-6 F, top-route-7 I); the routed r4g has a 4184.6 x 2793.4 um core, 4203.8 x 2816.1 um die (1.49:1) | floorplan log, top-route-6; sign-off placement figures, top-route-3 |
