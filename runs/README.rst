@@ -240,10 +240,19 @@ RTL changes after the freeze:
      - 4394 x 2941
    * - top-route-7 (I)
      - sga_top
-     - G with the assembled header, read slot and request valid registers in the fence: placement; tree and routes running at this writing
-     - -0.01 placed (ideal clocks, functional paths); -0.06 on ``dma_out_cell[6]``; -1.87 placed on the flow's scan port budget
-     - -10.45 placed
-     - not run
+     - G with the assembled header, read slot and request valid registers in the fence: placement, tree, global and detailed route, finish
+     - -0.01 placed (ideal clocks, functional paths); -0.17 after the tree; -3.22 after the global route (detours); -3.62 routed (flow SPEF, functional case; a hold delay cell before a link memory's write enable)
+     - -10.45 placed; -16.47 after the tree; -28.24 routed
+     - +0.05 after the tree; -0.11 routed
+     - 0 after 15 extra passes, 12 detoured nets
+     - 0 after 8 iterations of the detailed route
+     - 4394 x 2941
+   * - top-route-7 (J)
+     - sga_top
+     - I with the egress output registers in the fence: placement and tree
+     - -0.05 placed; -0.18 after the tree (functional paths); dma_clk met on its 30 worst after the tree
+     - -11.10 placed; -17.44 after the tree
+     - +0.05 after the tree
      - not routed
      - not routed
      - 4394 x 2941

@@ -118,3 +118,30 @@ The global route of I ended with no overflow on any layer after 15 extra passes 
    route detours          12 of 71,525 routed nets
 
 The worst paths are detours. With placement parasitics the same path from ``in_read_select[2]`` to ``g_asm[2].beat[47]`` meets by 0.73 ns, but three nets of the head entry's data (``net44525``, ``net44828``, ``net44591``, spans of 1,154 to 1,418 um) were routed out to the die's east edge and back, 2,940 to 2,983 um of guides each, in a box from x 2,383 to 4,394 um and y 958 to 1,930 um, beside the upper right channel where only TopMetal2 crosses. Nine shorter nets in the band take 856 to 2,009 um of guides. The spine's vertical tracks beside the upper channels were therefore full for these nets, although the router reports no overflow. The detailed route follows these guides, so the routed top keeps these misses unless the spine gets more room for the head entry's data or the nets are routed again.
+
+I's detailed route and finish
+-----------------------------
+
+The detailed route of I (8 threads) took 1 h 28 min and ended with no violation:
+
+.. code-block:: text
+
+   iteration   0       1       2       3     4     5    6   7   8
+   violations  55,986  16,563  14,491  586   103   26   1   1   0
+
+Its wirelength is 11,214,066 um with 617,461 vias. Fill, the final database, the SPEF and the GDS followed (finish and report 9 min 12 s). The router followed shorter paths than the global route's detours for the head entry's data. The flow's own timing on the final database, with its SPEF at both corners, propagated clocks and sign-off's functional case analysis (``scan_en`` and ``test_mode`` at 0, shift inputs false):
+
+.. code-block:: text
+
+   worst setup at slow     -3.62 ns (g_ingress[1] read pointer to u_link_mem bank 0 A_WEN)
+   setup TNS               -28.24 ns
+   worst hold at fast      -0.11 ns (u_link_mem bank 0 A_ADDR[6]; four more link memory pins to -0.08 ns)
+   clk, next endpoints     merger lane gates' enables -0.97 to -0.49 ns, g_asm[2].beat[28] -0.53 ns,
+                           splitter s2_cell -0.53 to -0.45 ns, u_merger.push_data[224] -0.44 ns
+   dma_clk                 u_out_gate enable -0.78 ns, egress output data from -0.42 ns
+
+The worst path ends on a hold delay cell, ``hold52408`` (``sg13g2_dlygate4sd3_1``), that the global route's hold repair put before the link memory's write enable. It drives 0.338 pF of wire with a 2.13 ns slew, and the macro's setup time at that slew is 3.00 ns. The ``dma_clk`` misses are those of I's configuration that J moves into the fence. These are the items for the repair round on the routed database (parasitics-sga_top, eco-sga_top), which was not run in this session.
+
+.. image:: sga_top_routed_7.png
+
+The picture (scripts/gds_png.py) is I's GDS: the four channels with their memories, the spine with the DMA fence at its south end, and the band with the two link memories.
