@@ -2,19 +2,19 @@
 
 paulownia-sga is the packet-memory scatter-gather alignment engine of a four-cluster network processor. Microengine threads read and write windows of 1 to 32 bytes at any byte offset in chains of 64-byte cells, and a DMA engine moves whole cells. The 64 KB packet memory is held in sixteen RM_IHPSG13_1P_512x64_c2_bm_bist banks, four in each of four `sga_channel` partitions, and the next-cell pointers in two RM_IHPSG13_1P_512x16_c2_bm_bist macros at the top `sga_top`. The block is built on IHP SG13G2 for a 115 MHz core clock (8.70 ns) and a 125 MHz DMA clock.
 
-![sga_top routed](runs/sga_top_routed.png)
+![sga_top routed](runs/sga_top_routed_7.png)
 
-The picture is the routed `sga_top` from its GDS (run top-route-4 in runs/, variant r4c, before its repair round): the four channels with their memories in yellow, the spine between them, the band of top logic above with the two link memories, and the TopMetal1 and TopMetal2 grid. runs/sga_channel_routed.png shows the routed channel (channel-route-2, its final round eco12), runs/sga_top_congestion.png the top's global-route congestion.
+The picture is the routed `sga_top` of the size cut from its GDS (run top-route-7 in runs/, variant I, before any repair round): the four channels with their memories in yellow, the spine between them with the DMA port's fence at its south end, the band of top logic above with the two link memories, and the TopMetal1 and TopMetal2 grid. runs/sga_top_routed.png is the routed top of the RTL before the cut (top-route-4, r4c). runs/sga_channel_routed.png shows the routed channel (channel-route-2, its final round eco12), runs/sga_top_congestion.png the top's global-route congestion.
 
 ## Status
 
-The design as a whole is not signed off. RTL freeze is declared at commit 9ac5c13; the RTL changes since (the channels' scan ports gated by `scan_en`, the top's size cut and a merger timing fix) and their reasons are listed in runs/README.rst.
+The design as a whole is not signed off. RTL freeze is declared at commit 9ac5c13; the RTL changes since (the channels' scan ports gated by `scan_en`, the top's size cut, a merger timing fix, and two DMA port nets kept by a synthesis attribute) and their reasons are listed in runs/README.rst.
 
 The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco12). Its final round, eco12, is signed off: `signoff run --record signoff/sga_channel.toml` read SIGNOFF PASS (28 groups passed, setup +0.117 ns and hold +0.055 ns over both modes and three corners, every DRC deck clean; runs/channel-route-2, runs/signoff.csv).
 
 The top is routed from the RTL before the size cut (run top-route-4). The global route has no overflow and no detoured net, and detailed routing ends with 0 violations. One repair round on the routed database against sign-off's parasitics (r4e) sized and added buffers for setup, hold and loads, gave six scan ports a buffer, strengthened eight clock buffers and repaired the antennas in two rounds; a names stage then renamed the nets that carried a port's name (r4g). `signoff run signoff/sga_top.toml` on r4g, every group, read SIGNOFF FAIL with 25 groups passed, DRC (the kit's main rules, 0 markers), LVS, antenna, clocks, routing, structure, equivalence and the RTL comparison among them. Open are setup (-0.435 ns at slow), scan hold (-0.018 ns at fast), 3 slew and 11 load pins, and the size of that RTL. Two pending rows that nothing failed under any longer (clocks and antenna) and the record group, since the run was not recorded, failed it. A second repair round (r4h) was stopped in its second antenna round and left no database. `make handoff` on r4g wrote every hand-off view of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, SDC of both modes; 12 files a level).
 
-The size cut brings the top's own synthesized cells to 39,945, under the 42,000 allowed, with the testbench, coverage and mutants passing. Its RTL is not routed yet. The DMA port's `dma_clk` domain now stands in a placement fence at the spine's south end beside its pins, placed by a stage of the project's own, since the global placer of this release cannot place a region (top-route-6). With the spine at 450 um the global route overflowed, since 1,790 nets cross the spine's top against the 1,237 it was sized for. The spine is now 640 um wide (core 4,374.7 x 2,918.2 um), and the global route ends with no overflow on any layer after 6 extra passes; its repair and the detailed route were still running at this writing. With the 640 um spine, setup at placement first missed by 0.98 ns at slow in the functional mode on the ingress FIFO's read side, which ran from the fence to the band and back in one core cycle. The read control (pop decision, pointer, selects, beat count) and the registers it loads for the crossbar now stand in the fence as well, and placed functional setup is -0.01 ns at slow (top-route-7, I), within the 5% allowed. The routed figures below are still of the RTL before the cut (commit ccc1e1b).
+The size cut brings the top's own synthesized cells to 39,945, under the 42,000 allowed, with the testbench, coverage and mutants passing. The DMA port's `dma_clk` domain stands in a placement fence at the spine's south end beside its pins, placed by a stage of the project's own, since the global placer of this release cannot place a region (top-route-6). With the 640 um spine, setup at placement first missed by 0.98 ns at slow in the functional mode on the ingress FIFO's read side, which ran from the fence to the band and back in one core cycle. The read control (pop decision, pointer, selects, beat count) and the registers it loads for the crossbar now stand in the fence as well, and placed functional setup is -0.01 ns at slow (top-route-7, I), within the 5% allowed. The clock trim now also speeds late subtrees, which took the spread of the core clock's registers at slow from 0.868 to 0.212 ns on the same placement. I is routed to GDS by the committed scripts: the global route has no overflow, the detailed route ends with no violation after 8 iterations, and the flow's own timing on its SPEF reads -3.62 ns setup at slow and -0.11 ns hold at fast before any repair round. The routed figures of the top in the table are still r4g's, of the RTL before the cut (commit ccc1e1b), where they come from sign-off.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -25,7 +25,7 @@ The size cut brings the top's own synthesized cells to 39,945, under the 42,000 
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (19 and 15 through the top alone) | `signoff --only mutants`, CI |
 | core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top -0.01 ns with the read control in the DMA fence (variant I), the flow's scan port budget aside; -0.98 ns before (top-route-6, F); channel +0.16 ns | runs/ top-route-7, top-route-6, channel-place-2 |
 | core clock, setup and hold after the tree, top (placement parasitics, functional paths) | not negative | J: setup -0.18 ns on clk, dma_clk met on its 30 worst endpoints, hold +0.05 ns; I: -0.17 ns on clk, -1.13 ns on dma_clk (over) | runs/ top-route-7 |
-| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (eco12); top setup -0.435 ns at slow (42 endpoints), functional hold met, scan hold -0.018 ns at fast (1 endpoint) (over; RTL before the size cut, top-route-4, r4g) | sign-off runs of the channel (eco12) and of the top (r4g) |
+| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (eco12); top of the size cut, routed without a repair round (I): setup -3.62 ns at slow and hold -0.11 ns at fast in the flow's timing on its own SPEF (over); before the cut, after one repair round (r4g): setup -0.435 ns at slow (42 endpoints), functional hold met, scan hold -0.018 ns at fast (1 endpoint) (over) | runs/ top-route-7 (flow timing); sign-off runs of the channel (eco12) and of the top (r4g) |
 | channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, 59.52% routed (eco12; over, see Open) | own check floorplan_figures |
 | top outline | about 3:2 | 4374.7 x 2918.2 um core (1.50:1) with the 640 um spine of this configuration (top-route-6 F, top-route-7 I); the routed r4g has a 4184.6 x 2793.4 um core, 4203.8 x 2816.1 um die (1.49:1) | floorplan log, top-route-6; sign-off placement figures, top-route-3 |
 | plain channel between partitions | at most 30 um | 22.7 um | own check floorplan_figures |
@@ -72,7 +72,7 @@ build/ holds every generated file and may be a link to a cache folder.
 ## Open
 
 - The top after its repair round (r4g, RTL before the size cut): setup -0.435 ns at slow in the functional mode (42 endpoints, TNS -3.95 ns, from a request queue's read pointer to a crossbar source register), scan hold -0.018 ns at fast (1 endpoint), 3 slew pins (2.535 ns against 2.507 ns) and 11 load pins (381 fF against 300 fF) over their limits. A second repair round (r4h) was stopped in its second antenna round and left no database.
-- The size cut is not routed. With the DMA port fenced at the spine's south end (top-route-6), the global route overflowed over the whole spine and over the upper channels beside it (11,402 overflowed gcells after 10 extra passes), since 1,790 nets cross the spine's top against the 1,237 it was sized for. With the spine widened to 640 um (top-route-6, F) the global route ends with no overflow after 6 extra passes. F was stopped in its global route's repair, H's global route (the assembly registers in the fence, so that 512 assembled bits ran up the spine in place of the 128-bit head entry) did not end, and I (top-route-7) is the configuration now taken through the tree and the routes; its detailed route, the repair round on the routed database and sign-off are still to come. The detailed placer left fence members in the row just above the fence (16 in H, 20 in I), and the top's floorplan check failed on them. fence_hold.tcl now moves them inside after detailed placement, and the check reads clean on I.
+- The size cut's top (top-route-7, I) is routed and finished without a repair round on the routed database. The flow's timing on its SPEF reads setup -3.62 ns at slow, where the global route's hold repair put a delay cell before a link memory's write enable that drives 0.338 pF with a 2.13 ns slew, then -0.97 ns on merger lane gates' enables, -0.78 ns on the egress output gate's enable (moved into the fence in J, which is not routed) and hold -0.11 ns at fast on link memory pins. Three of the head entry's data nets were routed out to the die's east edge by the global route (about 2.9 mm of guides for 1.2 to 1.4 mm spans), since the spine's vertical tracks beside the upper channels were full. The detailed route found shorter paths, but the spine is near its capacity. A variant with the spine at 36% track use (750 um, K) was placed and taken through the tree, and its placement missed 1.05 ns in the fence, since part of the pop decision's logic, shared with the band after synthesis, stood in the band. The fence's capture of the pop cone is therefore fragile. The detailed placer left fence members in the row just above the fence (16 in H, 20 in I), and fence_hold.tcl now moves them inside after detailed placement. The top's floorplan check reads clean on I.
 - The flow's own budget for the scan ports (5.65 ns at 8.70 ns, with the test pins free) is missed by up to 2.7 ns at placement on the channels' scan outputs and on chain 7, which now runs from the west edge to the fence and back. Sign-off times these ports in the scan mode, at 10 ns of a 50 ns shift, and this flow budget takes repair moves from functional paths.
 - The size cut lowers the DMA write rate: a stream of cell writes takes 60.9 ns a cell (44.7 ns before), since a beat of a cell is popped only once both words of the same beat of the previous cell are granted. The specification sets no DMA rate.
 - The top's tree: its registers' flat spread on clk is 1.257 ns at slow and 0.408 ns at fast on the routed r4g, against 0.48 and 0.17 ns. The tree builder delays the free register tree by a chain of buf_16 stages to meet the channels' insertion delay, hangs each clock gate's subtree at its own depth, and hung the DMA fence's registers 1,900 um below their branch. The clock trim now also gives late subtrees an earlier net through repeaters (top-route-7): rebuilt on F's placement the spread went from 0.868 to 0.212 ns at slow and from 0.636 to 0.253 ns at fast (still over 0.17 ns, since the trim balances at slow only), and on I it left clk's registers from 5.988 to 6.192 ns at slow. About 0.6 ns of 5% derate remains on paths between the free and the gated trees, which part at the clock port's first buffer. No routed top has the new trim yet.
