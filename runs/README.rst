@@ -256,5 +256,14 @@ RTL changes after the freeze:
      - not routed
      - not routed
      - 4394 x 2941
+   * - top-route-7 (K)
+     - sga_top
+     - J with the spine at 36% track use (750 um): placement and tree
+     - -1.11 placed (functional, in the fence: part of the pop logic drawn up the spine)
+     - -25.53 placed
+     - +0.05 after the tree
+     - not reported
+     - not routed
+     - 4504 x 3013
 
 Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`mutants-1`.
