@@ -149,4 +149,4 @@ The picture (scripts/gds_png.py) is I's GDS: the four channels with their memori
 K: a wider spine
 ----------------
 
-K is J with the spine sized at 36% track use in place of 42% (750 um, core 4,484.6 x 2,990.0 um), to give the head entry's data and the port nets more vertical tracks. It was placed (3 threads) and taken through the tree (3 threads). Its placement missed setup by 1.05 ns at slow in the fence itself, from a read select through the pop decision to ``in_rptr[2]`` (TNS -25.53 ns with the test pins free). Part of the pop decision's logic had left the fence: synthesis had merged the read selects' enable (``drain_start | pop``) with terms of ``pop`` itself, and the gates that hold those terms also feed the band, so the rule that a cone cell joins once all its loads are inside left them out, and the placer drew them up the spine (a wire of 1.3 ns each way). In I and J the same gates happened to stand near the fence. After the tree the core clock's registers arrived from 6.645 to 6.903 ns at slow, about 0.6 ns later than in I with the longer spine.
+K is J with the spine sized at 36% track use in place of 42% (750 um, core 4,484.6 x 2,990.0 um), to give the head entry's data and the port nets more vertical tracks. It was placed (3 threads) and taken through the tree (3 threads). Its placement missed setup by 1.11 ns at slow in the fence itself, from a read select through the pop decision to ``in_rptr[2]`` (TNS -25.53 ns with the test pins free). Part of the pop decision's logic had left the fence: synthesis had merged the read selects' enable (``drain_start | pop``) with terms of ``pop`` itself, and the gates that hold those terms also feed the band, so the rule that a cone cell joins once all its loads are inside left them out, and the placer drew them up the spine (a wire of 1.3 ns each way). In I and J the same gates happened to stand near the fence. After the tree the core clock's registers arrived from 6.645 to 6.903 ns at slow, about 0.6 ns later than in I with the longer spine.
