@@ -150,3 +150,8 @@ K: a wider spine
 ----------------
 
 K is J with the spine sized at 36% track use in place of 42% (750 um, core 4,484.6 x 2,990.0 um), to give the head entry's data and the port nets more vertical tracks. It was placed (3 threads) and taken through the tree (3 threads). Its placement missed setup by 1.11 ns at slow in the fence itself, from a read select through the pop decision to ``in_rptr[2]`` (TNS -25.53 ns with the test pins free). Part of the pop decision's logic had left the fence: synthesis had merged the read selects' enable (``drain_start | pop``) with terms of ``pop`` itself, and the gates that hold those terms also feed the band, so the rule that a cone cell joins once all its loads are inside left them out, and the placer drew them up the spine (a wire of 1.3 ns each way). In I and J the same gates happened to stand near the fence. After the tree the core clock's registers arrived from 6.645 to 6.903 ns at slow, about 0.6 ns later than in I with the longer spine.
+
+Sign-off of I
+-------------
+
+``signoff run -j 10 --record signoff/sga_top.toml`` was started on I's final database and GDS, before any repair round. At this writing these groups had read their verdicts: lock, design, size, bench (16 of 16), coverage, structure, equiv (with ``scan_en`` and ``test_mode`` at 0), crossings (9 of 9), gatesim (24 of 24), mutants, rtl, placement, grid and power passed. Antenna failed: 118 nets break the rule, the worst on Metal3 at ``u_req_xbar.g_pair[0].g_channel[0].data_q[5]`` (ratio 555.12 against 200.00), since the 1,503 diodes of the global route and the detailed route's own repair did not cover what the detailed route left. DRC was still running after 32 minutes, and timing, clocks, routing, electrical, LVS, IR and the record had not reported, so this run gives no verdict, and signoff/pending still carries r4g's rows for the top.
