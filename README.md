@@ -72,7 +72,7 @@ build/ holds every generated file and may be a link to a cache folder.
 ## Open
 
 - The top after its repair round (r4g, RTL before the size cut): setup -0.435 ns at slow in the functional mode (42 endpoints, TNS -3.95 ns, from a request queue's read pointer to a crossbar source register), scan hold -0.018 ns at fast (1 endpoint), 3 slew pins (2.535 ns against 2.507 ns) and 11 load pins (381 fF against 300 fF) over their limits. A second repair round (r4h) was stopped in its second antenna round and left no database.
-- The size cut's top (top-route-7, I) is routed and finished without a repair round on the routed database. The flow's timing on its SPEF reads setup -3.62 ns at slow, where the global route's hold repair put a delay cell before a link memory's write enable that drives 0.338 pF with a 2.13 ns slew, then -0.97 ns on merger lane gates' enables, -0.78 ns on the egress output gate's enable (moved into the fence in J, which is not routed) and hold -0.11 ns at fast on link memory pins. Three of the head entry's data nets were routed out to the die's east edge by the global route (about 2.9 mm of guides for 1.2 to 1.4 mm spans), since the spine's vertical tracks beside the upper channels were full. The detailed route found shorter paths, but the spine is near its capacity. A variant with the spine at 36% track use (750 um, K) was placed and taken through the tree, and its placement missed 1.11 ns in the fence, since part of the pop decision's logic, shared with the band after synthesis, stood in the band. The fence's capture of the pop cone is therefore fragile. The detailed placer left fence members in the row just above the fence (16 in H, 20 in I), and fence_hold.tcl now moves them inside after detailed placement. The top's floorplan check reads clean on I.
+- The size cut's top (top-route-7, I) is routed and finished without a repair round on the routed database. Its sign-off was started and had passed 14 groups (bench, gatesim, equivalence, crossings, mutants, RTL comparison, placement, grid and power among them) and failed antenna (118 nets, up to a ratio of 555 against 200) when this was written. DRC, timing, clocks, routing, electrical, LVS and IR had not reported, so it gives no verdict. The flow's timing on its SPEF reads setup -3.62 ns at slow, where the global route's hold repair put a delay cell before a link memory's write enable that drives 0.338 pF with a 2.13 ns slew, then -0.97 ns on merger lane gates' enables, -0.78 ns on the egress output gate's enable (moved into the fence in J, which is not routed) and hold -0.11 ns at fast on link memory pins. Three of the head entry's data nets were routed out to the die's east edge by the global route (about 2.9 mm of guides for 1.2 to 1.4 mm spans), since the spine's vertical tracks beside the upper channels were full. The detailed route found shorter paths, but the spine is near its capacity. A variant with the spine at 36% track use (750 um, K) was placed and taken through the tree, and its placement missed 1.11 ns in the fence, since part of the pop decision's logic, shared with the band after synthesis, stood in the band. The fence's capture of the pop cone is therefore fragile. The detailed placer left fence members in the row just above the fence (16 in H, 20 in I), and fence_hold.tcl now moves them inside after detailed placement. The top's floorplan check reads clean on I.
 - The flow's own budget for the scan ports (5.65 ns at 8.70 ns, with the test pins free) is missed by up to 2.7 ns at placement on the channels' scan outputs and on chain 7, which now runs from the west edge to the fence and back. Sign-off times these ports in the scan mode, at 10 ns of a 50 ns shift, and this flow budget takes repair moves from functional paths.
 - The size cut lowers the DMA write rate: a stream of cell writes takes 60.9 ns a cell (44.7 ns before), since a beat of a cell is popped only once both words of the same beat of the previous cell are granted. The specification sets no DMA rate.
 - The top's tree: its registers' flat spread on clk is 1.257 ns at slow and 0.408 ns at fast on the routed r4g, against 0.48 and 0.17 ns. The tree builder delays the free register tree by a chain of buf_16 stages to meet the channels' insertion delay, hangs each clock gate's subtree at its own depth, and hung the DMA fence's registers 1,900 um below their branch. The clock trim now also gives late subtrees an earlier net through repeaters (top-route-7): rebuilt on F's placement the spread went from 0.868 to 0.212 ns at slow and from 0.636 to 0.253 ns at fast (still over 0.17 ns, since the trim balances at slow only), and on I it left clk's registers from 5.988 to 6.192 ns at slow. About 0.6 ns of 5% derate remains on paths between the free and the gated trees, which part at the clock port's first buffer. No routed top has the new trim yet.
