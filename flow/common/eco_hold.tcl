@@ -72,6 +72,11 @@ foreach line [split $violations "\n"] {
       error "eco: no pin $name"
     }
     set iterm [sta::sta_to_db_pin $sta_pin]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+      # a port: its driver's own line lists that
+      puts "eco: $name is a port, not listed"
+      continue
+    }
     set inst [$iterm getInst]
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       dict set oversized [$inst getName] [get_cells -of_objects $sta_pin]
@@ -87,12 +92,17 @@ foreach line [split $violations "\n"] {
 foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
     -slack_max $::env(ECO_SETUP_MARGIN)] {
   foreach point [get_property $path_end points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    # a path's ports have no cell
-    if {$cell eq "" || [catch {sta::sta_to_db_inst $cell} inst]} {
+    set pin [get_property $point pin]
+    # a path's ports have no cell of their own: the timer gives an output port that ends a
+    # path the top's cell, whose database object has no master
+    if {[string first / [get_full_name $pin]] < 0} {
       continue
     }
-    if {$inst ne "NULL" && [lsearch -exact {sg13g2_buf_1 sg13g2_buf_2} [[$inst getMaster] getName]] >= 0} {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || [catch {sta::sta_to_db_inst $cell} inst] || $inst eq "NULL"} {
+      continue
+    }
+    if {[lsearch -exact {sg13g2_buf_1 sg13g2_buf_2} [[$inst getMaster] getName]] >= 0} {
       dict set oversized [$inst getName] $cell
     }
   }
