@@ -68,6 +68,23 @@ module sga_voq #(
   assign bank_entry[0] = write_odd ? push_entry[1] : push_entry[0];
   assign bank_entry[1] = write_odd ? push_entry[0] : push_entry[1];
 
+  // Entries from the read pointer on, count of them: those that the queue holds. Only the
+  // fill assertion below reads it. The fill field has no reset, so an entry outside the
+  // queue may hold a waiting flag from power-up or from an earlier use; it takes whatever
+  // its group's bus carries, and a push rewrites all its fields before the head reads it.
+  logic [DEPTH-1:0] occupied;
+
+  always_comb begin
+    occupied = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int k = 0; k < DEPTH; k++) begin
+        if (read_pointer[i] && COUNT_BITS'(k) < count) begin
+          occupied[(i + k) % DEPTH] = 1'b1;
+        end
+      end
+    end
+  end
+
   // fill field, one bus for every fourth entry
   // A fill reaches only the entries pushed at the previous edge, at most two in a row, and
   // this cycle's push lands in the next one or two, so the two never meet in one group of
@@ -123,7 +140,7 @@ module sga_voq #(
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(fill_here && group_push[i % 4] && !(first_here || second_here)));
+        assert (!(occupied[i] && fill_here && group_push[i % 4] && !(first_here || second_here)));
       end
     end
 

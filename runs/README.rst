@@ -15,6 +15,8 @@ RTL changes after the freeze:
 
 - ``sga_top``, the DMA port's ``pop`` and ``drain_start`` are kept as nets by a synthesis attribute, with no change of logic. Reason: the placed size cut missed setup by 0.98 ns at slow on the ingress FIFO's read side (top-route-6, F), and the floorplan needs these nets by name to place the pop decision beside the read selects in the DMA fence (top-route-7). With them the placed functional setup is -0.01 ns (top-route-7, I).
 
+- ``sga_top``, the request queue's fill assertion (``sga_voq``) now covers only the entries that the queue holds, from the read pointer on, count of them; the logic that tells which entries those are feeds the assertion alone, and the flow's synthesis drops both (it reads the RTL with assertions ignored). Reason: the channel's sign-off failed gate-level simulation in 10 of 24 items, since from random or all-ones start states the assertion fired on entries outside the queue, whose fill field has no reset and may hold a waiting flag from power-up. Such an entry takes whatever its group's bus carries, and a push rewrites all its fields before the head reads it. With the change, every one of the 21 failing runs passed (the channel's synthesized netlist under the top's RTL, seeds 1 and 3 and all ones). Directed cases in tests/cases/voq_fill, run by ``scripts/own/voq_fill.sh`` in the own cases: from an all-ones start a legal fill passes (the former assertion fails it, on entry 5), and a fill that comes two edges late, once a push has reached the waiting header's group, fires the assertion.
+
 .. list-table::
    :header-rows: 1
 

@@ -77,7 +77,7 @@ build/ holds every generated file and may be a link to a cache folder.
 - The size cut lowers the DMA write rate: a stream of cell writes takes 60.9 ns a cell (44.7 ns before), since a beat of a cell is popped only once both words of the same beat of the previous cell are granted. The specification sets no DMA rate.
 - The top's tree: its registers' flat spread on clk is 1.257 ns at slow and 0.408 ns at fast on the routed r4g, against 0.48 and 0.17 ns. The tree builder delays the free register tree by a chain of buf_16 stages to meet the channels' insertion delay, hangs each clock gate's subtree at its own depth, and hung the DMA fence's registers 1,900 um below their branch. The clock trim now also gives late subtrees an earlier net through repeaters (top-route-7): rebuilt on F's placement the spread went from 0.868 to 0.212 ns at slow and from 0.636 to 0.253 ns at fast (still over 0.17 ns, since the trim balances at slow only), and on I it left clk's registers from 5.988 to 6.192 ns at slow. About 0.6 ns of 5% derate remains on paths between the free and the gated trees, which part at the clock port's first buffer. No routed top has the new trim yet.
 - The own checks on r4g: floorplan (top), the macro list, TopMetal2 spacing, scan shift (8 chains), four-state reset and clock slew pass; flat timing fails (functional setup -0.435 ns at slow, hold -0.039 ns at fast in both modes); the IR shares (0.103% on VDD and 0.115% on VSS over both levels) and the strict antenna deck (0 nets over the rule, 42 tolerated items up to a ratio of 220 on 5 nets) pass; clock skew fails as above. Their weaknesses: the scan simulation runs without delays, compares 64 bits after each chain's length and exercises neither capture nor the scan outputs' gating; the top's IR run counts the channels with no current.
-- make signoff has not run end to end. From a clean clone of commit bdfa028 (build folder empty) it took the channel from RTL to GDS and through its repair rounds up to eco8 in about 2 h 50 min on 4 threads (sharing the machine with other runs), where the rebuilt channel met setup (+0.13 ns) and hold (+0.08 ns) under its own parasitics, and then stopped at eco11, which sizes a buffer by the name it had in the recorded build (wire8851). The round now reports such a name and passes over it (commit e337ed0). eco11, eco12, the channel's final views and its sign-off were then run by hand in that clone. The top's part of make signoff (synthesis, placement, tree, routes and its repair round) was not reached. The rebuilt channel's sign-off read FAIL on gate-level simulation (10 of 24 items): with the channel's synthesized and final netlists under the top's RTL, runs started from random or all-ones register states (chains, bist, core_reset, resets, soak) stop on the top's own queue assertion (sga_voq.sv line 126, a header filled and pushed in one cycle without being in the entry), 5.7 us into the chains run. Some random starts pass (seed2 in every failing item shown). The top's RTL bench and the top's gate-level runs (which carry no assertions) pass. The cause is not found; it is listed as a miss.
+- make signoff has not run end to end. From a clean clone of commit bdfa028 (build folder empty) it took the channel from RTL to GDS and through its repair rounds up to eco8 in about 2 h 50 min on 4 threads (sharing the machine with other runs), where the rebuilt channel met setup (+0.13 ns) and hold (+0.08 ns) under its own parasitics, and then stopped at eco11, which sizes a buffer by the name it had in the recorded build (wire8851). The round now reports such a name and passes over it (commit e337ed0). eco11, eco12, the channel's final views and its sign-off were then run by hand in that clone. The top's part of make signoff (synthesis, placement, tree, routes and its repair round) was not reached. The rebuilt channel's sign-off read FAIL on gate-level simulation (10 of 24 items): with the channel's netlists under the top's RTL, runs started from random or all-ones register states stopped on the top's queue assertion (``sga_voq``), which fired on entries outside the queue, whose fill field has no reset. The assertion now covers only the entries that the queue holds (an assertion change, listed in runs/README.rst with directed cases that pass a legal fill and fire on a late one), and `signoff run signoff/sga_channel.toml --only gatesim` on the same rebuilt channel passes 24 of 24.
 - The routed channel misses the own checks' utilization (59.52% against 52%, with the tree, 1,700 hold buffers and one tie cell for each flop without a reset) and fast-corner clock skew (0.180 ns against 0.17 ns).
 - Surviving mutants in the CI run of commit 826409f: channel 33 and 109; top 6, 20, 98 and 101. Channel 33 and 109, top 20, 101 and 98 (the stage register that loses its reset, numbered 99 before the size cut) change nothing at the pins under the interface's rules, by proofs and a bounded run on scratch copies of the RTL that are not kept in the repository (runs/mutants-1). Top 6 inverts a data bit of a channel's request-queue slot read, and unbounded proofs show that through the top no queue slot is ever written, so no test at the top's pins can reach it (runs/mutants-1). The channel's mutant and coverage bars are met only with its own bench, which does not count at a release: through the top a write never directly follows another request on a channel's port, so the channel's request queue never fills past its head.
 - Window words reach the merger's slot stores straight from the channels' response ports, a departure from the plan's registered boundary that the specification states with its reason.
