@@ -14,7 +14,7 @@ The channel is taken to GDS by committed scripts, with repair rounds on its rout
 
 The top is routed from the RTL before the size cut (run top-route-4). The global route has no overflow and no detoured net, and detailed routing ends with 0 violations. One repair round on the routed database against sign-off's parasitics (r4e) sized and added buffers for setup, hold and loads, gave six scan ports a buffer, strengthened eight clock buffers and repaired the antennas in two rounds; a names stage then renamed the nets that carried a port's name (r4g). `signoff run signoff/sga_top.toml` on r4g, every group, read SIGNOFF FAIL with 25 groups passed, DRC (the kit's main rules, 0 markers), LVS, antenna, clocks, routing, structure, equivalence and the RTL comparison among them. Open are setup (-0.435 ns at slow), scan hold (-0.018 ns at fast), 3 slew and 11 load pins, and the size of that RTL. Two pending rows that nothing failed under any longer (clocks and antenna) and the record group, since the run was not recorded, failed it. A second repair round (r4h) was stopped in its second antenna round and left no database. `make handoff` on r4g wrote every hand-off view of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, SDC of both modes; 12 files a level).
 
-The size cut brings the top's own synthesized cells to 39,945, under the 42,000 allowed, with the testbench, coverage and mutants passing. The DMA port's `dma_clk` domain stands in a placement fence at the spine's south end beside its pins, placed by a stage of the project's own, since the global placer of this release cannot place a region (top-route-6). With the 640 um spine, setup at placement first missed by 0.98 ns at slow in the functional mode on the ingress FIFO's read side, which ran from the fence to the band and back in one core cycle. The read control (pop decision, pointer, selects, beat count) and the registers it loads for the crossbar now stand in the fence as well, and placed functional setup is -0.01 ns at slow (top-route-7, I), within the 5% allowed. The clock trim now also speeds late subtrees, which took the spread of the core clock's registers at slow from 0.868 to 0.212 ns on the same placement. I is routed to GDS by the committed scripts: the global route has no overflow, the detailed route ends with no violation after 8 iterations, and the flow's own timing on its SPEF reads -3.62 ns setup at slow and -0.11 ns hold at fast before any repair round. The routed figures of the top in the table are still r4g's, of the RTL before the cut (commit ccc1e1b), where they come from sign-off.
+The size cut brings the top's own synthesized cells to 39,945, under the 42,000 allowed, with the testbench, coverage and mutants passing. The DMA port's `dma_clk` domain stands in a placement fence at the spine's south end beside its pins, placed by a stage of the project's own, since the global placer of this release cannot place a region (top-route-6). With the 640 um spine, setup at placement first missed by 0.98 ns at slow in the functional mode on the ingress FIFO's read side, which ran from the fence to the band and back in one core cycle. The read control (pop decision, pointer, selects, beat count) and the registers it loads for the crossbar now stand in the fence as well, and placed functional setup is -0.01 ns at slow (top-route-7, I), within the 5% allowed. The clock trim now also speeds late subtrees, which took the spread of the core clock's registers at slow from 0.868 to 0.212 ns on the same placement. I is routed to GDS by the committed scripts: the global route has no overflow, the detailed route ends with no violation after 8 iterations, and the flow's own timing on its SPEF reads -3.62 ns setup at slow and -0.11 ns hold at fast before any repair round. I then took a repair round on its routed database against sign-off's parasitics (top-route-8, eco), and `signoff run --record signoff/sga_top.toml` on that round read SIGNOFF FAIL. LVS, antenna, routing, IR, bench, equivalence, crossings and the RTL comparison are among the groups that pass. Open are functional setup (-2.042 ns at slow, 482 endpoints, mostly through buffers that the round itself put in), output setup at `dma_out_cell[0]` (-0.628 ns), scan setup (-0.020 ns), 99 slew and 52 load pins at slow, clock-pin slew at the egress output registers (245.9 ps at typical against 150 ps) and one gate-level run (test bist from one random start). Hold is met in both modes at all three corners. The routed figures of the top in the table come from that sign-off where the row says eco, else from r4g, of the RTL before the cut (commit ccc1e1b).
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -72,7 +72,9 @@ build/ holds every generated file and may be a link to a cache folder.
 ## Open
 
 - The top after its repair round (r4g, RTL before the size cut): setup -0.435 ns at slow in the functional mode (42 endpoints, TNS -3.95 ns, from a request queue's read pointer to a crossbar source register), scan hold -0.018 ns at fast (1 endpoint), 3 slew pins (2.535 ns against 2.507 ns) and 11 load pins (381 fF against 300 fF) over their limits. A second repair round (r4h) was stopped in its second antenna round and left no database.
-- The size cut's top (top-route-7, I) is routed and finished without a repair round on the routed database. Its sign-off was started and had passed 14 groups (bench, gatesim, equivalence, crossings, mutants, RTL comparison, placement, grid and power among them) and failed antenna (118 nets, up to a ratio of 555 against 200) when this was written. DRC, timing, clocks, routing, electrical, LVS and IR had not reported, so it gives no verdict. The flow's timing on its SPEF reads setup -3.62 ns at slow, where the global route's hold repair put a delay cell before a link memory's write enable that drives 0.338 pF with a 2.13 ns slew, then -0.97 ns on merger lane gates' enables, -0.78 ns on the egress output gate's enable (moved into the fence in J, which is not routed) and hold -0.11 ns at fast on link memory pins. Three of the head entry's data nets were routed out to the die's east edge by the global route (about 2.9 mm of guides for 1.2 to 1.4 mm spans), since the spine's vertical tracks beside the upper channels were full. The detailed route found shorter paths, but the spine is near its capacity. A variant with the spine at 36% track use (750 um, K) was placed and taken through the tree, and its placement missed 1.11 ns in the fence, since part of the pop decision's logic, shared with the band after synthesis, stood in the band. The fence's capture of the pop cone is therefore fragile. The detailed placer left fence members in the row just above the fence (16 in H, 20 in I), and fence_hold.tcl now moves them inside after detailed placement. The top's floorplan check reads clean on I.
+- The size cut's top (top-route-8, I after one repair round, eco): functional setup -2.042 ns at slow (482 of 15,485 endpoints, TNS -441.5 ns), from the merger's pick register through `fanout53041`, an `sg13g2_buf_1` that the round put in, driving 423 fF with a 2.65 ns slew; output setup -0.628 ns at `dma_out_cell[0]`; scan setup -0.020 ns at `u_dma_port.in_rptr[2]`; 99 slew and 52 load pins over their limits at slow (worst `wire44319/A` 3.447 ns, `wire53112/X` 491.5 fF), since the round judged its new nets by the incremental global route's estimate and sized long-wire buffers up, which loads their drivers; clock-pin slew 245.9 ps at typical at the egress output registers, whose clock crosses the spine in I. A second round (eco2) was run on it; see runs/top-route-8. Before the round, I's global route sent three of the head entry's data nets out to the die's east edge (about 2.9 mm of guides for 1.2 to 1.4 mm spans), since the spine's vertical tracks beside the upper channels were full; the detailed route found shorter paths, but the spine is near its capacity. A variant with the spine at 36% track use (750 um, K) missed 1.11 ns at placement in the fence, since part of the pop decision's logic, shared with the band after synthesis, stood in the band: the fence's capture of the pop cone is fragile.
+- J (the committed configuration: the egress output registers in the fence) does not route: from a clean clone its global route did not reach zero overflow in 30 extra passes (2 h 30 min) and was stopped. With the output registers, the fence's cone capture takes part of the egress read multiplexer too (662 of the logic cells within six levels before the output registers stand in the fence, none in I; 5,571 cells in the fence against 4,217), and 1,845 nets cross the fence's edge against 468 in I (top-route-8). The move is to be redone with the multiplexer held in the band.
+- Gate-level simulation of the top's final netlist after the round fails test bist from one random start (seed2): the channels' reset is low from time zero with no falling edge, and the channels' `bist_dout` registers, with an asynchronous reset behind a clock gate that stays shut during reset, keep their start value in the simulator, though silicon resets them by level. The design change that removes the dependence (clock gates open while reset is asserted) touches both levels and is not made.
 - The flow's own budget for the scan ports (5.65 ns at 8.70 ns, with the test pins free) is missed by up to 2.7 ns at placement on the channels' scan outputs and on chain 7, which now runs from the west edge to the fence and back. Sign-off times these ports in the scan mode, at 10 ns of a 50 ns shift, and this flow budget takes repair moves from functional paths.
 - The size cut lowers the DMA write rate: a stream of cell writes takes 60.9 ns a cell (44.7 ns before), since a beat of a cell is popped only once both words of the same beat of the previous cell are granted. The specification sets no DMA rate.
 - The top's tree: its registers' flat spread on clk is 1.257 ns at slow and 0.408 ns at fast on the routed r4g, against 0.48 and 0.17 ns. The tree builder delays the free register tree by a chain of buf_16 stages to meet the channels' insertion delay, hangs each clock gate's subtree at its own depth, and hung the DMA fence's registers 1,900 um below their branch. The clock trim now also gives late subtrees an earlier net through repeaters (top-route-7): rebuilt on F's placement the spread went from 0.868 to 0.212 ns at slow and from 0.636 to 0.253 ns at fast (still over 0.17 ns, since the trim balances at slow only), and on I it left clk's registers from 5.988 to 6.192 ns at slow. About 0.6 ns of 5% derate remains on paths between the free and the gated trees, which part at the clock port's first buffer. No routed top has the new trim yet.
