@@ -220,7 +220,7 @@ The spine width is set by the nets that run vertically through it where it meets
 
 The width is 2 x 1,860 + 400 = 4,120 um, and at 3:2 the height is 4,120 / 1.5 = 2,750 um. The channels and the plain channel between them take 2 x 930 + 30 = 1,890 um, which leaves a north band of 860 um. The band is sized by the outline rather than by its logic. These figures rest on the estimated channel size.
 
-The north band spans the die. It holds the command, push and pull registers in rows along the north edge, the ingress FIFOs, and at its centre above the spine the splitter with the link macros and the merger. The queues, the top request registers and the top return registers for DMA read words of each channel stand in the spine beside its port. Window words pass the spine without a register to the merger's slot stores in the band. The DMA port's ``dma_clk`` domain, with the ingress FIFO entries and their read multiplexer, stands in a placement fence at the south end of the spine beside the DMA pins. The ingress read control (read selects, read pointer, beat count, slot toggle and the pop decision) and the registers it loads for the crossbar (the assembled cell's header, its read slot and the DMA request's valid) stand in the fence too, so that the head entry is read and popped there. The head entry's data runs up the spine to the assembly registers, which stay in the band beside the crossbar. The egress FIFO entries and their read side stay in the band with the return registers, and the egress output registers stand in the fence beside their pins, so that the egress multiplexer's data is the only bus of that direction to run the spine's height. The BIST port stands at the west end of the band. Signals may use Metal2 to TopMetal2, and over the partitions only TopMetal2 is free.
+The north band spans the die. It holds the command, push and pull registers in rows along the north edge, the ingress FIFOs, and at its centre above the spine the splitter with the link macros and the merger. The queues, the top request registers and the top return registers for DMA read words of each channel stand in the spine beside its port. Window words pass the spine without a register to the merger's slot stores in the band. The DMA port's ``dma_clk`` domain, with the ingress FIFO entries and their read multiplexer, stands in a placement fence at the south end of the spine beside the DMA pins. The ingress read control (read selects, read pointer, beat count, slot toggle and the pop decision) and the registers it loads for the crossbar (the assembled cell's header, its read slot and the DMA request's valid) stand in the fence too, so that the head entry is read and popped there. The head entry's data runs up the spine to the assembly registers, which stay in the band beside the crossbar. The egress FIFO entries, their read side and the egress output registers stay in the band with the return registers, so that only the selected egress data runs the spine's height. With the output registers in the fence, the floorplan's cone capture took part of the egress multiplexer into the fence as well, and the global route did not converge (top-route-8). The BIST port stands at the west end of the band. Signals may use Metal2 to TopMetal2, and over the partitions only TopMetal2 is free.
 
 Clock tree
 ----------

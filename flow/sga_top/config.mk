@@ -75,11 +75,12 @@ export TOP_DMA_REGION_CONE = u_dma_port.pop u_dma_port.drain_start
 # Those nets are marked before the floorplan's buffer removal (keep_nets.tcl), in the
 # footprint hook, which also skips the io step's pin placer. pins.tcl places every pin.
 export FOOTPRINT_TCL = $(here)/keep_nets.tcl
-# Flops matched by name or by the net they drive. The egress read side stays in the band
-# with its entries, and its output registers stand in the fence beside their pins, so the
-# multiplexer's data crosses the spine once in a dma_clk cycle. With the output registers in
-# the band, dma_out_ready ran up the spine to their clock gate's enable (top-route-7, I).
-export TOP_DMA_REGION_EXCLUDE = u_dma_port.out_*
+# Flops matched by name or by the net they drive. The egress read side and its output
+# registers stay in the band (I). With the output registers in the fence (J), the cone
+# capture took part of the egress read multiplexer with them, 1,845 nets crossed the fence's
+# edge against 468, and J's global route did not converge (top-route-8). In I dma_out_ready
+# runs up the spine to the output registers' clock gate, and their clock and data cross it.
+export TOP_DMA_REGION_EXCLUDE = u_dma_port.dma_out_* u_dma_port.out_*
 export TOP_DMA_REGION_DEPTH = 8
 # and its own placement rounds, on nets up to this fanout (dma_place.tcl)
 export TOP_DMA_PLACE_ROUNDS = 12
