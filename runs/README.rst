@@ -267,5 +267,23 @@ RTL changes after the freeze:
      - not reported
      - not routed
      - 4504 x 3013
+   * - top-route-8 (I, eco)
+     - sga_top
+     - I after one repair round on the routed database; full sign-off
+     - -2.042 (sign-off; weak buffers of the round); -0.628 output; -0.020 scan
+     - -441.5 (sign-off)
+     - met in both modes at all three corners (sign-off)
+     - 0 after 15 extra passes (I)
+     - 0 after the round's detailed routes; 0 antenna nets
+     - 4394 x 2941
+   * - top-route-8 (J)
+     - sga_top
+     - J from a clean clone: placement, tree, global route stopped
+     - -2.01 after the tree (test pins free)
+     - not read
+     - +0.05 after the tree
+     - not ending in 30 extra passes (fence takes part of the egress multiplexer)
+     - not routed
+     - 4394 x 2941
 
-Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`mutants-1`.
+Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`top-route-8`, :doc:`mutants-1`.

@@ -21,24 +21,23 @@ The size cut brings the top's own synthesized cells to 39,945, under the 42,000 
 | read latency, unaligned window, idle block | at most 11 cycles | 11 | bench run workload, `FIGURE read_latency_cycles` |
 | read rate, sustained unaligned windows | one window every 1.25 cycles | 1.248 | bench run workload, `FIGURE read_window_cycles` |
 | read rate, random offsets | reported | 1.239 | bench run offsets |
-| RTL line and branch coverage | 90% each | top 98.68% and 98.21%; channel 100% and 100% with its own bench (90.6% and 92.0% through the top alone) | `signoff --only coverage`, CI |
+| RTL line and branch coverage | 90% each | top 98.69% and 98.22%; channel 100% and 100% with its own bench (90.6% and 92.0% through the top alone) | `signoff --only coverage`, CI |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (19 and 15 through the top alone) | `signoff --only mutants`, CI |
 | core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top -0.01 ns with the read control in the DMA fence (variant I), the flow's scan port budget aside; -0.98 ns before (top-route-6, F); channel +0.16 ns | runs/ top-route-7, top-route-6, channel-place-2 |
 | core clock, setup and hold after the tree, top (placement parasitics, functional paths) | not negative | J: setup -0.18 ns on clk, dma_clk met on its 30 worst endpoints, hold +0.05 ns; I: -0.17 ns on clk, -1.13 ns on dma_clk (over) | runs/ top-route-7 |
-| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (eco12); top of the size cut, routed without a repair round (I): setup -3.62 ns at slow and hold -0.11 ns at fast in the flow's timing on its own SPEF (over); before the cut, after one repair round (r4g): setup -0.435 ns at slow (42 endpoints), functional hold met, scan hold -0.018 ns at fast (1 endpoint) (over) | runs/ top-route-7 (flow timing); sign-off runs of the channel (eco12) and of the top (r4g) |
+| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (eco12); top of the size cut after one repair round (I, eco): setup -2.042 ns at slow (482 endpoints; over), scan setup -0.020 ns, hold met in both modes at all three corners (+0.044 ns at fast) | sign-off slack; runs/ top-route-8, channel-route-2 |
 | channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, 59.52% routed (eco12; over, see Open) | own check floorplan_figures |
-| top outline | about 3:2 | 4374.7 x 2918.2 um core (1.50:1) with the 640 um spine of this configuration (top-route-6 F, top-route-7 I); the routed r4g has a 4184.6 x 2793.4 um core, 4203.8 x 2816.1 um die (1.49:1) | floorplan log, top-route-6; sign-off placement figures, top-route-3 |
+| top outline | about 3:2 | 4374.7 x 2918.2 um core, 4393.9 x 2940.8 um die with the 640 um spine (1.494:1 in the own check on I, eco) | own check floorplan_figures (top-route-8) |
 | plain channel between partitions | at most 30 um | 22.7 um | own check floorplan_figures |
 | cells, one channel | about 16,000 (limit 32,000 x 1.5) | 9,146 (buffers and ties aside) | sign-off size |
-| cells, top's own | about 14,000 (limit 28,000 x 1.5) | 39,945 (buffers and ties aside) after the size cut; the routed r4g, of the RTL before it, 48,866 | sign-off size |
+| cells, top's own | about 14,000 (limit 28,000 x 1.5) | 39,945 synthesized (buffers and ties aside) after the size cut; 40,354 in the routed I after one repair round | sign-off size (top-route-8, eco) |
 | macros | only 512x64 and 512x16 | 16 and 2 | own check macro_list |
-| static IR drop | 3% in total, 1.5% each level | channel 0.040%, fed at its 37 TopMetal1 pin shapes as ideal sources; top 0.077% (0.92 mV), fed at its TopMetal2 pin shapes (r4g) | sign-off ir |
-| power, workload activity | reported | channel 8.81 mW (eco12); top 111.5 mW with the four channels at 8.81 mW each, of which clock 36.0 mW (r4g) | sign-off power |
-| clock skew | 0.48 ns at slow, 0.17 ns at fast (specification, Clocks) | channel 0.427 ns at slow, 0.180 ns at fast (over; eco12); top, flat with the channels' registers, 1.257 ns at slow and 0.408 ns at fast on clk (over), 0.143 and 0.108 ns on dma_clk (r4g) | own check clock_skew |
-
+| static IR drop | 3% in total, 1.5% each level | channel 0.040%, fed at its 37 TopMetal1 pin shapes as ideal sources; top 0.071% on VDD (0.85 mV) and 0.061% on VSS, fed at its TopMetal2 pin shapes (I, eco) | sign-off ir |
+| power, workload activity | reported | channel 8.81 mW (eco12); top 112.8 mW with the four channels at 8.81 mW each (I, eco) | sign-off power |
+| clock skew | 0.48 ns at slow, 0.17 ns at fast (specification, Clocks) | channel 0.427 ns at slow, 0.180 ns at fast (over; eco12); top, flat with the channels' registers, 1.247 ns at slow and 0.567 ns at fast on clk (over), 0.296 and 0.147 ns on dma_clk (I, eco) | own check clock_skew |
 | DMA cell rate, back-to-back | reported | writes 60.92 ns a cell, reads 84.72 ns a cell | bench run dma, `FIGURE dma_write_cell_ns`, `FIGURE dma_read_cell_ns` |
 
-Bench, coverage and mutant figures are from the CI run on a clean clone of commit 826409f (unchanged since commit 8b78ad4); layout figures are from the runs named in runs/, the channel's sign-off run recorded in runs/signoff.csv (eco12, commit 295aa73) and the top's full sign-off run of top-route-4, r4g (configuration of commit ccc1e1b, whose RTL is that of the layout).
+Bench, coverage and mutant figures of the top are from its sign-off in top-route-8 (RTL of commit b42521d), those of the channel from the CI run on a clean clone of commit 826409f; layout figures are from the runs named in runs/, the channel's sign-off run recorded in runs/signoff.csv (eco12, commit 295aa73) and the top's full sign-off run of top-route-8 (I after the round eco, configuration and RTL of commit b42521d with I's fence, which commit a61e5f2 makes the committed one), recorded in runs/signoff.csv.
 
 ## Layout
 
