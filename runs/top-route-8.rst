@@ -57,7 +57,26 @@ Sign-off of the first round
    FAIL  clocks       14 of 16: clock-pin slew at typical 245.9 ps against 150 ps at
                       u_dma_port.out_data_select[4] (11 of 13,623 clock pins), both modes
 
-DRC and the remaining groups are in the section below.
+DRC ran the kit's main rules in three decks (front end, back end, wells) and passed in
+2 h 5 min (the wells deck alone took about two hours on one core); the kit's extra rules are
+left out above 10,000 cells. The levels group failed: the channel's recorded sign-off
+(eco12) had read the top's RTL before the size cut, which its gate-level runs simulate around
+the channel, and sign-off compares those files. The goals group passed, and the record group
+wrote 20 figures to runs/signoff.csv. The verdict line read SIGNOFF FAIL: 25 groups passed;
+gatesim, clocks and levels failed; slack and electrical open.
+
+Own checks on this database (``make -f flow/own.mk own-NAME``, build/own): floorplan passes
+for the top (outline 1.494:1, plain channels 22.68 um) and fails for the channel as before
+(utilization 59.52%); the macro list, TopMetal2 spacing, scan shift (8 chains, 27,659 flops,
+with the channel's chain of 3,509), four-state reset (147 samples) and clock slew (not
+applicable: no clock path slew limit in the SDCs) pass; clock skew fails (clk flat with the
+channels' registers 1.247 ns at slow and 0.567 ns at fast; dma_clk 0.296 and 0.147 ns); flat
+timing fails at slow in both modes (functional setup -2.042 ns, scan setup -0.020 ns; hold
++0.044 and +0.041 ns at fast). The IR shares and the strict antenna deck were not run on it.
+
+.. image:: sga_top_routed_8.png
+
+The picture (scripts/gds_png.py) is this round's GDS.
 
 The setup miss is the round's own. The worst path runs from the merger's pick register through
 ``fanout53041``, an ``sg13g2_buf_1`` that the round's repair_design put in, which drives
