@@ -139,4 +139,30 @@ round's database with sign-off's parasitics of it: setup -2.04 ns and hold +0.04
 test pins free (TNS -447.5 ns). It sized up 3 clock buffers and 169 buffers, gave 3 memory
 pins a buffer, inserted 36 buffers on 61 nets for slew, load and fanout, sized up 73 cells
 for setup (-0.568 ns left on ``u_out_gate``'s enable under the incremental estimate) and
-inserted 21 hold buffers; 592 cells were moved or added and 1,015 nets routed again.
+inserted 21 hold buffers; 592 cells were moved or added and 1,015 nets routed again. The
+detailed route went 12,323, 3,447, 3,276, 54, 4, 4, 0 violations; antenna round 1 found 11 nets
+(17 diodes; route 682, 43, 36, 0), round 2 two nets (2 diodes), and none was left. The round,
+with the final report and GDS, took 2 h 16 min on 8 threads (21:47 to 00:03).
+
+``signoff run -j 12 signoff/sga_top.toml --only parasitics,slack,electrical,clocks`` on eco2
+(a partial run, so no verdict) read:
+
+.. code-block:: text
+
+   setup, functional, slow    -2.016 ns (326 of 15,485 endpoints, TNS -284.6 ns),
+                              u_merger.pick_q[3] to u_merger.push_data[219]
+   hold, both modes, fast     -0.058 ns (1 endpoint: g_ingress[2] in_data[22] to link memory
+                              bank 0 A_MEN)
+   recovery, scan, slow       -0.615 ns (6 endpoints, dma_rst_n to u_pointer_dma_sync)
+   setup, scan, slow          -0.134 ns (2 endpoints, dma_rst_n to a diode's pin)
+   slew at slow               27 pins over (worst wire44319/A 3.447 ns)
+   capacitance at slow        23 pins over (worst fanout53457/X 432.6 fF)
+
+The second round did not converge. Its worst path has the same form as the first round's:
+``fanout53456``, an ``sg13g2_buf_1`` put in by the round's own repair_design, drives
+378.4 fF of routed wire with a 2.39 ns slew. Each round judges the nets it changes by the
+incremental global route's estimate and picks the smallest buffer that the estimate allows,
+and the routed wire is longer. The next round should keep ``sg13g2_buf_1`` and
+``sg13g2_buf_2`` out of its own repairs (set_dont_use around repair_design and repair_timing),
+and the reset recovery and the new hold miss need their own look. eco, not eco2, is the
+database of the full sign-off above and of the open rows in signoff/pending.
