@@ -16,9 +16,23 @@ sga_channel,setup_slack_ns,0.117351
 sga_channel,synth_cells,9770
 sga_channel,timed_endpoints,16404
 sga_channel,wire_length_um,1.83951e+06
-sga_top,bench_bank_stream_longest_cycles,63
+sga_top,bench_bank_stream_longest_cycles,65
 sga_top,bench_bank_stream_words_in_flight,31
+sga_top,bench_dma_read_cell_ns,84.72
+sga_top,bench_dma_write_cell_ns,60.92
 sga_top,bench_read_latency_cycles,11
 sga_top,bench_read_window_cycles,1.248
-sga_top,bench_read_window_random_cycles,1.244
-sga_top,synth_cells,58404
+sga_top,bench_read_window_random_cycles,1.239
+sga_top,cell_area_um2,1.72769e+06
+sga_top,core_area_um2,1.27661e+07
+sga_top,die_area_um2,1.29218e+07
+sga_top,excepted_endpoints,19161
+sga_top,exceptions,25
+sga_top,hold_slack_ns,0.044294
+sga_top,max_delays_ns,8
+sga_top,period_ns,8.7
+sga_top,power_mw,112.772
+sga_top,setup_slack_ns,-2.04185
+sga_top,synth_cells,47524
+sga_top,timed_endpoints,47535
+sga_top,wire_length_um,1.12436e+07

@@ -166,3 +166,13 @@ and the routed wire is longer. The next round should keep ``sg13g2_buf_1`` and
 ``sg13g2_buf_2`` out of its own repairs (set_dont_use around repair_design and repair_timing),
 and the reset recovery and the new hold miss need their own look. eco, not eco2, is the
 database of the full sign-off above and of the open rows in signoff/pending.
+
+The channel's sign-off again
+----------------------------
+
+To answer the levels group, ``signoff run -j 5 --record signoff/sga_channel.toml`` was run
+again on eco12 with the current RTL. Every group that reported passed, among them bench,
+coverage, mutants, equivalence, crossings, placement, antenna, parasitics, slack, electrical,
+routing, LVS, clocks, IR and gate-level simulation (24 of 24). The run was stopped in its DRC
+decks (the kit's extra rules run on the channel and took about two hours in the recorded
+run), so it gives no verdict and wrote no figures.

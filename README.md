@@ -73,6 +73,7 @@ build/ holds every generated file and may be a link to a cache folder.
 - The top after its repair round (r4g, RTL before the size cut): setup -0.435 ns at slow in the functional mode (42 endpoints, TNS -3.95 ns, from a request queue's read pointer to a crossbar source register), scan hold -0.018 ns at fast (1 endpoint), 3 slew pins (2.535 ns against 2.507 ns) and 11 load pins (381 fF against 300 fF) over their limits. A second repair round (r4h) was stopped in its second antenna round and left no database.
 - The size cut's top (top-route-8, I after one repair round, eco): functional setup -2.042 ns at slow (482 of 15,485 endpoints, TNS -441.5 ns), from the merger's pick register through `fanout53041`, an `sg13g2_buf_1` that the round put in, driving 423 fF with a 2.65 ns slew; output setup -0.628 ns at `dma_out_cell[0]`; scan setup -0.020 ns at `u_dma_port.in_rptr[2]`; 99 slew and 52 load pins over their limits at slow (worst `wire44319/A` 3.447 ns, `wire53112/X` 491.5 fF), since the round judged its new nets by the incremental global route's estimate and sized long-wire buffers up, which loads their drivers; clock-pin slew 245.9 ps at typical at the egress output registers, whose clock crosses the spine in I. A second round (eco2) did not converge: sign-off's partial run on it read setup -2.016 ns (326 endpoints), through another `sg13g2_buf_1` of that round's own making, and added a hold miss (-0.058 ns at fast) and a reset recovery miss in the scan mode (-0.615 ns); the next round should keep the two smallest buffers out of its own repairs (runs/top-route-8). Before the round, I's global route sent three of the head entry's data nets out to the die's east edge (about 2.9 mm of guides for 1.2 to 1.4 mm spans), since the spine's vertical tracks beside the upper channels were full; the detailed route found shorter paths, but the spine is near its capacity. A variant with the spine at 36% track use (750 um, K) missed 1.11 ns at placement in the fence, since part of the pop decision's logic, shared with the band after synthesis, stood in the band: the fence's capture of the pop cone is fragile.
 - J (the egress output registers in the fence, committed until top-route-8; the configuration is now I's again) does not route: from a clean clone its global route did not reach zero overflow in 30 extra passes (2 h 30 min) and was stopped. With the output registers, the fence's cone capture takes part of the egress read multiplexer too (662 of the logic cells within six levels before the output registers stand in the fence, none in I; 5,571 cells in the fence against 4,217), and 1,845 nets cross the fence's edge against 468 in I (top-route-8). The move is to be redone with the multiplexer held in the band.
+- The top's sign-off fails its levels group: the channel's recorded sign-off (eco12) read the top's RTL before the size cut, which the channel's gate-level runs simulate around it. Run again on eco12 with the current RTL, every group but DRC passed (gate-level simulation 24 of 24) before the run was stopped in the DRC decks, which take about two hours, so the channel has no complete sign-off on the current RTL and runs/signoff.csv keeps its eco12 figures.
 - Gate-level simulation of the top's final netlist after the round fails test bist from one random start (seed2): the channels' reset is low from time zero with no falling edge, and the channels' `bist_dout` registers, with an asynchronous reset behind a clock gate that stays shut during reset, keep their start value in the simulator, though silicon resets them by level. The design change that removes the dependence (clock gates open while reset is asserted) touches both levels and is not made.
 - The flow's own budget for the scan ports (5.65 ns at 8.70 ns, with the test pins free) is missed by up to 2.7 ns at placement on the channels' scan outputs and on chain 7, which now runs from the west edge to the fence and back. Sign-off times these ports in the scan mode, at 10 ns of a 50 ns shift, and this flow budget takes repair moves from functional paths.
 - The size cut lowers the DMA write rate: a stream of cell writes takes 60.9 ns a cell (44.7 ns before), since a beat of a cell is popped only once both words of the same beat of the previous cell are granted. The specification sets no DMA rate.
