@@ -8,7 +8,7 @@ The picture is the routed `sga_top` of the size cut from its GDS after one repai
 
 ## Status
 
-The design as a whole is not signed off. RTL freeze is declared at commit 9ac5c13; the RTL changes since (the channels' scan ports gated by `scan_en`, the top's size cut, a merger timing fix, and two DMA port nets kept by a synthesis attribute) and their reasons are listed in runs/README.rst.
+The design as a whole is not signed off. RTL freeze is declared at commit 9ac5c13; the RTL changes since (the channels' scan ports gated by `scan_en`, the top's size cut, a merger timing fix, two DMA port nets kept by a synthesis attribute, and the request queue's fill assertion narrowed to the entries the queue holds) and their reasons are listed in runs/README.rst.
 
 The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco12). Its final round, eco12, is signed off: `signoff run --record signoff/sga_channel.toml` read SIGNOFF PASS (28 groups passed, setup +0.117 ns and hold +0.055 ns over both modes and three corners, every DRC deck clean; runs/channel-route-2, runs/signoff.csv).
 
