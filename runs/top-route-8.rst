@@ -145,7 +145,8 @@ detailed route went 12,323, 3,447, 3,276, 54, 4, 4, 0 violations; antenna round 
 with the final report and GDS, took 2 h 16 min on 8 threads (21:47 to 00:03).
 
 ``signoff run -j 12 signoff/sga_top.toml --only parasitics,slack,electrical,clocks`` on eco2
-(a partial run, so no verdict) read:
+(a partial run, so no verdict) read as below; its clocks group had not reported when the
+session's work landed, and gives no figure here:
 
 .. code-block:: text
 
