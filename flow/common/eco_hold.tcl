@@ -4,7 +4,7 @@
 # SLOW_LIB_FILES, FAST_LIB_FILES, PLATFORM_DIR, FILL_CELLS, MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER, ECO_PORT_BUFFERS (port name patterns), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN set, and
 # ECO_CAP_MARGIN (percent, 0 when unset), ECO_LIST_CAP_LIMIT, ECO_SIZE_CELLS and
-# ECO_DIODE_PINS and ECO_CLOCK_SLEW (optional), and ECO_REPAIR (0 sizes only the listed cells and repairs
+# ECO_DIODE_PINS, ECO_CLOCK_SLEW and ECO_DONT_USE (optional), and ECO_REPAIR (0 sizes only the listed cells and repairs
 # nothing else; 1 when unset).
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -221,6 +221,14 @@ dict for {iterm name} $macro_pins {
 }
 # a round that only sizes what it listed leaves the rest of a closed database as it is
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+  # ECO_DONT_USE keeps cells out of the round's own repairs. The incremental router's
+  # estimate reads a new net short, and on the routed top repair_design's sg13g2_buf_1
+  # fanout buffers then drove 378 to 423 fF with 2.4 to 2.7 ns slews under sign-off's
+  # extraction, the worst setup paths of two rounds (runs/top-route-8).
+  if {[info exists ::env(ECO_DONT_USE)] && $::env(ECO_DONT_USE) ne ""} {
+    set_dont_use $::env(ECO_DONT_USE)
+    puts "eco: kept out of the repairs: $::env(ECO_DONT_USE)"
+  }
   repair_design -cap_margin $cap_margin -verbose
   # ECO_SETUP_FUNCTIONAL repairs setup under sign-off's functional case analysis, so that
   # the passes go to functional paths and not to shift paths, which shift at 50 ns
