@@ -178,8 +178,11 @@ final-sga_top: kit
 # repair on the routed top against sign-off's parasitics, as a variant of the top's flow
 top_variants = build/sga_top/results/ihp-sg13g2/sga_top
 # clock pins over this slew at the slow corner (ns) get a stronger clock buffer: 150 ps
-# at typical read 1.6 times that at slow on the fourth route
-TOP_ECO_CLOCK_SLEW = 0.20
+# at typical read 1.6 times that at slow on the fourth route, and 0.78 times the slow slew
+# on the size cut (245.9 ps at typical, 314.3 ps at slow, runs/top-route-8)
+TOP_ECO_CLOCK_SLEW = 0.18
+# and where such pins stand this far (um) from their net's driver, a buffer of their own
+TOP_ECO_CLOCK_SPLIT = 300
 TOP_ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
 parasitics-sga_top:
 	-signoff run signoff/sga_top.toml --only parasitics --out build/signoff/sga_top_$(ECO_FROM)
@@ -192,7 +195,7 @@ eco-sga_top:
 	  ECO_SPEF_DIR=build/signoff/sga_top_$(ECO_FROM)/parasitics ECO_PORT_BUFFERS="scan_in* scan_out*" \
 	  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  $(if $(ECO_REPAIR),ECO_REPAIR=$(ECO_REPAIR)) $(if $(ECO_SIZE_CELLS),ECO_SIZE_CELLS="$(ECO_SIZE_CELLS)") $(if $(ECO_DIODE_PINS),ECO_DIODE_PINS="$(ECO_DIODE_PINS)") \
-	  ECO_SETUP_FUNCTIONAL=1 ECO_ANTENNA_ROUNDS=3 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_DONT_USE="$(TOP_ECO_DONT_USE)" \
+	  ECO_SETUP_FUNCTIONAL=1 ECO_ANTENNA_ROUNDS=3 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPLIT=$(TOP_ECO_CLOCK_SPLIT) ECO_DONT_USE="$(TOP_ECO_DONT_USE)" \
 	  ECO_ROUTE_ADJUST=$(CURDIR)/flow/sga_top/route_adjust.tcl LEGALIZE_ARGS="-max_displacement {2500 300}" \
 	  FLOW_SDC=flow/sga_top/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(top_slow)" \
 	  FAST_LIB_FILES="$(top_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \

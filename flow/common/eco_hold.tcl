@@ -4,7 +4,7 @@
 # SLOW_LIB_FILES, FAST_LIB_FILES, PLATFORM_DIR, FILL_CELLS, MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER, ECO_PORT_BUFFERS (port name patterns), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN set, and
 # ECO_CAP_MARGIN (percent, 0 when unset), ECO_LIST_CAP_LIMIT, ECO_SIZE_CELLS and
-# ECO_DIODE_PINS, ECO_CLOCK_SLEW and ECO_DONT_USE (optional), and ECO_REPAIR (0 sizes only the listed cells and repairs
+# ECO_DIODE_PINS, ECO_CLOCK_SLEW, ECO_CLOCK_SPLIT and ECO_DONT_USE (optional), and ECO_REPAIR (0 sizes only the listed cells and repairs
 # nothing else; 1 when unset).
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -128,6 +128,7 @@ if {[info exists ::env(ECO_SIZE_CELLS)]} {
 # after routing (runs/top-route-4, r4c)
 if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
   set clock_drivers 0
+  set clock_over {}
   foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew] || $slew <= $::env(ECO_CLOCK_SLEW)} {
@@ -136,6 +137,7 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
       set cell [get_cells -of_objects $driver]
       set inst [sta::sta_to_db_inst $cell]
+      dict set clock_over [[sta::sta_to_db_pin $pin] getNet] [sta::sta_to_db_pin $pin] 1
       if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![dict exists $oversized [$inst getName]]} {
         dict set oversized [$inst getName] $cell
         puts "eco: clock buffer [$inst getName] drives [get_full_name $pin] at $slew ns"
@@ -176,6 +178,107 @@ dict for {name cell} $oversized {
     puts "eco: $name $master -> [dict get $stronger $master]"
   }
 }
+# ECO_CLOCK_SPLIT (um): where a group of the clock pins that ECO_CLOCK_SLEW lists stands farther
+# than this from its net's driver, its own sg13g2_buf_8 is put among them and takes them, with
+# the net's other pins and diodes near them. A stronger driver does not help there: the egress
+# output registers' clock ran 1.2 mm from an sg13g2_buf_16 and read 245.9 ps at typical
+# (runs/top-route-8, eco).
+set clock_splits 0
+if {[info exists ::env(ECO_CLOCK_SPLIT)] && $::env(ECO_CLOCK_SPLIT) ne "" && [info exists clock_over]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+  dict for {net over} $clock_over {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      puts "eco: clock net [$net getName] has no cell driver, not split"
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    # the listed pins in groups, each within 300 um of its first pin: a net can run both ways
+    # from its driver (the egress output registers' net runs 1.2 mm north and 0.6 mm south)
+    set groups {}
+    foreach iterm [dict keys $over] {
+      lassign [$iterm getAvgXY] found x y
+      set placed 0
+      foreach seed [dict keys $groups] {
+        lassign $seed sx sy
+        if {abs($x - $sx) + abs($y - $sy) <= 300 * $dbu} {
+          dict lappend groups $seed $iterm
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        dict set groups [list $x $y] [list $iterm]
+      }
+    }
+    dict for {seed group} $groups {
+      set sx 0.0
+      set sy 0.0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set cx [expr {$sx / [llength $group]}]
+      set cy [expr {$sy / [llength $group]}]
+      set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
+      if {$distance <= $::env(ECO_CLOCK_SPLIT)} {
+        continue
+      }
+      # the group's reach, and 50 um beyond it
+      set reach 0.0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        set reach [expr {max($reach, abs($x - $cx) + abs($y - $cy))}]
+      }
+      set reach [expr {$reach + 50 * $dbu}]
+      # pins that an earlier group's buffer took are served already
+      set left 0
+      foreach iterm $group {
+        if {[$iterm getNet] eq $net} {
+          incr left
+        }
+      }
+      if {$left == 0} {
+        continue
+      }
+      set taken {}
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $cx) + abs($y - $cy) <= $reach} {
+          lappend taken $iterm
+        }
+      }
+      set name eco_clock_split_$clock_splits
+      set buffer [odb::dbInst_create $block $split_master $name]
+      $buffer setLocation [expr {int($cx)}] [expr {int($cy)}]
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType [$net getSigType]
+      foreach iterm $taken {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      puts [format "eco: %s takes %d of the %d pins of clock net %s, %.0f um from its driver" \
+        $name [llength $taken] [expr {[llength [$net getITerms]] + [llength $taken] - 1}] [$net getName] $distance]
+      incr clock_splits
+    }
+  }
+  global_connect
+  puts "eco: $clock_splits clock branches split off"
+}
+
 # ECO_DIODE_PINS names gate pins that the kit's deck, made strict about diodes that only a
 # higher metal joins, reads over the antenna ratio while the router's check passes them
 # (scripts/own/antenna_strict.py). Each gets a diode just outside its macro, on the pin's side.
