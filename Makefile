@@ -25,8 +25,16 @@ clean:
 
 # From a clean checkout: every level to GDS, sign-off of both, then the own checks.
 # Every step runs whatever an earlier one gave, and each verdict is printed. A level
-# counts only with SIGNOFF PASS, so an open item fails here too.
+# counts only with SIGNOFF PASS, so an open item fails here too. On a build folder that
+# a stopped run left, the stages whose inputs' content is unchanged are taken as they
+# stand (flow/stage.sh): a level's flow folder by the digest of its inputs, each repair
+# round, extraction, the channel's views and a passed sign-off by a stamp of their own.
 LEVELS = sga_channel sga_top
+# What a level's sign-off reads besides the flow: a level that passed is not signed off
+# again while these are unchanged (flow/stage.sh); a level that failed always is.
+signoff_inputs = $(foreach level,$(LEVELS),$(addprefix build/$(level)/final.,odb gds spef)) \
+  build/sga_channel/views/sga_channel.lef design.json runs/signoff.csv \
+  $$(find signoff rtl tb -type f | LC_ALL=C sort)
 
 signoff:
 	@mkdir -p build/signoff; failed=""; \
@@ -35,7 +43,8 @@ signoff:
 	  echo "=== $$name"; \
 	  if "$$@"; then echo "=== $$name: PASS"; else echo "=== $$name: FAIL"; failed="$$failed $$name"; fi; \
 	}; \
-	step build bash -c "$(MAKE) -f flow/flow.mk synth-sga_channel final-sga_channel \
+	step build bash -c "bash flow/stage.sh levels \
+	  && $(MAKE) -f flow/flow.mk synth-sga_channel final-sga_channel \
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=base ECO_TO=eco \
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=eco ECO_TO=eco2 \
 	  && $(MAKE) -f flow/flow.mk antenna-sga_channel ECO_FROM=eco2 ECO_TO=eco3 \
@@ -51,7 +60,9 @@ signoff:
 	  && $(MAKE) -f flow/flow.mk views-sga_channel-final synth-sga_top final-sga_top \
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=base ECO_TO=eco"; \
 	for level in $(LEVELS); do \
-	  step signoff-$$level bash -c "signoff run -j $(NUM_CORES) signoff/$$level.toml --out build/signoff/$$level \
+	  step signoff-$$level bash flow/stage.sh run build/signoff/$$level.stamp "signoff $$level" \
+	    $(signoff_inputs) -- \
+	    bash -c "signoff run -j $(NUM_CORES) signoff/$$level.toml --out build/signoff/$$level \
 	    | tee build/signoff/$$level.out; tail -n 1 build/signoff/$$level.out | grep -q '^SIGNOFF PASS'"; \
 	done; \
 	step own-checks $(MAKE) -f flow/own.mk own-checks; \

@@ -9,7 +9,9 @@ top_results = build/sga_top/results/ihp-sg13g2/sga_top/base
 channel_views = build/sga_channel/views
 kit_lib = build/kit/ihp-sg13g2/lib
 
-.PHONY: antenna-sga_channel parasitics-sga_channel eco-sga_channel parasitics-sga_top eco-sga_top names-sga_top kit synth-sga_channel final-sga_channel views-sga_channel-final final-sga_top place-sga_channel placed-sga_channel check-sga_channel views-sga_channel \
+.PHONY: antenna-sga_channel parasitics-sga_channel eco-sga_channel parasitics-sga_top eco-sga_top names-sga_top \
+  antenna-sga_channel-run parasitics-sga_channel-run eco-sga_channel-run parasitics-sga_top-run eco-sga_top-run \
+  views-sga_channel-final-run kit synth-sga_channel final-sga_channel views-sga_channel-final final-sga_top place-sga_channel placed-sga_channel check-sga_channel views-sga_channel \
   synth-sga_top place-sga_top check-sga_top check-floorplan check-floorplan-bad check-floorplan-sga_top check-floorplan-sga_top-bad \
   timing-sga_channel timing-sga_top early-sga_channel early-sga_top ci-flow ci-channel-checks
 
@@ -56,7 +58,14 @@ timing-sga_channel:
 # by default, of the routed one with its extracted parasitics for views-sga_channel-final
 VIEWS_ODB = build/sga_channel/placed.odb
 VIEWS_SPEF =
+# with a content stamp (flow/stage.sh): the top's flow goes by the views' dates
 views-sga_channel-final:
+	bash flow/stage.sh run $(channel_views)/.stamp "views sga_channel final" \
+	  build/sga_channel/final.odb build/sga_channel/final.spef build/sga_channel/final.gds \
+	  flow/flow.mk flow/common/abstract.tcl flow/sga_channel/func.sdc $(channel_slow) $(channel_fast) $(channel_typ) -- \
+	  $(MAKE) -f flow/flow.mk views-sga_channel-final-run
+
+views-sga_channel-final-run:
 	$(MAKE) -f flow/flow.mk views-sga_channel VIEWS_ODB=build/sga_channel/final.odb \
 	  VIEWS_SPEF=ABSTRACT_SPEF=$(CURDIR)/build/sga_channel/final.spef
 	cp build/sga_channel/final.gds $(channel_views)/sga_channel.gds
@@ -166,99 +175,20 @@ final-sga_channel: kit
 # rule (global_route_congested.tcl). What the detailed route leaves over the antenna rule,
 # and the setup, hold and load misses under sign-off's parasitics, are repaired on the
 # routed database by the round that follows (parasitics-sga_top, eco-sga_top).
+# The steps after the tree run whether or not their results are newer, so each has a
+# content stamp (flow/stage.sh), kept in the top's results folder, which flow/stage.sh levels
+# empties when the level's inputs change.
 final-sga_top: kit
 	$(top_flow) cts
-	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/global_route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt
-	$(top_flow) do-5_2_route
-	$(top_flow) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	bash flow/stage.sh run $(top_results)/.5_1_grt.stamp "sga_top global route" $(top_results)/4_cts.odb -- \
+	  $(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/global_route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt
+	bash flow/stage.sh run $(top_results)/.5_2_route.stamp "sga_top detailed route" $(top_results)/5_1_grt.odb -- \
+	  $(top_flow) do-5_2_route
+	bash flow/stage.sh run $(top_results)/.6_final.stamp "sga_top finish" $(top_results)/5_2_route.odb -- \
+	  $(top_flow) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	cp $(top_results)/6_final.odb build/sga_top/final.odb
 	cp $(top_results)/6_final.gds build/sga_top/final.gds
 	cp $(top_results)/6_final.spef build/sga_top/final.spef
 
-# repair on the routed top against sign-off's parasitics, as a variant of the top's flow
-top_variants = build/sga_top/results/ihp-sg13g2/sga_top
-# clock pins over this slew at the slow corner (ns) get a stronger clock buffer: 150 ps
-# at typical read 1.6 times that at slow on the fourth route, and 0.78 times the slow slew
-# on the size cut (245.9 ps at typical, 314.3 ps at slow, runs/top-route-8)
-TOP_ECO_CLOCK_SLEW = 0.18
-# and where such pins stand this far (um) from their net's driver, a buffer of their own
-TOP_ECO_CLOCK_SPLIT = 300
-TOP_ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
-parasitics-sga_top:
-	-signoff run signoff/sga_top.toml --only parasitics --out build/signoff/sga_top_$(ECO_FROM)
-	test -s build/signoff/sga_top_$(ECO_FROM)/parasitics/slow_1p08V_125C.spef
-	test -s build/signoff/sga_top_$(ECO_FROM)/parasitics/fast_1p32V_m40C.spef
-
-eco-sga_top:
-	mkdir -p $(top_variants)/$(ECO_TO)
-	ECO_IN=$(top_variants)/$(ECO_FROM)/6_final.odb ECO_OUT=$(top_variants)/$(ECO_TO)/6_1_fill.odb \
-	  ECO_SPEF_DIR=build/signoff/sga_top_$(ECO_FROM)/parasitics ECO_PORT_BUFFERS="scan_in* scan_out*" \
-	  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-	  $(if $(ECO_REPAIR),ECO_REPAIR=$(ECO_REPAIR)) $(if $(ECO_SIZE_CELLS),ECO_SIZE_CELLS="$(ECO_SIZE_CELLS)") $(if $(ECO_DIODE_PINS),ECO_DIODE_PINS="$(ECO_DIODE_PINS)") \
-	  ECO_SETUP_FUNCTIONAL=1 ECO_ANTENNA_ROUNDS=3 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPLIT=$(TOP_ECO_CLOCK_SPLIT) ECO_DONT_USE="$(TOP_ECO_DONT_USE)" \
-	  ECO_ROUTE_ADJUST=$(CURDIR)/flow/sga_top/route_adjust.tcl LEGALIZE_ARGS="-max_displacement {2500 300}" \
-	  FLOW_SDC=flow/sga_top/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(top_slow)" \
-	  FAST_LIB_FILES="$(top_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 \
-	  openroad -threads $(FLOW_CORES) -no_init -exit flow/common/eco_hold.tcl
-	cp $(top_variants)/$(ECO_FROM)/6_1_fill.sdc $(top_variants)/$(ECO_TO)/6_1_fill.sdc
-	cp $(top_variants)/$(ECO_FROM)/5_route.sdc $(top_variants)/$(ECO_TO)/5_route.sdc
-	$(top_flow) FLOW_VARIANT=$(ECO_TO) do-6_final.sdc do-6_report do-gds
-	cp $(top_variants)/$(ECO_TO)/6_final.odb build/sga_top/final.odb
-	cp $(top_variants)/$(ECO_TO)/6_final.gds build/sga_top/final.gds
-	cp $(top_variants)/$(ECO_TO)/6_final.spef build/sga_top/final.spef
-
-# nets that carry a port's name without the port, renamed on a routed top (no metal changes)
-names-sga_top:
-	mkdir -p $(top_variants)/$(ECO_TO)
-	ECO_IN=$(top_variants)/$(ECO_FROM)/6_final.odb ECO_OUT=$(top_variants)/$(ECO_TO)/6_1_fill.odb \
-	  FLOW_ROOT=$(CURDIR) openroad -no_init -exit flow/common/eco_names.tcl
-	cp $(top_variants)/$(ECO_FROM)/6_1_fill.sdc $(top_variants)/$(ECO_TO)/6_1_fill.sdc
-	cp $(top_variants)/$(ECO_FROM)/5_route.sdc $(top_variants)/$(ECO_TO)/5_route.sdc
-	$(top_flow) FLOW_VARIANT=$(ECO_TO) do-6_final.sdc do-6_report do-gds
-	cp $(top_variants)/$(ECO_TO)/6_final.odb build/sga_top/final.odb
-	cp $(top_variants)/$(ECO_TO)/6_final.gds build/sga_top/final.gds
-	cp $(top_variants)/$(ECO_TO)/6_final.spef build/sga_top/final.spef
-
-# repair on the routed channel against sign-off's parasitics, as a variant of the flow
-# whose fill stage is the repaired database; its report and GDS stages then run as usual
-channel_variants = build/sga_channel/results/ihp-sg13g2/sga_channel
-parasitics-sga_channel:
-	-signoff run signoff/sga_channel.toml --only parasitics --out build/signoff/sga_channel_$(ECO_FROM)
-	test -s build/signoff/sga_channel_$(ECO_FROM)/parasitics/slow_1p08V_125C.spef
-	test -s build/signoff/sga_channel_$(ECO_FROM)/parasitics/fast_1p32V_m40C.spef
-
-# Each round reads the database of ECO_FROM with sign-off's parasitics of it and
-# writes the variant ECO_TO: base to eco, then eco to eco2.
-ECO_FROM = base
-ECO_TO = eco
-ECO_CAP_MARGIN = 0
-eco-sga_channel:
-	mkdir -p $(channel_variants)/$(ECO_TO)
-	ECO_IN=$(channel_variants)/$(ECO_FROM)/6_final.odb ECO_OUT=$(channel_variants)/$(ECO_TO)/6_1_fill.odb \
-	  ECO_SPEF_DIR=build/signoff/sga_channel_$(ECO_FROM)/parasitics ECO_PORT_BUFFERS=scan_out \
-	  ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.08 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) $(if $(ECO_LIST_CAP_LIMIT),ECO_LIST_CAP_LIMIT=$(ECO_LIST_CAP_LIMIT)) $(if $(ECO_REPAIR),ECO_REPAIR=$(ECO_REPAIR)) $(if $(ECO_SIZE_CELLS),ECO_SIZE_CELLS="$(ECO_SIZE_CELLS)") $(if $(ECO_DIODE_PINS),ECO_DIODE_PINS="$(ECO_DIODE_PINS)") \
-	  FLOW_SDC=flow/sga_channel/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(channel_slow)" \
-	  FAST_LIB_FILES="$(channel_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	  openroad -threads $(FLOW_CORES) -no_init -exit flow/common/eco_hold.tcl
-	cp $(channel_results)/6_1_fill.sdc $(channel_variants)/$(ECO_TO)/6_1_fill.sdc
-	cp $(channel_results)/5_route.sdc $(channel_variants)/$(ECO_TO)/5_route.sdc
-	$(channel_flow) FLOW_VARIANT=$(ECO_TO) do-6_final.sdc do-6_report do-gds
-	cp $(channel_variants)/$(ECO_TO)/6_final.odb build/sga_channel/final.odb
-	cp $(channel_variants)/$(ECO_TO)/6_final.gds build/sga_channel/final.gds
-	cp $(channel_variants)/$(ECO_TO)/6_final.spef build/sga_channel/final.spef
-
-# antenna repair on the last repair round's database, as a variant of its own
-antenna-sga_channel:
-	mkdir -p $(channel_variants)/$(ECO_TO)
-	ECO_IN=$(channel_variants)/$(ECO_FROM)/6_final.odb ECO_OUT=$(channel_variants)/$(ECO_TO)/6_1_fill.odb \
-	  FLOW_ROOT=$(CURDIR) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	  openroad -threads $(FLOW_CORES) -no_init -exit flow/common/eco_antenna.tcl
-	cp $(channel_results)/6_1_fill.sdc $(channel_variants)/$(ECO_TO)/6_1_fill.sdc
-	cp $(channel_results)/5_route.sdc $(channel_variants)/$(ECO_TO)/5_route.sdc
-	$(channel_flow) FLOW_VARIANT=$(ECO_TO) do-6_final.sdc do-6_report do-gds
-	cp $(channel_variants)/$(ECO_TO)/6_final.odb build/sga_channel/final.odb
-	cp $(channel_variants)/$(ECO_TO)/6_final.gds build/sga_channel/final.gds
-	cp $(channel_variants)/$(ECO_TO)/6_final.spef build/sga_channel/final.spef
+# repair rounds on the routed databases
+include flow/rounds.mk

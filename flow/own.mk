@@ -96,6 +96,7 @@ own-cases-ci:
 	expect pass scripts/own/voq_fill.sh legal $(OWN)/cases/voq_fill; \
 	expect fail scripts/own/voq_fill.sh collide $(OWN)/cases/voq_fill; \
 	grep -q "Assertion failed" $(OWN)/cases/last.log; \
+	expect pass bash scripts/own/stage_stamps.sh $(OWN)/cases/stage_stamps; \
 	expect pass python3 scripts/own/macro_list.py $(OWN_CASES)/macro_list/channel.v $(OWN_CASES)/macro_list/top.v; \
 	expect fail python3 scripts/own/macro_list.py $(OWN_CASES)/macro_list/withdrawn_channel.v $(OWN_CASES)/macro_list/top.v; \
 	expect pass python3 scripts/own/scan_shift.py --top scan_tiny --build $(OWN)/cases/scan_good $(OWN_CASES)/scan_shift/good.v; \
