@@ -43,7 +43,7 @@ signoff:
 	  echo "=== $$name"; \
 	  if "$$@"; then echo "=== $$name: PASS"; else echo "=== $$name: FAIL"; failed="$$failed $$name"; fi; \
 	}; \
-	step build bash -c "bash flow/stage.sh levels \
+	step build bash -c "bash flow/kit_setup.sh && bash flow/stage.sh levels \
 	  && $(MAKE) -f flow/flow.mk synth-sga_channel final-sga_channel \
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=base ECO_TO=eco \
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=eco ECO_TO=eco2 \

@@ -4,9 +4,9 @@
 # of what it reads changes, not its date.
 #
 #   flow/stage.sh levels
-#       Before a build. Each level's flow folder (build/LEVEL) is kept only while the
-#       digest of its inputs matches the one it was built from (build/LEVEL/.inputs), and
-#       is emptied otherwise. A level's inputs are the kit copy's digest, the flow's
+#       Before a build, after the kit copy (flow/kit_setup.sh). Each level's flow folder
+#       (build/LEVEL) is kept only while the digest of its inputs matches the one it was
+#       built from (build/LEVEL/.inputs), and is emptied otherwise. A level's inputs are the kit copy's digest, the flow's
 #       settings and scripts (flow/flow.mk, flow/kit_setup.sh, flow/common, flow/LEVEL),
 #       the level's RTL, the tools' versions, and for the top the channel's digest. The
 #       repair rounds (flow/rounds.mk and the eco scripts) are left out: each round has a
@@ -80,6 +80,10 @@ level_digest() {
 
 case ${1:-} in
   levels)
+    if [[ ! -f build/kit/ihp-sg13g2/.inputs ]]; then
+      echo "stage: no kit copy (build/kit/ihp-sg13g2/.inputs); run flow/kit_setup.sh first" >&2
+      exit 1
+    fi
     for level in sga_channel sga_top; do
       want=$(level_digest "$level")
       have=$(cat "build/$level/.inputs" 2>/dev/null || true)
