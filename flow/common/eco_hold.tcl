@@ -4,7 +4,7 @@
 # SLOW_LIB_FILES, FAST_LIB_FILES, PLATFORM_DIR, FILL_CELLS, MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER, ECO_PORT_BUFFERS (port name patterns), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN set, and
 # ECO_CAP_MARGIN (percent, 0 when unset), ECO_LIST_CAP_LIMIT, ECO_SIZE_CELLS and
-# ECO_DIODE_PINS, ECO_CLOCK_SLEW, ECO_CLOCK_SPLIT and ECO_DONT_USE (optional), and ECO_REPAIR (0 sizes only the listed cells and repairs
+# ECO_DIODE_PINS, ECO_CLOCK_SLEW, ECO_CLOCK_SPLIT, ECO_BYPASS and ECO_DONT_USE (optional), and ECO_REPAIR (0 sizes only the listed cells and repairs
 # nothing else; 1 when unset).
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -89,8 +89,16 @@ foreach line [split $violations "\n"] {
 # Weak buffers on the paths that miss setup under the extracted view, for the same reason:
 # the repair below read a memory read path at +0.11 ns that sign-off read at -0.09 ns,
 # with an sg13g2_buf_1 of its own making on it.
+set failing_ends {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
     -slack_max $::env(ECO_SETUP_MARGIN)] {
+  set end_pin [get_property [lindex [get_property $path_end points] end] pin]
+  if {[string first / [get_full_name $end_pin]] >= 0} {
+    set end_iterm [sta::sta_to_db_pin $end_pin]
+    if {$end_iterm ne "" && $end_iterm ne "NULL"} {
+      dict set failing_ends $end_iterm [get_property $path_end slack]
+    }
+  }
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     # a path's ports have no cell of their own: the timer gives an output port that ends a
@@ -178,6 +186,69 @@ dict for {name cell} $oversized {
     puts "eco: $name $master -> [dict get $stronger $master]"
   }
 }
+# ECO_BYPASS (um): a data or clock-gate enable pin that ends a path missing setup under the
+# extracted view, and whose net comes through a chain of buffers, is joined to the net
+# of the chain's driver nearest to it, where that driver stands this much nearer than its
+# own. The net that a chain of buffers lays out can send the branch to one pin back the
+# way it came: the egress output registers' clock-gate enable ran from its driver in the
+# band 760 um down the spine to a buffer and 760 um back (runs/top-route-9).
+set bypasses 0
+if {[info exists ::env(ECO_BYPASS)] && $::env(ECO_BYPASS) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+    return ""
+  }
+  proc pin_distance {a b} {
+    lassign [$a getAvgXY] found ax ay
+    lassign [$b getAvgXY] found bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+  }
+  dict for {iterm slack} $failing_ends {
+    if {[lsearch -exact {D GATE} [[$iterm getMTerm] getName]] < 0} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set own [pin_distance $iterm $driver]
+    set best $own
+    set best_net ""
+    set best_driver ""
+    set hops 0
+    while {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] && $hops < 8} {
+      set upstream [[[$driver getInst] findITerm A] getNet]
+      set driver [net_driver $upstream]
+      if {$driver eq ""} {
+        break
+      }
+      set distance [pin_distance $iterm $driver]
+      if {$distance < $best} {
+        set best $distance
+        set best_net $upstream
+        set best_driver $driver
+      }
+      incr hops
+    }
+    if {$best_net eq "" || $own - $best < $::env(ECO_BYPASS) * $dbu} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best_net
+    puts [format "eco: %s/%s (slack %.3f) joined to %s from %s: driver %.0f um away, not %.0f um" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slack [$best_net getName] \
+      [[$best_driver getInst] getName] [expr {$best / double($dbu)}] [expr {$own / double($dbu)}]]
+    incr bypasses
+  }
+  puts "eco: $bypasses pins joined to a nearer driver"
+}
+
 # ECO_CLOCK_SPLIT (um): where a group of the clock pins that ECO_CLOCK_SLEW lists stands farther
 # than this from its net's driver, its own sg13g2_buf_8 is put among them and takes them, with
 # the net's other pins and diodes near them. A stronger driver does not help there: the egress
