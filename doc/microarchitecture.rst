@@ -33,6 +33,29 @@ Shared constants
      - 8
      - cycles from a BIST access on the pins to its read data
 
+Clock gates and reset
+---------------------
+
+Every enabled register bank takes its clock through ``sga_clock_gate``. Most gated registers hold data and have no reset. Five gates also clock registers with an asynchronous reset, and each of them is open while its domain's reset is asserted, so that those registers see clock edges during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gate
+     - registers with reset
+   * - ``sga_channel``
+     - ``u_bist_out_gate``
+     - ``bist_dout``
+   * - ``sga_bist_port``
+     - ``u_link_data_gate``, ``u_link_out_gate``, ``u_out_gate``
+     - ``link_data``, ``link_out``, ``bist_dout``
+   * - ``sga_merger``
+     - ``u_turn_gate``
+     - ``turn_mask_q``
+
+Silicon applies the reset by level either way. An event-driven simulation applies it only on an edge of the reset or of the register's clock, and a reset held low from time zero has no edge. Without the open gate such a register kept its start value through reset in a simulation from a random start, and ``bist_dout`` then corrupted the first BIST reads.
+
 Channel request tag
 -------------------
 

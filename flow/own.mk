@@ -96,6 +96,8 @@ own-cases-ci:
 	expect pass scripts/own/voq_fill.sh legal $(OWN)/cases/voq_fill; \
 	expect fail scripts/own/voq_fill.sh collide $(OWN)/cases/voq_fill; \
 	grep -q "Assertion failed" $(OWN)/cases/last.log; \
+	expect pass scripts/own/gate_reset.sh channel $(OWN)/cases/gate_reset_channel; \
+	expect pass scripts/own/gate_reset.sh bist_port $(OWN)/cases/gate_reset_bist_port; \
 	expect pass bash scripts/own/stage_stamps.sh $(OWN)/cases/stage_stamps; \
 	expect pass python3 scripts/own/macro_list.py $(OWN_CASES)/macro_list/channel.v $(OWN_CASES)/macro_list/top.v; \
 	expect fail python3 scripts/own/macro_list.py $(OWN_CASES)/macro_list/withdrawn_channel.v $(OWN_CASES)/macro_list/top.v; \

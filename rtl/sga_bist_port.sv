@@ -169,16 +169,17 @@ module sga_bist_port (
   logic        link_data_gclk;
   logic        link_out_gclk;
 
+  // both gates open during reset, since a simulator applies an asynchronous reset only on an edge
   sga_clock_gate u_link_data_gate (
     .clk    (clk),
-    .en     (link_read_done | link_data_valid),
+    .en     (link_read_done | link_data_valid | ~rst_n),
     .test_en(test_mode),
     .gclk   (link_data_gclk)
   );
 
   sga_clock_gate u_link_out_gate (
     .clk    (clk),
-    .en     (link_data_valid | link_out_valid),
+    .en     (link_data_valid | link_out_valid | ~rst_n),
     .test_en(test_mode),
     .gclk   (link_out_gclk)
   );
@@ -245,9 +246,10 @@ module sga_bist_port (
     .gclk   (return_gclk)
   );
 
+  // open during reset, since a simulator applies an asynchronous reset only on an edge
   sga_clock_gate u_out_gate (
     .clk    (clk),
-    .en     (return_valid | out_valid),
+    .en     (return_valid | out_valid | ~rst_n),
     .test_en(test_mode),
     .gclk   (out_gclk)
   );

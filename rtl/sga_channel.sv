@@ -311,9 +311,10 @@ module sga_channel
   end
 
   // bist_dout must read zero between reads, so it is reset and cleared in the cycle after each read
+  // open during reset, since a simulator applies an asynchronous reset only on an edge
   sga_clock_gate u_bist_out_gate (
     .clk(clk),
-    .en(read2_bist | bist_out_valid),
+    .en(read2_bist | bist_out_valid | ~rst_n),
     .test_en(test_mode),
     .gclk(bist_out_clk)
   );

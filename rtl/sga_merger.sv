@@ -194,9 +194,10 @@ module sga_merger
 
   logic turn_clk;
 
+  // open during reset, since a simulator applies an asynchronous reset only on an edge
   sga_clock_gate u_turn_gate (
     .clk     (clk),
-    .en      (wait_any_q),
+    .en      (wait_any_q | ~rst_n),
     .test_en (test_mode),
     .gclk    (turn_clk)
   );

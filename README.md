@@ -47,7 +47,7 @@ Bench, coverage and mutant figures of the top are from its sign-off in top-route
 | tb/ | top testbench `sga_top_tb`, reference model `sga_ref_model`, and the channel's own bench `sga_channel_tb` |
 | model/ | Murphi models of queue ordering and of the channel merge pipeline |
 | doc/ | specification, interface, microarchitecture, models, design review, integration notes, rebank note |
-| flow/ | kit set-up, constraints by mode and level, OpenROAD-flow-scripts settings, the stage scripts and the repair rounds on routed databases |
+| flow/ | kit set-up, constraints by mode and level, OpenROAD-flow-scripts settings, the stage scripts, the repair rounds on routed databases (rounds.mk) and the content stamps of make signoff (stage.sh) |
 | signoff/ | sign-off configurations, locked limits and the list of open items (`pending`) |
 | scripts/ | floorplan check, own checks and the layout picture generators |
 | tests/cases/ | inputs written for the project's own checks, good and bad |
@@ -60,7 +60,7 @@ The tools are those of the machine image: `signoff` (the project's sign-off comm
 | command | what it does |
 |---|---|
 | `make check` | the test command: lock, design, testbench, coverage and mutants at both levels, the channel flow through placement with its checks and early sign-off, and the own checks on their bad inputs |
-| `make signoff` | both levels from RTL to GDS (the channel with its repair rounds), sign-off of both, and the own checks; fails where any of them fails |
+| `make signoff` | both levels from RTL to GDS with their repair rounds, sign-off of both, and the own checks; fails where any of them fails. On a build folder that a stopped run left, it takes up again at the first stage whose inputs' content changed (flow/stage.sh) |
 | `make handoff` | each level's GDS, LEF, Liberty at three corners, netlist, SPEF and SDC in build/handoff/ |
 | `make model` | both Murphi models and their counterexample switches |
 | `make -f flow/flow.mk final-sga_channel` | the channel from RTL to GDS in build/sga_channel/, before the repair rounds |
