@@ -19,7 +19,9 @@ top_variants = build/sga_top/results/ihp-sg13g2/sga_top
 TOP_ECO_CLOCK_SLEW = 0.18
 # and where such pins stand this far (um) from their net's driver, a buffer of their own
 TOP_ECO_CLOCK_SPLIT = 300
-TOP_ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
+# cells kept out of the round's repairs, and the delay cells given back to its hold repair
+TOP_ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*
+TOP_ECO_HOLD_USE = sg13g2_dlygate*
 # a failing pin at the end of a chain of buffers takes the chain's nearest driver where
 # that stands this much (um) nearer than its own
 TOP_ECO_BYPASS = 200
@@ -52,7 +54,7 @@ eco-sga_top-run:
 	  ECO_SPEF_DIR=build/signoff/sga_top_$(ECO_FROM)/parasitics ECO_PORT_BUFFERS="scan_in* scan_out*" \
 	  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  $(if $(ECO_REPAIR),ECO_REPAIR=$(ECO_REPAIR)) $(if $(ECO_SIZE_CELLS),ECO_SIZE_CELLS="$(ECO_SIZE_CELLS)") $(if $(ECO_DIODE_PINS),ECO_DIODE_PINS="$(ECO_DIODE_PINS)") \
-	  ECO_SETUP_FUNCTIONAL=1 ECO_ANTENNA_ROUNDS=3 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPLIT=$(TOP_ECO_CLOCK_SPLIT) ECO_BYPASS=$(TOP_ECO_BYPASS) ECO_DONT_USE="$(TOP_ECO_DONT_USE)" \
+	  ECO_SETUP_FUNCTIONAL=1 ECO_ANTENNA_ROUNDS=3 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPLIT=$(TOP_ECO_CLOCK_SPLIT) ECO_BYPASS=$(TOP_ECO_BYPASS) ECO_DONT_USE="$(TOP_ECO_DONT_USE)" ECO_HOLD_USE="$(TOP_ECO_HOLD_USE)" \
 	  ECO_ROUTE_ADJUST=$(CURDIR)/flow/sga_top/route_adjust.tcl LEGALIZE_ARGS="-max_displacement {2500 300}" \
 	  FLOW_SDC=flow/sga_top/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(top_slow)" \
 	  FAST_LIB_FILES="$(top_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \

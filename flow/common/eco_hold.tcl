@@ -4,7 +4,7 @@
 # SLOW_LIB_FILES, FAST_LIB_FILES, PLATFORM_DIR, FILL_CELLS, MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER, ECO_PORT_BUFFERS (port name patterns), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN set, and
 # ECO_CAP_MARGIN (percent, 0 when unset), ECO_LIST_CAP_LIMIT, ECO_SIZE_CELLS and
-# ECO_DIODE_PINS, ECO_CLOCK_SLEW, ECO_CLOCK_SPLIT, ECO_BYPASS and ECO_DONT_USE (optional), and ECO_REPAIR (0 sizes only the listed cells and repairs
+# ECO_DIODE_PINS, ECO_CLOCK_SLEW, ECO_CLOCK_SPLIT, ECO_BYPASS, ECO_DONT_USE and ECO_HOLD_USE (optional), and ECO_REPAIR (0 sizes only the listed cells and repairs
 # nothing else; 1 when unset).
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -398,7 +398,10 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   # ECO_DONT_USE keeps cells out of the round's own repairs. The incremental router's
   # estimate reads a new net short, and on the routed top repair_design's sg13g2_buf_1
   # fanout buffers then drove 378 to 423 fF with 2.4 to 2.7 ns slews under sign-off's
-  # extraction, the worst setup paths of two rounds (runs/top-route-8).
+  # extraction, the worst setup paths of two rounds (runs/top-route-8). With the two
+  # smallest buffers kept out, it took sg13g2_dlygate4sd3_1 for 92 of them instead
+  # (runs/top-route-9), so delay cells are kept out too, and ECO_HOLD_USE gives them back
+  # to the hold repair.
   if {[info exists ::env(ECO_DONT_USE)] && $::env(ECO_DONT_USE) ne ""} {
     set_dont_use $::env(ECO_DONT_USE)
     puts "eco: kept out of the repairs: $::env(ECO_DONT_USE)"
@@ -422,6 +425,10 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
     if {[llength $scan_data_pins]} {
       unset_path_exceptions -setup -to $scan_data_pins
     }
+  }
+  if {[info exists ::env(ECO_HOLD_USE)] && $::env(ECO_HOLD_USE) ne ""} {
+    unset_dont_use $::env(ECO_HOLD_USE)
+    puts "eco: given back to the hold repair: $::env(ECO_HOLD_USE)"
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
