@@ -287,5 +287,14 @@ RTL changes after the freeze:
      - not ending in 30 extra passes (fence takes part of the egress multiplexer)
      - not routed
      - 4394 x 2941
+   * - top-route-9 (I, eco5)
+     - sga_top
+     - I after a third repair round from the routed database (small buffers kept out, clock branches split, one enable pin joined to a nearer driver); full sign-off
+     - -2.349 (sign-off; delay cells taken as fanout buffers); -0.035 output; -0.225 scan
+     - -544.7 (sign-off)
+     - -0.031 at fast (sign-off; a link memory's enable)
+     - 0 (I)
+     - 0 after the round's detailed routes; 0 antenna nets
+     - 4394 x 2941
 
-Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`top-route-8`, :doc:`mutants-1`.
+Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`top-route-8`, :doc:`top-route-9`, :doc:`mutants-1`.

@@ -8,13 +8,13 @@ The picture is the routed `sga_top` of the size cut from its GDS after one repai
 
 ## Status
 
-The design as a whole is not signed off. RTL freeze is declared at commit 9ac5c13; the RTL changes since (the channels' scan ports gated by `scan_en`, the top's size cut, a merger timing fix, two DMA port nets kept by a synthesis attribute, and the request queue's fill assertion narrowed to the entries the queue holds) and their reasons are listed in runs/README.rst.
+The design as a whole is not signed off. RTL freeze is declared at commit 9ac5c13; the RTL changes since (the channels' scan ports gated by `scan_en`, the top's size cut, a merger timing fix, two DMA port nets kept by a synthesis attribute, the request queue's fill assertion narrowed to the entries the queue holds, and the five clock gates whose registers have an asynchronous reset opened during reset) and their reasons are listed in runs/README.rst.
 
-The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco12). Its final round, eco12, is signed off: `signoff run --record signoff/sga_channel.toml` read SIGNOFF PASS (28 groups passed, setup +0.117 ns and hold +0.055 ns over both modes and three corners, every DRC deck clean; runs/channel-route-2, runs/signoff.csv).
+The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco12). Its final round, eco12, is signed off: `signoff run --record signoff/sga_channel.toml` read SIGNOFF PASS (28 groups passed, setup +0.117 ns and hold +0.055 ns over both modes and three corners, every DRC deck clean; runs/channel-route-2, runs/signoff.csv). That record read the top's RTL before the size cut, which its gate-level runs simulate around the channel. The same command on eco12 with the RTL of commit a7c4873 read SIGNOFF PASS again (28 groups, gate-level simulation 24 of 24, 2 h 28 min), but the RTL in its checkout changed during the run (the clock-gate change), and its report names RTL with which eco12 is not equivalent, so it is not recorded (runs/top-route-9). Both levels are now rebuilt from the current RTL by make signoff, below.
 
 The top is routed from the RTL before the size cut (run top-route-4). The global route has no overflow and no detoured net, and detailed routing ends with 0 violations. One repair round on the routed database against sign-off's parasitics (r4e) sized and added buffers for setup, hold and loads, gave six scan ports a buffer, strengthened eight clock buffers and repaired the antennas in two rounds; a names stage then renamed the nets that carried a port's name (r4g). `signoff run signoff/sga_top.toml` on r4g, every group, read SIGNOFF FAIL with 25 groups passed, DRC (the kit's main rules, 0 markers), LVS, antenna, clocks, routing, structure, equivalence and the RTL comparison among them. Open are setup (-0.435 ns at slow), scan hold (-0.018 ns at fast), 3 slew and 11 load pins, and the size of that RTL. Two pending rows that nothing failed under any longer (clocks and antenna) and the record group, since the run was not recorded, failed it. A second repair round (r4h) was stopped in its second antenna round and left no database. `make handoff` on r4g wrote every hand-off view of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, SDC of both modes; 12 files a level).
 
-The size cut brings the top's own synthesized cells to 39,945, under the 42,000 allowed, with the testbench, coverage and mutants passing. The DMA port's `dma_clk` domain stands in a placement fence at the spine's south end beside its pins, placed by a stage of the project's own, since the global placer of this release cannot place a region (top-route-6). With the 640 um spine, setup at placement first missed by 0.98 ns at slow in the functional mode on the ingress FIFO's read side, which ran from the fence to the band and back in one core cycle. The read control (pop decision, pointer, selects, beat count) and the registers it loads for the crossbar now stand in the fence as well, and placed functional setup is -0.01 ns at slow (top-route-7, I), within the 5% allowed. The clock trim now also speeds late subtrees, which took the spread of the core clock's registers at slow from 0.868 to 0.212 ns on the same placement. I is routed to GDS by the committed scripts: the global route has no overflow, the detailed route ends with no violation after 8 iterations, and the flow's own timing on its SPEF reads -3.62 ns setup at slow and -0.11 ns hold at fast before any repair round. I then took a repair round on its routed database against sign-off's parasitics (top-route-8, eco), and `signoff run --record signoff/sga_top.toml` on that round read SIGNOFF FAIL. LVS, antenna, routing, IR, bench, equivalence, crossings and the RTL comparison are among the groups that pass. Open are functional setup (-2.042 ns at slow, 482 endpoints, mostly through buffers that the round itself put in), output setup at `dma_out_cell[0]` (-0.628 ns), scan setup (-0.020 ns), 99 slew and 52 load pins at slow, clock-pin slew at the egress output registers (245.9 ps at typical against 150 ps) and one gate-level run (test bist from one random start). Hold is met in both modes at all three corners. The routed figures of the top in the table come from that sign-off where the row says eco, else from r4g, of the RTL before the cut (commit ccc1e1b).
+The size cut brings the top's own synthesized cells to 39,945, under the 42,000 allowed, with the testbench, coverage and mutants passing. The DMA port's `dma_clk` domain stands in a placement fence at the spine's south end beside its pins, placed by a stage of the project's own, since the global placer of this release cannot place a region (top-route-6). With the 640 um spine, setup at placement first missed by 0.98 ns at slow in the functional mode on the ingress FIFO's read side, which ran from the fence to the band and back in one core cycle. The read control (pop decision, pointer, selects, beat count) and the registers it loads for the crossbar now stand in the fence as well, and placed functional setup is -0.01 ns at slow (top-route-7, I), within the 5% allowed. The clock trim now also speeds late subtrees, which took the spread of the core clock's registers at slow from 0.868 to 0.212 ns on the same placement. I is routed to GDS by the committed scripts: the global route has no overflow, the detailed route ends with no violation after 8 iterations, and the flow's own timing on its SPEF reads -3.62 ns setup at slow and -0.11 ns hold at fast before any repair round. I then took a repair round on its routed database against sign-off's parasitics (top-route-8, eco), and `signoff run --record signoff/sga_top.toml` on that round read SIGNOFF FAIL. LVS, antenna, routing, IR, bench, equivalence, crossings and the RTL comparison are among the groups that pass. Open are functional setup (-2.042 ns at slow, 482 endpoints, mostly through buffers that the round itself put in), output setup at `dma_out_cell[0]` (-0.628 ns), scan setup (-0.020 ns), 99 slew and 52 load pins at slow, clock-pin slew at the egress output registers (245.9 ps at typical against 150 ps) and one gate-level run (test bist from one random start). Hold is met in both modes at all three corners. A third round from the same routed database (top-route-9, eco5) kept the two smallest buffers out of its repairs, gave far groups of clock pins a buffer of their own and joined the egress clock-gate enable to a nearer driver. Its sign-off (`signoff run --record signoff/sga_top.toml`, RTL of commit be08cc8) read output setup -0.035 ns (from -0.628 ns), the clock-gate enable at -0.138 ns (from -0.567 ns), 81 slew and 30 load pins at slow (from 99 and 52) and gate-level simulation 24 of 24, but functional setup -2.349 ns at slow (502 endpoints), since repair_design took a delay cell (`sg13g2_dlygate4sd3_1`) for 92 fanout buffers once the small buffers were kept out, scan setup -0.225 ns and a hold miss of -0.031 ns at fast at a link memory's enable. The round now keeps the delay cells out of all but its hold repair (commit 27c5519). A round with that change (eco6) was started and has no result yet. The routed figures of the top in the table come from the sign-off of eco5 where the row says eco5, from that of eco where it says eco, else from r4g, of the RTL before the cut (commit ccc1e1b).
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -25,7 +25,7 @@ The size cut brings the top's own synthesized cells to 39,945, under the 42,000 
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (19 and 15 through the top alone) | `signoff --only mutants`, CI |
 | core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top -0.01 ns with the read control in the DMA fence (variant I), the flow's scan port budget aside; -0.98 ns before (top-route-6, F); channel +0.16 ns | runs/ top-route-7, top-route-6, channel-place-2 |
 | core clock, setup and hold after the tree, top (placement parasitics, functional paths) | not negative | J: setup -0.18 ns on clk, dma_clk met on its 30 worst endpoints, hold +0.05 ns; I: -0.17 ns on clk, -1.13 ns on dma_clk (over) | runs/ top-route-7 |
-| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (eco12); top of the size cut after one repair round (I, eco): setup -2.042 ns at slow (482 endpoints; over), scan setup -0.020 ns, hold met in both modes at all three corners (+0.044 ns at fast) | sign-off slack; runs/ top-route-8, channel-route-2 |
+| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (eco12); top of the size cut after its third repair round (I, eco5): setup -2.349 ns at slow (502 endpoints; over), scan setup -0.225 ns, hold -0.031 ns at fast (over); after the first (eco): -2.042 ns, -0.020 ns, hold met (+0.044 ns) | sign-off slack; runs/ top-route-9, top-route-8, channel-route-2 |
 | channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, 59.52% routed (eco12; over, see Open) | own check floorplan_figures |
 | top outline | about 3:2 | 4374.7 x 2918.2 um core, 4393.9 x 2940.8 um die with the 640 um spine (1.494:1 in the own check on I, eco) | own check floorplan_figures (top-route-8) |
 | plain channel between partitions | at most 30 um | 22.7 um | own check floorplan_figures |
@@ -71,15 +71,15 @@ build/ holds every generated file and may be a link to a cache folder.
 ## Open
 
 - The top after its repair round (r4g, RTL before the size cut): setup -0.435 ns at slow in the functional mode (42 endpoints, TNS -3.95 ns, from a request queue's read pointer to a crossbar source register), scan hold -0.018 ns at fast (1 endpoint), 3 slew pins (2.535 ns against 2.507 ns) and 11 load pins (381 fF against 300 fF) over their limits. A second repair round (r4h) was stopped in its second antenna round and left no database.
-- The size cut's top (top-route-8, I after one repair round, eco): functional setup -2.042 ns at slow (482 of 15,485 endpoints, TNS -441.5 ns), from the merger's pick register through `fanout53041`, an `sg13g2_buf_1` that the round put in, driving 423 fF with a 2.65 ns slew; output setup -0.628 ns at `dma_out_cell[0]`; scan setup -0.020 ns at `u_dma_port.in_rptr[2]`; 99 slew and 52 load pins over their limits at slow (worst `wire44319/A` 3.447 ns, `wire53112/X` 491.5 fF), since the round judged its new nets by the incremental global route's estimate and sized long-wire buffers up, which loads their drivers; clock-pin slew 245.9 ps at typical at the egress output registers, whose clock crosses the spine in I. A second round (eco2) did not converge: sign-off's partial run on it read setup -2.016 ns (326 endpoints), through another `sg13g2_buf_1` of that round's own making, and added a hold miss (-0.058 ns at fast) and a reset recovery miss in the scan mode (-0.615 ns); the next round should keep the two smallest buffers out of its own repairs (runs/top-route-8). Before the round, I's global route sent three of the head entry's data nets out to the die's east edge (about 2.9 mm of guides for 1.2 to 1.4 mm spans), since the spine's vertical tracks beside the upper channels were full; the detailed route found shorter paths, but the spine is near its capacity. A variant with the spine at 36% track use (750 um, K) missed 1.11 ns at placement in the fence, since part of the pop decision's logic, shared with the band after synthesis, stood in the band: the fence's capture of the pop cone is fragile.
+- The size cut's top after its third repair round (top-route-9, eco5, RTL of commit be08cc8): functional setup -2.349 ns at slow (502 of 15,485 endpoints, TNS -544.7 ns), from the merger's pick register through `sg13g2_dlygate4sd3_1` fanout buffers that the round's repair_design took once `sg13g2_buf_1` and `sg13g2_buf_2` were kept out (`fanout53041` drives 450.5 fF); the egress clock-gate enable at -0.138 ns; output setup -0.035 ns at `dma_out_data[108]`; scan setup -0.225 ns at `u_dma_port.dma_out_data[45]`; hold -0.031 ns at fast from `g_ingress[2].u_ingress.in_data[22]` to a link memory's `A_MEN`; 81 slew and 30 load pins over their limits at slow (worst `wire44303/A` 3.236 ns), and at typical and fast the link memories' `A_DIN[3]` slew. The round now keeps the delay cells out too and gives them back to its hold repair; eco6, with that change, was started and has no result. The first round (top-route-8, eco) read -2.042 ns through `sg13g2_buf_1` fanout buffers of its own, output setup -0.628 ns and clock-pin slew of 245.9 ps at typical at the egress output registers, whose `dma_clk` branch ran 1.35 mm from an `sg13g2_buf_16`. The global route before the rounds sent three of the head entry's data nets out to the die's east edge, since the spine's vertical tracks beside the upper channels were full; the spine is near its capacity. A variant with the spine at 36% track use (750 um, K) missed 1.11 ns at placement in the fence, since part of the pop decision's logic, shared with the band after synthesis, stood in the band: the fence's capture of the pop cone is fragile.
 - J (the egress output registers in the fence, committed until top-route-8; the configuration is now I's again) does not route: from a clean clone its global route did not reach zero overflow in 30 extra passes (2 h 30 min) and was stopped. With the output registers, the fence's cone capture takes part of the egress read multiplexer too (662 of the logic cells within six levels before the output registers stand in the fence, none in I; 5,571 cells in the fence against 4,217), and 1,845 nets cross the fence's edge against 468 in I (top-route-8). The move is to be redone with the multiplexer held in the band.
-- The top's sign-off fails its levels group: the channel's recorded sign-off (eco12) read the top's RTL before the size cut, which the channel's gate-level runs simulate around it. Run again on eco12 with the current RTL, every group but DRC passed (gate-level simulation 24 of 24) before the run was stopped in the DRC decks, which take about two hours, so the channel has no complete sign-off on the current RTL and runs/signoff.csv keeps its eco12 figures.
-- Gate-level simulation of the top's final netlist after the round fails test bist from one random start (seed2): the channels' reset is low from time zero with no falling edge, and the channels' `bist_dout` registers, with an asynchronous reset behind a clock gate that stays shut during reset, keep their start value in the simulator, though silicon resets them by level. The design change that removes the dependence (clock gates open while reset is asserted) touches both levels and is not made.
+- The top's sign-off fails its levels group: the channel's recorded sign-off (eco12) read the top's RTL before the size cut, which its gate-level runs simulate around the channel. A rerun on eco12 read SIGNOFF PASS, but the RTL in its checkout changed during it, so its report names the current RTL, with which eco12 is not equivalent (runs/top-route-9). A channel sign-off that counts for the current RTL needs the channel rebuilt from it, which make signoff is doing.
+- Gate-level simulation from random starts depended on the simulator's start values: the first round's netlist failed test bist from random start seed2, because registers with an asynchronous reset behind clock gates that are shut during reset (the channel's `bist_dout` among them) kept their start values through a reset without an edge, and the testbench's RTL build fails the same test from the same start. The five such gates are now open while their reset is asserted (commit 114c9ea, runs/README.rst), with directed cases that fail on the former RTL. No routed database has the change yet; the eco5 netlist, of the former RTL, passed all 24 items from its starts.
 - The flow's own budget for the scan ports (5.65 ns at 8.70 ns, with the test pins free) is missed by up to 2.7 ns at placement on the channels' scan outputs and on chain 7, which now runs from the west edge to the fence and back. Sign-off times these ports in the scan mode, at 10 ns of a 50 ns shift, and this flow budget takes repair moves from functional paths.
 - The size cut lowers the DMA write rate: a stream of cell writes takes 60.9 ns a cell (44.7 ns before), since a beat of a cell is popped only once both words of the same beat of the previous cell are granted. The specification sets no DMA rate.
 - The top's tree: its registers' flat spread on clk is 1.257 ns at slow and 0.408 ns at fast on the routed r4g, against 0.48 and 0.17 ns. The tree builder delays the free register tree by a chain of buf_16 stages to meet the channels' insertion delay, hangs each clock gate's subtree at its own depth, and hung the DMA fence's registers 1,900 um below their branch. The clock trim now also gives late subtrees an earlier net through repeaters (top-route-7): rebuilt on F's placement the spread went from 0.868 to 0.212 ns at slow and from 0.636 to 0.253 ns at fast (still over 0.17 ns, since the trim balances at slow only), and on I it left clk's registers from 5.988 to 6.192 ns at slow. About 0.6 ns of 5% derate remains on paths between the free and the gated trees, which part at the clock port's first buffer. No routed top has the new trim yet.
 - The own checks on r4g: floorplan (top), the macro list, TopMetal2 spacing, scan shift (8 chains), four-state reset and clock slew pass; flat timing fails (functional setup -0.435 ns at slow, hold -0.039 ns at fast in both modes); the IR shares (0.103% on VDD and 0.115% on VSS over both levels) and the strict antenna deck (0 nets over the rule, 42 tolerated items up to a ratio of 220 on 5 nets) pass; clock skew fails as above. Their weaknesses: the scan simulation runs without delays, compares 64 bits after each chain's length and exercises neither capture nor the scan outputs' gating; the top's IR run counts the channels with no current.
-- make signoff has not run end to end. From a clean clone of commit bdfa028 (build folder empty) it took the channel from RTL to GDS and through its repair rounds up to eco8 in about 2 h 50 min on 4 threads (sharing the machine with other runs), where the rebuilt channel met setup (+0.13 ns) and hold (+0.08 ns) under its own parasitics, and then stopped at eco11, which sizes a buffer by the name it had in the recorded build (wire8851). The round now reports such a name and passes over it (commit e337ed0). eco11, eco12, the channel's final views and its sign-off were then run by hand in that clone. The top's part of make signoff (synthesis, placement, tree, routes and its repair round) was not reached. The rebuilt channel's sign-off read FAIL on gate-level simulation (10 of 24 items): with the channel's netlists under the top's RTL, runs started from random or all-ones register states stopped on the top's queue assertion (``sga_voq``), which fired on entries outside the queue, whose fill field has no reset. The assertion now covers only the entries that the queue holds (an assertion change, listed in runs/README.rst with directed cases that pass a legal fill and fire on a late one), and `signoff run signoff/sga_channel.toml --only gatesim` on the same rebuilt channel passes 24 of 24.
+- make signoff has not run end to end. It now takes up again where a stopped run left its build folder, by content stamps (flow/stage.sh): a level's flow folder is kept while the digest of its inputs is unchanged, and each repair round, extraction, the channel's views, the top's route steps and a passed sign-off carry a stamp of their own. From a clean clone of commit 114c9ea with an empty build folder it took the channel from the RTL to GDS in 1 h 55 min on 2 threads, was stopped once, took up again at the channel's first repair round with the flow folder kept, and was in the channel's repair rounds when this was written. A stamp covers the scripts a stage runs, so a change to flow/common/eco_hold.tcl, which both levels' rounds run, makes every round run again. Earlier, from a clean clone of commit bdfa028, it took the channel through its repair rounds up to eco8 and stopped at eco11 on a buffer named by its name in the recorded build; the round now reports such a name and passes over it (commit e337ed0).
 - The routed channel misses the own checks' utilization (59.52% against 52%, with the tree, 1,700 hold buffers and one tie cell for each flop without a reset) and fast-corner clock skew (0.180 ns against 0.17 ns).
 - Surviving mutants in the CI run of commit 826409f: channel 33 and 109; top 6, 20, 98 and 101. Channel 33 and 109, top 20, 101 and 98 (the stage register that loses its reset, numbered 99 before the size cut) change nothing at the pins under the interface's rules, by proofs and a bounded run on scratch copies of the RTL that are not kept in the repository (runs/mutants-1). Top 6 inverts a data bit of a channel's request-queue slot read, and unbounded proofs show that through the top no queue slot is ever written, so no test at the top's pins can reach it (runs/mutants-1). The channel's mutant and coverage bars are met only with its own bench, which does not count at a release: through the top a write never directly follows another request on a channel's port, so the channel's request queue never fills past its head.
 - Window words reach the merger's slot stores straight from the channels' response ports, a departure from the plan's registered boundary that the specification states with its reason.
