@@ -2,9 +2,9 @@
 
 paulownia-sga is the packet-memory scatter-gather alignment engine of a four-cluster network processor. Microengine threads read and write windows of 1 to 32 bytes at any byte offset in chains of 64-byte cells, and a DMA engine moves whole cells. The 64 KB packet memory is held in sixteen RM_IHPSG13_1P_512x64_c2_bm_bist banks, four in each of four `sga_channel` partitions, and the next-cell pointers in two RM_IHPSG13_1P_512x16_c2_bm_bist macros at the top `sga_top`. The block is built on IHP SG13G2 for a 115 MHz core clock (8.70 ns) and a 125 MHz DMA clock.
 
-![sga_top routed](runs/sga_top_routed_8.png)
+![sga_top routed](runs/sga_top_routed_9.png)
 
-The picture is the routed `sga_top` of the size cut from its GDS after one repair round on the routed database (run top-route-8, I after the round eco, drawn by scripts/gds_png.py): the four channels with their memories in yellow, the spine between them with the DMA port's fence at its south end, the band of top logic above with the two link memories, and the TopMetal1 and TopMetal2 grid. runs/sga_top_routed_7.png is the same variant before the round, runs/sga_top_routed.png the routed top of the RTL before the cut (top-route-4, r4c). runs/sga_channel_routed.png shows the routed channel (channel-route-2, its final round eco12), runs/sga_top_congestion.png the top's global-route congestion.
+The picture is the routed `sga_top` of the size cut from its GDS after its third repair round on the routed database (run top-route-9, I after the round eco5, drawn by scripts/gds_png.py): the four channels with their memories in yellow, the spine between them with the DMA port's fence at its south end, the band of top logic above with the two link memories, and the TopMetal1 and TopMetal2 grid. runs/sga_top_routed_8.png is the same variant after its first round (top-route-8, eco), runs/sga_top_routed_7.png before any round, runs/sga_top_routed.png the routed top of the RTL before the cut (top-route-4, r4c). runs/sga_channel_routed.png shows the routed channel (channel-route-2, its final round eco12), runs/sga_top_congestion.png the top's global-route congestion.
 
 ## Status
 
