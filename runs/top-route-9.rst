@@ -123,10 +123,20 @@ checkout of commit be08cc8, from 04:41:
                       against 300 fF); at typical 4 slew (u_link_mem.g_bank[1] A_DIN[3]
                       0.567 ns against 0.476 ns) and 6 capacitance; at fast 2 and 3
 
+and later in the run:
+
+.. code-block:: text
+
+   PASS  exceptions, constrained, sdc (23 of 23)
+   OPEN  clocks       14 of 16: clock-pin slew at typical 159.98 ps against 150 ps at
+                      u_dma_port.u_pointer_dma_sync.q[7], 5 of 13,623 pins, both modes
+
 From its timing reports at slow, the clock-gate enable ``u_dma_port.u_out_gate.u_icg/GATE``
-reads -0.138 ns from ``dma_out_ready`` (-0.567 ns on eco). At typical, 5 register clock pins
-read over 150 ps (worst ``u_dma_port.u_pointer_dma_sync.q[7]`` at 160.0 ps), all in the DMA
-fence, against 11 on eco (worst 245.9 ps at the egress output registers).
+reads -0.138 ns from ``dma_out_ready`` (-0.567 ns on eco). The 5 clock pins over the slew limit
+are all registers in the DMA fence, against 11 on eco (worst 245.9 ps at the egress output
+registers). One of them, ``u_dma_port.dma_in_ready``, hangs on ``clknet_3_1_1_dma_clk_regs``
+(10 pins), 890 um from its ``sg13g2_buf_16``; the round did not list that net, whose pins read
+under 0.18 ns at slow before the round.
 
 Against eco, the round fixed what it aimed at: the output path, now through an ``sg13g2_buf_8``
 (``wire53114``), is within 0.04 ns; the enable gained 0.43 ns; the clock-pin slew fell to
