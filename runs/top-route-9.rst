@@ -144,6 +144,29 @@ Against eco, the round fixed what it aimed at: the output path, now through an `
 that the second round of top-route-8 missed, and the scan setup miss runs from an egress entry's
 header register to the egress output register.
 
+Own checks on eco5
+------------------
+
+``make -f flow/own.mk own-checks`` in the same checkout, on eco5 and the channel's eco12, while
+the sign-off ran:
+
+.. code-block:: text
+
+   PASS  four-state reset (147 samples), macro list, scan shift (8 chains, 27,659 flops at the
+         top; 1 chain, 3,509 flops in the channel), TopMetal2 spacing, clock slew (N/A: the
+         SDCs set no clock-path slew limit)
+   FAIL  floorplan    the channel's utilization (59.52% against 52%); the top passes
+   FAIL  clock skew   top clk 1.269 ns at slow and 0.607 ns at fast; dma_clk 0.499 and 0.240 ns
+                      (0.296 and 0.147 ns on eco); channel 0.180 ns at fast
+   FAIL  flat timing  func slow setup -2.349 ns, func fast hold -0.031 ns, scan slow setup
+                      -0.225 ns, scan fast hold -0.031 ns, as sign-off read them
+   FAIL  IR shares    could not read the top's sign-off report, which the running sign-off had
+                      not written yet
+
+The two split ``dma_clk`` branches put a buffer's delay on their registers, which is the
+likely cause of that clock's wider spread at slow (0.499 ns against 0.296 ns); it was not
+traced further. The IR shares were not run again once the report was written.
+
 What the small buffers became
 -----------------------------
 
