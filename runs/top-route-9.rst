@@ -104,7 +104,15 @@ Sign-off of eco5
 ----------------
 
 ``signoff run -j 8 --record signoff/sga_top.toml`` on eco5's database, GDS and SPEF, in a
-checkout of commit be08cc8, from 04:41:
+checkout of commit be08cc8, from 04:41 to 06:42 (2 h 1 min, 7,206 s of it in the DRC decks),
+wrote its figures to runs/signoff.csv and read:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sga_top (not signed off): 25 passed; failed: gatesim; open: slack, clocks,
+   electrical, levels; not applicable: frozen, rebuilt, faults, record
+
+Group by group, in the order they reported:
 
 .. code-block:: text
 
@@ -130,6 +138,13 @@ and later in the run:
    PASS  exceptions, constrained, sdc (23 of 23)
    OPEN  clocks       14 of 16: clock-pin slew at typical 159.98 ps against 150 ps at
                       u_dma_port.u_pointer_dma_sync.q[7], 5 of 13,623 pins, both modes
+   PASS  ir (0.0705%), routing, lvs (11 of 11), drc (3 of 3, the kit's main rules), goals
+   OPEN  levels       0 of 1: the channel's report says PASS, but rtl/sga_channel.sv,
+                      rtl/sga_merger.sv and rtl/sga_bist_port.sv changed since (the channel's
+                      rerun below names the clock-gate change's RTL, which this checkout lacks)
+
+Power from the workload's activity is 110.2 mW, with each channel counted at the 8.156 mW of
+the channel's rerun.
 
 From its timing reports at slow, the clock-gate enable ``u_dma_port.u_out_gate.u_icg/GATE``
 reads -0.138 ns from ``dma_out_ready`` (-0.567 ns on eco). The 5 clock pins over the slew limit
@@ -138,11 +153,14 @@ registers). One of them, ``u_dma_port.dma_in_ready``, hangs on ``clknet_3_1_1_dm
 (10 pins), 890 um from its ``sg13g2_buf_16``; the round did not list that net, whose pins read
 under 0.18 ns at slow before the round.
 
-Against eco, the round fixed what it aimed at: the output path, now through an ``sg13g2_buf_8``
+The gate-level group failed only on the open list's row for the gate-level miss of
+top-route-8, under which nothing failed: all 24 simulation items passed. That
+row is gone from signoff/pending. Against eco, the round fixed what it aimed at: the output path, now through an ``sg13g2_buf_8``
 (``wire53114``), is within 0.04 ns; the enable gained 0.43 ns; the clock-pin slew fell to
 160 ps. It lost on setup, through the delay cells. The hold miss is at the same memory pin
 that the second round of top-route-8 missed, and the scan setup miss runs from an egress entry's
-header register to the egress output register.
+header register to the egress output register. The picture (runs/sga_top_routed_9.png,
+scripts/gds_png.py) is eco5's GDS.
 
 Own checks on eco5
 ------------------

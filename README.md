@@ -14,7 +14,7 @@ The channel is taken to GDS by committed scripts, with repair rounds on its rout
 
 The top is routed from the RTL before the size cut (run top-route-4). The global route has no overflow and no detoured net, and detailed routing ends with 0 violations. One repair round on the routed database against sign-off's parasitics (r4e) sized and added buffers for setup, hold and loads, gave six scan ports a buffer, strengthened eight clock buffers and repaired the antennas in two rounds; a names stage then renamed the nets that carried a port's name (r4g). `signoff run signoff/sga_top.toml` on r4g, every group, read SIGNOFF FAIL with 25 groups passed, DRC (the kit's main rules, 0 markers), LVS, antenna, clocks, routing, structure, equivalence and the RTL comparison among them. Open are setup (-0.435 ns at slow), scan hold (-0.018 ns at fast), 3 slew and 11 load pins, and the size of that RTL. Two pending rows that nothing failed under any longer (clocks and antenna) and the record group, since the run was not recorded, failed it. A second repair round (r4h) was stopped in its second antenna round and left no database. `make handoff` on r4g wrote every hand-off view of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, SDC of both modes; 12 files a level).
 
-The size cut brings the top's own synthesized cells to 39,945, under the 42,000 allowed, with the testbench, coverage and mutants passing. The DMA port's `dma_clk` domain stands in a placement fence at the spine's south end beside its pins, placed by a stage of the project's own, since the global placer of this release cannot place a region (top-route-6). With the 640 um spine, setup at placement first missed by 0.98 ns at slow in the functional mode on the ingress FIFO's read side, which ran from the fence to the band and back in one core cycle. The read control (pop decision, pointer, selects, beat count) and the registers it loads for the crossbar now stand in the fence as well, and placed functional setup is -0.01 ns at slow (top-route-7, I), within the 5% allowed. The clock trim now also speeds late subtrees, which took the spread of the core clock's registers at slow from 0.868 to 0.212 ns on the same placement. I is routed to GDS by the committed scripts: the global route has no overflow, the detailed route ends with no violation after 8 iterations, and the flow's own timing on its SPEF reads -3.62 ns setup at slow and -0.11 ns hold at fast before any repair round. I then took a repair round on its routed database against sign-off's parasitics (top-route-8, eco), and `signoff run --record signoff/sga_top.toml` on that round read SIGNOFF FAIL. LVS, antenna, routing, IR, bench, equivalence, crossings and the RTL comparison are among the groups that pass. Open are functional setup (-2.042 ns at slow, 482 endpoints, mostly through buffers that the round itself put in), output setup at `dma_out_cell[0]` (-0.628 ns), scan setup (-0.020 ns), 99 slew and 52 load pins at slow, clock-pin slew at the egress output registers (245.9 ps at typical against 150 ps) and one gate-level run (test bist from one random start). Hold is met in both modes at all three corners. A third round from the same routed database (top-route-9, eco5) kept the two smallest buffers out of its repairs, gave far groups of clock pins a buffer of their own and joined the egress clock-gate enable to a nearer driver. Its sign-off (`signoff run --record signoff/sga_top.toml`, RTL of commit be08cc8) read output setup -0.035 ns (from -0.628 ns), the clock-gate enable at -0.138 ns (from -0.567 ns), 81 slew and 30 load pins at slow (from 99 and 52) and gate-level simulation 24 of 24, but functional setup -2.349 ns at slow (502 endpoints), since repair_design took a delay cell (`sg13g2_dlygate4sd3_1`) for 92 fanout buffers once the small buffers were kept out, scan setup -0.225 ns and a hold miss of -0.031 ns at fast at a link memory's enable. The round now keeps the delay cells out of all but its hold repair (commit 27c5519). A round with that change (eco6) was started and has no result yet. The routed figures of the top in the table come from the sign-off of eco5 where the row says eco5, from that of eco where it says eco, else from r4g, of the RTL before the cut (commit ccc1e1b).
+The size cut brings the top's own synthesized cells to 39,945, under the 42,000 allowed, with the testbench, coverage and mutants passing. The DMA port's `dma_clk` domain stands in a placement fence at the spine's south end beside its pins, placed by a stage of the project's own, since the global placer of this release cannot place a region (top-route-6). With the 640 um spine, setup at placement first missed by 0.98 ns at slow in the functional mode on the ingress FIFO's read side, which ran from the fence to the band and back in one core cycle. The read control (pop decision, pointer, selects, beat count) and the registers it loads for the crossbar now stand in the fence as well, and placed functional setup is -0.01 ns at slow (top-route-7, I), within the 5% allowed. The clock trim now also speeds late subtrees, which took the spread of the core clock's registers at slow from 0.868 to 0.212 ns on the same placement. I is routed to GDS by the committed scripts: the global route has no overflow, the detailed route ends with no violation after 8 iterations, and the flow's own timing on its SPEF reads -3.62 ns setup at slow and -0.11 ns hold at fast before any repair round. I then took a repair round on its routed database against sign-off's parasitics (top-route-8, eco), and `signoff run --record signoff/sga_top.toml` on that round read SIGNOFF FAIL. LVS, antenna, routing, IR, bench, equivalence, crossings and the RTL comparison are among the groups that pass. Open are functional setup (-2.042 ns at slow, 482 endpoints, mostly through buffers that the round itself put in), output setup at `dma_out_cell[0]` (-0.628 ns), scan setup (-0.020 ns), 99 slew and 52 load pins at slow, clock-pin slew at the egress output registers (245.9 ps at typical against 150 ps) and one gate-level run (test bist from one random start). Hold is met in both modes at all three corners. A third round from the same routed database (top-route-9, eco5) kept the two smallest buffers out of its repairs, gave far groups of clock pins a buffer of their own and joined the egress clock-gate enable to a nearer driver. Its sign-off (`signoff run --record signoff/sga_top.toml`, RTL of commit be08cc8) read SIGNOFF FAIL with 25 groups passed, DRC (the kit's main rules), LVS, routing, IR (0.0705%) and equivalence among them. It read output setup -0.035 ns (from -0.628 ns), the clock-gate enable at -0.138 ns (from -0.567 ns), 81 slew and 30 load pins at slow (from 99 and 52) and gate-level simulation 24 of 24 (the group failed only on the open list's former row for it), but functional setup -2.349 ns at slow (502 endpoints), since repair_design took a delay cell (`sg13g2_dlygate4sd3_1`) for 92 fanout buffers once the small buffers were kept out, scan setup -0.225 ns, a hold miss of -0.031 ns at fast at a link memory's enable, and clock-pin slew of 159.98 ps at typical on 5 pins in the DMA fence. Its levels group is open, since the channel's only report names the current RTL. The round now keeps the delay cells out of all but its hold repair (commit 27c5519). A round with that change (eco6) was started and has no result yet. The routed figures of the top in the table come from the sign-off of eco5 where the row says eco5, from that of eco where it says eco, else from r4g, of the RTL before the cut (commit ccc1e1b).
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -32,12 +32,12 @@ The size cut brings the top's own synthesized cells to 39,945, under the 42,000 
 | cells, one channel | about 16,000 (limit 32,000 x 1.5) | 9,146 (buffers and ties aside) | sign-off size |
 | cells, top's own | about 14,000 (limit 28,000 x 1.5) | 39,945 synthesized (buffers and ties aside) after the size cut; 40,354 in the routed I after one repair round | sign-off size (top-route-8, eco) |
 | macros | only 512x64 and 512x16 | 16 and 2 | own check macro_list |
-| static IR drop | 3% in total, 1.5% each level | channel 0.040%, fed at its 37 TopMetal1 pin shapes as ideal sources; top 0.071% on VDD (0.85 mV) and 0.061% on VSS, fed at its TopMetal2 pin shapes (I, eco) | sign-off ir |
-| power, workload activity | reported | channel 8.81 mW (eco12); top 112.8 mW with the four channels at 8.81 mW each (I, eco) | sign-off power |
+| static IR drop | 3% in total, 1.5% each level | channel 0.040%, fed at its 37 TopMetal1 pin shapes as ideal sources; top 0.071% on VDD (0.85 mV) and 0.061% on VSS, fed at its TopMetal2 pin shapes (I, eco); top 0.0705% (I, eco5) | sign-off ir |
+| power, workload activity | reported | channel 8.81 mW (eco12); top 112.8 mW with the four channels at 8.81 mW each (I, eco); 110.2 mW with them at 8.156 mW, from the channel's unrecorded rerun (I, eco5) | sign-off power |
 | clock skew | 0.48 ns at slow, 0.17 ns at fast (specification, Clocks) | channel 0.427 ns at slow, 0.180 ns at fast (over; eco12); top, flat with the channels' registers, 1.247 ns at slow and 0.567 ns at fast on clk (over), 0.296 and 0.147 ns on dma_clk (I, eco); 1.269 and 0.607 ns on clk, 0.499 and 0.240 ns on dma_clk (I, eco5) | own check clock_skew |
 | DMA cell rate, back-to-back | reported | writes 60.92 ns a cell, reads 84.72 ns a cell | bench run dma, `FIGURE dma_write_cell_ns`, `FIGURE dma_read_cell_ns` |
 
-Bench, coverage and mutant figures of the top are from its sign-off in top-route-8 (RTL of commit b42521d), those of the channel from the CI run on a clean clone of commit 826409f; layout figures are from the runs named in runs/, the channel's sign-off run recorded in runs/signoff.csv (eco12, commit 295aa73) and the top's full sign-off run of top-route-8 (I after the round eco, configuration and RTL of commit b42521d with I's fence, which commit a61e5f2 makes the committed one), recorded in runs/signoff.csv.
+Bench, coverage and mutant figures of the top are from its sign-off in top-route-8 (RTL of commit b42521d), those of the channel from the CI run on a clean clone of commit 826409f; layout figures are from the runs named in runs/, the channel's sign-off run recorded in runs/signoff.csv (eco12, commit 295aa73) and the top's full sign-off runs of top-route-8 (I after the round eco, configuration and RTL of commit b42521d with I's fence, which commit a61e5f2 makes the committed one) and top-route-9 (I after the round eco5, commit be08cc8), the latter recorded in runs/signoff.csv.
 
 ## Layout
 
