@@ -7,7 +7,19 @@
 stage = bash flow/stage.sh run
 # the settings that a round takes from the command line
 eco_settings = $(ECO_FROM) $(ECO_TO) cap=$(ECO_CAP_MARGIN) repair=$(ECO_REPAIR) size=$(ECO_SIZE_CELLS) \
-  diodes=$(ECO_DIODE_PINS) list=$(ECO_LIST_CAP_LIMIT)
+  diodes=$(ECO_DIODE_PINS) list=$(ECO_LIST_CAP_LIMIT) netlist=$(ECO_NETLIST_TCL) gates=$(ECO_RTL_GATES) \
+  reset=$(ECO_RTL_RESET) antenna=$(ECO_ANTENNA_ROUNDS)
+# A functional change, made by the round (ECO_NETLIST_TCL) on a database routed from RTL
+# that lacked it: flow/common/eco_rtl.tcl holds these clock gates open during reset
+# (Microarchitecture, Clock gates and reset). The layout is then compared with the
+# resynthesised RTL (sign-off's equivalence) and with the RTL itself.
+eco_netlist = $(if $(ECO_NETLIST_TCL),ECO_NETLIST_TCL=$(CURDIR)/$(ECO_NETLIST_TCL) \
+  ECO_RTL_GATES="$(ECO_RTL_GATES)" ECO_RTL_RESET=$(ECO_RTL_RESET))
+CHANNEL_RTL_GATES = u_bist_out_gate.u_icg
+CHANNEL_RTL_RESET = rst_n
+TOP_RTL_GATES = u_bist_port.u_link_data_gate.u_icg u_bist_port.u_link_out_gate.u_icg \
+  u_bist_port.u_out_gate.u_icg u_merger.u_turn_gate.u_icg
+TOP_RTL_RESET = core_rst_n
 eco_scripts = flow/rounds.mk flow/common/eco_hold.tcl flow/common/port_buffer.tcl \
   flow/common/routing_layers.tcl flow/common/route_adjust.tcl
 
@@ -41,7 +53,7 @@ parasitics-sga_top-run:
 eco-sga_top:
 	$(stage) $(top_variants)/$(ECO_TO)/.stamp "eco sga_top $(eco_settings)" \
 	  $(top_variants)/$(ECO_FROM)/6_final.odb build/signoff/sga_top_$(ECO_FROM)/parasitics/slow_1p08V_125C.spef \
-	  build/signoff/sga_top_$(ECO_FROM)/parasitics/fast_1p32V_m40C.spef $(eco_scripts) \
+	  build/signoff/sga_top_$(ECO_FROM)/parasitics/fast_1p32V_m40C.spef $(eco_scripts) $(ECO_NETLIST_TCL) \
 	  flow/sga_top/route_adjust.tcl flow/sga_top/func.sdc $(top_slow) $(top_fast) -- \
 	  $(MAKE) -f flow/flow.mk eco-sga_top-run
 	cp $(top_variants)/$(ECO_TO)/6_final.odb build/sga_top/final.odb
@@ -54,7 +66,7 @@ eco-sga_top-run:
 	  ECO_SPEF_DIR=build/signoff/sga_top_$(ECO_FROM)/parasitics ECO_PORT_BUFFERS="scan_in* scan_out*" \
 	  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  $(if $(ECO_REPAIR),ECO_REPAIR=$(ECO_REPAIR)) $(if $(ECO_SIZE_CELLS),ECO_SIZE_CELLS="$(ECO_SIZE_CELLS)") $(if $(ECO_DIODE_PINS),ECO_DIODE_PINS="$(ECO_DIODE_PINS)") \
-	  ECO_SETUP_FUNCTIONAL=1 ECO_ANTENNA_ROUNDS=3 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPLIT=$(TOP_ECO_CLOCK_SPLIT) ECO_BYPASS=$(TOP_ECO_BYPASS) ECO_DONT_USE="$(TOP_ECO_DONT_USE)" ECO_HOLD_USE="$(TOP_ECO_HOLD_USE)" \
+	  ECO_SETUP_FUNCTIONAL=1 ECO_ANTENNA_ROUNDS=3 $(eco_netlist) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPLIT=$(TOP_ECO_CLOCK_SPLIT) ECO_BYPASS=$(TOP_ECO_BYPASS) ECO_DONT_USE="$(TOP_ECO_DONT_USE)" ECO_HOLD_USE="$(TOP_ECO_HOLD_USE)" \
 	  ECO_ROUTE_ADJUST=$(CURDIR)/flow/sga_top/route_adjust.tcl LEGALIZE_ARGS="-max_displacement {2500 300}" \
 	  FLOW_SDC=flow/sga_top/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(top_slow)" \
 	  FAST_LIB_FILES="$(top_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
@@ -100,7 +112,7 @@ ECO_CAP_MARGIN = 0
 eco-sga_channel:
 	$(stage) $(channel_variants)/$(ECO_TO)/.stamp "eco sga_channel $(eco_settings)" \
 	  $(channel_variants)/$(ECO_FROM)/6_final.odb build/signoff/sga_channel_$(ECO_FROM)/parasitics/slow_1p08V_125C.spef \
-	  build/signoff/sga_channel_$(ECO_FROM)/parasitics/fast_1p32V_m40C.spef $(eco_scripts) \
+	  build/signoff/sga_channel_$(ECO_FROM)/parasitics/fast_1p32V_m40C.spef $(eco_scripts) $(ECO_NETLIST_TCL) \
 	  flow/sga_channel/func.sdc $(channel_slow) $(channel_fast) -- \
 	  $(MAKE) -f flow/flow.mk eco-sga_channel-run
 	cp $(channel_variants)/$(ECO_TO)/6_final.odb build/sga_channel/final.odb
@@ -112,6 +124,7 @@ eco-sga_channel-run:
 	ECO_IN=$(channel_variants)/$(ECO_FROM)/6_final.odb ECO_OUT=$(channel_variants)/$(ECO_TO)/6_1_fill.odb \
 	  ECO_SPEF_DIR=build/signoff/sga_channel_$(ECO_FROM)/parasitics ECO_PORT_BUFFERS=scan_out \
 	  ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.08 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) $(if $(ECO_LIST_CAP_LIMIT),ECO_LIST_CAP_LIMIT=$(ECO_LIST_CAP_LIMIT)) $(if $(ECO_REPAIR),ECO_REPAIR=$(ECO_REPAIR)) $(if $(ECO_SIZE_CELLS),ECO_SIZE_CELLS="$(ECO_SIZE_CELLS)") $(if $(ECO_DIODE_PINS),ECO_DIODE_PINS="$(ECO_DIODE_PINS)") \
+	  $(eco_netlist) $(if $(ECO_ANTENNA_ROUNDS),ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)) \
 	  FLOW_SDC=flow/sga_channel/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(channel_slow)" \
 	  FAST_LIB_FILES="$(channel_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
@@ -139,3 +152,15 @@ antenna-sga_channel-run:
 	cp $(channel_results)/6_1_fill.sdc $(channel_variants)/$(ECO_TO)/6_1_fill.sdc
 	cp $(channel_results)/5_route.sdc $(channel_variants)/$(ECO_TO)/5_route.sdc
 	$(channel_flow) FLOW_VARIANT=$(ECO_TO) do-6_final.sdc do-6_report do-gds
+
+# the functional change on a level routed from the former RTL, as a round: the channel's
+# only sizes nothing and repairs nothing else, the top's repairs as its other rounds do
+rtl-eco-sga_channel:
+	$(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=$(ECO_FROM) ECO_TO=$(ECO_TO) \
+	  ECO_REPAIR=0 ECO_ANTENNA_ROUNDS=2 ECO_NETLIST_TCL=flow/common/eco_rtl.tcl \
+	  ECO_RTL_GATES="$(CHANNEL_RTL_GATES)" ECO_RTL_RESET=$(CHANNEL_RTL_RESET)
+
+rtl-eco-sga_top:
+	$(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=$(ECO_FROM) ECO_TO=$(ECO_TO) \
+	  ECO_NETLIST_TCL=flow/common/eco_rtl.tcl \
+	  ECO_RTL_GATES="$(TOP_RTL_GATES)" ECO_RTL_RESET=$(TOP_RTL_RESET)

@@ -4,7 +4,8 @@
 # SLOW_LIB_FILES, FAST_LIB_FILES, PLATFORM_DIR, FILL_CELLS, MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER, ECO_PORT_BUFFERS (port name patterns), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN set, and
 # ECO_CAP_MARGIN (percent, 0 when unset), ECO_LIST_CAP_LIMIT, ECO_SIZE_CELLS and
-# ECO_DIODE_PINS, ECO_CLOCK_SLEW, ECO_CLOCK_SPLIT, ECO_BYPASS, ECO_DONT_USE and ECO_HOLD_USE (optional), and ECO_REPAIR (0 sizes only the listed cells and repairs
+# ECO_DIODE_PINS, ECO_CLOCK_SLEW, ECO_CLOCK_SPLIT, ECO_BYPASS, ECO_DONT_USE, ECO_HOLD_USE and
+# ECO_NETLIST_TCL (optional), and ECO_REPAIR (0 sizes only the listed cells and repairs
 # nothing else; 1 when unset).
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -170,6 +171,11 @@ global_route -start_incremental
 source $::env(FLOW_ROOT)/flow/common/port_buffer.tcl
 # ECO_PORT_BUFFERS holds name patterns; a port that already meets a buffer is left alone
 buffer_ports [split $::env(ECO_PORT_BUFFERS)] sg13g2_buf_2
+# ECO_NETLIST_TCL, where set, makes a functional change to the netlist here, before the
+# repairs, so that they time it and its nets are routed with theirs (flow/common/eco_rtl.tcl)
+if {[info exists ::env(ECO_NETLIST_TCL)] && $::env(ECO_NETLIST_TCL) ne ""} {
+  source $::env(ECO_NETLIST_TCL)
+}
 # The incremental router's estimate of a net reads below sign-off's extraction (a long-wire
 # buffer's 334 fF and the memories' A_DOUT at 75 fF read under their limits here), so the
 # capacitance limits are held with a margin.
