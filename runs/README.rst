@@ -17,7 +17,7 @@ RTL changes after the freeze:
 
 - ``sga_top``, the request queue's fill assertion (``sga_voq``) now covers only the entries that the queue holds, from the read pointer on, count of them; the logic that tells which entries those are feeds the assertion alone, and the flow's synthesis drops both (it reads the RTL with assertions ignored). Reason: the channel's sign-off failed gate-level simulation in 10 of 24 items, since from random or all-ones start states the assertion fired on entries outside the queue, whose fill field has no reset and may hold a waiting flag from power-up. Such an entry takes whatever its group's bus carries, and a push rewrites all its fields before the head reads it. With the change, every one of the 21 failing runs passed (the channel's synthesized netlist under the top's RTL, seeds 1 and 3 and all ones). Directed cases in tests/cases/voq_fill, run by ``scripts/own/voq_fill.sh`` in the own cases: from an all-ones start a legal fill passes (the former assertion fails it, on entry 5), and a fill that comes two edges late, once a push has reached the waiting header's group, fires the assertion.
 
-- ``sga_channel`` and ``sga_top``, the five clock gates whose registers have an asynchronous reset are open while their domain's reset is asserted: the channel's ``u_bist_out_gate`` (``bist_dout``), the BIST port's ``u_link_data_gate``, ``u_link_out_gate`` and ``u_out_gate`` (``link_data``, ``link_out``, ``bist_dout``) and the merger's ``u_turn_gate`` (``turn_mask_q``). The other 44 gates clock registers without reset. Reason: sign-off's gate-level simulation of the repaired top (top-route-8, eco) failed test bist from random start seed2, because these registers, behind gates that are shut during reset, kept their start values in the simulator, which applies an asynchronous reset only on an edge, and the channels' reset had none. The testbench's own build of the RTL fails the same test from the same start (47 of 48 runs passed from seeds 1 to 3 and all ones), and passes 48 of 48 with the change. Directed cases in tests/cases/gate_reset, run by ``scripts/own/gate_reset.sh`` in the own cases, hold the reset low from time zero with no falling edge and eight random starts each. On the former RTL the channel case fails 2 of 8 starts and the BIST port case 5 of 8, and on the new RTL both pass. Lock, design, bench, coverage and mutants pass at both levels with unchanged figures (top 98.69% of lines and 98.22% of branches, 28 of 30 mutants; channel 100% and 100%, 29 of 30). The routed databases of both levels predate this change; make signoff rebuilds them.
+- ``sga_channel`` and ``sga_top``, the five clock gates whose registers have an asynchronous reset are open while their domain's reset is asserted: the channel's ``u_bist_out_gate`` (``bist_dout``), the BIST port's ``u_link_data_gate``, ``u_link_out_gate`` and ``u_out_gate`` (``link_data``, ``link_out``, ``bist_dout``) and the merger's ``u_turn_gate`` (``turn_mask_q``). The other 44 gates clock registers without reset. Reason: sign-off's gate-level simulation of the repaired top (top-route-8, eco) failed test bist from random start seed2, because these registers, behind gates that are shut during reset, kept their start values in the simulator, which applies an asynchronous reset only on an edge, and the channels' reset had none. The testbench's own build of the RTL fails the same test from the same start (47 of 48 runs passed from seeds 1 to 3 and all ones), and passes 48 of 48 with the change. Directed cases in tests/cases/gate_reset, run by ``scripts/own/gate_reset.sh`` in the own cases, hold the reset low from time zero with no falling edge and eight random starts each. On the former RTL the channel case fails 2 of 8 starts and the BIST port case 5 of 8, and on the new RTL both pass. Lock, design, bench, coverage and mutants pass at both levels with unchanged figures (top 98.69% of lines and 98.22% of branches, 28 of 30 mutants; channel 100% and 100%, 29 of 30). Both routed levels take the change by a functional ECO on their routed databases (top-route-10: the channel's eco13 and the top's eco7), which sign-off's equivalence with the resynthesised RTL and its RTL comparison prove; make signoff rebuilds them from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -297,4 +297,23 @@ RTL changes after the freeze:
      - 0 after the round's detailed routes; 0 antenna nets
      - 4394 x 2941
 
-Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`top-route-8`, :doc:`top-route-9`, :doc:`mutants-1`.
+   * - top-route-10 (channel, eco13)
+     - sga_channel
+     - eco12 with the clock-gate change by a functional ECO; full sign-off, SIGNOFF PASS
+     - +0.117 (sign-off)
+     - 0
+     - +0.054 at fast (sign-off)
+     - 0
+     - 0 (every deck)
+     - 1867 x 937
+   * - top-route-10 (I, eco7)
+     - sga_top
+     - I after a fourth repair round from the routed database (delay cells kept out of all but the hold repair), with the clock-gate change by a functional ECO; full sign-off
+     - -0.713 (sign-off); output and clock-gate enable met; scan met
+     - -36.06 (sign-off)
+     - -0.012 at fast in the scan mode (sign-off; 2 endpoints); functional met
+     - 0 (I)
+     - 0 after the round's detailed routes; 1 antenna net
+     - 4394 x 2941
+
+Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`top-route-8`, :doc:`top-route-9`, :doc:`top-route-10`, :doc:`mutants-1`.

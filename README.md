@@ -2,15 +2,15 @@
 
 paulownia-sga is the packet-memory scatter-gather alignment engine of a four-cluster network processor. Microengine threads read and write windows of 1 to 32 bytes at any byte offset in chains of 64-byte cells, and a DMA engine moves whole cells. The 64 KB packet memory is held in sixteen RM_IHPSG13_1P_512x64_c2_bm_bist banks, four in each of four `sga_channel` partitions, and the next-cell pointers in two RM_IHPSG13_1P_512x16_c2_bm_bist macros at the top `sga_top`. The block is built on IHP SG13G2 for a 115 MHz core clock (8.70 ns) and a 125 MHz DMA clock.
 
-![sga_top routed](runs/sga_top_routed_9.png)
+![sga_top routed](runs/sga_top_routed_10.png)
 
-The picture is the routed `sga_top` of the size cut from its GDS after its third repair round on the routed database (run top-route-9, I after the round eco5, drawn by scripts/gds_png.py): the four channels with their memories in yellow, the spine between them with the DMA port's fence at its south end, the band of top logic above with the two link memories, and the TopMetal1 and TopMetal2 grid. runs/sga_top_routed_8.png is the same variant after its first round (top-route-8, eco), runs/sga_top_routed_7.png before any round, runs/sga_top_routed.png the routed top of the RTL before the cut (top-route-4, r4c). runs/sga_channel_routed.png shows the routed channel (channel-route-2, its final round eco12), runs/sga_top_congestion.png the top's global-route congestion.
+The picture is the routed `sga_top` of the size cut from its GDS after its fourth repair round on the routed database, which also brought in the clock-gate change by a functional ECO (run top-route-10, I after the round eco7, drawn by scripts/gds_png.py): the four channels with their memories in yellow, the spine between them with the DMA port's fence at its south end, the band of top logic above with the two link memories, and the TopMetal1 and TopMetal2 grid. runs/sga_top_routed_9.png is the same variant after its third round (top-route-9, eco5), runs/sga_top_routed_8.png after its first (top-route-8, eco), runs/sga_top_routed_7.png before any round, runs/sga_top_routed.png the routed top of the RTL before the cut (top-route-4, r4c). runs/sga_channel_routed_3.png shows the routed channel with the clock-gate change (top-route-10, eco13), runs/sga_channel_routed.png the same before it (channel-route-2, eco12), runs/sga_top_congestion.png the top's global-route congestion.
 
 ## Status
 
-The design as a whole is not signed off. RTL freeze is declared at commit 9ac5c13; the RTL changes since (the channels' scan ports gated by `scan_en`, the top's size cut, a merger timing fix, two DMA port nets kept by a synthesis attribute, the request queue's fill assertion narrowed to the entries the queue holds, and the five clock gates whose registers have an asynchronous reset opened during reset) and their reasons are listed in runs/README.rst.
+The design as a whole is not signed off. RTL freeze is declared at commit 9ac5c13; the RTL changes since (the channels' scan ports gated by `scan_en`, the top's size cut, a merger timing fix, two DMA port nets kept by a synthesis attribute, the request queue's fill assertion narrowed to the entries the queue holds, and the five clock gates whose registers have an asynchronous reset opened during reset) and their reasons are listed in runs/README.rst. The last of them is in both routed levels by a functional ECO (runs/top-route-10).
 
-The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco12). Its final round, eco12, is signed off: `signoff run --record signoff/sga_channel.toml` read SIGNOFF PASS (28 groups passed, setup +0.117 ns and hold +0.055 ns over both modes and three corners, every DRC deck clean; runs/channel-route-2, runs/signoff.csv). That record read the top's RTL before the size cut, which its gate-level runs simulate around the channel. The same command on eco12 with the RTL of commit a7c4873 read SIGNOFF PASS again (28 groups, gate-level simulation 24 of 24, 2 h 28 min), but the RTL in its checkout changed during the run (the clock-gate change), and its report names RTL with which eco12 is not equivalent, so it is not recorded (runs/top-route-9). Both levels are now rebuilt from the current RTL by make signoff, below.
+The channel is taken to GDS by committed scripts, with repair rounds on its routed database against sign-off's own parasitics (eco to eco12) and a round that brings in the clock-gate change by a functional ECO (eco13, flow/common/eco_rtl.tcl: one `sg13g2_nand2b_1` at the gate's enable). eco13 is signed off on the current RTL: `signoff run --record signoff/sga_channel.toml` read SIGNOFF PASS (28 groups passed, among them equivalence with the resynthesised RTL and the RTL comparison, gate-level simulation 24 of 24, setup +0.117 ns and hold +0.054 ns over both modes and three corners, every DRC deck clean; runs/top-route-10, runs/signoff.csv, commit 8cd07f1). make signoff from a clean clone rebuilds the channel from the current RTL without the ECO; that run has not finished (below).
 
 The top is routed from the RTL before the size cut (run top-route-4). The global route has no overflow and no detoured net, and detailed routing ends with 0 violations. One repair round on the routed database against sign-off's parasitics (r4e) sized and added buffers for setup, hold and loads, gave six scan ports a buffer, strengthened eight clock buffers and repaired the antennas in two rounds; a names stage then renamed the nets that carried a port's name (r4g). `signoff run signoff/sga_top.toml` on r4g, every group, read SIGNOFF FAIL with 25 groups passed, DRC (the kit's main rules, 0 markers), LVS, antenna, clocks, routing, structure, equivalence and the RTL comparison among them. Open are setup (-0.435 ns at slow), scan hold (-0.018 ns at fast), 3 slew and 11 load pins, and the size of that RTL. Two pending rows that nothing failed under any longer (clocks and antenna) and the record group, since the run was not recorded, failed it. A second repair round (r4h) was stopped in its second antenna round and left no database. `make handoff` on r4g wrote every hand-off view of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, SDC of both modes; 12 files a level).
 
