@@ -187,3 +187,18 @@ netlists of the second sign-off attempt (eco7) and of the channel's sign-off (ec
 
 Flat timing, the IR shares and the strict antenna deck need the top's sign-off report or
 more memory than the machine had beside the sign-off, and were not run on eco7 here.
+
+make signoff from a clean clone
+-------------------------------
+
+The clean clone of top-route-9 (/var/cache/paulownia-release as its build folder), brought to
+commit 8cd07f1, was taken up again with ``make signoff NUM_CORES=2 FLOW_CORES=3`` at 07:18. It
+kept both levels' flow folders (``stage: sga_channel: inputs unchanged, build/sga_channel
+kept``) and, since the round's scripts and settings key had changed, ran the channel's rounds
+again from the first: eco by 07:56, eco2 08:19, eco3 (antennas, clean after 2 rounds) 08:49,
+eco4 09:08, eco5 09:26, eco6 09:49, eco7 10:06 and eco8 10:25, each read at +0.12 ns setup and
++0.08 ns hold after its repair under the estimate. At about 10:40 it was stopped in eco11 by a
+``kill`` of the process group whose command line named the own checks, meant for an own-check
+run: make signoff's recipe shell carries the same text. Its stamps stand, so a run taken up
+again starts at eco11. The top's flow, the rounds on it and both sign-offs of that run are
+still to come.

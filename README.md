@@ -65,6 +65,7 @@ The tools are those of the machine image: `signoff` (the project's sign-off comm
 | `make model` | both Murphi models and their counterexample switches |
 | `make -f flow/flow.mk final-sga_channel` | the channel from RTL to GDS in build/sga_channel/, before the repair rounds |
 | `make -f flow/own.mk own-checks` | the own checks on the final views |
+| `make -f flow/flow.mk rtl-eco-sga_channel ECO_FROM=eco12 ECO_TO=eco13`, `rtl-eco-sga_top ECO_FROM=base ECO_TO=eco7` | a repair round that also brings the clock-gate change into a level routed from the former RTL (flow/common/eco_rtl.tcl); the top's round repairs as its other rounds do |
 
 build/ holds every generated file and may be a link to a cache folder.
 
