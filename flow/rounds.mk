@@ -4,6 +4,10 @@
 # libraries and settings are unchanged, so that make signoff takes up again where it
 # stopped. The database of the round's result is copied to build/LEVEL/final.* either way,
 # and an extraction first copies its input there, since sign-off reads that copy.
+# An extraction's stamp reads the database and not the GDS, which sign-off's extraction does not
+# read: the flow's finish merges the channel's GDS again on every run (its klayout check is a
+# phony prerequisite), with new dates in it, and a stamp on the GDS then sent a taken-up run
+# through every round again.
 stage = bash flow/stage.sh run
 # the settings that a round takes from the command line
 eco_settings = $(ECO_FROM) $(ECO_TO) cap=$(ECO_CAP_MARGIN) repair=$(ECO_REPAIR) size=$(ECO_SIZE_CELLS) \
@@ -42,7 +46,7 @@ parasitics-sga_top:
 	cp $(top_variants)/$(ECO_FROM)/6_final.gds build/sga_top/final.gds
 	cp $(top_variants)/$(ECO_FROM)/6_final.spef build/sga_top/final.spef
 	$(stage) build/signoff/sga_top_$(ECO_FROM).stamp "parasitics sga_top $(ECO_FROM)" \
-	  build/sga_top/final.odb build/sga_top/final.gds signoff/sga_top.toml -- \
+	  build/sga_top/final.odb signoff/sga_top.toml -- \
 	  $(MAKE) -f flow/flow.mk parasitics-sga_top-run
 
 parasitics-sga_top-run:
@@ -96,7 +100,7 @@ parasitics-sga_channel:
 	cp $(channel_variants)/$(ECO_FROM)/6_final.gds build/sga_channel/final.gds
 	cp $(channel_variants)/$(ECO_FROM)/6_final.spef build/sga_channel/final.spef
 	$(stage) build/signoff/sga_channel_$(ECO_FROM).stamp "parasitics sga_channel $(ECO_FROM)" \
-	  build/sga_channel/final.odb build/sga_channel/final.gds signoff/sga_channel.toml -- \
+	  build/sga_channel/final.odb signoff/sga_channel.toml -- \
 	  $(MAKE) -f flow/flow.mk parasitics-sga_channel-run
 
 parasitics-sga_channel-run:
