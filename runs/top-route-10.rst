@@ -199,6 +199,22 @@ again from the first: eco by 07:56, eco2 08:19, eco3 (antennas, clean after 2 ro
 eco4 09:08, eco5 09:26, eco6 09:49, eco7 10:06 and eco8 10:25, each read at +0.12 ns setup and
 +0.08 ns hold after its repair under the estimate. At about 10:40 it was stopped in eco11 by a
 ``kill`` of the process group whose command line named the own checks, meant for an own-check
-run: make signoff's recipe shell carries the same text. Its stamps stand, so a run taken up
-again starts at eco11. The top's flow, the rounds on it and both sign-offs of that run are
-still to come.
+run: make signoff's recipe shell carries the same text. Taken up again at 12:23 on commit 1b040ab, it
+ran the channel's first round once more instead of going on at eco11:
+
+.. code-block:: text
+
+   make -j1 -f /opt/orfs/flow/Makefile ... WORK_HOME=/work/release/build/sga_channel finish
+   (klayout def2stream: 6_1_merged.gds written again)
+   signoff run signoff/sga_channel.toml --only parasitics --out build/signoff/sga_channel_base
+   bash flow/stage.sh run .../eco/.stamp "eco sga_channel base eco ..."   -> ran
+
+The flow's ``finish`` target always merges the GDS again, since its ``check-klayout``
+prerequisite is phony (``make -n --debug=b``: "Prerequisite 'check-klayout' of target
+6_1_merged.gds does not exist"), and the GDS it writes carries new dates. The extraction's
+stamp held the GDS, so the extraction ran again, its SPEF carried a new date line, and every
+round's stamp failed in turn. Sign-off's extraction reads the database alone, so the stamp now
+holds the database and the configuration (commit 768281e). The run was stopped by its process
+group at 12:55, in that first round, and is to be taken up on that commit; since the round's
+settings file changed, its rounds run once more from the first. The top's flow, the rounds on
+it and both sign-offs of that run are still to come.
