@@ -218,3 +218,21 @@ holds the database and the configuration (commit 768281e). The run was stopped b
 group at 12:55, in that first round, and is to be taken up on that commit; since the round's
 settings file changed, its rounds run once more from the first. The top's flow, the rounds on
 it and both sign-offs of that run are still to come.
+
+The third attempt
+-----------------
+
+``signoff run -j 8 --record signoff/sga_top.toml`` again from 12:06, with nothing else of its
+size beside it but the next round (eco8, below), which like the clean-clone run was started
+with an out-of-memory score of 1000 so that the kernel would stop it first. By 13:36 it had
+printed the groups above with the same figures, and:
+
+.. code-block:: text
+
+   FAIL  clocks       16 of 17: every clock item passes (clock-pin slew, skew and latency at
+                      every corner and mode); the 17th fails the open list's row for eco5's
+                      clock-pin slew, under which nothing fails now
+   PASS  routing, constrained, exceptions, sdc (23 of 23), macros, ir, lvs
+
+The clocks row is gone from signoff/pending.
+
