@@ -229,9 +229,9 @@ printed the groups above with the same figures, and:
 
 .. code-block:: text
 
-   FAIL  clocks       16 of 17: every clock item passes (clock-pin slew, skew and latency at
-                      every corner and mode); the 17th fails the open list's row for eco5's
-                      clock-pin slew, under which nothing fails now
+   FAIL  clocks       16 of 17: the 16 clock items pass; the 17th fails the open list's row
+                      for eco5's clock-pin slew at the DMA fence's registers, under which
+                      nothing fails now
    PASS  routing, constrained, exceptions, sdc (23 of 23), macros, ir, lvs
 
 The clocks row is gone from signoff/pending.
