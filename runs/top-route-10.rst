@@ -236,3 +236,28 @@ printed the groups above with the same figures, and:
 
 The clocks row is gone from signoff/pending.
 
+It ended at 13:53 (1 h 47 min, 6,064 s of it in the DRC decks) and read:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sga_top (not signed off): 25 passed; failed: antenna, clocks, levels; open:
+   slack, electrical; not applicable: frozen, rebuilt, faults, record
+
+   PASS  drc          3 of 3 (the kit's main rules; the channel and the link memories as
+                      black boxes, the channel's passed in its own report)
+   FAIL  levels       1 of 2: the level item passes on the channel's eco13 report (same GDS
+                      and RTL); the second fails the open list's row for the level, under
+                      which nothing fails now
+
+So the top's true misses on eco7 are the slack, electrical and antenna groups above; clocks and
+levels fail only on rows that no longer apply, which are gone from signoff/pending. Power from
+the workload's activity is 110.26 mW with each channel at eco13's figure; IR drop 0.0705%
+(0.846 mV); 39,992 logic cells synthesized from the current RTL, 82,231 placed cells, 69.1%
+utilization. runs/signoff.csv holds the top's figures from this run.
+
+Own checks after the sign-off
+-----------------------------
+
+``make -f flow/own.mk own-ir-share`` on both reports: PASS, VDD 0.02625% + 0.0705% = 0.097% and
+VSS 0.0394% + 0.0663% = 0.106% over both levels, within 3%.
+
