@@ -261,3 +261,25 @@ Own checks after the sign-off
 ``make -f flow/own.mk own-ir-share`` on both reports: PASS, VDD 0.02625% + 0.0705% = 0.097% and
 VSS 0.0394% + 0.0663% = 0.106% over both levels, within 3%.
 
+The next round (eco8)
+---------------------
+
+``make -f flow/flow.mk eco-sga_top-run ECO_FROM=eco7 ECO_TO=eco8 FLOW_CORES=6
+'ECO_DIODE_PINS=u_link_mem.g_bank[0].u_sram.u_macro/A_BIST_DIN[0]'``, from eco7 with
+sign-off's parasitics of it (the first attempt's extraction of the same database), from 12:08
+to 13:51 beside eco7's sign-off. Under the incremental global route's estimate:
+
+.. code-block:: text
+
+   before                           setup -1.28 ns (TNS -42.65 ns), hold -0.01 ns, test pins free
+   clock buffers listed             0; buffers listed, sized up: 134; memory pins buffered: 10
+   diodes at memory pins            1 (A_BIST_DIN[0] of the link memory's bank 0)
+   repair_design                    40 buffers on 60 nets
+   setup repair (functional case)   31 resized; -0.063 ns left at u_dma_port.u_out_gate.u_icg/GATE
+   hold repair                      29 delay cells, +0.051 ns
+   cells moved or added, nets       564 and 956
+   detailed route, violations       9,842  3,253  3,172  31  1  1  0
+   antenna rounds                   13 nets (20 diodes), then 0 left
+
+Its sign-off is the next step; it was not run in full here.
+
