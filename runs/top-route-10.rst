@@ -261,6 +261,20 @@ Own checks after the sign-off
 ``make -f flow/own.mk own-ir-share`` on both reports: PASS, VDD 0.02625% + 0.0705% = 0.097% and
 VSS 0.0394% + 0.0663% = 0.106% over both levels, within 3%.
 
+``make -f flow/own.mk own-flat-timing`` (both levels' layout netlists and sign-off's SPEF, flat,
+one corner a run), 13:57 to 14:04:
+
+.. code-block:: text
+
+   func slow   FAIL  setup -0.713 ns, hold +0.203 ns
+   func fast   PASS  setup +1.655 ns, hold +0.030 ns
+   scan slow   PASS  setup +0.071 ns, hold +0.082 ns
+   scan fast   FAIL  setup +4.919 ns, hold -0.012 ns
+
+The flat misses are those that sign-off read at the top with the channel's Liberty views, so
+no path inside or across a channel misses beyond them. The strict antenna deck
+(own-antenna-strict) was not run on eco7 or eco13.
+
 The next round (eco8)
 ---------------------
 
