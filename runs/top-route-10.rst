@@ -295,5 +295,23 @@ to 13:51 beside eco7's sign-off. Under the incremental global route's estimate:
    detailed route, violations       9,842  3,253  3,172  31  1  1  0
    antenna rounds                   13 nets (20 diodes), then 0 left
 
-Its sign-off is the next step; it was not run in full here.
+A partial sign-off of eco8 (``signoff run -j 8 signoff/sga_top.toml --only
+parasitics,slack,electrical,antenna,clocks``, in a checkout of this commit's parent on a build
+folder of links to eco8, 13:57 to about 14:16) read, before its clocks group ended:
+
+.. code-block:: text
+
+   antenna      the net is gone; the group fails only on the open list's antenna row
+   slack        35 of 39: functional setup -0.404 ns at slow (89 endpoints, TNS -6.13 ns),
+                u_merger.pick_q[3] to u_merger.push_data[219]; hold -0.070 ns at fast in both
+                modes, g_ingress[2].u_ingress.in_data[22] to the link memory's A_MEN (the pin
+                that eco5 missed); scan recovery -0.088 ns at slow, dma_rst_n to
+                u_dma_port.u_pointer_dma_sync.stage[15]/RESET_B (6 of 941 endpoints)
+   electrical   13 of 19: at slow 23 slew pins (worst wire52104/A 3.241 ns) and 15
+                capacitance pins (worst u_req_xbar.g_grant[0].tag_q[2] 346.8 fF); at typical
+                3 capacitance pins
+
+eco8 gains on setup, loads, slews and the antenna, and loses on hold at the memory enable and
+on the scan-mode recovery of the DMA reset. Its full sign-off, and a round for those two
+misses, are the next steps. The recorded figures stay those of eco7.
 
