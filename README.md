@@ -72,7 +72,7 @@ build/ holds every generated file and may be a link to a cache folder.
 ## Open
 
 - The top after its repair round (r4g, RTL before the size cut): setup -0.435 ns at slow in the functional mode (42 endpoints, TNS -3.95 ns, from a request queue's read pointer to a crossbar source register), scan hold -0.018 ns at fast (1 endpoint), 3 slew pins (2.535 ns against 2.507 ns) and 11 load pins (381 fF against 300 fF) over their limits. A second repair round (r4h) was stopped in its second antenna round and left no database.
-- The size cut's top after its fourth repair round (top-route-10, eco7, with the clock-gate change by a functional ECO): functional setup -0.713 ns at slow (223 of 15,485 endpoints, TNS -36.06 ns), from the merger's pick register through a round's `sg13g2_buf_4` driving 410.6 fF and three `sg13g2_buf_1` and `sg13g2_buf_2` fanout buffers of the placement, with the capture clock 0.45 ns before the launch; scan hold -0.012 ns at fast on 2 endpoints at a DMA-domain synchronizer's scan input; 48 slew and 24 load pins over their limits at slow (worst `wire52104/A` 3.204 ns, `place38685/X` 651.3 fF), and at typical and fast the link memories' `A_DIN[3]` slew; one antenna net (`net49290` at a link memory's `A_BIST_DIN[0]`, ratio 253 against 200), which a diode beside the pin (the round's `ECO_DIODE_PINS`) is to fix in the next round. The third round (top-route-9, eco5) read -2.349 ns through delay cells that its repair_design took as fanout buffers once the small buffers were kept out, which the fourth no longer does. The first round (top-route-8, eco) read -2.042 ns through `sg13g2_buf_1` fanout buffers of its own, output setup -0.628 ns and clock-pin slew of 245.9 ps at typical at the egress output registers, whose `dma_clk` branch ran 1.35 mm from an `sg13g2_buf_16`. The global route before the rounds sent three of the head entry's data nets out to the die's east edge, since the spine's vertical tracks beside the upper channels were full; the spine is near its capacity. A variant with the spine at 36% track use (750 um, K) missed 1.11 ns at placement in the fence, since part of the pop decision's logic, shared with the band after synthesis, stood in the band: the fence's capture of the pop cone is fragile.
+- The size cut's top after its fourth repair round (top-route-10, eco7, with the clock-gate change by a functional ECO): functional setup -0.713 ns at slow (223 of 15,485 endpoints, TNS -36.06 ns), from the merger's pick register through a round's `sg13g2_buf_4` driving 410.6 fF and three `sg13g2_buf_1` and `sg13g2_buf_2` fanout buffers of the placement, with the capture clock 0.45 ns before the launch; scan hold -0.012 ns at fast on 2 endpoints at a DMA-domain synchronizer's scan input; 48 slew and 24 load pins over their limits at slow (worst `wire52104/A` 3.204 ns, `place38685/X` 651.3 fF), and at typical and fast the link memories' `A_DIN[3]` slew; one antenna net (`net49290` at a link memory's `A_BIST_DIN[0]`, ratio 253 against 200), which a diode beside the pin (the round's `ECO_DIODE_PINS`) fixes in the next round, eco8. A partial sign-off of eco8 (slack, electrical, antenna) read functional setup -0.404 ns (89 endpoints), the antenna net gone and 23 slew and 15 load pins at slow, but hold -0.070 ns at fast at a link memory's `A_MEN` and a scan-mode recovery miss of -0.088 ns on the DMA reset; its full sign-off is not run (top-route-10). The third round (top-route-9, eco5) read -2.349 ns through delay cells that its repair_design took as fanout buffers once the small buffers were kept out, which the fourth no longer does. The first round (top-route-8, eco) read -2.042 ns through `sg13g2_buf_1` fanout buffers of its own, output setup -0.628 ns and clock-pin slew of 245.9 ps at typical at the egress output registers, whose `dma_clk` branch ran 1.35 mm from an `sg13g2_buf_16`. The global route before the rounds sent three of the head entry's data nets out to the die's east edge, since the spine's vertical tracks beside the upper channels were full; the spine is near its capacity. A variant with the spine at 36% track use (750 um, K) missed 1.11 ns at placement in the fence, since part of the pop decision's logic, shared with the band after synthesis, stood in the band: the fence's capture of the pop cone is fragile.
 - J (the egress output registers in the fence, committed until top-route-8; the configuration is now I's again) does not route: from a clean clone its global route did not reach zero overflow in 30 extra passes (2 h 30 min) and was stopped. With the output registers, the fence's cone capture takes part of the egress read multiplexer too (662 of the logic cells within six levels before the output registers stand in the fence, none in I; 5,571 cells in the fence against 4,217), and 1,845 nets cross the fence's edge against 468 in I (top-route-8). The move is to be redone with the multiplexer held in the band.
 - The top's levels group now passes on the channel's eco13 report (top-route-10). Flat timing of both levels (own check, eco7 with eco13) reads the same misses as the top's sign-off: functional setup -0.713 ns at slow and scan hold -0.012 ns at fast as its worst, with no worse path inside or across the channels.
 - Gate-level simulation from random starts depended on the simulator's start values: the first round's netlist failed test bist from random start seed2, because registers with an asynchronous reset behind clock gates that are shut during reset (the channel's `bist_dout` among them) kept their start values through a reset without an edge, and the testbench's RTL build fails the same test from the same start. The five such gates are now open while their reset is asserted (commit 114c9ea, runs/README.rst), with directed cases that fail on the former RTL. Both routed levels now have it by a functional ECO (top-route-10), and gate-level simulation passes 24 of 24 at each.
