@@ -296,7 +296,7 @@ to 13:51 beside eco7's sign-off. Under the incremental global route's estimate:
    antenna rounds                   13 nets (20 diodes), then 0 left
 
 A partial sign-off of eco8 (``signoff run -j 8 signoff/sga_top.toml --only
-parasitics,slack,electrical,antenna,clocks``, in a checkout of this commit's parent on a build
+parasitics,slack,electrical,antenna,clocks``, in a checkout of commit f043c95 on a build
 folder of links to eco8, 13:57 to about 14:16) read, before its clocks group ended:
 
 .. code-block:: text
