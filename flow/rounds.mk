@@ -12,7 +12,8 @@ stage = bash flow/stage.sh run
 # the settings that a round takes from the command line
 eco_settings = $(ECO_FROM) $(ECO_TO) cap=$(ECO_CAP_MARGIN) repair=$(ECO_REPAIR) size=$(ECO_SIZE_CELLS) \
   diodes=$(ECO_DIODE_PINS) list=$(ECO_LIST_CAP_LIMIT) netlist=$(ECO_NETLIST_TCL) gates=$(ECO_RTL_GATES) \
-  reset=$(ECO_RTL_RESET) antenna=$(ECO_ANTENNA_ROUNDS)
+  reset=$(ECO_RTL_RESET) antenna=$(ECO_ANTENNA_ROUNDS) slew=$(ECO_SLEW_MARGIN) resize=$(ECO_RESIZE) \
+  top_setup=$(TOP_ECO_SETUP_MARGIN) top_hold=$(TOP_ECO_HOLD_MARGIN)
 # A functional change, made by the round (ECO_NETLIST_TCL) on a database routed from RTL
 # that lacked it: flow/common/eco_rtl.tcl holds these clock gates open during reset
 # (Microarchitecture, Clock gates and reset). The layout is then compared with the
@@ -41,6 +42,10 @@ TOP_ECO_HOLD_USE = sg13g2_dlygate*
 # a failing pin at the end of a chain of buffers takes the chain's nearest driver where
 # that stands this much (um) nearer than its own
 TOP_ECO_BYPASS = 200
+# The round's estimate of the nets that it changes reads short of sign-off's extraction: eco8
+# came to -0.063 ns of setup there and read -0.404 ns at sign-off, so a round may aim higher
+TOP_ECO_SETUP_MARGIN = 0.05
+TOP_ECO_HOLD_MARGIN = 0.05
 parasitics-sga_top:
 	cp $(top_variants)/$(ECO_FROM)/6_final.odb build/sga_top/final.odb
 	cp $(top_variants)/$(ECO_FROM)/6_final.gds build/sga_top/final.gds
@@ -68,8 +73,9 @@ eco-sga_top-run:
 	mkdir -p $(top_variants)/$(ECO_TO)
 	ECO_IN=$(top_variants)/$(ECO_FROM)/6_final.odb ECO_OUT=$(top_variants)/$(ECO_TO)/6_1_fill.odb \
 	  ECO_SPEF_DIR=build/signoff/sga_top_$(ECO_FROM)/parasitics ECO_PORT_BUFFERS="scan_in* scan_out*" \
-	  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  $(if $(ECO_REPAIR),ECO_REPAIR=$(ECO_REPAIR)) $(if $(ECO_SIZE_CELLS),ECO_SIZE_CELLS="$(ECO_SIZE_CELLS)") $(if $(ECO_DIODE_PINS),ECO_DIODE_PINS="$(ECO_DIODE_PINS)") \
+	  $(if $(ECO_SLEW_MARGIN),ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)) $(if $(ECO_RESIZE),ECO_RESIZE="$(ECO_RESIZE)") \
 	  ECO_SETUP_FUNCTIONAL=1 ECO_ANTENNA_ROUNDS=3 $(eco_netlist) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPLIT=$(TOP_ECO_CLOCK_SPLIT) ECO_BYPASS=$(TOP_ECO_BYPASS) ECO_DONT_USE="$(TOP_ECO_DONT_USE)" ECO_HOLD_USE="$(TOP_ECO_HOLD_USE)" \
 	  ECO_ROUTE_ADJUST=$(CURDIR)/flow/sga_top/route_adjust.tcl LEGALIZE_ARGS="-max_displacement {2500 300}" \
 	  FLOW_SDC=flow/sga_top/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(top_slow)" \
@@ -128,6 +134,7 @@ eco-sga_channel-run:
 	ECO_IN=$(channel_variants)/$(ECO_FROM)/6_final.odb ECO_OUT=$(channel_variants)/$(ECO_TO)/6_1_fill.odb \
 	  ECO_SPEF_DIR=build/signoff/sga_channel_$(ECO_FROM)/parasitics ECO_PORT_BUFFERS=scan_out \
 	  ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.08 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) $(if $(ECO_LIST_CAP_LIMIT),ECO_LIST_CAP_LIMIT=$(ECO_LIST_CAP_LIMIT)) $(if $(ECO_REPAIR),ECO_REPAIR=$(ECO_REPAIR)) $(if $(ECO_SIZE_CELLS),ECO_SIZE_CELLS="$(ECO_SIZE_CELLS)") $(if $(ECO_DIODE_PINS),ECO_DIODE_PINS="$(ECO_DIODE_PINS)") \
+	  $(if $(ECO_SLEW_MARGIN),ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)) $(if $(ECO_RESIZE),ECO_RESIZE="$(ECO_RESIZE)") \
 	  $(eco_netlist) $(if $(ECO_ANTENNA_ROUNDS),ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)) \
 	  FLOW_SDC=flow/sga_channel/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(channel_slow)" \
 	  FAST_LIB_FILES="$(channel_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \

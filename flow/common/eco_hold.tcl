@@ -3,7 +3,7 @@
 # Usage: openroad -exit eco_hold.tcl, with ECO_IN, ECO_OUT, ECO_SPEF_DIR, FLOW_SDC,
 # SLOW_LIB_FILES, FAST_LIB_FILES, PLATFORM_DIR, FILL_CELLS, MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER, ECO_PORT_BUFFERS (port name patterns), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN set, and
-# ECO_CAP_MARGIN (percent, 0 when unset), ECO_LIST_CAP_LIMIT, ECO_SIZE_CELLS and
+# ECO_CAP_MARGIN and ECO_SLEW_MARGIN (percent, 0 when unset), ECO_LIST_CAP_LIMIT, ECO_SIZE_CELLS, ECO_RESIZE and
 # ECO_DIODE_PINS, ECO_CLOCK_SLEW, ECO_CLOCK_SPLIT, ECO_BYPASS, ECO_DONT_USE, ECO_HOLD_USE and
 # ECO_NETLIST_TCL (optional), and ECO_REPAIR (0 sizes only the listed cells and repairs
 # nothing else; 1 when unset).
@@ -190,6 +190,21 @@ dict for {name cell} $oversized {
   if {[dict exists $stronger $master]} {
     replace_cell $cell [dict get $stronger $master]
     puts "eco: $name $master -> [dict get $stronger $master]"
+  }
+}
+# ECO_RESIZE holds pairs of an instance and the master it takes, for gates that no repair
+# of the round times: the scan-mode reset path from dma_rst_n ran through an sg13g2_nand2_1
+# and an sg13g2_inv_2 at 1.2 to 1.4 ns slew and missed recovery by 0.088 ns (runs/top-route-10,
+# eco8), a mode whose setup the round does not repair
+if {[info exists ::env(ECO_RESIZE)]} {
+  foreach {name master} $::env(ECO_RESIZE) {
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} {
+      puts "eco: no cell $name in this database, not resized"
+      continue
+    }
+    puts "eco: $name [[[$block findInst $name] getMaster] getName] -> $master"
+    replace_cell $cell $master
   }
 }
 # ECO_BYPASS (um): a data or clock-gate enable pin that ends a path missing setup under the
@@ -412,7 +427,14 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
     set_dont_use $::env(ECO_DONT_USE)
     puts "eco: kept out of the repairs: $::env(ECO_DONT_USE)"
   }
-  repair_design -cap_margin $cap_margin -verbose
+  # ECO_SLEW_MARGIN (percent) does for slew what the capacitance margin does for loads: a
+  # buffer that the round sized up read 2.5 to 3.2 ns at its input under sign-off's extraction
+  # against a limit of 2.507 ns, on nets that the round's estimate held within it (eco8)
+  set slew_margin 0
+  if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
+    set slew_margin $::env(ECO_SLEW_MARGIN)
+  }
+  repair_design -cap_margin $cap_margin -slew_margin $slew_margin -verbose
   # ECO_SETUP_FUNCTIONAL repairs setup under sign-off's functional case analysis, so that
   # the passes go to functional paths and not to shift paths, which shift at 50 ns
   set functional [expr {[info exists ::env(ECO_SETUP_FUNCTIONAL)] && $::env(ECO_SETUP_FUNCTIONAL)}]
