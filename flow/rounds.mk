@@ -43,7 +43,8 @@ TOP_ECO_HOLD_USE = sg13g2_dlygate*
 # that stands this much (um) nearer than its own
 TOP_ECO_BYPASS = 200
 # The round's estimate of the nets that it changes reads short of sign-off's extraction: eco8
-# came to -0.063 ns of setup there and read -0.404 ns at sign-off, so a round may aim higher
+# came to -0.063 ns of setup there and read -0.404 ns at sign-off, timing its new nets with no
+# wire. With a placement estimate the routed wires' detours remain, so a round may aim higher.
 TOP_ECO_SETUP_MARGIN = 0.05
 TOP_ECO_HOLD_MARGIN = 0.05
 parasitics-sga_top:
@@ -76,7 +77,7 @@ eco-sga_top-run:
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  $(if $(ECO_REPAIR),ECO_REPAIR=$(ECO_REPAIR)) $(if $(ECO_SIZE_CELLS),ECO_SIZE_CELLS="$(ECO_SIZE_CELLS)") $(if $(ECO_DIODE_PINS),ECO_DIODE_PINS="$(ECO_DIODE_PINS)") \
 	  $(if $(ECO_SLEW_MARGIN),ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)) $(if $(ECO_RESIZE),ECO_RESIZE="$(ECO_RESIZE)") \
-	  ECO_SETUP_FUNCTIONAL=1 ECO_ANTENNA_ROUNDS=3 $(eco_netlist) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPLIT=$(TOP_ECO_CLOCK_SPLIT) ECO_BYPASS=$(TOP_ECO_BYPASS) ECO_DONT_USE="$(TOP_ECO_DONT_USE)" ECO_HOLD_USE="$(TOP_ECO_HOLD_USE)" \
+	  ECO_SETUP_FUNCTIONAL=1 ECO_PLACEMENT_ESTIMATE=1 ECO_ANTENNA_ROUNDS=3 $(eco_netlist) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPLIT=$(TOP_ECO_CLOCK_SPLIT) ECO_BYPASS=$(TOP_ECO_BYPASS) ECO_DONT_USE="$(TOP_ECO_DONT_USE)" ECO_HOLD_USE="$(TOP_ECO_HOLD_USE)" \
 	  ECO_ROUTE_ADJUST=$(CURDIR)/flow/sga_top/route_adjust.tcl LEGALIZE_ARGS="-max_displacement {2500 300}" \
 	  FLOW_SDC=flow/sga_top/func.sdc FLOW_ROOT=$(CURDIR) SLOW_LIB_FILES="$(top_slow)" \
 	  FAST_LIB_FILES="$(top_fast)" PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \

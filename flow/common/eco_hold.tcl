@@ -5,7 +5,7 @@
 # MAX_ROUTING_LAYER, ECO_PORT_BUFFERS (port name patterns), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN set, and
 # ECO_CAP_MARGIN and ECO_SLEW_MARGIN (percent, 0 when unset), ECO_LIST_CAP_LIMIT, ECO_SIZE_CELLS, ECO_RESIZE and
 # ECO_DIODE_PINS, ECO_CLOCK_SLEW, ECO_CLOCK_SPLIT, ECO_BYPASS, ECO_DONT_USE, ECO_HOLD_USE and
-# ECO_NETLIST_TCL (optional), and ECO_REPAIR (0 sizes only the listed cells and repairs
+# ECO_NETLIST_TCL and ECO_PLACEMENT_ESTIMATE (optional), and ECO_REPAIR (0 sizes only the listed cells and repairs
 # nothing else; 1 when unset).
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -21,6 +21,13 @@ set ::clock_tree_built 1
 set ::env(FLOW_TEST_PINS_FREE) 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# ECO_PLACEMENT_ESTIMATE gives the nets that the round makes or changes a placement
+# estimate, and the extraction read after it stands for every other net. Without it they
+# are timed with no wire at all: a buffer put on an extracted net of 40 fF left that wire
+# on its output at 0 fF, and the top's rounds read up to 0.34 ns better than sign-off.
+if {[info exists ::env(ECO_PLACEMENT_ESTIMATE)] && $::env(ECO_PLACEMENT_ESTIMATE)} {
+  estimate_parasitics -placement
+}
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 
@@ -52,7 +59,7 @@ foreach inst [$block getInsts] {
 }
 
 # Drivers over their capacitance or slew limit under sign-off's parasitics. The repair
-# below sees changed nets through the incremental router's estimate, which read the
+# below sees changed nets with no wire (or a placement estimate), which read the
 # long-wire buffers of an earlier round (sg13g2_buf_1 driving 305 to 330 fF) under the
 # 300 fF limit, so these are listed here, while the extracted view stands.
 # ECO_LIST_CAP_LIMIT (pF), where set, lists every driver above it too: a long-wire
