@@ -21,13 +21,6 @@ set ::clock_tree_built 1
 set ::env(FLOW_TEST_PINS_FREE) 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-# ECO_PLACEMENT_ESTIMATE gives the nets that the round makes or changes a placement
-# estimate, and the extraction read after it stands for every other net. Without it they
-# are timed with no wire at all: a buffer put on an extracted net of 40 fF left that wire
-# on its output at 0 fF, and the top's rounds read up to 0.34 ns better than sign-off.
-if {[info exists ::env(ECO_PLACEMENT_ESTIMATE)] && $::env(ECO_PLACEMENT_ESTIMATE)} {
-  estimate_parasitics -placement
-}
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 
@@ -408,6 +401,18 @@ if {[info exists ::env(ECO_DIODE_PINS)]} {
     puts "eco: diode at $name"
     incr diodes
   }
+}
+
+# ECO_PLACEMENT_ESTIMATE gives the nets that the repairs below make or change a placement
+# estimate, and the extraction read again over it stands for every other net. Without it
+# they are timed with no wire at all: a buffer put on an extracted net of 40 fF left that
+# wire on its output at 0 fF, and the top's rounds read up to 0.34 ns better than sign-off.
+# It comes after the edits above, since the estimator refuses to go on from edits made
+# outside its watch (EST-0104).
+if {[info exists ::env(ECO_PLACEMENT_ESTIMATE)] && $::env(ECO_PLACEMENT_ESTIMATE)} {
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 }
 
 # without -buffer_name, insert_buffer stops with a segmentation fault in this version
