@@ -458,7 +458,13 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
       set_false_path -setup -to $scan_data_pins
     }
   }
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  # With the placement estimate, the incremental router stopped on a net that a setup move
+  # had merged (GRT-0703, the second eco9 attempt), so buffers are not taken out there
+  set setup_options {}
+  if {[info exists ::env(ECO_PLACEMENT_ESTIMATE)] && $::env(ECO_PLACEMENT_ESTIMATE)} {
+    set setup_options -skip_buffer_removal
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_options -verbose
   if {$functional} {
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
