@@ -315,5 +315,14 @@ RTL changes after the freeze:
      - 0 (I)
      - 0 after the round's detailed routes; 1 antenna net
      - 4394 x 2941
+   * - top-route-11 (I, eco8)
+     - sga_top
+     - eco7 after a fifth repair round (a diode at the link memory pin of the last antenna net); full sign-off, SIGNOFF OPEN (slack and electrical)
+     - -0.404 (sign-off); scan recovery -0.088 on dma_rst_n
+     - -6.13 (sign-off)
+     - -0.070 at fast in both modes (sign-off; 1 endpoint, a link memory's A_MEN)
+     - 0 (I)
+     - 0 after the round's detailed routes; 0 antenna nets
+     - 4394 x 2941
 
-Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`top-route-8`, :doc:`top-route-9`, :doc:`top-route-10`, :doc:`mutants-1`.
+Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`top-route-8`, :doc:`top-route-9`, :doc:`top-route-10`, :doc:`top-route-11`, :doc:`mutants-1`.

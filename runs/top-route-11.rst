@@ -1,0 +1,121 @@
+top-route-11: eco8's sign-off, the repair round's wire estimate, and eco9
+========================================================================
+
+This run signs off eco8 in full, finds why the top's repair rounds read better than
+sign-off, and gives the top a sixth round (eco9) from eco8 with that cause removed. The
+configuration and RTL are those of commit 4bdcbb9 for the sign-off and of commit d6199b9 for
+eco9.
+
+Sign-off of eco8
+----------------
+
+``signoff run -j 6 --record signoff/sga_top.toml --out build/signoff/sga_top``, in a checkout
+of commit 4bdcbb9 whose open list names eco8's misses, on a build folder whose
+``sga_top/final.*`` are links to eco8's database, GDS and SPEF (top-route-10), from 14:42 to
+16:27, beside eco9's first attempts:
+
+.. code-block:: text
+
+   SIGNOFF OPEN sga_top (not signed off): 28 passed; open: slack, electrical; not
+   applicable: frozen, rebuilt, faults, record
+
+Every other group passes, among them DRC (590 rules of the kit's main deck, 6,275 s), LVS
+(986,715 instances, 80,100 nets, 1,254 ports), antenna (0 nets), equivalence and the RTL
+comparison (6 of 6 each), gate-level simulation (24 of 24), clocks (16 of 16, clock-pin slew
+129.37 ps at typical), IR (0.0704% on VDD, 0.061% on VSS) and levels (on the channel's eco13
+report). Power is 110.34 mW under the workload. The open items, in signoff/pending:
+
+.. code-block:: text
+
+   setup/func/slow       -0.40449 ns, u_merger.pick_q[3] to u_merger.push_data[219];
+                         89 of 15485 endpoints miss, by 6.128 ns in all
+   hold/func/fast        -0.070166 ns, g_ingress[2].u_ingress.in_data[22] to
+                         u_link_mem.g_bank[0].u_sram.u_macro/A_MEN; 1 endpoint
+   hold/scan/fast        the same endpoint
+   recovery/scan/slow    -0.088129 ns, dma_rst_n to u_dma_port.u_pointer_dma_sync.stage[15];
+                         6 of 941 endpoints
+   slew, slow            23 pins in each mode, worst wire52104/A 3.241 ns (at most 2.507)
+   capacitance, slow     15 pins in each mode, worst u_req_xbar.g_grant[0].tag_q[2] 346.8 fF
+   capacitance, typical  3 pins, tag_q[2] 310.4 fF and a link memory's A_DOUT[2] 69.38 fF
+
+runs/signoff.csv now holds eco8's figures for the top. The own checks were not run on eco8;
+those of eco7 stand in top-route-10.
+
+Why the rounds read better than sign-off
+----------------------------------------
+
+eco8's round estimated -0.063 ns of setup after its repairs, and sign-off read -0.404 ns. Its
+log has, before repair_design and again before the setup repair:
+
+.. code-block:: text
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+The round reads sign-off's SPEF, so every net of the routed database has its extracted
+wire, but a net that the round makes or changes has none. A
+test on the channel's eco13 (a sg13g2_buf_4 put on ``bist_din_q[32]`` after the SPEF is read)
+shows it: the buffer's output, which keeps the net's whole wire, reads ``Wire capacitance:
+0.00``, and with ``estimate_parasitics -placement`` made before the SPEF is read it reads
+0.04 pF, as the extraction had it before the buffer. Every buffer that a round put on a long
+wire was therefore timed as if it drove pins alone. fanout53465, an sg13g2_buf_4 of a round
+on the path that misses by 0.404 ns, drives 358.8 fF under sign-off's extraction.
+
+The top's rounds now set ECO_PLACEMENT_ESTIMATE (flow/common/eco_hold.tcl): after the round's
+own edits (sized buffers, resized gates, diodes, port buffers, the functional ECO) it makes a
+placement estimate of every net and reads sign-off's extraction again over it, so that the
+repairs time their own nets by a placement estimate and every other net by the extraction.
+Two attempts failed and shaped it:
+
+.. code-block:: text
+
+   first attempt (estimate before the round's edits)
+   [ERROR EST-0104] inconsistent parasitics state          at the first insert_buffer
+   second attempt (estimate after the edits)
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+                                                           in the setup repair, pass 80
+
+EST-0104 is the estimator refusing edits made outside its watch, hence the estimate after
+them. GRT-0703 comes from the incremental router merging the routes of two nets, which the
+setup repair's buffer removal asks for; with the estimate, that repair now runs with
+``-skip_buffer_removal``. The channel's rounds keep the former behaviour, so that make
+signoff's rebuild of the signed-off channel is unchanged.
+
+eco9
+----
+
+``make -f flow/flow.mk eco-sga_top-run ECO_FROM=eco8 ECO_TO=eco9 FLOW_CORES=7
+ECO_CAP_MARGIN=20 ECO_SLEW_MARGIN=25 TOP_ECO_SETUP_MARGIN=0.2 TOP_ECO_HOLD_MARGIN=0.1
+'ECO_RESIZE=_58634_ sg13g2_nand2_2 _58635_ sg13g2_inv_8'``, from eco8 with sign-off's
+parasitics of it, started at 16:11. The settings, each for a miss of eco8:
+
+- ECO_RESIZE: the scan-mode recovery path from ``dma_rst_n`` runs through ``_58634_``
+  (sg13g2_nand2_1, 147 fF, 1.37 ns slew) and ``_58635_`` (sg13g2_inv_2, 305 fF, 1.20 ns).
+  The round repairs setup in the functional mode only, so nothing else sizes them.
+- ECO_SLEW_MARGIN 25% and ECO_CAP_MARGIN 20%: eco8's slew misses are at inputs of buffers
+  that its round sized up (place41542, place41561 and others), on nets whose estimate held
+  them within the limit, and its load misses are register outputs 2% to 16% over 300 fF.
+- setup margin 0.2 ns and hold margin 0.1 ns: a placement estimate still reads the routed
+  wires' detours short. The hold margin is for the link memory enable, which eco7 met and
+  eco8 missed by 0.070 ns after its round changed that net.
+
+Under the new estimate:
+
+.. code-block:: text
+
+   before (extraction)              setup -1.27 ns (TNS -13.15 ns), hold -0.07 ns
+   buffers listed, sized up         169; memory pins buffered: 1; gates resized: 2
+   repair_design                    239 slew, 4 fanout and 153 capacitance violations
+                                    (eco8's round: 16, 25 and 19); 25 resized, 234 buffers
+   setup repair (functional case)   from -0.535 ns at u_merger.push_data[219] to +0.043 ns;
+                                    84 resized, 39 buffers, 31 pin swaps
+   hold repair                      1,218 endpoints under the 0.1 ns margin; 118 delay
+                                    cells, the memory enable from -0.031 to +0.036 ns,
+                                    +0.057 ns left at g_ingress[1].u_ingress.in_data[37]
+   cells moved or added, nets       5,146 and 7,508
+
+With the estimate, the setup repair starts below sign-off's -0.404 ns on the same path
+rather than above it, and repair_design finds ten times as many loads over their limits.
+The hold margin of 0.1 ns reaches 1,218 endpoints (25 at 0.05 ns in eco8), and 118 delay
+cells bring the estimate to +0.057 ns. The legalization after the repairs moved 5,146 cells
+(average 0.4 um, at most 229.1 um), whose 7,508 nets are routed again, against 956 nets in
+eco8.
