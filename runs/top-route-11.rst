@@ -38,8 +38,41 @@ report). Power is 110.34 mW under the workload. The open items, in signoff/pendi
    capacitance, slow     15 pins in each mode, worst u_req_xbar.g_grant[0].tag_q[2] 346.8 fF
    capacitance, typical  3 pins, tag_q[2] 310.4 fF and a link memory's A_DOUT[2] 69.38 fF
 
-runs/signoff.csv now holds eco8's figures for the top. The own checks were not run on eco8;
-those of eco7 stand in top-route-10.
+runs/signoff.csv now holds eco8's figures for the top.
+
+Own checks on eco8
+------------------
+
+``make -f flow/own.mk own-checks`` in the same checkout, on eco8 and the channel's eco13, from
+17:00:
+
+.. code-block:: text
+
+   floorplan          FAIL  channel utilization 59.52% (outside 47 to 57%), outline 1.992;
+                            top outline 1.494, channels 22.68 um apart
+   clock-skew         FAIL  channel 0.428 ns at slow (limit 0.48), 0.180 ns at fast (0.17);
+                            top clk 1.279 and 0.613 ns, dma_clk 0.589 and 0.295 ns
+   four-state-reset   PASS  147 samples with every control output known
+   macro-list         PASS
+   scan-shift         PASS  the channel's chain (3,509 flops) and the top's 8 (27,659)
+   tm2-spacing        PASS
+   ir-share           PASS  VDD 0.0967%, VSS 0.1004% over both levels
+   clock-slew         PASS  not applicable, the SDCs set no clock path slew limit
+   flat-timing        FAIL  func slow setup -0.404, func fast hold -0.070,
+                            scan slow setup -0.088, scan fast hold -0.070 (ns)
+   antenna-strict     FAIL  top: 8 items over the rule on 1 net (ratio 474.81 against 200 on
+                            Metal4 to TopMetal2), 62 tolerated items on 7 nets; channel
+                            alone: 0 over, 34 tolerated items on 4 nets
+
+Flat timing reads the same three misses as sign-off, and no worse path inside or across the
+channels. The strict antenna deck's one net at the top has its gate at (2528.93, 1686.64),
+inside u_channel1 and 12.4 um from the channel's request-port pins (req_addr[0], req_addr[1],
+req_write in the instance's mirrored orientation), while the channel's own GDS passes the
+same deck. The likely cause, not yet confirmed by naming the net, is a top-level wire that
+reaches a channel input: the channel's LEF gives its inputs no ANTENNAGATEAREA (sign-off's
+antenna note), so the top's antenna repair cannot see that gate. The kit's own deck, which
+excuses a net once any diode joins it, passes (sign-off antenna group). The own checks took
+from 17:00 to about 18:57, most of it in this deck on the top.
 
 Why the rounds read better than sign-off
 ----------------------------------------
