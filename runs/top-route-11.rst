@@ -72,7 +72,7 @@ same deck. The likely cause, not yet confirmed by naming the net, is a top-level
 reaches a channel input: the channel's LEF gives its inputs no ANTENNAGATEAREA (sign-off's
 antenna note), so the top's antenna repair cannot see that gate. The kit's own deck, which
 excuses a net once any diode joins it, passes (sign-off antenna group). The own checks took
-from 17:00 to about 18:57, most of it in this deck on the top.
+from 17:00 to 18:47, most of it in this deck on the top.
 
 Why the rounds read better than sign-off
 ----------------------------------------
