@@ -58,9 +58,7 @@ signoff:
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=eco11 ECO_TO=eco12 \
 	       'ECO_DIODE_PINS=gen_bank[3].u_sram.u_macro/A_BIST_ADDR[7]' ECO_REPAIR=0 \
 	  && $(MAKE) -f flow/flow.mk views-sga_channel-final synth-sga_top final-sga_top \
-	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=base ECO_TO=eco \
-	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=eco ECO_TO=eco2 \
-	       ECO_CAP_MARGIN=20 ECO_SLEW_MARGIN=25 TOP_ECO_SETUP_MARGIN=0.2 TOP_ECO_HOLD_MARGIN=0.1"; \
+	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=base ECO_TO=eco"; \
 	for level in $(LEVELS); do \
 	  step signoff-$$level bash flow/stage.sh run build/signoff/$$level.stamp "signoff $$level" \
 	    $(signoff_inputs) -- \

@@ -152,3 +152,38 @@ The hold margin of 0.1 ns reaches 1,218 endpoints (25 at 0.05 ns in eco8), and 1
 cells bring the estimate to +0.057 ns. The legalization after the repairs moved 5,146 cells
 (average 0.4 um, at most 229.1 um), whose 7,508 nets are routed again, against 956 nets in
 eco8.
+
+The incremental global route of those nets (``global_route -end_incremental``) started
+between 16:18 and 16:27 and ended between 18:11 and 18:26, in FastRoute's maze routing
+whenever it was sampled (a stack sample at 17:00 and two at 17:16). It ended with
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk
+
+The detailed route then went 58,908, 9,757, 8,606, 671, 343, 301, 263, 253 and 253
+violations in its first nine passes, until 20:01, the last two the same:
+
+.. code-block:: text
+
+   Viol/Layer      Metal4   Via4 Metal5 To..l1
+   Cut Spacing          0      4      0      0
+   Metal Spacing       36      0      6     42
+   Short               95      0     10     60
+
+eco8's route went from 9,842 to 0 in seven passes. eco9 was stopped at 20:02 in its tenth
+pass and left no database. The round writes no marker file, so where the 253 violations
+stand was not read. Metal4 and TopMetal1 carry the spine's port nets upright, and TopMetal1
+the power grid. With its non-default rule dropped, the core clock's root net runs on
+minimum width and spacing, which is a likely part of it but was not confirmed.
+
+What eco9 shows:
+
+- The placement estimate works: the repairs see loads and slews near sign-off's figures,
+  and the setup repair starts from a figure worse than sign-off's, no longer better.
+- The margins on top of it (20% on loads, 25% on slews, 0.1 ns on hold) make the round too
+  large for an incremental route of the routed top. The next round keeps the estimate with
+  the former margins (hold 0.05 ns, no slew margin) and the two resized gates, and writes
+  the detailed router's markers.
+
+make signoff's second top round with eco9's margins was taken out again.
