@@ -324,5 +324,14 @@ RTL changes after the freeze:
      - 0 (I)
      - 0 after the round's detailed routes; 0 antenna nets
      - 4394 x 2941
+   * - top-route-11 (I, eco9)
+     - sga_top
+     - eco8 after a sixth repair round with the placement estimate and larger margins; stopped in the detailed route, no database
+     - +0.043 (the round's estimate)
+     - not read
+     - +0.057 at fast (the round's estimate)
+     - 0 (I); the incremental global route dropped clk's non-default rule
+     - 253 in the eighth and ninth passes (Metal4, Via4, Metal5, TopMetal1)
+     - 4394 x 2941
 
 Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`top-route-8`, :doc:`top-route-9`, :doc:`top-route-10`, :doc:`top-route-11`, :doc:`mutants-1`.

@@ -183,7 +183,6 @@ What eco9 shows:
   and the setup repair starts from a figure worse than sign-off's, no longer better.
 - The margins on top of it (20% on loads, 25% on slews, 0.1 ns on hold) make the round too
   large for an incremental route of the routed top. The next round keeps the estimate with
-  the former margins (hold 0.05 ns, no slew margin) and the two resized gates, and writes
-  the detailed router's markers.
+  the former margins (hold 0.05 ns, no slew or load margin) and the two resized gates.
 
 make signoff's second top round with eco9's margins was taken out again.
