@@ -333,5 +333,14 @@ RTL changes after the freeze:
      - 0 (I); the incremental global route dropped clk's non-default rule
      - 253 in the eighth and ninth passes (Metal4, Via4, Metal5, TopMetal1)
      - 4394 x 2941
+   * - top-route-11 (I, eco10)
+     - sga_top
+     - eco8 after a seventh repair round with the placement estimate and the former margins; partial sign-off (slack, electrical, antenna)
+     - -0.193 (sign-off); scan recovery met
+     - -3.23 (sign-off)
+     - +0.0495 (sign-off)
+     - 0 (I)
+     - 0 after the round's detailed routes; 0 antenna nets
+     - 4394 x 2941
 
 Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`top-route-8`, :doc:`top-route-9`, :doc:`top-route-10`, :doc:`top-route-11`, :doc:`mutants-1`.

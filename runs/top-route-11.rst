@@ -186,3 +186,48 @@ What eco9 shows:
   the former margins (hold 0.05 ns, no slew or load margin) and the two resized gates.
 
 make signoff's second top round with eco9's margins was taken out again.
+
+eco10
+-----
+
+``make -f flow/flow.mk eco-sga_top-run ECO_FROM=eco8 ECO_TO=eco10 FLOW_CORES=8
+'ECO_RESIZE=_58634_ sg13g2_nand2_2 _58635_ sg13g2_inv_8'``, from eco8 with sign-off's
+parasitics of it, at commit d6199b9, from 20:02 to 21:21: the placement estimate and the two
+resized gates, with the former margins (setup and hold 0.05 ns, none on loads or slews).
+
+.. code-block:: text
+
+   before (extraction)              setup -1.27 ns (TNS -13.15 ns), hold -0.07 ns
+   buffers listed, sized up         63; memory pins buffered: 1; gates resized: 2
+   repair_design                    11 slew, 4 fanout and 14 capacitance violations;
+                                    5 buffers on 29 nets
+   setup repair (functional case)   from -0.533 ns at u_merger.push_data[219] to -0.012 ns;
+                                    8 resized, 24 buffers, 12 pin swaps
+   hold repair                      5 endpoints, from -0.070 ns at the link memory enable;
+                                    14 delay cells, +0.050 ns
+   cells moved or added, nets       260 and 480
+   detailed route, violations       4,952  2,082  2,016  44  2  2  0
+   antenna rounds                   1 (2 diodes), then 0 nets left
+
+The setup repair starts at -0.533 ns on the path that sign-off read at -0.404 ns, so the
+estimate now reads worse than sign-off there, where eco8's read better.
+
+A partial sign-off of eco10 (``signoff run -j 12 signoff/sga_top.toml --only
+parasitics,slack,electrical,antenna``, at commit ae8e2c3 on a build folder of links to eco10,
+21:22 to 21:39) read SIGNOFF PARTIAL with antenna and parasitics passed:
+
+.. code-block:: text
+
+   slack        38 of 39: functional setup -0.19274 ns at slow, u_merger.pick_q[3] to
+                u_merger.push_data[219], 57 of 15485 endpoints, 3.231 ns in all; hold met
+                (+0.0495 ns), scan recovery met
+   electrical   13 of 19: at slow 26 slew pins in each mode (worst wire52104/A 3.235 ns) and
+                14 capacitance pins (worst u_req_xbar.g_grant[0].tag_q[2] 347.9 fF); at
+                typical 2 capacitance pins (tag_q[2] 311.4 fF)
+   antenna      0 nets
+
+Against eco8, setup goes from -0.404 to -0.193 ns (89 to 57 endpoints), and the hold miss at
+the memory enable and the scan recovery miss are gone. The slew and load misses stand about
+as they were: the worst of them (wire52104/A, tag_q[2]) are on nets that no round has changed.
+eco10's full sign-off and own checks were not run. The recorded figures stay those of eco8.
+
