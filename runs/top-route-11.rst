@@ -228,6 +228,7 @@ parasitics,slack,electrical,antenna``, at commit ae8e2c3 on a build folder of li
 
 Against eco8, setup goes from -0.404 to -0.193 ns (89 to 57 endpoints), and the hold miss at
 the memory enable and the scan recovery miss are gone. The slew and load misses stand about
-as they were: the worst of them (wire52104/A, tag_q[2]) are on nets that no round has changed.
+as they were: the worst of them (wire52104/A, tag_q[2]) have missed since eco7, and no round
+has repaired them.
 eco10's full sign-off and own checks were not run. The recorded figures stay those of eco8.
 
