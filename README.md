@@ -81,7 +81,7 @@ build/ holds every generated file and may be a link to a cache folder.
 - The size cut lowers the DMA write rate: a stream of cell writes takes 60.9 ns a cell (44.7 ns before), since a beat of a cell is popped only once both words of the same beat of the previous cell are granted. The specification sets no DMA rate.
 - The top's tree: its registers' flat spread on clk is 1.257 ns at slow and 0.408 ns at fast on the routed r4g, against 0.48 and 0.17 ns. The tree builder delays the free register tree by a chain of buf_16 stages to meet the channels' insertion delay, hangs each clock gate's subtree at its own depth, and hung the DMA fence's registers 1,900 um below their branch. The clock trim now also gives late subtrees an earlier net through repeaters (top-route-7): rebuilt on F's placement the spread went from 0.868 to 0.212 ns at slow and from 0.636 to 0.253 ns at fast (still over 0.17 ns, since the trim balances at slow only), and on I it left clk's registers from 5.988 to 6.192 ns at slow. About 0.6 ns of 5% derate remains on paths between the free and the gated trees, which part at the clock port's first buffer. No routed top has the new trim yet.
 - The own checks on r4g: floorplan (top), the macro list, TopMetal2 spacing, scan shift (8 chains), four-state reset and clock slew pass; flat timing fails (functional setup -0.435 ns at slow, hold -0.039 ns at fast in both modes); the IR shares (0.103% on VDD and 0.115% on VSS over both levels) and the strict antenna deck (0 nets over the rule, 42 tolerated items up to a ratio of 220 on 5 nets) pass; clock skew fails as above. Their weaknesses: the scan simulation runs without delays, compares 64 bits after each chain's length and exercises neither capture nor the scan outputs' gating; the top's IR run counts the channels with no current. On eco5 (top-route-9): four-state reset, the macro list, scan shift (8 chains, 27,659 flops), TopMetal2 spacing and clock slew pass; floorplan fails on the channel's utilization, clock skew on both levels (top clk 1.269 ns at slow and 0.607 ns at fast, dma_clk 0.499 and 0.240 ns), flat timing as sign-off read it, and the IR shares, which ran before the sign-off had written its report.
-- make signoff has not run end to end. It now takes up again where a stopped run left its build folder, by content stamps (flow/stage.sh): a level's flow folder is kept while the digest of its inputs is unchanged, and each repair round, extraction, the channel's views, the top's route steps and a passed sign-off carry a stamp of their own. From a clean clone of commit 114c9ea with an empty build folder it took the channel from the RTL to GDS in 1 h 55 min on 2 threads, was stopped once, took up again at the channel's first repair round with the flow folder kept, and was in the channel's repair rounds when this was written. The changes of top-route-11 to flow/common/eco_hold.tcl and flow/rounds.mk sent it back to the channel's first round three times, A stamp covers the scripts a stage runs, so a change to flow/common/eco_hold.tcl, which both levels' rounds run, makes every round run again. Earlier, from a clean clone of commit bdfa028, it took the channel through its repair rounds up to eco8 and stopped at eco11 on a buffer named by its name in the recorded build; the round now reports such a name and passes over it (commit e337ed0).
+- make signoff has not run end to end. It now takes up again where a stopped run left its build folder, by content stamps (flow/stage.sh): a level's flow folder is kept while the digest of its inputs is unchanged, and each repair round, extraction, the channel's views, the top's route steps and a passed sign-off carry a stamp of their own. From a clean clone of commit 114c9ea with an empty build folder it took the channel from the RTL to GDS in 1 h 55 min on 2 threads, was stopped once, took up again at the channel's first repair round with the flow folder kept, and was in the channel's repair rounds when this was written. The changes of top-route-11 to flow/common/eco_hold.tcl and flow/rounds.mk sent it back to the channel's first round three times; it then took the channel through all its rounds (eco12), wrote the channel's views and synthesized the top, and was in the top's flow when this was written. A stamp covers the scripts a stage runs, so a change to flow/common/eco_hold.tcl, which both levels' rounds run, makes every round run again. Earlier, from a clean clone of commit bdfa028, it took the channel through its repair rounds up to eco8 and stopped at eco11 on a buffer named by its name in the recorded build; the round now reports such a name and passes over it (commit e337ed0).
 - The routed channel misses the own checks' utilization (59.52% against 52%, with the tree, 1,700 hold buffers and one tie cell for each flop without a reset) and fast-corner clock skew (0.180 ns against 0.17 ns).
 - Surviving mutants in the CI run of commit 826409f: channel 33 and 109; top 6, 20, 98 and 101. Channel 33 and 109, top 20, 101 and 98 (the stage register that loses its reset, numbered 99 before the size cut) change nothing at the pins under the interface's rules, by proofs and a bounded run on scratch copies of the RTL that are not kept in the repository (runs/mutants-1). Top 6 inverts a data bit of a channel's request-queue slot read, and unbounded proofs show that through the top no queue slot is ever written, so no test at the top's pins can reach it (runs/mutants-1). The channel's mutant and coverage bars are met only with its own bench, which does not count at a release: through the top a write never directly follows another request on a channel's port, so the channel's request queue never fills past its head.
 - Window words reach the merger's slot stores straight from the channels' response ports, a departure from the plan's registered boundary that the specification states with its reason.
