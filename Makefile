@@ -29,6 +29,8 @@ clean:
 # a stopped run left, the stages whose inputs' content is unchanged are taken as they
 # stand (flow/stage.sh): a level's flow folder by the digest of its inputs, each repair
 # round, extraction, the channel's views and a passed sign-off by a stamp of their own.
+# The top's second repair round runs the drive and delay-cell step of flow/common/eco_drive.tcl
+# with a setup margin of 0.15 ns, as eco11 did (runs/top-route-12).
 LEVELS = sga_channel sga_top
 # What a level's sign-off reads besides the flow: a level that passed is not signed off
 # again while these are unchanged (flow/stage.sh); a level that failed always is.
@@ -58,7 +60,9 @@ signoff:
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=eco11 ECO_TO=eco12 \
 	       'ECO_DIODE_PINS=gen_bank[3].u_sram.u_macro/A_BIST_ADDR[7]' ECO_REPAIR=0 \
 	  && $(MAKE) -f flow/flow.mk views-sga_channel-final synth-sga_top final-sga_top \
-	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=base ECO_TO=eco"; \
+	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=base ECO_TO=eco \
+	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=eco ECO_TO=eco2 \
+	       ECO_NETLIST_TCL=flow/common/eco_drive.tcl TOP_ECO_SETUP_MARGIN=0.15"; \
 	for level in $(LEVELS); do \
 	  step signoff-$$level bash flow/stage.sh run build/signoff/$$level.stamp "signoff $$level" \
 	    $(signoff_inputs) -- \
