@@ -333,14 +333,32 @@ RTL changes after the freeze:
      - 0 (I); the incremental global route dropped clk's non-default rule
      - 253 in the eighth and ninth passes (Metal4, Via4, Metal5, TopMetal1)
      - 4394 x 2941
-   * - top-route-11 (I, eco10)
+   * - top-route-11, top-route-12 (I, eco10)
      - sga_top
-     - eco8 after a seventh repair round with the placement estimate and the former margins; partial sign-off (slack, electrical, antenna)
+     - eco8 after a seventh repair round with the placement estimate and the former margins; full sign-off (top-route-12), SIGNOFF OPEN (slack and electrical: 26 slew and 14 load pins at slow)
      - -0.193 (sign-off); scan recovery met
      - -3.23 (sign-off)
      - +0.0495 (sign-off)
      - 0 (I)
      - 0 after the round's detailed routes; 0 antenna nets
      - 4394 x 2941
+   * - top-route-12 (I, eco11)
+     - sga_top
+     - eco10 after an eighth repair round with the drive and delay-cell step (flow/common/eco_drive.tcl) and a 0.15 ns setup margin; partial sign-off (slack, electrical, antenna: 2 load pins at slow, 1.8 and 1.5 fF over), two full sign-offs stopped by the out-of-memory killer
+     - -0.701 (sign-off; 19 endpoints)
+     - -1.20 (sign-off)
+     - +0.0501 (sign-off)
+     - 0 (I)
+     - 0 after the round's detailed routes; 0 antenna nets
+     - 4394 x 2941
+   * - top-route-12 (I, eco12)
+     - sga_top
+     - eco11 after a ninth repair round with the same step and margin; stopped in its detailed route for memory, no database
+     - +0.138 (the round's estimate)
+     - not read
+     - no hold violation found (the round's estimate)
+     - 0 (I)
+     - 2,108 and 1,390 in its first two passes, then stopped
+     - 4394 x 2941
 
-Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`top-route-8`, :doc:`top-route-9`, :doc:`top-route-10`, :doc:`top-route-11`, :doc:`mutants-1`.
+Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`top-route-8`, :doc:`top-route-9`, :doc:`top-route-10`, :doc:`top-route-11`, :doc:`top-route-12`, :doc:`mutants-1`.
