@@ -38,8 +38,12 @@ signoff_inputs = $(foreach level,$(LEVELS),$(addprefix build/$(level)/final.,odb
   build/sga_channel/views/sga_channel.lef design.json runs/signoff.csv \
   $$(find signoff rtl tb -type f | LC_ALL=C sort)
 
+# make runs a recipe line that holds $(MAKE) even under -n, and this recipe is one line, so
+# -n would run the build and the sign-offs (top-route-12): it is refused instead.
 signoff:
-	@mkdir -p build/signoff; failed=""; \
+	@if [ -n "$(findstring n,$(firstword -$(MAKEFLAGS)))" ]; then \
+	  echo "make signoff: -n would run the build, not print it; refused"; exit 1; fi; \
+	mkdir -p build/signoff; failed=""; \
 	step() { \
 	  name=$$1; shift; \
 	  echo "=== $$name"; \
