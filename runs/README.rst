@@ -353,12 +353,12 @@ RTL changes after the freeze:
      - 4394 x 2941
    * - top-route-12 (I, eco12)
      - sga_top
-     - eco11 after a ninth repair round with the same step and margin; stopped in its detailed route for memory, no database
+     - eco11 after a ninth repair round with the same step and margin; a first attempt stopped in its detailed route for memory, the second in its second antenna round when recorded; no sign-off
      - +0.138 (the round's estimate)
      - not read
      - no hold violation found (the round's estimate)
      - 0 (I)
-     - 2,108 and 1,390 in its first two passes, then stopped
+     - 0 after its detailed route and the first antenna round's
      - 4394 x 2941
 
 Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`top-route-8`, :doc:`top-route-9`, :doc:`top-route-10`, :doc:`top-route-11`, :doc:`top-route-12`, :doc:`mutants-1`.

@@ -240,11 +240,28 @@ database and GDS, with the top's netlist and parasitics from the second sign-off
                           under zero), hold +0.203 ns; func fast: setup +1.534, hold +0.053;
                           scan slow: +0.263 and +0.189; scan fast: +4.958 and +0.043
    ir-share         not run: it reads both levels' sign-off reports, and eco11 has none
-   antenna-strict   stopped once for memory (01:43); run again from 01:56, not finished when
-                          this was written
+   antenna-strict   FAIL  top: 8 items over the tolerated ratio on 1 net (eco8: the same counts); channel:
+                          none (run from 01:56 to 03:17, after a first run stopped for memory)
 
 Flat, the top's pull-response and ingress data paths that sign-off reads under zero meet
 setup, and only the ingress's ready register misses. The flat check times both levels'
 netlists with their extractions under the flow's SDC of each mode; sign-off times the top
 with the channel's Liberty views under the SDC it builds (effective.sdc). Where the two part
 on these input paths was not traced.
+
+eco12, again
+------------
+
+The same command with ``FLOW_CORES=8``, at commit 14fc377 in that checkout, from 01:56. The
+step and the repairs did as in the stopped attempt (9 of 13 delay cells shortened, 2 drivers
+sized up, the setup repair on 6 endpoints, no hold violation, 90 cells and 147 nets), and:
+
+.. code-block:: text
+
+   detailed route, violations       2,108  1,390  1,355  2  0
+   antenna round 1                  3 nets, 5 diodes; its route 135  13  7  0
+   antenna round 2                  1 net, 1 diode; its route under way
+
+It was in its second antenna round's detailed route (25 violations in the first pass) when
+this was written, at 03:30; it has no sign-off yet. Its database, once written, is the next
+to sign off.
