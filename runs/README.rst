@@ -353,12 +353,12 @@ RTL changes after the freeze:
      - 4394 x 2941
    * - top-route-12 (I, eco12)
      - sga_top
-     - eco11 after a ninth repair round with the same step and margin; a first attempt stopped in its detailed route for memory, the second in its second antenna round when recorded; no sign-off
-     - +0.138 (the round's estimate)
-     - not read
-     - no hold violation found (the round's estimate)
+     - eco11 after a ninth repair round with the same step and margin (a first attempt stopped in its detailed route for memory); partial sign-off (slack, electrical, antenna: 1 load pin at slow, 0.8 fF over)
+     - -0.038 (sign-off; 12 endpoints)
+     - -0.15 (sign-off)
+     - +0.0502 (sign-off)
      - 0 (I)
-     - 0 after its detailed route and the first antenna round's
+     - 0 after the round's detailed routes; 0 antenna nets
      - 4394 x 2941
 
 Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`top-route-8`, :doc:`top-route-9`, :doc:`top-route-10`, :doc:`top-route-11`, :doc:`top-route-12`, :doc:`mutants-1`.

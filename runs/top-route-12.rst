@@ -260,8 +260,23 @@ sized up, the setup repair on 6 endpoints, no hold violation, 90 cells and 147 n
 
    detailed route, violations       2,108  1,390  1,355  2  0
    antenna round 1                  3 nets, 5 diodes; its route 135  13  7  0
-   antenna round 2                  1 net, 1 diode; its route under way
+   antenna round 2                  1 net, 1 diode; its route 25 ... 0
+   antenna nets left                0; database written at 03:40
 
-It was in its second antenna round's detailed route (25 violations in the first pass) when
-this was written, at 03:30; it has no sign-off yet. Its database, once written, is the next
-to sign off.
+A partial sign-off of eco12 (``signoff run -j 8 signoff/sga_top.toml --only
+parasitics,slack,electrical,antenna``, at commit 9f84069 on a build folder of links to eco12,
+03:43 to 03:57):
+
+.. code-block:: text
+
+   slack        38 of 39: functional setup -0.037741 ns at slow, pull_rsp_data[240] to
+                u_merger.u_pull_align.pull_data_q[240], 12 of 15485 endpoints, 0.1483 ns in
+                all; hold met (+0.0502 ns)
+   electrical   17 of 19: at slow 1 capacitance pin in each mode,
+                u_req_xbar.g_pair[0].g_channel[0].data_q[11] 300.8 fF (at most 300)
+   antenna      0 nets
+
+Against eco11, setup goes from -0.701 to -0.038 ns (19 to 12 endpoints, 1.201 to 0.148 ns in
+all) and the load pins from 2 to 1, 0.8 fF over. The 12 endpoints are input-port registers:
+8 pull-response registers and 4 ingress data registers, at -0.001 to -0.038 ns, whose delay
+cells the step kept for hold. eco12 has no full sign-off and no own checks.

@@ -14,7 +14,7 @@ The channel is taken to GDS by committed scripts, with repair rounds on its rout
 
 The top is routed from the RTL before the size cut (run top-route-4). The global route has no overflow and no detoured net, and detailed routing ends with 0 violations. One repair round on the routed database against sign-off's parasitics (r4e) sized and added buffers for setup, hold and loads, gave six scan ports a buffer, strengthened eight clock buffers and repaired the antennas in two rounds; a names stage then renamed the nets that carried a port's name (r4g). `signoff run signoff/sga_top.toml` on r4g, every group, read SIGNOFF FAIL with 25 groups passed, DRC (the kit's main rules, 0 markers), LVS, antenna, clocks, routing, structure, equivalence and the RTL comparison among them. Open are setup (-0.435 ns at slow), scan hold (-0.018 ns at fast), 3 slew and 11 load pins, and the size of that RTL. Two pending rows that nothing failed under any longer (clocks and antenna) and the record group, since the run was not recorded, failed it. A second repair round (r4h) was stopped in its second antenna round and left no database. `make handoff` on r4g wrote every hand-off view of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, SDC of both modes; 12 files a level).
 
-The size cut brings the top's own synthesized cells to 39,945, under the 42,000 allowed, with the testbench, coverage and mutants passing. The DMA port's `dma_clk` domain stands in a placement fence at the spine's south end beside its pins, placed by a stage of the project's own, since the global placer of this release cannot place a region (top-route-6). With the 640 um spine, setup at placement first missed by 0.98 ns at slow in the functional mode on the ingress FIFO's read side, which ran from the fence to the band and back in one core cycle. The read control (pop decision, pointer, selects, beat count) and the registers it loads for the crossbar now stand in the fence as well, and placed functional setup is -0.01 ns at slow (top-route-7, I), within the 5% allowed. The clock trim now also speeds late subtrees, which took the spread of the core clock's registers at slow from 0.868 to 0.212 ns on the same placement. I is routed to GDS by the committed scripts: the global route has no overflow, the detailed route ends with no violation after 8 iterations, and the flow's own timing on its SPEF reads -3.62 ns setup at slow and -0.11 ns hold at fast before any repair round. I then took a repair round on its routed database against sign-off's parasitics (top-route-8, eco), and `signoff run --record signoff/sga_top.toml` on that round read SIGNOFF FAIL. LVS, antenna, routing, IR, bench, equivalence, crossings and the RTL comparison are among the groups that pass. Open are functional setup (-2.042 ns at slow, 482 endpoints, mostly through buffers that the round itself put in), output setup at `dma_out_cell[0]` (-0.628 ns), scan setup (-0.020 ns), 99 slew and 52 load pins at slow, clock-pin slew at the egress output registers (245.9 ps at typical against 150 ps) and one gate-level run (test bist from one random start). Hold is met in both modes at all three corners. A third round from the same routed database (top-route-9, eco5) kept the two smallest buffers out of its repairs, gave far groups of clock pins a buffer of their own and joined the egress clock-gate enable to a nearer driver. Its sign-off (`signoff run --record signoff/sga_top.toml`, RTL of commit be08cc8) read SIGNOFF FAIL with 25 groups passed, DRC (the kit's main rules), LVS, routing, IR (0.0705%) and equivalence among them. It read output setup -0.035 ns (from -0.628 ns), the clock-gate enable at -0.138 ns (from -0.567 ns), 81 slew and 30 load pins at slow (from 99 and 52) and gate-level simulation 24 of 24 (the group failed only on the open list's former row for it), but functional setup -2.349 ns at slow (502 endpoints), since repair_design took a delay cell (`sg13g2_dlygate4sd3_1`) for 92 fanout buffers once the small buffers were kept out, scan setup -0.225 ns, a hold miss of -0.031 ns at fast at a link memory's enable, and clock-pin slew of 159.98 ps at typical on 5 pins in the DMA fence. Its levels group is open, since the channel's only report names the current RTL. The round now keeps the delay cells out of all but its hold repair (commit 27c5519). A fourth round with that change and the clock-gate change by a functional ECO (top-route-10, eco7; eco6, the same round without the ECO, was stopped with the session that ran it) reads functional setup -0.713 ns at slow (223 endpoints, TNS -36.06 ns), with output setup, the clock-gate enable, scan setup and functional hold met, scan hold -0.012 ns at fast on 2 endpoints, 48 slew and 24 load pins at slow, one antenna net over its ratio, and equivalence, the RTL comparison and gate-level simulation (24 of 24) passing, and `signoff run --record signoff/sga_top.toml` on it (RTL of commit 8cd07f1) read SIGNOFF FAIL with 25 groups passed, DRC (the kit's main rules), LVS, IR (0.0705%), routing, clocks and levels among them in substance: its clocks and levels groups failed only on open-list rows that no longer applied, which are gone. Two earlier attempts were stopped by the machine's memory (top-route-10). A fifth round from eco7 (eco8) put a diode beside the link memory pin that held the last antenna net, and `signoff run --record signoff/sga_top.toml` on it (commit 4bdcbb9, top-route-11) read SIGNOFF OPEN with 28 groups passed, DRC (the kit's main rules), LVS, antenna, equivalence, the RTL comparison, gate-level simulation (24 of 24), clocks, IR (0.0704%) and levels among them. Only slack and electrical are open, both in signoff/pending: functional setup -0.404 ns at slow (89 endpoints), hold -0.070 ns at fast at a link memory's enable (1 endpoint), scan-mode recovery -0.088 ns from `dma_rst_n` (6 endpoints), and 23 slew and 15 load pins at slow. The rounds timed the nets that they make or change with no wire at all, so that their estimates read up to 0.34 ns better than sign-off; the top's rounds now give those nets a placement estimate (top-route-11), and a sixth round with it and larger margins (eco9) did not converge in its detailed route and was stopped. A seventh with the former margins (eco10) reads setup -0.193 ns, hold met, in a partial sign-off. eco10's full sign-off (top-route-12, commit 86811c7) read SIGNOFF OPEN with 28 groups passed, DRC, LVS, antenna, equivalence, gate-level simulation (24 of 24), clocks, IR (0.0701%) and levels among them; open are functional setup -0.193 ns at slow (57 endpoints) and 26 slew and 14 load pins at slow, with hold and the scan recovery met. Its setup misses were input paths through delay cells of earlier hold repairs that left 0.29 to 0.49 ns of hold slack, which the rounds' setup repair can neither size nor take out, and its slew and load misses were drivers that no round had strengthened: a round sized up the buffer at a pin over the slew limit, which is the load, not the driver. An eighth round (eco11) runs a step of its own before its repairs (flow/common/eco_drive.tcl): it shortens delay cells on paths that miss setup where hold keeps 0.1 ns under sign-off's extraction, and gives each net over a limit a stronger driver (a larger buffer, a cell's `_2` variant, or a buffer at a channel's or memory's output). Two attempts at its full sign-off (`signoff run --record signoff/sga_top.toml`, commit 14fc377, top-route-12) were stopped by the kernel's out-of-memory killer in their DRC, beside other runs, and left no verdict; the second passed 15 groups before it stopped, among them equivalence, gate-level simulation (24 of 24), antenna and parasitics, while DRC, LVS, IR, power and clocks were not read on eco11. Its slack and electrical groups read: no slew pin over, 2 load pins at 301.8 and 301.5 fF against 300 fF, and functional setup -0.701 ns at slow on 19 endpoints (1.201 ns in all), the worst through a delay cell that the round's own hold repair put where the ingress's setup-critical ready path shares it with the valid register. A ninth round (eco12) with the same step took that cell back to the shortest delay cell and read +0.138 ns of setup and no hold miss under its estimate, and, stopped once in its detailed route for memory, was run again and was in its second antenna round, its detailed route at 0 violations, when this was written; it has no sign-off yet. The routed figures of the top in the table come from eco11's slack and electrical groups where the row says eco11 (commit 14fc377), from eco10's full sign-off where it says eco10 (recorded in runs/signoff.csv, commit 86811c7), from that of eco8 where the row says eco8 (commit 4bdcbb9), from that of eco7 where the row says eco7 (commit 8cd07f1), from that of eco5 where the row says eco5, from that of eco where it says eco, else from r4g, of the RTL before the cut (commit ccc1e1b).
+The size cut brings the top's own synthesized cells to 39,945, under the 42,000 allowed, with the testbench, coverage and mutants passing. The DMA port's `dma_clk` domain stands in a placement fence at the spine's south end beside its pins, placed by a stage of the project's own, since the global placer of this release cannot place a region (top-route-6). With the 640 um spine, setup at placement first missed by 0.98 ns at slow in the functional mode on the ingress FIFO's read side, which ran from the fence to the band and back in one core cycle. The read control (pop decision, pointer, selects, beat count) and the registers it loads for the crossbar now stand in the fence as well, and placed functional setup is -0.01 ns at slow (top-route-7, I), within the 5% allowed. The clock trim now also speeds late subtrees, which took the spread of the core clock's registers at slow from 0.868 to 0.212 ns on the same placement. I is routed to GDS by the committed scripts: the global route has no overflow, the detailed route ends with no violation after 8 iterations, and the flow's own timing on its SPEF reads -3.62 ns setup at slow and -0.11 ns hold at fast before any repair round. I then took a repair round on its routed database against sign-off's parasitics (top-route-8, eco), and `signoff run --record signoff/sga_top.toml` on that round read SIGNOFF FAIL. LVS, antenna, routing, IR, bench, equivalence, crossings and the RTL comparison are among the groups that pass. Open are functional setup (-2.042 ns at slow, 482 endpoints, mostly through buffers that the round itself put in), output setup at `dma_out_cell[0]` (-0.628 ns), scan setup (-0.020 ns), 99 slew and 52 load pins at slow, clock-pin slew at the egress output registers (245.9 ps at typical against 150 ps) and one gate-level run (test bist from one random start). Hold is met in both modes at all three corners. A third round from the same routed database (top-route-9, eco5) kept the two smallest buffers out of its repairs, gave far groups of clock pins a buffer of their own and joined the egress clock-gate enable to a nearer driver. Its sign-off (`signoff run --record signoff/sga_top.toml`, RTL of commit be08cc8) read SIGNOFF FAIL with 25 groups passed, DRC (the kit's main rules), LVS, routing, IR (0.0705%) and equivalence among them. It read output setup -0.035 ns (from -0.628 ns), the clock-gate enable at -0.138 ns (from -0.567 ns), 81 slew and 30 load pins at slow (from 99 and 52) and gate-level simulation 24 of 24 (the group failed only on the open list's former row for it), but functional setup -2.349 ns at slow (502 endpoints), since repair_design took a delay cell (`sg13g2_dlygate4sd3_1`) for 92 fanout buffers once the small buffers were kept out, scan setup -0.225 ns, a hold miss of -0.031 ns at fast at a link memory's enable, and clock-pin slew of 159.98 ps at typical on 5 pins in the DMA fence. Its levels group is open, since the channel's only report names the current RTL. The round now keeps the delay cells out of all but its hold repair (commit 27c5519). A fourth round with that change and the clock-gate change by a functional ECO (top-route-10, eco7; eco6, the same round without the ECO, was stopped with the session that ran it) reads functional setup -0.713 ns at slow (223 endpoints, TNS -36.06 ns), with output setup, the clock-gate enable, scan setup and functional hold met, scan hold -0.012 ns at fast on 2 endpoints, 48 slew and 24 load pins at slow, one antenna net over its ratio, and equivalence, the RTL comparison and gate-level simulation (24 of 24) passing, and `signoff run --record signoff/sga_top.toml` on it (RTL of commit 8cd07f1) read SIGNOFF FAIL with 25 groups passed, DRC (the kit's main rules), LVS, IR (0.0705%), routing, clocks and levels among them in substance: its clocks and levels groups failed only on open-list rows that no longer applied, which are gone. Two earlier attempts were stopped by the machine's memory (top-route-10). A fifth round from eco7 (eco8) put a diode beside the link memory pin that held the last antenna net, and `signoff run --record signoff/sga_top.toml` on it (commit 4bdcbb9, top-route-11) read SIGNOFF OPEN with 28 groups passed, DRC (the kit's main rules), LVS, antenna, equivalence, the RTL comparison, gate-level simulation (24 of 24), clocks, IR (0.0704%) and levels among them. Only slack and electrical are open, both in signoff/pending: functional setup -0.404 ns at slow (89 endpoints), hold -0.070 ns at fast at a link memory's enable (1 endpoint), scan-mode recovery -0.088 ns from `dma_rst_n` (6 endpoints), and 23 slew and 15 load pins at slow. The rounds timed the nets that they make or change with no wire at all, so that their estimates read up to 0.34 ns better than sign-off; the top's rounds now give those nets a placement estimate (top-route-11), and a sixth round with it and larger margins (eco9) did not converge in its detailed route and was stopped. A seventh with the former margins (eco10) reads setup -0.193 ns, hold met, in a partial sign-off. eco10's full sign-off (top-route-12, commit 86811c7) read SIGNOFF OPEN with 28 groups passed, DRC, LVS, antenna, equivalence, gate-level simulation (24 of 24), clocks, IR (0.0701%) and levels among them; open are functional setup -0.193 ns at slow (57 endpoints) and 26 slew and 14 load pins at slow, with hold and the scan recovery met. Its setup misses were input paths through delay cells of earlier hold repairs that left 0.29 to 0.49 ns of hold slack, which the rounds' setup repair can neither size nor take out, and its slew and load misses were drivers that no round had strengthened: a round sized up the buffer at a pin over the slew limit, which is the load, not the driver. An eighth round (eco11) runs a step of its own before its repairs (flow/common/eco_drive.tcl): it shortens delay cells on paths that miss setup where hold keeps 0.1 ns under sign-off's extraction, and gives each net over a limit a stronger driver (a larger buffer, a cell's `_2` variant, or a buffer at a channel's or memory's output). Two attempts at its full sign-off (`signoff run --record signoff/sga_top.toml`, commit 14fc377, top-route-12) were stopped by the kernel's out-of-memory killer in their DRC, beside other runs, and left no verdict; the second passed 15 groups before it stopped, among them equivalence, gate-level simulation (24 of 24), antenna and parasitics, while DRC, LVS, IR, power and clocks were not read on eco11. Its slack and electrical groups read: no slew pin over, 2 load pins at 301.8 and 301.5 fF against 300 fF, and functional setup -0.701 ns at slow on 19 endpoints (1.201 ns in all), the worst through a delay cell that the round's own hold repair put where the ingress's setup-critical ready path shares it with the valid register. A ninth round (eco12) with the same step took that cell back to the shortest delay cell and read +0.138 ns of setup and no hold miss under its estimate, and, stopped once in its detailed route for memory, was run again and routed clean (0 violations, 0 antenna nets). A partial sign-off of it (slack, electrical, antenna, parasitics) reads functional setup -0.038 ns at slow on 12 input-port registers (0.148 ns in all), hold +0.050 ns, one load pin at 300.8 fF against 300 fF and 0 antenna nets; its full sign-off is the next step. The routed figures of the top in the table come from eco12's partial sign-off where the row says eco12 (commit 9f84069), from eco11's slack and electrical groups where it says eco11 (commit 14fc377), from eco10's full sign-off where it says eco10 (recorded in runs/signoff.csv, commit 86811c7), from that of eco8 where the row says eco8 (commit 4bdcbb9), from that of eco7 where the row says eco7 (commit 8cd07f1), from that of eco5 where the row says eco5, from that of eco where it says eco, else from r4g, of the RTL before the cut (commit ccc1e1b).
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -25,7 +25,7 @@ The size cut brings the top's own synthesized cells to 39,945, under the 42,000 
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (19 and 15 through the top alone) | `signoff --only mutants`, CI |
 | core clock, setup at slow, placed (ideal clock, functional mode) | within about 5% of 8.70 ns | top -0.01 ns with the read control in the DMA fence (variant I), the flow's scan port budget aside; -0.98 ns before (top-route-6, F); channel +0.16 ns | runs/ top-route-7, top-route-6, channel-place-2 |
 | core clock, setup and hold after the tree, top (placement parasitics, functional paths) | not negative | J: setup -0.18 ns on clk, dma_clk met on its 30 worst endpoints, hold +0.05 ns; I: -0.17 ns on clk, -1.13 ns on dma_clk (over) | runs/ top-route-7 |
-| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (eco13: setup +0.117 ns, hold +0.054 ns); top of the size cut after its eighth repair round (I, eco11): functional setup -0.701 ns at slow (19 endpoints, 1.201 ns in all; over), hold +0.050 ns, recovery and removal met; after the seventh (eco10): functional setup -0.193 ns at slow (57 endpoints; over), hold +0.0495 ns; after the fifth (eco8): functional setup -0.404 ns at slow (89 endpoints; over), hold -0.070 ns at fast at a link memory's enable (1 endpoint; over), scan recovery -0.088 ns at slow (6 endpoints; over); after the fourth (eco7): functional setup -0.713 ns at slow (223 endpoints; over), scan hold -0.012 ns at fast (2 endpoints; over), output, scan setup and functional hold met; after the third (eco5): -2.349 ns, scan setup -0.225 ns, hold -0.031 ns | sign-off slack; runs/ top-route-12, top-route-11, top-route-10, top-route-9, channel-route-2 |
+| core clock, setup and hold after routing | not negative | channel met in both modes at slow, typical and fast (eco13: setup +0.117 ns, hold +0.054 ns); top of the size cut after its ninth repair round (I, eco12, partial sign-off): functional setup -0.038 ns at slow (12 input-port endpoints, 0.148 ns in all; over), hold +0.050 ns; after its eighth (eco11): functional setup -0.701 ns at slow (19 endpoints, 1.201 ns in all; over), hold +0.050 ns, recovery and removal met; after the seventh (eco10): functional setup -0.193 ns at slow (57 endpoints; over), hold +0.0495 ns; after the fifth (eco8): functional setup -0.404 ns at slow (89 endpoints; over), hold -0.070 ns at fast at a link memory's enable (1 endpoint; over), scan recovery -0.088 ns at slow (6 endpoints; over); after the fourth (eco7): functional setup -0.713 ns at slow (223 endpoints; over), scan hold -0.012 ns at fast (2 endpoints; over), output, scan setup and functional hold met; after the third (eco5): -2.349 ns, scan setup -0.225 ns, hold -0.031 ns | sign-off slack; runs/ top-route-12, top-route-11, top-route-10, top-route-9, channel-route-2 |
 | channel outline, utilization | about 2:1, 52% | 1867 x 937 um die (1.99:1); 52% at placement, 59.52% routed (eco12 and eco13; over, see Open) | own check floorplan_figures |
 | top outline | about 3:2 | 4374.7 x 2918.2 um core, 4393.9 x 2940.8 um die with the 640 um spine (1.494:1 in the own check on I, eco) | own check floorplan_figures (top-route-8) |
 | plain channel between partitions | at most 30 um | 22.7 um | own check floorplan_figures |
@@ -74,7 +74,7 @@ build/ holds every generated file and may be a link to a cache folder.
 - The top after its repair round (r4g, RTL before the size cut): setup -0.435 ns at slow in the functional mode (42 endpoints, TNS -3.95 ns, from a request queue's read pointer to a crossbar source register), scan hold -0.018 ns at fast (1 endpoint), 3 slew pins (2.535 ns against 2.507 ns) and 11 load pins (381 fF against 300 fF) over their limits. A second repair round (r4h) was stopped in its second antenna round and left no database.
 - The size cut's top after its fourth repair round (top-route-10, eco7, with the clock-gate change by a functional ECO): functional setup -0.713 ns at slow (223 of 15,485 endpoints, TNS -36.06 ns), from the merger's pick register through a round's `sg13g2_buf_4` driving 410.6 fF and three `sg13g2_buf_1` and `sg13g2_buf_2` fanout buffers of the placement, with the capture clock 0.45 ns before the launch; scan hold -0.012 ns at fast on 2 endpoints at a DMA-domain synchronizer's scan input; 48 slew and 24 load pins over their limits at slow (worst `wire52104/A` 3.204 ns, `place38685/X` 651.3 fF), and at typical and fast the link memories' `A_DIN[3]` slew; one antenna net (`net49290` at a link memory's `A_BIST_DIN[0]`, ratio 253 against 200), which a diode beside the pin (the round's `ECO_DIODE_PINS`) fixes in the next round, eco8. eco8's full sign-off (top-route-11) read SIGNOFF OPEN: functional setup -0.404 ns (89 endpoints), the antenna net gone and 23 slew and 15 load pins at slow, but hold -0.070 ns at fast at a link memory's `A_MEN` and a scan-mode recovery miss of -0.088 ns on the DMA reset. Every other group passes. The own checks on eco8 fail floorplan (the channel's utilization), clock skew, flat timing (the same three misses as sign-off) and the strict antenna deck (one top net with its gate inside a channel near its request-port pins, likely a channel input that the top's antenna repair cannot see for want of ANTENNAGATEAREA in the channel's LEF), and pass the other six (top-route-11). The third round (top-route-9, eco5) read -2.349 ns through delay cells that its repair_design took as fanout buffers once the small buffers were kept out, which the fourth no longer does. The first round (top-route-8, eco) read -2.042 ns through `sg13g2_buf_1` fanout buffers of its own, output setup -0.628 ns and clock-pin slew of 245.9 ps at typical at the egress output registers, whose `dma_clk` branch ran 1.35 mm from an `sg13g2_buf_16`. The global route before the rounds sent three of the head entry's data nets out to the die's east edge, since the spine's vertical tracks beside the upper channels were full; the spine is near its capacity. A variant with the spine at 36% track use (750 um, K) missed 1.11 ns at placement in the fence, since part of the pop decision's logic, shared with the band after synthesis, stood in the band: the fence's capture of the pop cone is fragile.
 - A sixth round on the top (eco9, top-route-11) runs from eco8 with the placement estimate for the nets it makes, margins on loads (20%), slews (25%), setup (0.2 ns) and hold (0.1 ns), and the two gates of the scan-mode reset path sized up. Its repairs reached +0.043 ns of setup and +0.057 ns of hold under the estimate, but they and the legalization moved or added 5,146 cells, whose 7,508 nets took the incremental global route about two hours, with the clock net `clk`'s non-default rule dropped to ease congestion (GRT-0273), and the detailed route stood at 253 violations (Metal4, Via4, Metal5, TopMetal1) in its eighth and ninth passes. It was stopped and left no database. A seventh round (eco10) from eco8 with the estimate, the former margins and the two resized gates routed clean, and a partial sign-off of it (slack, electrical, antenna) read functional setup -0.193 ns at slow (57 endpoints), hold and the scan recovery met, 0 antenna nets, and 26 slew and 14 load pins at slow. Its full sign-off (top-route-12) read SIGNOFF OPEN on the same misses.
-- The top after its eighth round (eco11, top-route-12): functional setup -0.701 ns at slow on 19 endpoints, the worst from `cmd1_valid` to `g_ingress[1].u_ingress.cmd_ready` through `hold53588`, an `sg13g2_dlygate4sd3_1` of the round's hold repair at 0.97 ns that drives both the ready path and the `in_valid` register's input; 13 pull-response registers at -0.002 to -0.062 ns, whose delay cells the drive step kept since hold would have fallen under 0.1 ns; and 2 load pins at slow, 1.8 and 1.5 fF over 300 fF. The ninth round (eco12, from eco11 with the same step and margin) shortened `hold53588` and read +0.138 ns of setup (1 endpoint under the 0.15 ns margin) with no hold violation under its estimate, and sized up the two registers; it was stopped in its second detailed-route pass at 1,390 violations to leave memory to eco11's sign-off, whose first attempt the kernel's out-of-memory killer had stopped. It was run again from the start on 8 threads (top-route-12, eco12): its detailed route reached 0 violations and it was in its second antenna round when this was written, with no sign-off yet; signing off its database is the next step. The own checks on eco11 read as on eco8: floorplan (the channel's utilization), clock skew, flat timing (functional setup -0.432 ns at slow at the ingress's ready register alone) and the strict antenna deck (one top net) fail, and the macro list, four-state reset, scan shift (8 chains), TopMetal2 spacing and clock slew pass; the IR share was not run, for want of a top sign-off report of eco11. The round's hold repair can still put delay on a net that setup-critical and hold-critical loads share, and the drive step then has to take it back a round later.
+- The top after its eighth round (eco11, top-route-12): functional setup -0.701 ns at slow on 19 endpoints, the worst from `cmd1_valid` to `g_ingress[1].u_ingress.cmd_ready` through `hold53588`, an `sg13g2_dlygate4sd3_1` of the round's hold repair at 0.97 ns that drives both the ready path and the `in_valid` register's input; 13 pull-response registers at -0.002 to -0.062 ns, whose delay cells the drive step kept since hold would have fallen under 0.1 ns; and 2 load pins at slow, 1.8 and 1.5 fF over 300 fF. The ninth round (eco12, from eco11 with the same step and margin) shortened `hold53588` and read +0.138 ns of setup (1 endpoint under the 0.15 ns margin) with no hold violation under its estimate, and sized up the two registers; it was stopped in its second detailed-route pass at 1,390 violations to leave memory to eco11's sign-off, whose first attempt the kernel's out-of-memory killer had stopped. It was run again from the start on 8 threads (top-route-12, eco12) and routed clean; its partial sign-off reads setup -0.038 ns at slow on 12 input-port registers whose delay cells the step kept for hold, hold +0.050 ns and one load pin 0.8 fF over. Its full sign-off and own checks are the next step. The own checks on eco11 read as on eco8: floorplan (the channel's utilization), clock skew, flat timing (functional setup -0.432 ns at slow at the ingress's ready register alone) and the strict antenna deck (one top net) fail, and the macro list, four-state reset, scan shift (8 chains), TopMetal2 spacing and clock slew pass; the IR share was not run, for want of a top sign-off report of eco11. The round's hold repair can still put delay on a net that setup-critical and hold-critical loads share, and the drive step then has to take it back a round later.
 - `make -n signoff` ran the build: GNU make runs a recipe line that holds `$(MAKE)` even under `-n`, and make signoff's recipe is one; it now refuses `-n` (commit 0b8c4dd). Run so in the checkout of the recorded builds (top-route-12), it emptied the channel's eco13 flow folder and wrote a failing channel report over eco13's SIGNOFF PASS. eco13 was put back from files whose SHA-256 matches the inputs that its sign-off recorded (the sign-off's own export of the database, the GDS beside the views, and the clean-clone synthesis of the same RTL), and the channel's sign-off was run on them again (`signoff run signoff/sga_channel.toml`, commit 9f84069): SIGNOFF PASS with 29 groups passed, its record group comparing 21 figures with runs/signoff.csv (setup +0.117 ns, hold +0.054 ns, 8.159 mW, as recorded).
 - J (the egress output registers in the fence, committed until top-route-8; the configuration is now I's again) does not route: from a clean clone its global route did not reach zero overflow in 30 extra passes (2 h 30 min) and was stopped. With the output registers, the fence's cone capture takes part of the egress read multiplexer too (662 of the logic cells within six levels before the output registers stand in the fence, none in I; 5,571 cells in the fence against 4,217), and 1,845 nets cross the fence's edge against 468 in I (top-route-8). The move is to be redone with the multiplexer held in the band.
 - The top's levels group now passes on the channel's eco13 report (top-route-10). Flat timing of both levels (own check, eco7 with eco13) reads the same misses as the top's sign-off: functional setup -0.713 ns at slow and scan hold -0.012 ns at fast as its worst, with no worse path inside or across the channels.
