@@ -95,7 +95,7 @@ There are four command ports, ``cmd0_`` to ``cmd3_``, one per cluster. The port 
      - in
      - link entry of a link write
 
-``cmdN_valid`` may be raised in any cycle and need not wait for ``cmdN_ready``. A command presented while ``cmdN_ready`` is 0 is not taken and must be held. Each port buffers up to four commands beyond its input register. Every command accepted produces exactly one push beat to the same cluster, with the command's tag and op.
+``cmdN_valid`` may be raised in any cycle and need not wait for ``cmdN_ready``. A command presented while ``cmdN_ready`` is 0 is not taken and must be held. Each port buffers up to four commands beyond its input register. Every command accepted produces exactly one push beat to the same cluster, with the command's tag and op. A cluster must not reuse a tag before the push beat of the command that carries it.
 
 ``cmdN_ready`` is 0 while ``rst_n`` is asserted, until the cycle after the core reset synchronizer releases, while the block is preparing for or in BIST (from the cycle after ``bist_en`` rises), and while the port's buffer is full.
 
@@ -178,7 +178,7 @@ A write window takes its data from the cluster over the pull bus. The block requ
      - in
      - window byte ``i`` at bits ``8i+7:8i``; bytes beyond the window are ignored
 
-A cluster sends pull data only for its own outstanding request. Pull data that arrives while the cluster has no request outstanding is ignored. The pull bus carries at most one beat a cycle, and the beats of different clusters can arrive in any order. Pull data is accepted always.
+A request is outstanding from the cycle after it is on the pins until its answer. A cluster sends pull data only for its own outstanding request. Pull data that arrives while the cluster has no request outstanding is ignored, and so is pull data in or before the request's own cycle. A core reset cancels every outstanding pull request; a cluster must not send pull data for a request made before ``rst_n`` fell, since the pull bus has no tag and such data would be taken as the answer to a later request of that cluster. The pull bus carries at most one beat a cycle, and the beats of different clusters can arrive in any order. Pull data is accepted always.
 
 DMA port
 --------
@@ -308,7 +308,7 @@ The BIST port gives the chip's memory-test controller direct access to each of t
 
 An access presented in cycle ``k`` reaches the macro's BIST pins at the rising edge that ends cycle ``k + 3``. The data of a read (``bist_men`` and ``bist_ren`` both 1) is on ``bist_dout`` in cycle ``k + 8``, with bits 63:16 zero for a link macro. In a cycle that carries no read data ``bist_dout`` is zero. Accesses are ignored while ``bist_ready`` is 0.
 
-Entry. In the cycle after ``bist_en`` is first seen high, every ``cmdN_ready`` falls. ``dma_in_ready`` falls once the request has been synchronized into ``dma_clk``, and only at a transfer boundary: a cell write whose first beat has been taken is taken whole first. The block then completes every command and DMA transfer already taken, including pull requests, pushes and DMA answers, drains every queue, slot, merge slice and FIFO, holds every macro's ``A_MEN`` low for one cycle, switches ``A_BIST_EN`` of all 18 macros to 1, and raises ``bist_ready``. A write whose pull data has not arrived keeps the block from entering BIST until it arrives.
+Entry. In the cycle after ``bist_en`` is first seen high, every ``cmdN_ready`` falls. ``dma_in_ready`` falls once the request has been synchronized into ``dma_clk``, and only at a transfer boundary: a cell write whose first beat has been taken is taken whole first. The block then completes every command and DMA transfer already taken, including pull requests, pushes and DMA answers, drains every queue, slot, merge slice and FIFO, holds every macro's ``A_MEN`` low for one cycle, switches ``A_BIST_EN`` of all 18 macros to 1, and raises ``bist_ready``. A write whose pull data has not arrived keeps the block from entering BIST until it arrives. ``bist_en`` is a level: a request held through a core reset starts the entry again once the reset ends, and the ports stay closed.
 
 Exit. When ``bist_en`` falls, ``bist_ready`` falls in the next cycle, every macro's BIST enables are held low for one cycle, ``A_BIST_EN`` returns to 0, one idle cycle follows, and the ports reopen. No macro is accessed in the cycle before or after ``A_BIST_EN`` changes.
 
@@ -402,7 +402,7 @@ Resets
 
 A core reset (``rst_n`` low) clears the whole block, the DMA domain included, at once. The ports close: every ``cmdN_ready`` and ``dma_in_ready`` is 0, ``push_valid``, ``pull_req_valid`` and ``dma_out_valid`` are 0. After ``rst_n`` rises, ``cmdN_ready`` rises within four ``clk`` cycles, and ``dma_in_ready`` within 12 ``dma_clk`` cycles of the later of the two reset pins rising, because the DMA port reopens only after a handshake across both synchronizers. A command or DMA beat presented in the first cycle in which its ready is high is taken and served normally. Commands and transfers taken before the reset are lost, and nothing is answered for them.
 
-A DMA reset (``dma_rst_n`` low with ``rst_n`` high) clears the DMA domain at once: ``dma_in_ready`` and ``dma_out_valid`` fall, and the partial cell of a write being received is dropped. In the core domain, the DMA port closes, lets every DMA word already queued complete (writes with their data, read answers discarded), drops any cell that it was assembling, clears its FIFO pointers, and reopens only when both halves are clear and both resets are released. A cell write whose last beat was taken before the DMA reset may or may not be written, and one with a beat missing is never written. Nothing taken before a DMA reset is answered. Cluster traffic is not disturbed.
+A DMA reset (``dma_rst_n`` low with ``rst_n`` high) clears the DMA domain at once: ``dma_in_ready`` and ``dma_out_valid`` fall, and the partial cell of a write being received is dropped. In the core domain, the DMA port closes, lets every DMA word already queued complete (writes with their data, read answers discarded), drops any cell that it was assembling, clears its FIFO pointers, and reopens only when both halves are clear and both resets are released. ``dma_in_ready`` rises within 12 ``dma_clk`` cycles of ``dma_rst_n`` rising, and later while DMA words queued before the reset still wait behind cluster traffic. A cell write whose last beat was taken before the DMA reset may or may not be written, and one with a beat missing is never written. Nothing taken before a DMA reset is answered. Cluster traffic is not disturbed.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

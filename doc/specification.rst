@@ -145,14 +145,16 @@ An unaligned window costs five word accesses, and one channel takes two of them.
 
 * the splitter taking up to one window a cycle,
 * enough window slots, since 1 / 1.25 = 0.8 windows a cycle with a slot life of about 14 cycles keep about 11 windows in flight (``WINDOW_SLOTS`` is 16),
-* a request queue deep enough to absorb the extra word of the channel that takes two (``REQ_QUEUE_DEPTH`` is 24, and 8 to 24 are allowed).
+* room for the extra word of the channel that takes two. It waits in its cluster's share of that channel's virtual output queue in the top (``VOQ_DEPTH``, 4 entries). The channel's own request queue never holds more than its head register through the top (section Channel and read-modify-write).
 
 A cluster has one write in flight. From the cycle plan, the next write of the same cluster can be taken about ``R + 6`` cycles after the first, where ``R`` is the number of cycles from its pull request on the pins to its pull data on the pins. Each of the four clusters can write at that rate. A write word that waits for its channel's write phase adds a cycle. A channel takes at most one write every two cycles, and a partial-word write holds its bank for two cycles. These write figures rest on the cycle plan and are estimates.
 
 Channel and read-modify-write
 -----------------------------
 
-A request enters the channel input register, passes the request queue (bypassed when empty) and is issued in order, one a cycle. The top holds ``REQ_QUEUE_DEPTH`` credits for each channel. A read and a full-word write each hold their bank for one cycle. A partial-word write reads its line in its issue cycle and writes the merge of its bytes into the line in the next cycle.
+A request enters the channel input register, passes the request queue (bypassed when empty) and is issued in order, one a cycle. The top holds ``REQ_QUEUE_DEPTH`` credits for each channel.
+
+A credit is away from the grant in cycle ``g`` until the top's credit counter takes ``crd_valid`` at edge ``g + 4``: the request register at edge ``g + 1``, the channel input register and issue at edge ``g + 2``, ``crd_valid`` at edge ``g + 3``. A channel granted every cycle therefore holds four credits, and one more while a partial write's write phase stalls its head. The crossbar grants nothing in the cycle after a write's grant, so a request never meets a stalled head and the queue holds no more than its head register through the top. The function needs five credits, and ``REQ_QUEUE_DEPTH`` is 8, the least that the requirements allow (8 to 24). The slots past the head serve a channel driven on its own, which its own testbench does. A read and a full-word write each hold their bank for one cycle. A partial-word write reads its line in its issue cycle and writes the merge of its bytes into the line in the next cycle.
 
 The merge is built once per bank, in a slice beside that macro's pins. The one-cycle loop from ``A_DOUT`` through the byte merge to ``A_DIN`` therefore holds no bank multiplexer and no long wire. The slice keeps the last merged line and its row. A partial write to the same row of the same bank in the next cycle merges into the kept line and skips the read. Any other request to a bank in the write phase of a partial write waits one cycle at the head of the queue. The read data is registered per bank at the macro pins before the bank multiplexer.
 
@@ -206,6 +208,31 @@ Ports by edge
      - 3.5 ns for ``bist_``
 
 The signals are given in :doc:`interface`, sections Command ports, Push bus, Pull bus, DMA port, BIST port and Scan and test. ``sga_channel`` has all 381 of its signal pins on its east edge (:doc:`microarchitecture`, section sga_channel), registered inside the partition.
+
+Channel boundary
+----------------
+
+Every channel pin is registered inside the partition. Requests and BIST inputs are registered in the top as well, beside the port or at the BIST port, and get 5.20 ns outside the channel: the top register's clock-to-output (0.5 ns at slow) and up to 400 um of buffered wire (about 1.5 ns) fill 60% of the period with margin. The channel keeps 8.70 - 5.20 - 0.26 = 3.24 ns to its input registers.
+
+No channel output meets a top register beside the port. Every output runs up to 1.15 mm of the spine to the band, Metal4 at 0.17 fF/um, so each output is given a load of 200 fF. The window words on ``rsp_`` then pass up to 4.6 ns of the merger's logic into its slot stores (section Pipeline and latency). The top needs for this path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - slow corner
+   * - wire flight, 1.15 mm at 0.63 ohm/um and 0.17 fF/um
+     - 0.07 ns
+   * - two ``sg13g2_buf_8`` stages, the spine's repeater and the band's fan-out to 16 slot stores, 0.28 ns each into 0.2 pF
+     - 0.56 ns
+   * - tag decode, completion test and choice of the next push beat
+     - 4.60 ns
+   * - slot store setup and the spread between the two levels' clocks
+     - 0.32 ns
+   * - sum
+     - 5.55 ns
+
+``rsp_`` is given 5.60 ns outside the channel, so the channel keeps 8.70 - 5.60 - 0.26 = 2.84 ns from its output register's clock to the pin. ``crd_valid``, ``bist_dout`` and ``bist_idle`` reach registers in the band or at the BIST port through little logic and keep 5.20 ns. The scan mode gives every port 10 ns of the 50 ns shift.
 
 Floorplan
 ---------

@@ -358,14 +358,16 @@ module sga_bist_port (
     end
   end
 
-  // no access at the macros in the cycle before or after A_BIST_EN changes; the
-  // channels register bist_mode and their enables once, the link macros take both directly
+  // no BIST access on its way to the macros when A_BIST_EN changes; the channels register
+  // bist_mode and their enables once, the link macros take both directly. The memory
+  // wrappers check functional and BIST accesses at the macro pins. Idle is not required
+  // here: the DMA port reads busy during a DMA reset while it holds nothing.
   always @(posedge clk) begin
     if (rst_n && bist_mode_next != bist_mode) begin
-      assert ((channel_bist_men == '0) && !men_q && all_idle);
+      assert ((channel_bist_men == '0) && !men_q);
     end
     if (rst_n && link_bist_mode != bist_mode) begin
-      assert ((link_bist_men == 2'b00) && !link_men_q && all_idle);
+      assert ((link_bist_men == 2'b00) && !link_men_q);
     end
   end
 

@@ -1,7 +1,7 @@
 package sga_pkg;
 
   // sizing
-  localparam int REQ_QUEUE_DEPTH = 24;
+  localparam int REQ_QUEUE_DEPTH = 8;
   localparam int WINDOW_SLOTS = 16;
   localparam int VOQ_DEPTH = 4;
   localparam int DMA_VOQ_DEPTH = 2;

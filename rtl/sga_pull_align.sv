@@ -53,6 +53,8 @@ module sga_pull_align
   logic [CLUSTERS-1:0]      setup_hit;
   logic [CLUSTERS-1:0]      load;
   logic [CLUSTERS-1:0]      wait_q;
+  logic [CLUSTERS-1:0]      asked_q;
+  logic [CLUSTERS-1:0]      open_q;
   logic [CLUSTERS-1:0][2:0] offset_q;
   logic [CLUSTERS-1:0][4:0] len_q;
   logic [CLUSTERS-1:0][2:0] left_q;
@@ -60,7 +62,7 @@ module sga_pull_align
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
       setup_hit[c] = wr_setup_valid & (wr_setup_cluster == 2'(c));
-      load[c] = pull_valid_q & (pull_cluster_q == 2'(c)) & wait_q[c];
+      load[c] = pull_valid_q & (pull_cluster_q == 2'(c)) & open_q[c];
     end
   end
 
@@ -134,9 +136,14 @@ module sga_pull_align
   end
 
   // set-up, load and drain
+  // The pull request is on the pins in the cycle after set-up and is outstanding from
+  // the cycle after that, so the slot opens to beats registered from then on: asked_q
+  // marks the request's own cycle and open_q the cycles after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_q <= '0;
+      asked_q <= '0;
+      open_q <= '0;
       left_q <= '0;
     end else begin
       for (int c = 0; c < CLUSTERS; c++) begin
@@ -145,6 +152,8 @@ module sga_pull_align
         end else if (load[c]) begin
           wait_q[c] <= 1'b0;
         end
+        asked_q[c] <= wait_q[c] & ~load[c];
+        open_q[c] <= asked_q[c] & wait_q[c] & ~load[c];
         if (load[c]) begin
           left_q[c] <= align_words;
         end else begin
@@ -172,6 +181,7 @@ module sga_pull_align
         end
         if (load[c]) begin
           assert (left_q[c] == wslot_grant[c]);
+          assert (wait_q[c] && asked_q[c]);
         end
       end
     end

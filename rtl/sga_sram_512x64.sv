@@ -36,4 +36,21 @@ module sga_sram_512x64 (
     .A_BIST_BM(bist_bm)
   );
 
+  // no access in the cycle before, of or after a change of A_BIST_EN
+  logic bist_en_last;
+  logic access_last;
+  logic changed_last;
+
+  always @(posedge clk) begin
+    bist_en_last <= bist_en;
+    access_last <= men | bist_men;
+    changed_last <= (bist_en ^ bist_en_last) === 1'b1;
+    if ((bist_en ^ bist_en_last) === 1'b1) begin
+      assert (!men && !bist_men && !access_last);
+    end
+    if (changed_last) begin
+      assert (!men && !bist_men);
+    end
+  end
+
 endmodule

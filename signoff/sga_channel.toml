@@ -15,12 +15,36 @@ name = "scan"
 sdc = ["flow/sga_channel/scan.sdc"]
 
 # the top's register and up to 400 um of buffered wire take 5.20 ns of each
-# boundary path, and its reset tree takes half the period to reach the pin
+# registered boundary path, and its reset tree takes half the period to reach the pin
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 4.35]
 driver = "sg13g2_buf_4"
+
+# window words run the spine and up to 4.6 ns of the merger's logic with no top register
+# (Specification, Channel boundary)
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+output_ns = [0.0, 5.6]
+load_ff = 200
+
+# every output drives the spine's wire to the band
+[[timing.port]]
+name = "crd_valid"
+modes = ["func"]
+load_ff = 200
+
+[[timing.port]]
+name = "bist_dout*"
+modes = ["func"]
+load_ff = 200
+
+[[timing.port]]
+name = "bist_idle"
+modes = ["func"]
+load_ff = 200
 
 [[timing.port]]
 name = "*"

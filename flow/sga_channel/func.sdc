@@ -23,24 +23,32 @@ if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
 if {![info exists ::env(FLOW_VIEWS)]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
-set_load 0.020 [all_outputs]
+# Every output runs up the spine to the band before its first load in the top, up to
+# 1.15 mm of Metal4 at 0.17 fF/um (Specification, Channel boundary).
+set_load 0.200 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every port is registered on both sides of the boundary. The top's side holds its
-# register's clock-to-output (0.5 ns at slow) and up to 400 um of buffered wire across
-# the spine (about 1.5 ns), so it is given 60% of the period, 5.20 ns. That leaves
-# 8.70 - 5.20 - 0.26 = 3.24 ns for the port buffer, the wire to the register at the
-# east edge and its setup, and the same again for the output register to the pin.
+# Requests and BIST inputs are registered on both sides of the boundary. The top's side
+# holds its register's clock-to-output (0.5 ns at slow) and up to 400 um of buffered wire
+# across the spine (about 1.5 ns), so it is given 60% of the period, 5.20 ns. That leaves
+# 8.70 - 5.20 - 0.26 = 3.24 ns for the port buffer, the wire to the register at the east
+# edge and its setup.
 set inputs [get_ports {req_* bist_mode bist_men bist_wen bist_ren bist_bank bist_addr bist_din bist_bm}]
-set outputs [get_ports {crd_valid rsp_* bist_dout bist_idle}]
 
-# request and bist ports
 set_input_delay {*}$outside -max 5.20 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 
-# response, credit and bist ports
+# Window words on rsp_ meet no top register beside the port. They run the spine to the
+# band and up to 4.6 ns of logic into the merger's slot stores, so rsp_ gets 5.60 ns and
+# the channel keeps 2.84 ns from its output register (Specification, Channel boundary).
+set_output_delay {*}$outside -max 5.60 [get_ports rsp_*]
+set_output_delay {*}$outside -min 0.0 [get_ports rsp_*]
+
+# credit and bist outputs reach registers in the band and at the BIST port with little logic
+set outputs [get_ports {crd_valid bist_dout bist_idle}]
+
 set_output_delay {*}$outside -max 5.20 $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
 

@@ -17,7 +17,8 @@ set_case_analysis 1 [get_ports test_mode]
 
 # port electricals
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
+# the same spine wire as in the functional mode
+set_load 0.200 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
