@@ -60,10 +60,10 @@
     "plusargs": [
       "+test=workload",
       "+test=offsets +seed=3",
-      "+test=writes +seed=4",
+      "+test=writes,pull_before_request +seed=4",
       "+test=chains +seed=5",
       "+test=dma +seed=6",
-      "+test=bist +seed=7",
+      "+test=bist,bist_dma_reset +seed=7",
       "+test=core_reset +seed=8",
       "+test=dma_reset +seed=9",
       "+test=resets +seed=10",

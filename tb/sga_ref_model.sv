@@ -56,6 +56,12 @@ package sga_ref_model;
     return READ_LATENCY_CYCLES;
   endfunction
 
+  // A pull request is outstanding from the cycle after it is on the pins, so a beat of its
+  // cluster in or before the request's own cycle is not its answer and is ignored.
+  function automatic bit pull_beat_taken(longint request_cycle, longint beat_cycle);
+    return request_cycle >= 0 && beat_cycle > request_cycle;
+  endfunction
+
   // packet memory location of a BIST macro row
   function automatic int bist_cell(int sel, int row);
     return row * 2 + ((sel % 4) >> 1);

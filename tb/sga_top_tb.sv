@@ -174,6 +174,17 @@ module sga_top_tb;
   int pull_delay_max;
   bit spurious_pull;
   int spurious_cluster;
+  command pull_open [CLUSTERS];
+  command pull_answer;
+  int pull_beats_ignored;
+  int stray_plan [CLUSTERS][$];
+  longint stray_cycle[$];
+  int stray_cluster[$];
+  bit stray_stream_plan [CLUSTERS];
+  command stray_stream;
+  int stray_stream_left;
+  bit [255:0] strays_sent[$];
+  longint strays_sent_cycle[$];
 
   dma_transfer dma_waiting[$];
   dma_transfer dma_current;
@@ -367,6 +378,13 @@ module sga_top_tb;
             presented[c].tag = tag;
             tag_busy[c][tag] = 1;
             presented[c].present_cycle = cycle;
+            foreach (stray_plan[c][i]) begin
+              stray_cycle.push_back(cycle + stray_plan[c][i]);
+              stray_cluster.push_back(c);
+            end
+            stray_plan[c].delete();
+            if (stray_stream_plan[c]) stray_stream = presented[c];
+            stray_stream_plan[c] = 0;
           end
         end
       end
@@ -392,10 +410,25 @@ module sga_top_tb;
     pull_rsp_valid = 0;
     pull_rsp_cluster = 2'(next_random());
     pull_rsp_data = random_256();
+    pull_answer = null;
     if (spurious_pull) begin
       pull_rsp_valid = 1;
       pull_rsp_cluster = 2'(spurious_cluster);
       spurious_pull = 0;
+    end else if (stray_cycle.size() > 0 && stray_cycle[0] <= cycle) begin
+      if (stray_cycle[0] < cycle) fail($sformatf("bench: stray pull beat of cycle %0d sent late", stray_cycle[0]));
+      pull_rsp_valid = 1;
+      pull_rsp_cluster = 2'(stray_cluster[0]);
+      strays_sent.push_back(pull_rsp_data);
+      strays_sent_cycle.push_back(cycle);
+      void'(stray_cycle.pop_front());
+      void'(stray_cluster.pop_front());
+    end else if (stray_stream_due()) begin
+      pull_rsp_valid = 1;
+      pull_rsp_cluster = 2'(stray_stream.cluster);
+      strays_sent.push_back(pull_rsp_data);
+      strays_sent_cycle.push_back(cycle);
+      stray_stream_left--;
     end else begin
       int pick;
       pick = -1;
@@ -410,6 +443,7 @@ module sga_top_tb;
         for (int i = 0; i <= item.len; i++) pull_rsp_data[8*i +: 8] = item.data[i];
         item.responded = 1;
         item.rsp_cycle = cycle;
+        pull_answer = item;
       end
     end
 
@@ -417,6 +451,11 @@ module sga_top_tb;
     // write the same bytes from another source at once
     retire_records();
   end
+
+  function automatic bit stray_stream_due();
+    if (stray_stream == null) return 0;
+    return !stray_stream.pulled && stray_stream_left > 0;
+  endfunction
 
   function automatic void retire_records();
     int min_cut[SOURCES];
@@ -465,6 +504,7 @@ module sga_top_tb;
       if (push_valid) take_push();
       for (int c = 0; c < CLUSTERS; c++) if (cmd_valid[c] && cmd_ready[c]) accept_command(c);
       if (pull_req_valid) take_pull_request();
+      if (pull_rsp_valid) take_pull_beat();
       if (cycle % 256 == 0) check_ages();
     end
 
@@ -593,8 +633,28 @@ module sga_top_tb;
     if (int'(pull_req_len) != item.len) fail($sformatf("pull_req_len %0d, command len %0d", pull_req_len, item.len));
     item.pulled = 1;
     item.pull_cycle = cycle;
+    pull_open[c] = item;
     pull_pending.push_back(item);
     pull_due.push_back(cycle + pull_delay_min + urand(pull_delay_max - pull_delay_min + 1));
+  endfunction
+
+  // the write takes the first beat of its cluster after the request, as the model rules
+  function automatic void take_pull_beat();
+    int c;
+    command item;
+    longint open_cycle;
+    c = int'(pull_rsp_cluster);
+    item = pull_open[c];
+    if (item == null) open_cycle = -1;
+    else open_cycle = item.pull_cycle;
+    if (!pull_beat_taken(open_cycle, cycle)) begin
+      pull_beats_ignored++;
+      if (pull_answer != null) fail($sformatf("bench: the answer of cluster %0d came with no request outstanding", c));
+      return;
+    end
+    pull_open[c] = null;
+    if (pull_answer != item)
+      fail($sformatf("bench: cluster %0d sent pull data after its request that is not the answer of tag %0d", c, item.tag));
   endfunction
 
   function automatic void take_push();
@@ -818,6 +878,17 @@ module sga_top_tb;
     end
   endfunction
 
+  function automatic void clear_pull_bus();
+    for (int c = 0; c < CLUSTERS; c++) begin
+      pull_open[c] = null;
+      stray_plan[c].delete();
+    end
+    stray_cycle.delete();
+    stray_cluster.delete();
+    for (int c = 0; c < CLUSTERS; c++) stray_stream_plan[c] = 0;
+    stray_stream = null;
+  endfunction
+
   // resets as they act on the bench's own records
   always @(negedge rst_n) begin
     if (checks_on) begin
@@ -833,6 +904,7 @@ module sga_top_tb;
       outstanding_count = 0;
       pull_pending.delete();
       pull_due.delete();
+      clear_pull_bus();
       dma_reset_transfers(1);
       dma_unsettled.delete();
       bist_expect.delete();
@@ -885,6 +957,13 @@ module sga_top_tb;
     dma_release_ns = $realtime;
     if (rst_n && $realtime - core_release_ns > 8 * clk_period) dma_reset_alone = 1;
     arm_dma_deadline();
+  end
+
+  // A DMA port that BIST kept closed after a DMA reset is given its reopening time again
+  // from the BIST exit, as for a DMA reset alone.
+  always @(negedge bist_en) begin
+    if (dma_ready_deadline_on && dma_ready_deadline_ns < $realtime + 64 * clk_period)
+      dma_ready_deadline_ns = $realtime + 64 * clk_period;
   end
 
   // dma_in_ready is due four dma_clk cycles after both halves of the port are out of reset
@@ -949,6 +1028,7 @@ module sga_top_tb;
       outstanding_count = 0;
       pull_pending.delete();
       pull_due.delete();
+      clear_pull_bus();
       dma_waiting.delete();
       dma_answers.delete();
       dma_current = null;
@@ -1519,6 +1599,102 @@ module sga_top_tb;
     bank_stream(60);
   endtask
 
+  // One write of cluster c, with stray beats of that cluster at the given cycles from its
+  // acceptance in cycle a, or with stream set in every cycle from a to that of the pull request,
+  // and the answer answer_delay cycles after the request. The block is idle and every ready is
+  // high, so the write is accepted in the cycle in which it is presented.
+  task automatic stray_pull_case(int c, int offsets[$], bit stream, int answer_delay);
+    command write_item;
+    command read_item;
+    int cell_id;
+    int offset;
+    int delay;
+    string where;
+    cell_id = 16 + 4 * urand(12) + c;
+    offset = urand(64);
+    wait_ports_open(100, "before a stray pull case");
+    pull_delay_min = answer_delay;
+    pull_delay_max = answer_delay;
+    strays_sent.delete();
+    strays_sent_cycle.delete();
+    foreach (offsets[i]) stray_plan[c].push_back(offsets[i]);
+    stray_stream_plan[c] = stream;
+    stray_stream_left = 16;
+    write_item = make_write(c, cell_id, offset, 31);
+    send(write_item);
+    wait_idle(300, "write with stray pull data");
+    stray_stream = null;
+    delay = int'(write_item.pull_cycle - write_item.accept_cycle);
+    where = "";
+    foreach (strays_sent_cycle[i])
+      where = {where, $sformatf(" a+%0d (r%0d)", strays_sent_cycle[i] - write_item.accept_cycle,
+                                strays_sent_cycle[i] - write_item.pull_cycle)};
+    $display("cluster %0d: strays at%s, pull request r at a+%0d, answer at r+%0d", c, where, delay,
+             write_item.rsp_cycle - write_item.pull_cycle);
+    if (write_item.accept_cycle != write_item.present_cycle)
+      fail($sformatf("bench: write of cluster %0d presented in cycle %0d was accepted in cycle %0d, so the strays missed their cycles",
+                     c, write_item.present_cycle, write_item.accept_cycle));
+    if (!write_item.pulled) return;
+    if (!stream && strays_sent.size() != offsets.size())
+      fail($sformatf("bench: %0d of %0d stray beats sent", strays_sent.size(), offsets.size()));
+    if (stream && strays_sent.size() != delay + 1)
+      fail($sformatf("cluster %0d: %0d stray beats sent up to a pull request at a+%0d", c, strays_sent.size(), delay));
+    if (!write_item.pushed) return;
+
+    read_item = make_read((c + 1) % CLUSTERS, cell_id, offset, 31);
+    send(read_item);
+    wait_command(read_item, 200);
+    if (!read_item.pushed) return;
+    foreach (strays_sent[k]) begin
+      int same;
+      same = 0;
+      for (int i = 0; i < 32; i++) if (read_item.push_data[8*i +: 8] == strays_sent[k][8*i +: 8]) same++;
+      if (same == 32)
+        fail($sformatf("cluster %0d write of cell %0d offset %0d, pull request at a+%0d, took the stray beat at a+%0d", c, cell_id,
+                       offset, delay, strays_sent_cycle[k] - write_item.accept_cycle));
+    end
+    for (int i = 0; i < 32; i++) begin
+      if (read_item.push_data[8*i +: 8] != write_item.data[i]) begin
+        fail($sformatf("cluster %0d write of cell %0d offset %0d with strays at%s: byte %0d reads %02x, the answer gave %02x", c,
+                       cell_id, offset, where, i, read_item.push_data[8*i +: 8], write_item.data[i]));
+        break;
+      end
+    end
+  endtask
+
+  // stray pull data of a cluster in and before the cycle of its write's pull request
+  task automatic test_pull_before_request();
+    init_links(0, 64, 0);
+    init_cells(0, 64);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      command probe;
+      int delay;
+      pull_delay_min = 2;
+      pull_delay_max = 2;
+      probe = make_write(c, 4 + c, urand(64), 31);
+      send(probe);
+      wait_idle(300, "pull request timing");
+      if (!probe.pulled) begin
+        fail($sformatf("cluster %0d: write without a pull request", c));
+        continue;
+      end
+      delay = int'(probe.pull_cycle - probe.accept_cycle);
+      $display("cluster %0d: write accepted in cycle a, pull request in cycle a+%0d", c, delay);
+      if (delay < 1) begin
+        fail($sformatf("cluster %0d: pull request in the cycle of its write's acceptance", c));
+        continue;
+      end
+
+      stray_pull_case(c, '{delay - 1}, 0, 2);
+      stray_pull_case(c, '{delay}, 0, 2);
+      stray_pull_case(c, '{0}, 0, 2);
+      stray_pull_case(c, '{1}, 0, 2);
+      stray_pull_case(c, '{}, 1, 2);
+      stray_pull_case(c, '{delay}, 0, 1);
+    end
+    $display("stray pull beats ignored: %0d", pull_beats_ignored);
+  endtask
+
   task automatic test_chains();
     command item;
     init_links(0, 64, 0);
@@ -1835,6 +2011,186 @@ module sga_top_tb;
     wait_idle(2000, "traffic after BIST");
   endtask
 
+  // a random point inside cycle target, or inside the rest of it when it has begun
+  task automatic to_cycle_point(longint target);
+    real start;
+    real earliest;
+    real latest;
+    start = clk_period / 2.0 + real'(target - 1) * clk_period;
+    earliest = start + 0.05 * clk_period;
+    latest = start + 0.95 * clk_period;
+    if ($realtime + 0.05 * clk_period > earliest) earliest = $realtime + 0.05 * clk_period;
+    if (earliest > latest) begin
+      fail($sformatf("bench: cycle %0d has passed", target));
+      return;
+    end
+    #(earliest - $realtime + (latest - earliest) * urand(1000) / 1000.0);
+  endtask
+
+  task automatic dma_reset_pulse_at(longint target);
+    to_cycle_point(target);
+    dma_rst_n = 0;
+    #(min_reset_ns());
+    dma_rst_n = 1;
+  endtask
+
+  task automatic wait_bist_ready(string what);
+    int spent;
+    spent = 0;
+    while (!bist_ready && spent < 1000) begin
+      @(negedge clk);
+      spent++;
+    end
+    if (!bist_ready) fail($sformatf("%s: bist_ready never rose", what));
+  endtask
+
+  task automatic wait_commands_open(string what);
+    int spent;
+    spent = 0;
+    while (!(cmd_ready[0] && cmd_ready[1] && cmd_ready[2] && cmd_ready[3]) && spent < 50) begin
+      @(negedge clk);
+      spent++;
+    end
+    if (spent > 8) fail($sformatf("%s: command ports reopened %0d cycles after bist_en fell", what, spent));
+  endtask
+
+  // bist_en rises or falls while the DMA domain is in reset or goes into it. Kinds: 0 reset
+  // pulse k cycles after bist_en rises, 1 reset held from 40 cycles before bist_en rises and
+  // released k cycles after, 2 reset pulse k cycles after bist_en falls, 3 reset from a cycle
+  // in BIST released k cycles before bist_en falls
+  task automatic bist_reset_session(int kind, int k);
+    string what;
+    longint entry_cycle;
+    longint exit_cycle;
+    longint low_cycle;
+    int ready_after;
+    int open_after;
+    int sel;
+    int row;
+    bit [63:0] written;
+    command held;
+    dma_transfer held_dma;
+    dma_transfer cell_write;
+
+    what = $sformatf("BIST with DMA reset kind %0d offset %0d", kind, k);
+    wait_idle(800, {what, ": set-up"});
+    wait_ports_open(100, {what, ": set-up"});
+    held_dma = null;
+
+    // entry
+    @(negedge clk);
+    if (kind == 1) begin
+      low_cycle = cycle + 1;
+      to_cycle_point(low_cycle);
+      dma_rst_n = 0;
+      while (cycle < low_cycle + 40) @(negedge clk);
+    end
+    entry_cycle = cycle;
+    bist_en = 1;
+    fork
+      begin
+        if (kind == 0) dma_reset_pulse_at(entry_cycle + k);
+        if (kind == 1) begin
+          to_cycle_point(entry_cycle + k);
+          dma_rst_n = 1;
+        end
+      end
+      wait_bist_ready(what);
+    join
+    ready_after = int'(cycle - entry_cycle);
+    if (!bist_ready) begin
+      @(negedge clk);
+      bist_en = 0;
+      return;
+    end
+
+    // accesses, with a cluster command and a DMA transfer held at the closed ports
+    held = make_read(urand(CLUSTERS), urand(64), urand(64), 31);
+    send(held);
+    if (kind < 2) held_dma = dma_read(urand(64));
+    sel = urand(16);
+    row = 40 + urand(400);
+    written = {next_random(), next_random()};
+    bist_access(sel, row, 1, written, '1);
+    bist_access(sel, row, 0, 0, 0);
+    bist_access(urand(16), urand(32), 0, 0, 0);
+    bist_access(16 + urand(2), urand(32), 0, 0, 0);
+    bist_access(urand(16), 40 + urand(400), 1, {next_random(), next_random()}, {next_random(), next_random()});
+    for (int i = 0; i < 10; i++) bist_quiet();
+
+    // exit
+    if (kind == 3) begin
+      @(negedge clk);
+      low_cycle = cycle + 1;
+      exit_cycle = low_cycle + 14;
+      fork
+        begin
+          to_cycle_point(low_cycle);
+          dma_rst_n = 0;
+          to_cycle_point(exit_cycle - k);
+          dma_rst_n = 1;
+          held_dma = dma_read(urand(64));
+        end
+        begin
+          while (cycle < low_cycle + 2) @(negedge clk);
+          bist_access(sel, row, 0, 0, 0);
+          bist_quiet();
+          while (cycle < exit_cycle) @(negedge clk);
+          bist_en = 0;
+        end
+      join
+    end else begin
+      @(negedge clk);
+      exit_cycle = cycle;
+      bist_en = 0;
+      if (kind == 2) begin
+        fork
+          dma_reset_pulse_at(exit_cycle + k);
+          wait_commands_open(what);
+        join
+        held_dma = dma_read(urand(64));
+      end
+    end
+    wait_commands_open(what);
+    wait_ports_open(100, {what, ": after exit"});
+    open_after = int'(cycle - exit_cycle);
+    $display("%s: bist_ready %0d cycles after bist_en rose, all ports open %0d cycles after it fell", what, ready_after,
+             open_after);
+
+    // traffic after exit, and what BIST left
+    wait_idle(800, {what, ": traffic held over BIST"});
+    if (held_dma == null) fail($sformatf("bench: %s: no DMA read held", what));
+    else if (!held_dma.answered) fail($sformatf("%s: DMA read held over BIST not answered", what));
+    send(make_read(urand(CLUSTERS), bist_cell(sel, row), 8 * bist_word(sel), 7));
+    cell_write = dma_write(20 + urand(20));
+    void'(dma_read(cell_write.cell_id));
+    for (int c = 0; c < CLUSTERS; c++) begin
+      send(make_write(c, 8 + 2 * c, urand(64), urand(32)));
+      send(make_read(c, 8 + 2 * c, urand(64), 31));
+    end
+    wait_idle(800, {what, ": traffic after exit"});
+    send(make_read(urand(CLUSTERS), cell_write.cell_id, urand(33), 31));
+    wait_idle(300, {what, ": read of the DMA cell"});
+    settle_dma_cells();
+  endtask
+
+  task automatic test_bist_dma_reset();
+    init_links(0, 64, 0);
+    init_cells(0, 64);
+    pull_delay_min = 1;
+    pull_delay_max = 4;
+    for (int k = 0; k <= 14; k++) bist_reset_session(0, k);
+    for (int k = 2; k <= 5; k++) bist_reset_session(1, k);
+    for (int k = 0; k <= 1; k++) bist_reset_session(2, k);
+    for (int k = 0; k <= 7; k++) bist_reset_session(3, k);
+
+    region_first = 0;
+    region_count = 64;
+    assign_owners(0, 64);
+    random_traffic(200, 50, 40);
+    wait_idle(2000, "traffic after the BIST sessions");
+  endtask
+
   task automatic present_during_reset(bit core);
     for (int c = 0; c < CLUSTERS; c++) waiting[c].delete();
     dma_waiting.delete();
@@ -1985,6 +2341,59 @@ module sga_top_tb;
     end
   endtask
 
+`ifdef SGA_QUEUE_SIZING
+  // Credits in use and request queue entries of each channel, read inside the design. Only the
+  // sizing run defines SGA_QUEUE_SIZING, since sign-off's runs see the block from its pins alone.
+  int credits_in_use [4];
+  int queue_entries [4];
+  int credits_peak [4];
+  int entries_peak [4];
+
+  initial begin
+    for (int ch = 0; ch < 4; ch++) begin
+      credits_peak[ch] = 0;
+      entries_peak[ch] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
+      for (int ch = 0; ch < 4; ch++) credits_in_use[ch] = sga_pkg::REQ_QUEUE_DEPTH - int'(dut.u_req_xbar.credit[ch]);
+      queue_entries[0] = int'(dut.u_channel0.u_queue.held_valid) + int'(dut.u_channel0.u_queue.slot_count);
+      queue_entries[1] = int'(dut.u_channel1.u_queue.held_valid) + int'(dut.u_channel1.u_queue.slot_count);
+      queue_entries[2] = int'(dut.u_channel2.u_queue.held_valid) + int'(dut.u_channel2.u_queue.slot_count);
+      queue_entries[3] = int'(dut.u_channel3.u_queue.held_valid) + int'(dut.u_channel3.u_queue.slot_count);
+      for (int ch = 0; ch < 4; ch++) begin
+        if (credits_in_use[ch] > credits_peak[ch]) credits_peak[ch] = credits_in_use[ch];
+        if (queue_entries[ch] > entries_peak[ch]) entries_peak[ch] = queue_entries[ch];
+      end
+    end
+  end
+
+  // The queue is oversized when it is deeper than both the most credits that the run held
+  // away and the least depth that the requirements allow.
+  function automatic void report_queue_sizing();
+    int credits_most;
+    int entries_most;
+    int bound;
+    credits_most = 0;
+    entries_most = 0;
+    for (int ch = 0; ch < 4; ch++) begin
+      $display("FIGURE req_credits_peak_channel%0d %0d", ch, credits_peak[ch]);
+      $display("FIGURE req_queue_entries_peak_channel%0d %0d", ch, entries_peak[ch]);
+      if (credits_peak[ch] > credits_most) credits_most = credits_peak[ch];
+      if (entries_peak[ch] > entries_most) entries_most = entries_peak[ch];
+    end
+    $display("FIGURE req_credits_peak %0d", credits_most);
+    $display("FIGURE req_queue_entries_peak %0d", entries_most);
+    $display("FIGURE req_queue_depth %0d", sga_pkg::REQ_QUEUE_DEPTH);
+    bound = (credits_most > 8) ? credits_most : 8;
+    if (sga_pkg::REQ_QUEUE_DEPTH > bound)
+      fail($sformatf("REQ_QUEUE_DEPTH %0d is deeper than the %0d credits in use at most and the least depth of 8",
+                     sga_pkg::REQ_QUEUE_DEPTH, credits_most));
+  endfunction
+`endif
+
   // main
   initial begin
     errors = 0;
@@ -1999,6 +2408,9 @@ module sga_top_tb;
     pull_delay_max = 6;
     spurious_pull = 0;
     spurious_cluster = 0;
+    pull_answer = null;
+    pull_beats_ignored = 0;
+    clear_pull_bus();
     stuck_report = 0;
     stuck_limit = 0;
     dma_current = null;
@@ -2085,19 +2497,33 @@ module sga_top_tb;
     dma_rst_n = 1;
     wait_ports_open(40, "after power-on reset");
 
-    case (test)
-      "workload": test_workload();
-      "offsets": test_offsets();
-      "writes": test_writes();
-      "chains": test_chains();
-      "dma": test_dma();
-      "bist": test_bist();
-      "core_reset": test_core_reset();
-      "dma_reset": test_dma_reset();
-      "resets": test_resets();
-      "soak": test_soak();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    // a run may hold several tests, one after another, named in a list with commas
+    begin
+      string name;
+      name = "";
+      for (int i = 0; i <= test.len(); i++) begin
+        if (i < test.len() && test[i] != ",") begin
+          name = {name, string'(test[i])};
+          continue;
+        end
+        case (name)
+          "workload": test_workload();
+          "offsets": test_offsets();
+          "writes": test_writes();
+          "pull_before_request": test_pull_before_request();
+          "chains": test_chains();
+          "dma": test_dma();
+          "bist": test_bist();
+          "bist_dma_reset": test_bist_dma_reset();
+          "core_reset": test_core_reset();
+          "dma_reset": test_dma_reset();
+          "resets": test_resets();
+          "soak": test_soak();
+          default: fail($sformatf("unknown test %s", name));
+        endcase
+        name = "";
+      end
+    end
 
     wait_idle(3000, "end of run");
     if (outstanding_count != 0) fail($sformatf("%0d commands never answered", outstanding_count));
@@ -2105,6 +2531,9 @@ module sga_top_tb;
              pushes, read_checks, model.checked_bytes, model.skipped_bytes, bist_reads_checked, core_resets, dma_resets, cycle);
     finished = 1;
     if (pushes == 0) fail("no push beat seen");
+`ifdef SGA_QUEUE_SIZING
+    report_queue_sizing();
+`endif
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", errors);
     $finish;
