@@ -3,7 +3,7 @@ OWN = build/own
 OWN_CASES = tests/cases/own
 OWN_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OWN_CHECKS = floorplan clock-skew four-state-reset macro-list scan-shift tm2-spacing ir-share clock-slew flat-timing \
-  antenna-strict
+  antenna-strict queue-sizing
 channel_final = build/signoff/sga_channel/layout/final.v
 top_final = build/signoff/sga_top/layout/final.v
 channel_synth = build/sga_channel/synth.v
@@ -79,6 +79,10 @@ own-clock-slew:
 
 own-flat-timing:
 	python3 scripts/own/flat_timing.py --build $(OWN)/flat_timing
+
+# credits in use and request queue entries against REQ_QUEUE_DEPTH, from the RTL
+own-queue-sizing:
+	bash scripts/own/queue_sizing.sh $(OWN)/queue_sizing
 
 # every check passes its good case and fails each bad one; the four-state
 # cases need both synthesized netlists and run in own-cases alone
