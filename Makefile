@@ -29,8 +29,10 @@ clean:
 # a stopped run left, the stages whose inputs' content is unchanged are taken as they
 # stand (flow/stage.sh): a level's flow folder by the digest of its inputs, each repair
 # round, extraction, the channel's views and a passed sign-off by a stamp of their own.
-# The top's second repair round runs the drive and delay-cell step of flow/common/eco_drive.tcl
-# with a setup margin of 0.15 ns, as eco11 did (runs/top-route-12).
+# The channel's second round takes its load margin to 20% and repairs antennas, since the
+# first round's hold buffers broke the antenna rule on the BIST inputs (runs/rebuild-1). The
+# top's second round runs the drive and delay-cell step of flow/common/eco_drive.tcl with a
+# setup margin of 0.15 ns (runs/top-route-12).
 LEVELS = sga_channel sga_top
 # What a level's sign-off reads besides the flow: a level that passed is not signed off
 # again while these are unchanged (flow/stage.sh); a level that failed always is.
@@ -53,16 +55,7 @@ signoff:
 	  && $(MAKE) -f flow/flow.mk synth-sga_channel final-sga_channel \
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=base ECO_TO=eco \
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=eco ECO_TO=eco2 \
-	  && $(MAKE) -f flow/flow.mk antenna-sga_channel ECO_FROM=eco2 ECO_TO=eco3 \
-	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=eco3 ECO_TO=eco4 ECO_CAP_MARGIN=20 \
-	  && $(MAKE) -f flow/flow.mk antenna-sga_channel ECO_FROM=eco4 ECO_TO=eco5 \
-	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=eco5 ECO_TO=eco6 ECO_CAP_MARGIN=20 \
-	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=eco6 ECO_TO=eco7 ECO_CAP_MARGIN=20 \
-	  && $(MAKE) -f flow/flow.mk antenna-sga_channel ECO_FROM=eco7 ECO_TO=eco8 \
-	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=eco8 ECO_TO=eco11 \
-	       ECO_SIZE_CELLS=wire8851 ECO_REPAIR=0 \
-	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=eco11 ECO_TO=eco12 \
-	       'ECO_DIODE_PINS=gen_bank[3].u_sram.u_macro/A_BIST_ADDR[7]' ECO_REPAIR=0 \
+	       ECO_CAP_MARGIN=20 ECO_ANTENNA_ROUNDS=3 \
 	  && $(MAKE) -f flow/flow.mk views-sga_channel-final synth-sga_top final-sga_top \
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=base ECO_TO=eco \
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=eco ECO_TO=eco2 \

@@ -63,8 +63,8 @@ Review of the plan
    * - DR-10
      - A count of the listed units gives 7,000 to 8,000 cells a channel and about 11,000 flops at the top, against the requirements' 16,000 and 14,000.
      - medium
-     - The estimates stand until the first synthesis, ``REQ_QUEUE_DEPTH`` is then set within 8 to 24 to come nearest, and the specification corrects the sizes. No logic is added to reach a size. The depth was not fixed at 16 because the range is given by the requirements and a deeper queue also absorbs random offsets.
-     - first synthesis record, size
+     - The estimates stand, and the specification gives the sizes that synthesis reads. No logic is added to reach a size. ``REQ_QUEUE_DEPTH`` is set by function: through the top a channel's queue holds no more than its head and four credits are in use at most, so the depth is 8, the least that the requirements allow.
+     - first synthesis record, size; own check queue_sizing (peak credits in use and queue entries against the depth)
    * - DR-11
      - ``A_DIN`` hold is 1.03 ns at slow and 0.40 ns at fast, so a path repaired at the fast corner alone misses hold at slow by about 0.07 ns.
      - low

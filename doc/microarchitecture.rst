@@ -15,8 +15,8 @@ Shared constants
      - value
      - use
    * - ``REQ_QUEUE_DEPTH``
-     - 24
-     - channel request queue entries, and the top's credits per channel (8 to 24 allowed); 24 comes nearest the planned channel size
+     - 8
+     - channel request queue entries, and the top's credits per channel (8 to 24 allowed); the least allowed, since the top uses four credits at most
    * - ``WINDOW_SLOTS``
      - 16
      - read windows in flight

@@ -154,7 +154,7 @@ Channel and read-modify-write
 
 A request enters the channel input register, passes the request queue (bypassed when empty) and is issued in order, one a cycle. The top holds ``REQ_QUEUE_DEPTH`` credits for each channel.
 
-A credit is away from the grant in cycle ``g`` until the top's credit counter takes ``crd_valid`` at edge ``g + 4``: the request register at edge ``g + 1``, the channel input register and issue at edge ``g + 2``, ``crd_valid`` at edge ``g + 3``. A channel granted every cycle therefore holds four credits, and one more while a partial write's write phase stalls its head. The crossbar grants nothing in the cycle after a write's grant, so a request never meets a stalled head and the queue holds no more than its head register through the top. The function needs five credits, and ``REQ_QUEUE_DEPTH`` is 8, the least that the requirements allow (8 to 24). The slots past the head serve a channel driven on its own, which its own testbench does. A read and a full-word write each hold their bank for one cycle. A partial-word write reads its line in its issue cycle and writes the merge of its bytes into the line in the next cycle.
+A credit is away from the grant in cycle ``g`` until the top's credit counter takes ``crd_valid`` at edge ``g + 4``: the request register at edge ``g + 1``, the channel input register and issue at edge ``g + 2``, ``crd_valid`` at edge ``g + 3``. A channel granted every cycle therefore holds four credits. A head waits only in the write phase of a partial write, and the crossbar grants nothing in the cycle after a write's grant, so a request never meets a waiting head and the queue holds no more than its head register through the top. The function needs four credits, and ``REQ_QUEUE_DEPTH`` is 8, the least that the requirements allow (8 to 24). The testbench's sizing check reads at most four credits in use and one queue entry per channel in the sustained workload and the heaviest random runs. The slots past the head serve a channel driven on its own, which its own testbench does. A read and a full-word write each hold their bank for one cycle. A partial-word write reads its line in its issue cycle and writes the merge of its bytes into the line in the next cycle.
 
 The merge is built once per bank, in a slice beside that macro's pins. The one-cycle loop from ``A_DOUT`` through the byte merge to ``A_DIN`` therefore holds no bank multiplexer and no long wire. The slice keeps the last merged line and its row. A partial write to the same row of the same bank in the next cycle merges into the kept line and skips the read. Any other request to a bank in the write phase of a partial write waits one cycle at the head of the queue. The read data is registered per bank at the macro pins before the bank multiplexer.
 
@@ -237,15 +237,15 @@ No channel output meets a top register beside the port. Every output runs up to 
 Floorplan
 ---------
 
-``sga_channel`` is a rectangle of about 2:1 at 52% utilization, counted as standard cells and macros over the core. The four macros take 4 x 784.48 x 191.34 = 4 x 150,102 = 600,410 um2. With an estimate of 300,000 um2 of standard cells, the core is (600,410 + 300,000) / 0.52 = 1,731,558 um2, which at 2:1 gives about 1,860 x 930 um. The cell area is an estimate, and the first synthesis replaces it.
+``sga_channel`` is a rectangle of about 2:1 at 52% utilization, counted as standard cells and macros over the core. The four macros take 4 x 784.48 x 191.34 = 4 x 150,102 = 600,410 um2. The floorplan sums the instances after scan replacement, 773,817 um2, and sizes the core at 2:1 for 52% of it: 1,725.60 x 865.62 um, in a die of 1,734.24 x 873.18 um.
 
-The macros sit at the corners. The upper pair is unmirrored with pins facing down and the lower pair is mirrored about x with pins facing up, so all four pin edges face a central band. Two macros abreast take 2 x 784.48 = 1,569 um, which leaves a central column of about 290 um, and two macros stacked take 2 x 191.34 = 383 um, which leaves a band of 930 - 383 = 547 um. The band and the column hold the logic, the merge slices and read registers run along each pin edge, and the ports sit on the east edge within the band. Macro halos leave every macro pin reachable. Signals use Metal2 to Metal5, with the grid on Metal5 and TopMetal1.
+The macros sit at the corners. The upper pair is unmirrored with pins facing down and the lower pair is mirrored about x with pins facing up, so all four pin edges face a central band. Two macros abreast take 2 x 784.48 = 1,569 um, which leaves a central column of 157 um, and two macros stacked take 2 x 191.34 = 383 um, which leaves a band of 866 - 383 = 483 um. The band and the column hold the logic, the merge slices and read registers run along each pin edge, and the ports sit on the east edge within the band. Macro halos leave every macro pin reachable. Signals use Metal2 to Metal5, with the grid on Metal5 and TopMetal1.
 
 ``sga_top`` is a rectangle of about 3:2. The channels stand in two columns of two, separated by a vertical spine of top logic. The left pair is unmirrored with ports facing east and the right pair is mirrored about y with ports facing west, so all four port edges face the spine. The plain channel between an upper and a lower partition is 30 um at most.
 
 The spine width is set by the nets that run vertically through it where it meets the band, about 1,020 (requests and returns of four channels, credits, the BIST bus, DMA data, scan and reset). The vertical layers in the technology LEF give 1 / 0.48 = 2.08 tracks per um on Metal2, 2.08 on Metal4 and 1 / 2.28 = 0.44 on TopMetal1, 4.61 tracks per um in all. At 60% use that is 2.76 nets per um, so 1,020 nets need 370 um, and the spine is 400 um. The count is recomputed from the netlist before the floorplan is fixed. Placed, the size-cut netlist put 1,790 nets across the spine's top against the 1,237 counted at the channels' ports, so the floorplan sizes the spine at 42% use of these tracks, which gives 640 um.
 
-The width is 2 x 1,860 + 400 = 4,120 um, and at 3:2 the height is 4,120 / 1.5 = 2,750 um. The channels and the plain channel between them take 2 x 930 + 30 = 1,890 um, which leaves a north band of 860 um. The band is sized by the outline rather than by its logic. These figures rest on the estimated channel size.
+The core is 2 x 1,734.24 + 640 = 4,108.8 um wide, and at 3:2 it is 4,108.8 / 1.5 = 2,740.5 um high. The channels and the 20 um plain channel between them take 2 x 873.18 + 20 = 1,766.4 um, which leaves a north band of 974 um. The band is sized by the outline rather than by its logic.
 
 The north band spans the die. It holds the command, push and pull registers in rows along the north edge, the ingress FIFOs, and at its centre above the spine the splitter with the link macros and the merger. The queues, the top request registers and the top return registers for DMA read words of each channel stand in the spine beside its port. Window words pass the spine without a register to the merger's slot stores in the band. The DMA port's ``dma_clk`` domain, with the ingress FIFO entries and their read multiplexer, stands in a placement fence at the south end of the spine beside the DMA pins. The ingress read control (read selects, read pointer, beat count, slot toggle and the pop decision) and the registers it loads for the crossbar (the assembled cell's header, its read slot and the DMA request's valid) stand in the fence too, so that the head entry is read and popped there. The head entry's data runs up the spine to the assembly registers, which stay in the band beside the crossbar. The egress FIFO entries, their read side and the egress output registers stay in the band with the return registers, so that only the selected egress data runs the spine's height. With the output registers in the fence, the floorplan's cone capture took part of the egress multiplexer into the fence as well, and the global route did not converge (top-route-8). The BIST port stands at the west end of the band. Signals may use Metal2 to TopMetal2, and over the partitions only TopMetal2 is free.
 
@@ -288,17 +288,17 @@ Budgets
    * - item
      - figure
    * - standard cells, one channel
-     - about 16,000 from the requirements. The first synthesis gave 6,321 cells at a queue depth of 16, so ``REQ_QUEUE_DEPTH`` was set to 24, the nearest allowed setting, which gives 10,509 cells and 3,472 flops
+     - about 16,000 from the requirements (estimate). The flow's synthesis gives 5,931 standard cells beside the four banks, 2,004 of them flops, at ``REQ_QUEUE_DEPTH`` 8
    * - standard cells, top's own
      - about 14,000 from the requirements (estimate). The flow's synthesis gives 39,945 cells without buffers and ties, 13,627 of them flops, which is under the 42,000 that sign-off allows for the 28,000 planned. The merger holds about 19,700 of them (16 window slot stores, the push rotator and four write slots), the request crossbar about 9,800, the DMA port about 5,600 and the splitter about 2,100
    * - standard-cell area, one channel
-     - 300,000 um2 (estimate)
+     - 300,000 um2 (estimate); 132,500 um2 synthesized, before scan, the tree and repairs
    * - SRAM macros
      - 16 x 512x64, 2 x 512x16
    * - channel outline
-     - about 1,860 x 930 um (estimate)
+     - 1,734.24 x 873.18 um, sized by the floorplan for 52% of the core
    * - top outline
-     - about 4,120 x 2,750 um, spine 400 um, north band 860 um (estimate)
+     - 4,128.00 x 2,763.18 um, spine 640 um, north band 974 um, from the channel's outline
    * - read latency, idle block
      - 11 cycles, 10 for a window of at most four words in one cell
    * - read rate, sustained unaligned windows

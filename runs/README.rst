@@ -19,6 +19,12 @@ RTL changes after the freeze:
 
 - ``sga_channel`` and ``sga_top``, the five clock gates whose registers have an asynchronous reset are open while their domain's reset is asserted: the channel's ``u_bist_out_gate`` (``bist_dout``), the BIST port's ``u_link_data_gate``, ``u_link_out_gate`` and ``u_out_gate`` (``link_data``, ``link_out``, ``bist_dout``) and the merger's ``u_turn_gate`` (``turn_mask_q``). The other 44 gates clock registers without reset. Reason: sign-off's gate-level simulation of the repaired top (top-route-8, eco) failed test bist from random start seed2, because these registers, behind gates that are shut during reset, kept their start values in the simulator, which applies an asynchronous reset only on an edge, and the channels' reset had none. The testbench's own build of the RTL fails the same test from the same start (47 of 48 runs passed from seeds 1 to 3 and all ones), and passes 48 of 48 with the change. Directed cases in tests/cases/gate_reset, run by ``scripts/own/gate_reset.sh`` in the own cases, hold the reset low from time zero with no falling edge and eight random starts each. On the former RTL the channel case fails 2 of 8 starts and the BIST port case 5 of 8, and on the new RTL both pass. Lock, design, bench, coverage and mutants pass at both levels with unchanged figures (top 98.69% of lines and 98.22% of branches, 28 of 30 mutants; channel 100% and 100%, 29 of 30). Both routed levels take the change by a functional ECO on their routed databases (top-route-10: the channel's eco13 and the top's eco7), which sign-off's equivalence with the resynthesised RTL and its RTL comparison prove; make signoff rebuilds them from the RTL.
 
+- ``sga_top``, a cluster's write slot opens to pull data two edges after its set-up, from the cycle after the pull request is on the pins (``asked_q``, ``open_q`` in ``sga_pull_align``). Reason: the slot opened at the edge that puts the request on the pins, so a stray beat in the request's own cycle or the cycle before was taken as the write's data, against the interface's rule that pull data with no request outstanding is ignored. A directed test of the top's testbench fails on the former RTL and passes on the new (runs/rebuild-1).
+
+- ``sga_top``, the BIST switch assertions of ``sga_bist_port`` no longer require every unit idle in the switch cycle, and both memory wrappers check the interface's rule at the macro pins (no functional or BIST access in the cycle before, of or after a change of ``A_BIST_EN``). Reason: a DMA reset lowers the DMA port's idle while it holds nothing, so a reset near a BIST entry or exit fired the assertion with no access at any macro. A directed test fails on the former RTL and passes on the new (runs/rebuild-1).
+
+- ``sga_channel`` and ``sga_top``, ``REQ_QUEUE_DEPTH`` is 8 in place of 24. Reason: 24 had been chosen as the allowed depth nearest the cell estimate, and through the top no slot past the head is ever written, while the credit loop needs five credits. 8 is the least depth that the requirements allow. The channel synthesizes to 5,935 cells and 2,004 flops (10,509 and 3,472 before). A sizing check of the top's testbench fails on the former depth and passes on the new (runs/rebuild-1).
+
 .. list-table::
    :header-rows: 1
 
