@@ -211,6 +211,7 @@ module sga_channel
 
     sga_sram_512x64 u_sram (
       .clk(clk),
+      .rst_n(rst_n),
       .men(sram_men),
       .wen(sram_wen),
       .ren(sram_ren),

@@ -32,6 +32,7 @@ module sga_link_mem (
   for (genvar b = 0; b < 2; b++) begin : g_bank
     sga_sram_512x16 u_sram (
       .clk(clk),
+      .rst_n(rst_n),
       .men(men[b]),
       .wen(write),
       .ren(read),

@@ -1,5 +1,6 @@
 module sga_sram_512x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -36,7 +37,8 @@ module sga_sram_512x64 (
     .A_BIST_BM(bist_bm)
   );
 
-  // no access in the cycle before, of or after a change of A_BIST_EN
+  // no access in the cycle before, of or after a change of A_BIST_EN, out of reset;
+  // rst_n serves this check alone
   logic bist_en_last;
   logic access_last;
   logic changed_last;
@@ -44,11 +46,11 @@ module sga_sram_512x64 (
   always @(posedge clk) begin
     bist_en_last <= bist_en;
     access_last <= men | bist_men;
-    changed_last <= (bist_en ^ bist_en_last) === 1'b1;
-    if ((bist_en ^ bist_en_last) === 1'b1) begin
+    changed_last <= rst_n && bist_en != bist_en_last;
+    if (rst_n && bist_en != bist_en_last) begin
       assert (!men && !bist_men && !access_last);
     end
-    if (changed_last) begin
+    if (rst_n && changed_last) begin
       assert (!men && !bist_men);
     end
   end
