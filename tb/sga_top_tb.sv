@@ -1462,6 +1462,26 @@ module sga_top_tb;
       rate = real'(stream_push_cycles[last] - stream_push_cycles[first]) / real'(last - first);
     end
     $display("FIGURE read_window_random_cycles %0.3f", rate);
+
+    stream_push_cycles.delete();
+    for (int i = 0; i < 60; i++) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        command item;
+        item = make_read(c, urand(64), 8 * urand(8) + 1 + urand(7), 31);
+        item.mark = 1;
+        send(item);
+      end
+    end
+    wait_idle(3000, "unaligned stream");
+    first = 20;
+    last = stream_push_cycles.size() - 11;
+    if (stream_push_cycles.size() != 240 || last <= first) begin
+      fail($sformatf("unaligned stream: %0d of 240 windows checked", stream_push_cycles.size()));
+      rate = 99.0;
+    end else begin
+      rate = real'(stream_push_cycles[last] - stream_push_cycles[first]) / real'(last - first);
+    end
+    $display("FIGURE read_window_unaligned_cycles %0.3f", rate);
   endtask
 
   task automatic test_writes();
