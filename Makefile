@@ -29,9 +29,9 @@ clean:
 # a stopped run left, the stages whose inputs' content is unchanged are taken as they
 # stand (flow/stage.sh): a level's flow folder by the digest of its inputs, each repair
 # round, extraction, the channel's views and a passed sign-off by a stamp of their own.
-# The channel's second round takes its load margin to 20% and repairs antennas, since the
-# first round's hold buffers broke the antenna rule on the BIST inputs (runs/rebuild-1). The
-# top's second round runs the drive and delay-cell step of flow/common/eco_drive.tcl with a
+# The channel's second and third rounds take the load margin to 20% and repair antennas,
+# since the first round's hold buffers broke the antenna rule on the BIST inputs, and the
+# third gives a delay cell over its load a buffer at its output (runs/rebuild-1). The top's second round runs the drive and delay-cell step of flow/common/eco_drive.tcl with a
 # setup margin of 0.15 ns (runs/top-route-12).
 LEVELS = sga_channel sga_top
 # What a level's sign-off reads besides the flow: a level that passed is not signed off
@@ -55,6 +55,8 @@ signoff:
 	  && $(MAKE) -f flow/flow.mk synth-sga_channel final-sga_channel \
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=base ECO_TO=eco \
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=eco ECO_TO=eco2 \
+	       ECO_CAP_MARGIN=20 ECO_ANTENNA_ROUNDS=3 \
+	  && $(MAKE) -f flow/flow.mk parasitics-sga_channel eco-sga_channel ECO_FROM=eco2 ECO_TO=eco3 \
 	       ECO_CAP_MARGIN=20 ECO_ANTENNA_ROUNDS=3 \
 	  && $(MAKE) -f flow/flow.mk views-sga_channel-final synth-sga_top final-sga_top \
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=base ECO_TO=eco \

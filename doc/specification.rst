@@ -147,6 +147,8 @@ An unaligned window costs five word accesses, and one channel takes two of them.
 * enough window slots, since 1 / 1.25 = 0.8 windows a cycle with a slot life of about 14 cycles keep about 11 windows in flight (``WINDOW_SLOTS`` is 16),
 * room for the extra word of the channel that takes two. It waits in its cluster's share of that channel's virtual output queue in the top (``VOQ_DEPTH``, 4 entries). The channel's own request queue never holds more than its head register through the top (section Channel and read-modify-write).
 
+The rate holds for unaligned windows whose two-word channel takes each channel in turn, as in the sustained workload. With random unaligned offsets the testbench reads a window every 1.273 cycles (``FIGURE read_window_unaligned_cycles``); with random offsets of which one in eight is aligned, every 1.239 cycles.
+
 A cluster has one write in flight. From the cycle plan, the next write of the same cluster can be taken about ``R + 6`` cycles after the first, where ``R`` is the number of cycles from its pull request on the pins to its pull data on the pins. Each of the four clusters can write at that rate. A write word that waits for its channel's write phase adds a cycle. A channel takes at most one write every two cycles, and a partial-word write holds its bank for two cycles. These write figures rest on the cycle plan and are estimates.
 
 Channel and read-modify-write
@@ -232,7 +234,7 @@ No channel output meets a top register beside the port. Every output runs up to 
    * - sum
      - 5.55 ns
 
-``rsp_`` is given 5.60 ns outside the channel, so the channel keeps 8.70 - 5.60 - 0.26 = 2.84 ns from its output register's clock to the pin. ``crd_valid``, ``bist_dout`` and ``bist_idle`` reach registers in the band or at the BIST port through little logic and keep 5.20 ns. The scan mode gives every port 10 ns of the 50 ns shift.
+``rsp_`` is given 5.60 ns outside the channel, so the channel keeps 8.70 - 5.60 - 0.26 = 2.84 ns from its output register's clock to the pin. ``crd_valid``, ``bist_dout`` and ``bist_idle`` reach registers in the band or at the BIST port through little logic and keep 5.20 ns. The scan mode gives every port 10 ns of the 50 ns shift. The channel's timing views give every output pin the 200 fF as its capacitance limit, so that the top's repairs and its sign-off hold each channel output to the budget.
 
 Floorplan
 ---------

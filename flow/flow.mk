@@ -74,7 +74,7 @@ views-sga_channel:
 	mkdir -p $(channel_views)
 	for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
 	  case $$corner in slow*) libs="$(channel_slow)";; fast*) libs="$(channel_fast)";; typ*) libs="$(channel_typ)";; esac; \
-	  FLOW_TEST_PINS_FREE=1 ABSTRACT_ODB=$(VIEWS_ODB) $(VIEWS_SPEF) ABSTRACT_CORNER=$$corner \
+	  FLOW_TEST_PINS_FREE=1 ABSTRACT_ODB=$(VIEWS_ODB) $(VIEWS_SPEF) ABSTRACT_CORNER=$$corner ABSTRACT_OUTPUT_LOAD=0.200 \
 	    ABSTRACT_LIBS="$$libs" FLOW_SDC=$(CURDIR)/flow/sga_channel/func.sdc \
 	    ABSTRACT_DIR=$(CURDIR)/$(channel_views) PLATFORM_DIR=$(CURDIR)/build/kit/ihp-sg13g2 \
 	    openroad -threads 4 -no_init -exit flow/common/abstract.tcl || exit 1; \

@@ -20,8 +20,22 @@ if {[info exists ::env(ABSTRACT_SPEF)]} {
 }
 
 set design [[ord::get_db_block] getName]
-write_timing_model -library_name ${design}_$::env(ABSTRACT_CORNER) -cell_name $design \
-  $::env(ABSTRACT_DIR)/${design}_$::env(ABSTRACT_CORNER).lib
+set lib_file $::env(ABSTRACT_DIR)/${design}_$::env(ABSTRACT_CORNER).lib
+write_timing_model -library_name ${design}_$::env(ABSTRACT_CORNER) -cell_name $design $lib_file
+
+# ABSTRACT_OUTPUT_LOAD (pF) puts the output budget's load on every output pin as its limit:
+# the timing model carries none, and the top then left a channel output driving 828 fF
+if {[info exists ::env(ABSTRACT_OUTPUT_LOAD)]} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  set count [regsub -all {(\n(\s*)direction : output;)} $text \
+    "\\1\n\\2max_capacitance : $::env(ABSTRACT_OUTPUT_LOAD);" text]
+  set handle [open $lib_file w]
+  puts -nonewline $handle $text
+  close $handle
+  puts "abstract: max_capacitance $::env(ABSTRACT_OUTPUT_LOAD) on $count output pins and buses"
+}
 if {[string match slow* $::env(ABSTRACT_CORNER)]} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
 }

@@ -85,8 +85,9 @@ dict for {name cell} $delay_cells {
 puts "eco_drive: $trimmed delay cells shortened"
 
 # 2. drivers over their limits
+# five digits: the default leaves out violations under 5 fF (eco_hold.tcl)
 sta::redirect_string_begin
-report_check_types -max_capacitance -max_slew -violators
+report_check_types -max_capacitance -max_slew -violators -digits 5
 set violations [sta::redirect_string_end]
 set nets {}
 foreach line [split $violations "\n"] {

@@ -60,8 +60,10 @@ foreach inst [$block getInsts] {
 if {[info exists ::env(ECO_LIST_CAP_LIMIT)]} {
   set_max_capacitance $::env(ECO_LIST_CAP_LIMIT) [current_design]
 }
+# With the default two digits the timer leaves out violations under 5 fF: a memory output
+# at 64.96 fF against 64 fF went unlisted in the channel's eco2 (runs/rebuild-1).
 sta::redirect_string_begin
-report_check_types -max_capacitance -max_slew -violators
+report_check_types -max_capacitance -max_slew -violators -digits 5
 set violations [sta::redirect_string_end]
 set oversized {}
 set macro_pins {}
@@ -83,6 +85,9 @@ foreach line [split $violations "\n"] {
       dict set oversized [$inst getName] [get_cells -of_objects $sta_pin]
     } elseif {[[$inst getMaster] isBlock]} {
       # a memory output drives its net's wire alone: a buffer at the pin takes the wire over
+      dict set macro_pins $iterm $name
+    } elseif {[string match sg13g2_dlygate* [[$inst getMaster] getName]] && [$iterm isOutputSignal]} {
+      # a delay cell has no stronger size, so a buffer at its output takes the net over
       dict set macro_pins $iterm $name
     }
   }
@@ -156,7 +161,7 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
   }
   puts "eco: $clock_drivers clock buffers over the clock slew"
 }
-puts "eco: [dict size $oversized] buffers to size up, [dict size $macro_pins] memory outputs to buffer"
+puts "eco: [dict size $oversized] buffers to size up, [dict size $macro_pins] memory and delay cell pins to buffer"
 
 remove_fillers
 source $::env(FLOW_ROOT)/flow/common/routing_layers.tcl
