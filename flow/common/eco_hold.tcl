@@ -60,36 +60,51 @@ foreach inst [$block getInsts] {
 if {[info exists ::env(ECO_LIST_CAP_LIMIT)]} {
   set_max_capacitance $::env(ECO_LIST_CAP_LIMIT) [current_design]
 }
-# With the default two digits the timer leaves out violations under 5 fF: a memory output
-# at 64.96 fF against 64 fF went unlisted in the channel's eco2 (runs/rebuild-1).
+# The timer's list of violators leaves out a pin a fraction of a femtofarad over its limit
+# (a memory output at 64.96 fF against 64 fF, a delay cell at 300.5 fF against 300 fF, in the
+# channel's rounds of runs/rebuild-1), which its report of the worst pin of each check shows,
+# so the worst pins are added.
 sta::redirect_string_begin
 report_check_types -max_capacitance -max_slew -violators -digits 5
 set violations [sta::redirect_string_end]
-set oversized {}
-set macro_pins {}
+set over_names {}
 foreach line [split $violations "\n"] {
   if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    # names as the timer prints them; the database escapes brackets in its own
-    set sta_pin [sta::find_pin $name]
-    if {$sta_pin eq "" || $sta_pin eq "NULL"} {
-      error "eco: no pin $name"
-    }
-    set iterm [sta::sta_to_db_pin $sta_pin]
-    if {$iterm eq "" || $iterm eq "NULL"} {
-      # a port: its driver's own line lists that
-      puts "eco: $name is a port, not listed"
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      dict set oversized [$inst getName] [get_cells -of_objects $sta_pin]
-    } elseif {[[$inst getMaster] isBlock]} {
-      # a memory output drives its net's wire alone: a buffer at the pin takes the wire over
-      dict set macro_pins $iterm $name
-    } elseif {[string match sg13g2_dlygate* [[$inst getMaster] getName]] && [$iterm isOutputSignal]} {
-      # a delay cell has no stronger size, so a buffer at its output takes the net over
-      dict set macro_pins $iterm $name
-    }
+    lappend over_names $name
+  }
+}
+sta::redirect_string_begin
+report_check_types -max_capacitance -max_slew -digits 5 -verbose
+set worst [sta::redirect_string_end]
+foreach line [split $worst "\n"] {
+  regexp {^Pin (\S+) } $line -> worst_pin
+  if {[string match *VIOLATED* $line] && [lsearch -exact $over_names $worst_pin] < 0} {
+    lappend over_names $worst_pin
+  }
+}
+set oversized {}
+set macro_pins {}
+foreach name $over_names {
+  # names as the timer prints them; the database escapes brackets in its own
+  set sta_pin [sta::find_pin $name]
+  if {$sta_pin eq "" || $sta_pin eq "NULL"} {
+    error "eco: no pin $name"
+  }
+  set iterm [sta::sta_to_db_pin $sta_pin]
+  if {$iterm eq "" || $iterm eq "NULL"} {
+    # a port: its driver's own line lists that
+    puts "eco: $name is a port, not listed"
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    dict set oversized [$inst getName] [get_cells -of_objects $sta_pin]
+  } elseif {[[$inst getMaster] isBlock]} {
+    # a memory output drives its net's wire alone: a buffer at the pin takes the wire over
+    dict set macro_pins $iterm $name
+  } elseif {[string match sg13g2_dlygate* [[$inst getMaster] getName]] && [$iterm isOutputSignal]} {
+    # a delay cell has no stronger size, so a buffer at its output takes the net over
+    dict set macro_pins $iterm $name
   }
 }
 # Weak buffers on the paths that miss setup under the extracted view, for the same reason:
