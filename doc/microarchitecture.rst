@@ -373,7 +373,7 @@ Acknowledgements from the splitter take the push bus in cycles that no window ta
 Write slots
 ~~~~~~~~~~~
 
-The merger registers ``pull_rsp_`` at the north edge. In the next cycle it aligns the data of a cluster whose write slot expects pull data: window byte ``i`` goes to byte ``(offset mod 8 + i) mod 8`` of word ``(offset mod 8 + i) / 8``, with its byte enable set for ``i`` up to ``len``. Word 4 has enabled bytes only below ``offset mod 8`` and word 0 only from it up, so the two share one register and the alignment is a rotation within 32 bytes. A byte whose enable is 0 carries no defined value. The enables are not stored: the crossbar derives them from ``wslot_offset`` and ``wslot_len``, which are the slot's set-up registers and hold until the slot is set up again. The slot's words are registered at the next edge, and ``wr_loaded[c]`` rises in that cycle, two cycles after the pull data was on the pins. Pull data for a cluster whose slot expects none is dropped. The words stay until ``wslot_grant[c]`` has counted ``(offset mod 8 + len) / 8 + 1`` words, void ones included, and ``wr_loaded[c]`` then falls. Set-up for a cluster is allowed again from the cycle after it falls.
+The merger registers ``pull_rsp_`` at the north edge. In the next cycle it aligns the data of a cluster whose write slot expects pull data: window byte ``i`` goes to byte ``(offset mod 8 + i) mod 8`` of word ``(offset mod 8 + i) / 8``, with its byte enable set for ``i`` up to ``len``. Word 4 has enabled bytes only below ``offset mod 8`` and word 0 only from it up, so the two share one register and the alignment is a rotation within 32 bytes. A byte whose enable is 0 carries no defined value. The enables are not stored: the crossbar derives them from ``wslot_offset`` and ``wslot_len``, which are the slot's set-up registers and hold until the slot is set up again. The slot's words are registered at the next edge, and ``wr_loaded[c]`` rises in that cycle, two cycles after the pull data was on the pins. Pull data for a cluster whose slot expects none is dropped. A slot expects data from two edges after its set-up, so a beat that was on the pins in or before the cycle of its pull request is dropped too. The words stay until ``wslot_grant[c]`` has counted ``(offset mod 8 + len) / 8 + 1`` words, void ones included, and ``wr_loaded[c]`` then falls. Set-up for a cluster is allowed again from the cycle after it falls.
 
 sga_dma_port
 ------------

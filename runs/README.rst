@@ -23,7 +23,7 @@ RTL changes after the freeze:
 
 - ``sga_top``, the BIST switch assertions of ``sga_bist_port`` no longer require every unit idle in the switch cycle, and both memory wrappers check the interface's rule at the macro pins (no functional or BIST access in the cycle before, of or after a change of ``A_BIST_EN``). Reason: a DMA reset lowers the DMA port's idle while it holds nothing, so a reset near a BIST entry or exit fired the assertion with no access at any macro. A directed test fails on the former RTL and passes on the new (runs/rebuild-1).
 
-- ``sga_channel`` and ``sga_top``, ``REQ_QUEUE_DEPTH`` is 8 in place of 24. Reason: 24 had been chosen as the allowed depth nearest the cell estimate, and through the top no slot past the head is ever written, while the credit loop needs five credits. 8 is the least depth that the requirements allow. The channel synthesizes to 5,935 cells and 2,004 flops (10,509 and 3,472 before). A sizing check of the top's testbench fails on the former depth and passes on the new (runs/rebuild-1).
+- ``sga_channel`` and ``sga_top``, ``REQ_QUEUE_DEPTH`` is 8 in place of 24. Reason: 24 had been chosen as the allowed depth nearest the cell estimate, and through the top no slot past the head is ever written, while the credit loop needs four credits. 8 is the least depth that the requirements allow. The channel synthesizes to 5,931 standard cells and 2,004 flops beside its four banks (10,509 cells and 3,472 flops before). A sizing check of the top's testbench fails on the former depth and passes on the new (runs/rebuild-1).
 
 .. list-table::
    :header-rows: 1
@@ -366,5 +366,32 @@ RTL changes after the freeze:
      - 0 (I)
      - 0 after the round's detailed routes; 0 antenna nets
      - 4394 x 2941
+   * - rebuild-1 (channel, base)
+     - sga_channel
+     - the RTL of commit 90ec82d from synthesis to GDS (depth 8); partial sign-off
+     - -0.247 (sign-off)
+     - -0.77 (sign-off)
+     - -0.267 (sign-off)
+     - 0
+     - 0 after the detailed route; 0 antenna nets
+     - 1726 x 866
+   * - rebuild-1 (channel, eco3)
+     - sga_channel
+     - base after three repair rounds against sign-off's parasitics (make signoff's chain); partial sign-off, then full sign-off with --record
+     - +0.179 (sign-off)
+     - 0
+     - +0.080 (sign-off)
+     - 0
+     - 0 after each round's detailed route; 0 antenna nets
+     - 1726 x 866
+   * - rebuild-1 (top trial)
+     - sga_top
+     - the flow on the views of the channel's base layout, stopped in its detailed route (53,538 violations after the first pass)
+     - -4.25 (global route parasitics, functional case; a channel output driving 828 fF)
+     - -463.5
+     - -0.10
+     - 0 (global route, 8 extra passes)
+     - not reached
+     - 4109 x 2741
 
-Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`top-route-8`, :doc:`top-route-9`, :doc:`top-route-10`, :doc:`top-route-11`, :doc:`top-route-12`, :doc:`mutants-1`.
+Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`top-route-8`, :doc:`top-route-9`, :doc:`top-route-10`, :doc:`top-route-11`, :doc:`top-route-12`, :doc:`mutants-1`, :doc:`rebuild-1`.

@@ -55,3 +55,73 @@ so the channel laid out below stands for the current RTL.
 Weaknesses seen: a lone stray pull beat delays the block's pull request by one or two cycles
 (also on the former RTL), since the interface sets no time for the request, and the interface
 gives no time for the ports to reopen after a BIST exit (9 to 12 cycles measured).
+
+Channel
+-------
+
+``make -f flow/flow.mk synth-sga_channel final-sga_channel`` (8 threads) took the channel from
+the RTL to GDS in 23 minutes. Synthesis gives 5,931 standard cells and the four banks, and the
+floorplan sizes the core for 52% of the instances after scan replacement (773,817 um2):
+
+.. code-block:: text
+
+   floorplan: 773817 um2 of instances, core 1725.60 x 865.62 um
+
+The detailed route ended with 0 violations and 0 antenna nets. Sign-off's slack, electrical
+and antenna groups (``signoff run --only parasitics,slack,electrical,antenna,clocks``) then
+read each database of the rounds that followed, each round against sign-off's extraction of
+the one before (flow/rounds.mk, make signoff's chain):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - round
+     - setup (ns)
+     - hold (ns)
+     - slew, load pins over (slow)
+     - antenna nets
+   * - base
+     - the flow
+     - -0.247 (4 endpoints, ``read2_bank[0]`` to ``rsp_data[22]`` through ``sg13g2_buf_1`` fan-out buffers)
+     - -0.267 (39 endpoints at fast, BIST inputs at the macros)
+     - 12, 20 (memory outputs up to 85.9 fF against 64 fF); ``scan_out`` without a buffer
+     - 0
+   * - eco
+     - repairs at no margin, the placement estimate, a buffer at 21 memory outputs
+     - +0.211
+     - +0.054
+     - 0, 3 (memory outputs at 77 fF)
+     - 27 (the round's hold buffers on BIST inputs)
+   * - eco2
+     - load margin 20%, three antenna rounds
+     - +0.197
+     - +0.073
+     - 0, 1 (``hold5624``, an ``sg13g2_dlygate4sd3_1``, at 300.5 fF)
+     - 0
+   * - eco3
+     - load margin 20%, three antenna rounds, a buffer at the delay cell's output
+     - +0.179
+     - +0.080
+     - 0, 0
+     - 0
+
+Three causes took rounds to find. The rounds first timed the nets they made with no wire: a
+round without the placement estimate put an ``sg13g2_buf_4`` on a BIST address net, read it
+within its 0.08 ns hold margin and sign-off read -0.105 ns at fast, so the channel's rounds now
+take the estimate as the top's do. The timer's list of violators (``report_check_types
+-violators``) left out a memory output at 64.96 fF and the delay cell at 300.5 fF, while its
+report of the worst pin of each check reads both as violated, so the rounds list to five digits
+and add that worst pin. A delay cell has no stronger size, so a delay cell over its load gets a
+buffer at its output, as a memory output does. The rounds of the first attempts (eco to eco3
+without the estimate, and an eco4 stopped once it found nothing to do) were discarded. eco and
+eco2 above ran with the scripts of commit 96d767c less the delay-cell buffer, and eco3 with
+those of commit 1371f4f. On the databases that eco and eco2 read, neither later change adds a
+pin: the worst pin of each check was already listed or within its limit, and no delay cell
+was over a limit.
+
+Other paths of the same kinds were looked for. The pull bus is the only port at which the
+block takes an answer to a request of its own: commands and DMA transfers are valid and ready
+handshakes started outside, and the channels answer the top's own requests through a fixed
+pipeline. The two switch assertions of ``sga_bist_port`` were the only assertions that read an
+idle signal.
