@@ -120,8 +120,68 @@ those of commit 1371f4f. On the databases that eco and eco2 read, neither later 
 pin: the worst pin of each check was already listed or within its limit, and no delay cell
 was over a limit.
 
+Sign-off of the channel
+-----------------------
+
+``signoff run -j 5 --record signoff/sga_channel.toml --out build/signoff/sga_channel`` on eco3,
+with the checkout at commit 1371f4f, from 20:20 to 21:49, beside the top's flow:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5362 s
+   PASS  lvs          10 of 10 items passed, 525 s
+   PASS  gatesim      24 of 24 items passed, 601 s
+   PASS  ir           2 of 2 items passed   (VDD 0.0345 %, 0.414 mV; VSS 0.0279 %)
+   figures: ... synth_cells=5931 core_area_um2=1.4937e+06 cell_area_um2=2.6218e+05
+            power_mw=6.6814 setup_slack_ns=0.17883 hold_slack_ns=0.079687
+   SIGNOFF PASS sga_channel: 28 passed; not applicable: frozen, rebuilt, levels, goals,
+   faults, record
+
+The outputs meet their new budget: the worst output path is ``rsp_valid`` at +0.589 ns against
+5.60 ns outside and 200 fF, and no pin is over its slew or load limit. Against the former
+channel (eco13: setup +0.117 ns, hold +0.054 ns, 8.159 mW, 59.52% routed utilization) the new
+one reads +0.179 ns, +0.080 ns, 6.68 mW and 57.75%. The figures are recorded in
+runs/signoff.csv. The own checks that need only the channel read: floorplan fails on the
+utilization (57.75% against 47 to 57%, the plan's 52% at the floorplan), clock skew passes
+(0.133 ns at fast), scan shift passes (one chain of 2,004 flops), clock slew does not apply,
+and its netlists instance the four 512x64 banks alone.
+
 Other paths of the same kinds were looked for. The pull bus is the only port at which the
 block takes an answer to a request of its own: commands and DMA transfers are valid and ready
 handshakes started outside, and the channels answer the top's own requests through a fixed
 pipeline. The two switch assertions of ``sga_bist_port`` were the only assertions that read an
 idle signal.
+
+Top
+---
+
+A trial of the top's flow on the views of the channel's unrepaired layout (base) placed the
+top in the outline that the smaller channel gives (core 4,108.80 x 2,740.50 um, spine 640 um,
+band 974.1 um) and routed its global route with no overflow after 8 extra passes, but the
+project's global route stage then read functional setup -4.25 ns at slow (TNS -463.5 ns) under
+the global route's parasitics:
+
+.. code-block:: text
+
+   2  0.828  4.756  4.086   7.800 ^ u_channel0/rsp_tag[6] (sga_channel)
+   4  0.086  0.398  5.077  12.877 ^ place40595/X (sg13g2_buf_4)
+   ...
+                                -4.249   slack (VIOLATED)
+
+The channel's Liberty views carried no capacitance limit on their outputs, so no repair of the
+top saw a channel output driving 828 fF. The views now give every output pin the budget's
+200 fF as its limit (flow/common/abstract.tcl, ``ABSTRACT_OUTPUT_LOAD``). The trial was stopped
+in its detailed route.
+
+The top's flow on the views of the channel's eco3 (``make -f flow/flow.mk synth-sga_top
+final-sga_top``, 8 threads, from 20:20) reached its detailed route at 21:18. Its global route
+has no overflow on any layer and no detoured net, and the stage's own report under the
+functional case reads:
+
+.. code-block:: text
+
+   route detours: 0 of 69784 routed signal nets
+   global route, functional case analysis:
+   worst slack max -0.35
+   worst slack min 0.04
+   tns max -1.79
