@@ -185,3 +185,8 @@ functional case reads:
    worst slack max -0.35
    worst slack min 0.04
    tns max -1.79
+
+The detailed route ended with 0 violations after 1 h 21 min (50,923 violations after the
+first pass, 15,964 after the second), and the router's antenna check read 86 nets over the
+rule. Fill, the final database, the SPEF and the GDS followed (runs/sga_top_routed_13.png).
+No sign-off, repair round or own check has run on this top yet.

@@ -8,13 +8,13 @@ The picture is the routed `sga_channel` from its GDS after its third repair roun
 
 ## Status
 
-The design is not signed off. The channel is, on its own level; the top is in its flow.
+The design is not signed off. The channel is, on its own level; the top is routed and not yet signed off.
 
 The RTL of commit 8bf2667 holds three repairs (pull data before its request is ignored, the BIST switch is checked at the macro pins, the request queue depth is 8), each with a test that fails on the former RTL and passes on this one, and the channel's outputs are budgeted for the spine's wire and the merger's logic (specification, Channel boundary). Both levels are laid out again from this RTL, since the depth changes the channel's size and with it both outlines (runs/rebuild-1).
 
 The channel is taken from the RTL to GDS by the committed flow and three repair rounds on its routed database against sign-off's own parasitics (eco to eco3). `signoff run --record signoff/sga_channel.toml` on eco3 (commit 1371f4f, 20:20 to 21:49) read SIGNOFF PASS: 28 groups passed, among them DRC (the kit's main and extra rules), LVS, antenna, equivalence with the resynthesized RTL, the RTL comparison, gate-level simulation 24 of 24, setup +0.179 ns and hold +0.080 ns over both modes and three corners, and the outputs within their new budget (rebuild-1, runs/signoff.csv).
 
-The top is synthesized, placed, given its tree and routed by the committed flow on the channel's views of eco3. Its global route has no overflow and no detoured net, and under the global route's parasitics it reads functional setup -0.35 ns at slow (TNS -1.79 ns) and hold +0.04 ns. It was in its detailed route at this commit, and no top of the current RTL has been routed or signed off (runs/rebuild-1). A trial of the top's flow on the views of the channel's first, unrepaired layout routed its global route with no overflow and read -4.25 ns of functional setup at slow under the global route's parasitics, the worst from a channel's `rsp_tag` pin driving 828 fF with no limit. The channel's timing views now give every output pin the budget's 200 fF as its limit, so the top's repairs buffer such nets.
+The top is synthesized, placed, given its tree and routed by the committed flow on the channel's views of eco3. Its global route has no overflow and no detoured net, and under the global route's parasitics it reads functional setup -0.35 ns at slow (TNS -1.79 ns) and hold +0.04 ns. Its detailed route ended with 0 violations after 1 h 21 min on 8 threads, with 86 nets over the antenna rule in the router's own check, and the flow wrote its GDS (runs/sga_top_routed_13.png). No sign-off, repair round or own check has run on it, so no top of the current RTL is signed off (runs/rebuild-1). A trial of the top's flow on the views of the channel's first, unrepaired layout routed its global route with no overflow and read -4.25 ns of functional setup at slow under the global route's parasitics, the worst from a channel's `rsp_tag` pin driving 828 fF with no limit. The channel's timing views now give every output pin the budget's 200 fF as its limit, so the top's repairs buffer such nets.
 
 make signoff has not run end to end on the current commit.
 
@@ -72,7 +72,7 @@ The rounds of the former layout (the channel's eco to eco13, with cells named in
 
 ## Open
 
-- The top of the current RTL is not routed. Its flow (synthesis, the DMA fence, placement, the tree, the project's global route stage and the detailed route) was in its detailed route when this commit was made, on the channel's eco3 views; its repair rounds (make signoff: base to eco, and eco to eco2 with the drive and delay-cell step), its sign-off and the own checks that need it (four-state reset, TopMetal2 spacing, IR shares, flat timing, the strict antenna deck, the top's half of the macro list, clock skew and scan shift) are the next steps. The trial on the unrepaired channel's views read -4.25 ns of functional setup at slow under the global route, with a channel output driving 828 fF at its worst; no figure of it stands for the current top.
+- The top of the current RTL is routed by its flow on the channel's eco3 views (0 detailed-route violations, 86 nets over the antenna rule, which its first repair round's antenna rounds are to take), but not signed off; its repair rounds (make signoff: base to eco, and eco to eco2 with the drive and delay-cell step), its sign-off and the own checks that need it (four-state reset, TopMetal2 spacing, IR shares, flat timing, the strict antenna deck, the top's half of the macro list, clock skew and scan shift) are the next steps. The trial on the unrepaired channel's views read -4.25 ns of functional setup at slow under the global route, with a channel output driving 828 fF at its worst; no figure of it stands for the current top.
 - make signoff has not run end to end on the current commit.
 - The routed channel reads 57.75% utilization in the own floorplan check, against the plan's 52% (the check allows 47 to 57%). The floorplan sizes the core for 52% of the instances after scan replacement (773,817 um2); the tree, the hold buffers of the flow and the rounds (mostly on the BIST inputs at the macros, whose hold time is 0.29 ns at fast), the rounds' buffers and the antenna diodes add about 88,800 um2. The former channel read 59.52%.
 - The own checks on the channel alone (rebuild-1): clock skew passes (0.133 ns at fast against 0.17 ns), scan shift passes (one chain of 2,004 flops), clock slew does not apply, and its netlists instance only the four 512x64 banks; the floorplan check fails on the utilization above.
