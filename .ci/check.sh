@@ -40,6 +40,7 @@ channel_job=$!
 step "flow through placement" make -f flow/flow.mk ci-flow
 step "own checks on bad inputs" make -f flow/own.mk own-cases-ci
 step "request queue sizing" make -f flow/own.mk own-queue-sizing
+step "proofs of the surviving mutants" make -f flow/own.mk own-mutant-proofs
 
 wait "$top_job" "$channel_job"
 for level in sga_top sga_channel; do

@@ -84,6 +84,10 @@ own-flat-timing:
 own-queue-sizing:
 	bash scripts/own/queue_sizing.sh $(OWN)/queue_sizing
 
+# each survivor of the mutation run equal to the design at a unit's pins, each control failing
+own-mutant-proofs:
+	PROOF_JOBS=3 bash scripts/proofs/run.sh $(OWN)/proofs
+
 # every check passes its good case and fails each bad one; the four-state
 # cases need both synthesized netlists and run in own-cases alone
 floorplan_lefs = $(kit_lef)/sg13g2_tech.lef $(kit_lef)/sg13g2_stdcell.lef $(kit_lef)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \

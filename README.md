@@ -59,7 +59,7 @@ The tools are those of the machine image: `signoff` (the project's sign-off comm
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: lock, design, testbench, coverage and mutants at both levels, the channel flow through placement with its checks and early sign-off, the own checks on their bad inputs, and the request queue sizing check |
+| `make check` | the test command: lock, design, testbench, coverage and mutants at both levels, the channel flow through placement with its checks and early sign-off, the own checks on their bad inputs, the request queue sizing check and the proofs of the surviving mutants |
 | `make signoff` | both levels from RTL to GDS with their repair rounds, sign-off of both, and the own checks; fails where any of them fails. On a build folder that a stopped run left, it takes up again at the first stage whose inputs' content changed (flow/stage.sh) |
 | `make handoff` | each level's GDS, LEF, Liberty at three corners, netlist, SPEF and SDC in build/handoff/ |
 | `make model` | both Murphi models and their counterexample switches |
