@@ -295,6 +295,15 @@ if {[info exists ::env(ECO_BYPASS)] && $::env(ECO_BYPASS) ne ""} {
 # the net's other pins and diodes near them. A stronger driver does not help there: the egress
 # output registers' clock ran 1.2 mm from an sg13g2_buf_16 and read 245.9 ps at typical
 # (runs/top-route-8, eco).
+# a later round runs on an earlier one's database, whose cells already hold the first numbers
+proc free_name {block prefix} {
+  set number 0
+  while {[$block findInst $prefix$number] ne "NULL" || [$block findNet $prefix${number}_net] ne "NULL"} {
+    incr number
+  }
+  return $prefix$number
+}
+
 set clock_splits 0
 if {[info exists ::env(ECO_CLOCK_SPLIT)] && $::env(ECO_CLOCK_SPLIT) ne "" && [info exists clock_over]} {
   set dbu [$block getDbUnitsPerMicron]
@@ -370,7 +379,7 @@ if {[info exists ::env(ECO_CLOCK_SPLIT)] && $::env(ECO_CLOCK_SPLIT) ne "" && [in
           lappend taken $iterm
         }
       }
-      set name eco_clock_split_$clock_splits
+      set name [free_name $block eco_clock_split_]
       set buffer [odb::dbInst_create $block $split_master $name]
       $buffer setLocation [expr {int($cx)}] [expr {int($cy)}]
       $buffer setPlacementStatus PLACED
@@ -413,7 +422,7 @@ if {[info exists ::env(ECO_DIODE_PINS)]} {
       2 { set y [expr {[$box yMin] - [$diode getHeight]}] }
       3 { set y [$box yMax] }
     }
-    set inst [odb::dbInst_create $block $diode eco_diode_$diodes]
+    set inst [odb::dbInst_create $block $diode [free_name $block eco_diode_]]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect [$iterm getNet]
