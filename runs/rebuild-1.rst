@@ -189,4 +189,55 @@ functional case reads:
 The detailed route ended with 0 violations after 1 h 21 min (50,923 violations after the
 first pass, 15,964 after the second), and the router's antenna check read 86 nets over the
 rule. Fill, the final database, the SPEF and the GDS followed (runs/sga_top_routed_13.png).
-No sign-off, repair round or own check has run on this top yet.
+
+Top repair rounds
+-----------------
+
+The two rounds of make signoff ran on the routed top on 8 threads, each against sign-off's own
+extraction of the database before it (``make -f flow/flow.mk parasitics-sga_top eco-sga_top``).
+Slack under that extraction, in the functional case at the slow and fast corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup
+     - setup TNS
+     - hold
+   * - base (the flow's)
+     - -1.63 ns
+     - -191.89 ns
+     - -0.04 ns
+   * - eco
+     - -0.41 ns
+     - -10.61 ns
+     - 0.00 ns
+   * - eco2
+     - sign-off below
+     -
+     -
+
+eco (base to eco, 00:36 to 02:48): 13 clock buffers over the round's clock slew, of which 11
+got a branch buffer among their far pins, 222 buffers sized up and 188 memory, delay-cell and
+partition output pins buffered; then setup repair under the placement estimate with 0.05 ns
+of margin (-0.755 to +0.051 ns, 61 cells sized, 14 buffers), hold repair (170 endpoints, 164
+delay cells), 2,211 cells moved or added and 3,338 nets routed again. The router's antenna
+check then read 109 nets over the rule; two antenna rounds put 215 and 19 diodes and ended
+with none.
+
+eco2 (eco to eco2, 03:30 to 04:54, with the drive and delay-cell step of
+flow/common/eco_drive.tcl and 0.15 ns of setup margin): one delay cell on a path missing the
+margin shortened (setup +0.064 to +0.374 ns, its hold 0.224 to 0.110 ns), 34 nets over a limit
+(12 drivers sized up, 22 buffered at the driver, most at channel ``rsp_data`` and ``bist_dout``
+pins), one clock branch split off, 105 buffers sized up and 23 pins buffered; setup repair
+-0.180 to +0.151 ns (10 cells sized, 3 buffers), 15 hold delay cells, 745 cells moved or added
+and 1,196 nets routed again. One antenna round put 13 diodes on 10 nets and ended with none
+(runs/sga_top_routed_14.png).
+
+The second round's first try stopped at once: its clock split asked for the name
+``eco_clock_split_0``, which the first round had given, and ``dbInst_create`` returned NULL.
+Repair rounds now take the next free name (commit 8963444).
+
+Reproducibility: the release run of make signoff on a clean clone of commit d34a3cb, in a
+build folder of its own, rebuilt the channel's eco3 database byte for byte (the same MD5 for
+final.odb) and the same LEF and Liberty views at all three corners; only the GDS files differ.
