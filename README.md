@@ -2,19 +2,24 @@
 
 paulownia-sga is the packet-memory scatter-gather alignment engine of a four-cluster network processor. Microengine threads read and write windows of 1 to 32 bytes at any byte offset in chains of 64-byte cells, and a DMA engine moves whole cells. The 64 KB packet memory is held in sixteen RM_IHPSG13_1P_512x64_c2_bm_bist banks, four in each of four `sga_channel` partitions, and the next-cell pointers in two RM_IHPSG13_1P_512x16_c2_bm_bist macros at the top `sga_top`. The block is built on IHP SG13G2 for a 115 MHz core clock (8.70 ns) and a 125 MHz DMA clock.
 
-![sga_channel routed](runs/sga_channel_routed_4.png)
+![sga_top routed](runs/sga_top_routed_14.png)
 
-The picture is the routed `sga_channel` from its GDS after its third repair round (run rebuild-1, eco3, drawn by scripts/gds_png.py): the four banks at the corners with their pins facing the central band, the logic in the band and the column, the ports on the east edge, and the Metal5 and TopMetal1 grid. The top of the current RTL is not yet routed, so the README shows the channel.
+The picture is the routed `sga_top` from its GDS after its second repair round (run rebuild-1, eco2, drawn by scripts/gds_png.py): the four channels with their banks in two rows on each side, the spine between them, and the band at the north with the two link memories. The channel alone is in runs/sga_channel_routed_4.png (eco3).
 
 ## Status
 
-The design is not signed off. The channel is, on its own level; the top is routed and not yet signed off.
+The design is not signed off. The channel is, on its own level. The top is routed and through its two repair rounds, and its sign-off misses setup by 0.017 ns at one endpoint and nine pins over their slew or load limits.
 
 The RTL of commit 8bf2667 holds three repairs (pull data before its request is ignored, the BIST switch is checked at the macro pins, the request queue depth is 8), each with a test that fails on the former RTL and passes on this one, and the channel's outputs are budgeted for the spine's wire and the merger's logic (specification, Channel boundary). Both levels are laid out again from this RTL, since the depth changes the channel's size and with it both outlines (runs/rebuild-1).
 
 The channel is taken from the RTL to GDS by the committed flow and three repair rounds on its routed database against sign-off's own parasitics (eco to eco3). `signoff run --record signoff/sga_channel.toml` on eco3 (commit 1371f4f, 20:20 to 21:49) read SIGNOFF PASS: 28 groups passed, among them DRC (the kit's main and extra rules), LVS, antenna, equivalence with the resynthesized RTL, the RTL comparison, gate-level simulation 24 of 24, setup +0.179 ns and hold +0.080 ns over both modes and three corners, and the outputs within their new budget (rebuild-1, runs/signoff.csv).
 
-The top is synthesized, placed, given its tree and routed by the committed flow on the channel's views of eco3. Its global route has no overflow and no detoured net, and under the global route's parasitics it reads functional setup -0.35 ns at slow (TNS -1.79 ns) and hold +0.04 ns. Its detailed route ended with 0 violations after 1 h 21 min on 8 threads, with 86 nets over the antenna rule in the router's own check, and the flow wrote its GDS (runs/sga_top_routed_13.png). No sign-off, repair round or own check has run on it, so no top of the current RTL is signed off (runs/rebuild-1). A trial of the top's flow on the views of the channel's first, unrepaired layout routed its global route with no overflow and read -4.25 ns of functional setup at slow under the global route's parasitics, the worst from a channel's `rsp_tag` pin driving 828 fF with no limit. The channel's timing views now give every output pin the budget's 200 fF as its limit, so the top's repairs buffer such nets.
+The top is synthesized, placed, given its tree and routed by the committed flow on the channel's views of eco3, then taken through the two repair rounds of make signoff (eco, and eco2 with the drive and delay-cell step) against sign-off's own extraction: setup went from -1.63 ns on the flow's database to -0.41 ns after the first round, and each round ended with no net over the antenna rule (runs/rebuild-1, Top repair rounds). `signoff run --record signoff/sga_top.toml` on eco2 (commit 79a6c47, from 04:55) passed lock, design, size, bench 16 of 16, structure, coverage, equivalence, crossings, antenna, gate-level simulation 24 of 24, placement, power, the RTL comparison, grid, parasitics, corners, macros, IR, constrained, clocks, exceptions, SDC, mutants and routing. It failed two groups:
+
+- slack: functional setup at slow misses by 0.017 ns at one of 15,495 endpoints, `u_dma_port.in_read_select[7]` to the DMA slot clock gate's enable; the other 38 slack items, hold among them, pass;
+- electrical: in both modes at slow, four diode pins beside the channels' inputs (`ANTENNA_BLOCK_*`) see a slew up to 2.606 ns against 2.507 ns, and five channel outputs drive up to 215 fF against their 200 fF (`u_channel2/bist_dout[3]`, `u_channel0/rsp_data[40]`).
+
+DRC and LVS of the top were still running when this README was written; their verdict is in build/signoff/sga_top when the run ends and is not stated here. A third round aimed at these nine pins and the one endpoint has not run.
 
 make signoff has not run end to end on the current commit.
 
@@ -27,17 +32,19 @@ make signoff has not run end to end on the current commit.
 | request queue depth | 8 to 24, set by function | 8; at most 4 credits in use and 1 queue entry per channel | own check queue_sizing, CI |
 | RTL line and branch coverage | 90% each | top 98.71% and 98.26%; channel 100% and 100% with its own bench (91.1% and 92.6% through the top alone) | `signoff --only coverage`, CI |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (20 and 17 through the top alone) | `signoff --only mutants`, CI |
-| channel setup and hold after routing | not negative | met in both modes at slow, typical and fast: setup +0.179 ns, hold +0.080 ns (eco3); the top is not routed | sign-off slack (rebuild-1, eco3) |
+| channel setup and hold after routing | not negative | met in both modes at slow, typical and fast: setup +0.179 ns, hold +0.080 ns (eco3) | sign-off slack (rebuild-1, eco3) |
+| top setup and hold after routing | not negative | missed: functional setup -0.017 ns at slow at 1 of 15,495 endpoints; hold met in both modes at every corner (eco2) | sign-off slack (rebuild-1, eco2) |
+| top pin limits | Liberty slew and the channels' 200 fF | missed: 4 diode pins up to 2.606 ns (limit 2.507 ns), 5 channel outputs up to 215 fF | sign-off electrical (eco2) |
 | channel outputs | `rsp_` 5.60 ns outside, every output 200 fF (specification, Channel boundary) | met: worst output setup +0.589 ns (`rsp_valid`), no pin over its load limit | sign-off slack and electrical |
 | channel outline, utilization | about 2:1, 52% | 1734.24 x 873.18 um die (1.99:1); 52% at the floorplan | flow floorplan (rebuild-1) |
 | top outline | about 3:2 | 4108.80 x 2740.50 um core (1.50:1), 640 um spine, 974 um band | flow floorplan (rebuild-1) |
 | cells, one channel | about 16,000 (limit 32,000 x 1.5) | 5,931 synthesized beside the banks | flow synthesis |
 | macros | only 512x64 and 512x16 | 16 and 2 | own check macro_list |
-| static IR drop | 3% in total, 1.5% each level | channel 0.0345% on VDD (0.414 mV) and 0.0279% on VSS, fed at its TopMetal1 pin shapes as ideal sources (eco3); the top not run | sign-off ir |
+| static IR drop | 3% in total, 1.5% each level | channel 0.0345% on VDD (0.414 mV) and 0.0279% on VSS, fed at its TopMetal1 pin shapes as ideal sources (eco3); top 0.06% on VDD (0.762 mV) and 0.11% on VSS, fed at its TopMetal2 pin shapes (eco2) | sign-off ir |
 | power, workload activity | reported | channel 6.68 mW under the top's workload (eco3); the top not run | sign-off power |
 | DMA cell rate, back-to-back | reported | writes 60.92 ns a cell, reads 84.72 ns a cell | bench run dma |
 
-Bench, coverage and mutant figures are from the CI run on a clean clone of commit d7983ed; the channel's layout figures are from its sign-off of eco3 (`signoff run --record`, commit 1371f4f), recorded in runs/signoff.csv. The top's rows of runs/signoff.csv are those of the former layout (eco10, top-route-12) until the top is signed off again.
+Bench, coverage and mutant figures are from the CI run on a clean clone of commit 8963444 (6 of 6 steps passed, 16 minutes on a loaded machine); the channel's layout figures are from its sign-off of eco3 (`signoff run --record`, commit 1371f4f), recorded in runs/signoff.csv; the top's from its sign-off of eco2 (`signoff run --record`, commit 79a6c47), which was still in DRC and LVS when this was written.
 
 ## Layout
 
@@ -72,8 +79,9 @@ The rounds of the former layout (the channel's eco to eco13, with cells named in
 
 ## Open
 
-- The top of the current RTL is routed by its flow on the channel's eco3 views (0 detailed-route violations, 86 nets over the antenna rule, which its first repair round's antenna rounds are to take), but not signed off; its repair rounds (make signoff: base to eco, and eco to eco2 with the drive and delay-cell step), its sign-off and the own checks that need it (four-state reset, TopMetal2 spacing, IR shares, flat timing, the strict antenna deck, the top's half of the macro list, clock skew and scan shift) are the next steps. The trial on the unrepaired channel's views read -4.25 ns of functional setup at slow under the global route, with a channel output driving 828 fF at its worst; no figure of it stands for the current top.
-- make signoff has not run end to end on the current commit.
+- The top (eco2) misses sign-off in two groups: functional setup -0.017 ns at slow at one endpoint (`u_dma_port.in_read_select[7]` to `u_dma_port.u_slot_gate.u_icg/GATE`), and nine pins over their limits in both modes at slow (four `ANTENNA_BLOCK_*` diode pins at up to 2.606 ns of slew, five channel outputs at up to 215 fF). A third round on eco2, run against sign-off's extraction of eco2, is the next step; it has not run. The channel outputs over 200 fF were buffered by the rounds only where the placement estimate saw them over.
+- Own checks on the top: TopMetal2 spacing passes and the floorplan check passes (outline 1.494:1, 22.68 um channels between the partitions). The strict antenna deck on the top's GDS was still running when this was written. Four-state reset, IR shares, flat timing, the top's half of the macro list, clock skew and scan shift need sign-off's netlist and extraction of the final top and have not run on it.
+- make signoff has not run end to end on the current commit. A run on a clean clone of commit d34a3cb rebuilt the channel through eco3 byte for byte and reached the top's detailed route; it stops at the top's second round on that commit's naming fault (runs/rebuild-1), mended in 8963444.
 - The routed channel reads 57.75% utilization in the own floorplan check, against the plan's 52% (the check allows 47 to 57%). The floorplan sizes the core for 52% of the instances after scan replacement (773,817 um2); the tree, the hold buffers of the flow and the rounds (mostly on the BIST inputs at the macros, whose hold time is 0.29 ns at fast), the rounds' buffers and the antenna diodes add about 88,800 um2. The former channel read 59.52%.
 - The own checks on the channel alone (rebuild-1): clock skew passes (0.133 ns at fast against 0.17 ns), scan shift passes (one chain of 2,004 flops), clock slew does not apply, and its netlists instance only the four 512x64 banks; the floorplan check fails on the utilization above.
 - Surviving mutants in the CI run of commit 8ffb00e: channel 32 and 106, top 13, 20, 98 and 101. They are the mutations that runs/mutants-1 numbers 33, 109, 6, 20, 98 and 101 (the same lines and the same change), which its proofs show to change nothing at the pins under the interface's rules. runs/mutants-2 repeats those proofs on the current RTL as committed scripts (`scripts/proofs/run.sh`, 14 unbounded proofs, each with a control that fails): none of the six can be told from the design at the pins under those rules, with BIST accesses reaching the macros only in BIST mode as the microarchitecture states. The BIST port breaks that when `bist_en` falls during the entry and rises again for one cycle, which the interface does not rule out, and top 20 and 101 may then be seen on `bist_dout`. Top 13, like 6, inverts a bit of a request-queue slot that no traffic through the top writes.
