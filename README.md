@@ -19,7 +19,7 @@ The top is synthesized, placed, given its tree and routed by the committed flow 
 - slack: functional setup at slow misses by 0.017 ns at one of 15,495 endpoints, `u_dma_port.in_read_select[7]` to the DMA slot clock gate's enable; the other 38 slack items, hold among them, pass;
 - electrical: in both modes at slow, four diode pins beside the channels' inputs (`ANTENNA_BLOCK_*`) see a slew up to 2.606 ns against 2.507 ns, and five channel outputs drive up to 215 fF against their 200 fF (`u_channel2/bist_dout[3]`, `u_channel0/rsp_data[40]`).
 
-DRC and LVS of the top were still running when this README was written; their verdict is in build/signoff/sga_top when the run ends and is not stated here. A third round aimed at these nine pins and the one endpoint has not run.
+LVS of the top passed 11 of 11 items, with the channels and link memories as black boxes. DRC was still running when this README was written, so its verdict is not stated here. A third round aimed at these nine pins and the one endpoint has not run.
 
 make signoff has not run end to end on the current commit.
 
@@ -44,7 +44,7 @@ make signoff has not run end to end on the current commit.
 | power, workload activity | reported | channel 6.68 mW under the top's workload (eco3); the top not run | sign-off power |
 | DMA cell rate, back-to-back | reported | writes 60.92 ns a cell, reads 84.72 ns a cell | bench run dma |
 
-Bench, coverage and mutant figures are from the CI run on a clean clone of commit 8963444 (6 of 6 steps passed, 16 minutes on a loaded machine); the channel's layout figures are from its sign-off of eco3 (`signoff run --record`, commit 1371f4f), recorded in runs/signoff.csv; the top's from its sign-off of eco2 (`signoff run --record`, commit 79a6c47), which was still in DRC and LVS when this was written.
+Bench, coverage and mutant figures are from the CI run on a clean clone of commit 8963444 (6 of 6 steps passed, 16 minutes on a loaded machine); the channel's layout figures are from its sign-off of eco3 (`signoff run --record`, commit 1371f4f), recorded in runs/signoff.csv; the top's from its sign-off of eco2 (`signoff run --record`, commit 79a6c47), which was still in DRC when this was written.
 
 ## Layout
 
@@ -80,7 +80,7 @@ The rounds of the former layout (the channel's eco to eco13, with cells named in
 ## Open
 
 - The top (eco2) misses sign-off in two groups: functional setup -0.017 ns at slow at one endpoint (`u_dma_port.in_read_select[7]` to `u_dma_port.u_slot_gate.u_icg/GATE`), and nine pins over their limits in both modes at slow (four `ANTENNA_BLOCK_*` diode pins at up to 2.606 ns of slew, five channel outputs at up to 215 fF). A third round on eco2, run against sign-off's extraction of eco2, is the next step; it has not run. The channel outputs over 200 fF were buffered by the rounds only where the placement estimate saw them over.
-- Own checks on the top: TopMetal2 spacing passes and the floorplan check passes (outline 1.494:1, 22.68 um channels between the partitions). The strict antenna deck on the top's GDS was still running when this was written. Four-state reset, IR shares, flat timing, the top's half of the macro list, clock skew and scan shift need sign-off's netlist and extraction of the final top and have not run on it.
+- Own checks on the top: TopMetal2 spacing passes and the floorplan check passes (outline 1.494:1, 22.68 um channels between the partitions). The strict antenna deck fails on the top's GDS (06:16, 1 h 20 min on 4 threads): one net reads an antenna ratio of 224.1 against the rule's 200 on TopMetal2 (Ant.b), above the 220 that may stand, at a gate inside a channel that a top net reaches through the channel's input pin; 64 items on 6 further nets read up to 220 and are tolerated. The channel's LEF has no ANTENNAGATEAREA (below), so the top's router check cannot see that gate. Four-state reset, IR shares, flat timing, the top's half of the macro list, clock skew and scan shift need sign-off's netlist and extraction of the final top and have not run on it.
 - make signoff has not run end to end on the current commit. A run on a clean clone of commit d34a3cb rebuilt the channel through eco3 byte for byte and reached the top's detailed route; it stops at the top's second round on that commit's naming fault (runs/rebuild-1), mended in 8963444.
 - The routed channel reads 57.75% utilization in the own floorplan check, against the plan's 52% (the check allows 47 to 57%). The floorplan sizes the core for 52% of the instances after scan replacement (773,817 um2); the tree, the hold buffers of the flow and the rounds (mostly on the BIST inputs at the macros, whose hold time is 0.29 ns at fast), the rounds' buffers and the antenna diodes add about 88,800 um2. The former channel read 59.52%.
 - The own checks on the channel alone (rebuild-1): clock skew passes (0.133 ns at fast against 0.17 ns), scan shift passes (one chain of 2,004 flops), clock slew does not apply, and its netlists instance only the four 512x64 banks; the floorplan check fails on the utilization above.
