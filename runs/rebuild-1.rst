@@ -213,9 +213,9 @@ Slack under that extraction, in the functional case at the slow and fast corners
      - -10.61 ns
      - 0.00 ns
    * - eco2
-     - sign-off below
-     -
-     -
+     - -0.017 ns
+     - -0.017 ns
+     - met
 
 eco (base to eco, 00:36 to 02:48): 13 clock buffers over the round's clock slew, of which 11
 got a branch buffer among their far pins, 222 buffers sized up and 188 memory, delay-cell and
@@ -237,6 +237,26 @@ and 1,196 nets routed again. One antenna round put 13 diodes on 10 nets and ende
 The second round's first try stopped at once: its clock split asked for the name
 ``eco_clock_split_0``, which the first round had given, and ``dbInst_create`` returned NULL.
 Repair rounds now take the next free name (commit 8963444).
+
+Top sign-off
+------------
+
+``signoff run -j 6 --record signoff/sga_top.toml`` on eco2 (commit 79a6c47, from 04:55) failed
+two groups and passed the rest that had ended by 06:17, LVS (11 of 11, 4,016 s) the last of
+them; DRC had not ended by then.
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed, 1422 s
+         fail slew/func/slow_1p08V_125C: 4 pins over; worst ANTENNA_BLOCK_1307/A 2.606 ns (at most 2.507), ANTENNA_BLOCK_927/A 2.575 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 5 pins over; worst u_channel2/bist_dout[3] 215 fF (at most 200), u_channel0/rsp_data[40] 212 fF (at most 200)
+   FAIL  slack        38 of 39 items passed, 1447 s
+         fail setup/func/slow_1p08V_125C: -0.017089 ns (at least 0), u_dma_port.in_read_select[7]$_DFFE_PN0P_/Q to u_dma_port.u_slot_gate.u_icg/GATE; 1 of 15495 endpoints miss
+
+The scan mode reads the same nine pins. Static IR drop is 0.06% on VDD and 0.11% on VSS. The
+own checks run on eco2 so far: TopMetal2 spacing passes, the floorplan check passes (1.494:1),
+and the strict antenna deck fails on one net at a ratio of 224.1 on TopMetal2 at a gate inside
+a channel (1 h 20 min on 4 threads). No third round has run.
 
 Reproducibility: the release run of make signoff on a clean clone of commit d34a3cb, in a
 build folder of its own, rebuilt the channel's eco3 database byte for byte (the same MD5 for
