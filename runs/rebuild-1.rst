@@ -242,8 +242,9 @@ Top sign-off
 ------------
 
 ``signoff run -j 6 --record signoff/sga_top.toml`` on eco2 (commit 79a6c47, from 04:55) failed
-two groups and passed the rest that had ended by 06:17, LVS (11 of 11, 4,016 s) the last of
-them; DRC had not ended by then.
+two groups, slack and electrical, and passed the other 28, LVS (11 of 11, 4,016 s) and DRC
+(3 of 3, 6,459 s) among them. It ended at 06:43 with SIGNOFF FAIL and wrote its figures to
+runs/signoff.csv (setup -0.017 ns, hold +0.047 ns, 101.21 mW, 47,075 synthesized cells).
 
 .. code-block:: text
 

@@ -26,16 +26,17 @@ sga_top,bench_dma_write_cell_ns,60.92
 sga_top,bench_read_latency_cycles,11
 sga_top,bench_read_window_cycles,1.248
 sga_top,bench_read_window_random_cycles,1.239
-sga_top,cell_area_um2,1.73362e+06
-sga_top,core_area_um2,1.27661e+07
-sga_top,die_area_um2,1.29218e+07
-sga_top,excepted_endpoints,19173
+sga_top,bench_read_window_unaligned_cycles,1.273
+sga_top,cell_area_um2,1.7069e+06
+sga_top,core_area_um2,1.12602e+07
+sga_top,die_area_um2,1.14064e+07
+sga_top,excepted_endpoints,19147
 sga_top,exceptions,25
-sga_top,hold_slack_ns,0.049508
+sga_top,hold_slack_ns,0.046685
 sga_top,max_delays_ns,8
 sga_top,period_ns,8.7
-sga_top,power_mw,110.397
-sga_top,setup_slack_ns,-0.192743
-sga_top,synth_cells,47057
-sga_top,timed_endpoints,47537
-sga_top,wire_length_um,1.12642e+07
+sga_top,power_mw,101.21
+sga_top,setup_slack_ns,-0.017089
+sga_top,synth_cells,47075
+sga_top,timed_endpoints,47554
+sga_top,wire_length_um,1.00473e+07

@@ -19,7 +19,7 @@ The top is synthesized, placed, given its tree and routed by the committed flow 
 - slack: functional setup at slow misses by 0.017 ns at one of 15,495 endpoints, `u_dma_port.in_read_select[7]` to the DMA slot clock gate's enable; the other 38 slack items, hold among them, pass;
 - electrical: in both modes at slow, four diode pins beside the channels' inputs (`ANTENNA_BLOCK_*`) see a slew up to 2.606 ns against 2.507 ns, and five channel outputs drive up to 215 fF against their 200 fF (`u_channel2/bist_dout[3]`, `u_channel0/rsp_data[40]`).
 
-LVS of the top passed 11 of 11 items, with the channels and link memories as black boxes. DRC was still running when this README was written, so its verdict is not stated here. A third round aimed at these nine pins and the one endpoint has not run.
+LVS of the top passed 11 of 11 items, with the channels and link memories as black boxes, and DRC passed 3 of 3 (6,459 s). The run ended at 06:43 with SIGNOFF FAIL: 28 groups passed, slack and electrical failed. Its figures are recorded in runs/signoff.csv (setup -0.017 ns, hold +0.047 ns, 101.21 mW). A third round aimed at these nine pins and the one endpoint has not run.
 
 make signoff has not run end to end on the current commit.
 
@@ -33,7 +33,7 @@ make signoff has not run end to end on the current commit.
 | RTL line and branch coverage | 90% each | top 98.71% and 98.26%; channel 100% and 100% with its own bench (91.1% and 92.6% through the top alone) | `signoff --only coverage`, CI |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (20 and 17 through the top alone) | `signoff --only mutants`, CI |
 | channel setup and hold after routing | not negative | met in both modes at slow, typical and fast: setup +0.179 ns, hold +0.080 ns (eco3) | sign-off slack (rebuild-1, eco3) |
-| top setup and hold after routing | not negative | missed: functional setup -0.017 ns at slow at 1 of 15,495 endpoints; hold met in both modes at every corner (eco2) | sign-off slack (rebuild-1, eco2) |
+| top setup and hold after routing | not negative | missed: functional setup -0.017 ns at slow at 1 of 15,495 endpoints; hold met in both modes at every corner, +0.047 ns at worst (eco2) | sign-off slack (rebuild-1, eco2) |
 | top pin limits | Liberty slew and the channels' 200 fF | missed: 4 diode pins up to 2.606 ns (limit 2.507 ns), 5 channel outputs up to 215 fF | sign-off electrical (eco2) |
 | channel outputs | `rsp_` 5.60 ns outside, every output 200 fF (specification, Channel boundary) | met: worst output setup +0.589 ns (`rsp_valid`), no pin over its load limit | sign-off slack and electrical |
 | channel outline, utilization | about 2:1, 52% | 1734.24 x 873.18 um die (1.99:1); 52% at the floorplan | flow floorplan (rebuild-1) |
@@ -41,10 +41,10 @@ make signoff has not run end to end on the current commit.
 | cells, one channel | about 16,000 (limit 32,000 x 1.5) | 5,931 synthesized beside the banks | flow synthesis |
 | macros | only 512x64 and 512x16 | 16 and 2 | own check macro_list |
 | static IR drop | 3% in total, 1.5% each level | channel 0.0345% on VDD (0.414 mV) and 0.0279% on VSS, fed at its TopMetal1 pin shapes as ideal sources (eco3); top 0.06% on VDD (0.762 mV) and 0.11% on VSS, fed at its TopMetal2 pin shapes (eco2) | sign-off ir |
-| power, workload activity | reported | channel 6.68 mW under the top's workload (eco3); the top not run | sign-off power |
+| power, workload activity | reported | channel 6.68 mW under the top's workload (eco3); top 101.21 mW, each channel counted at its own run's 6.68 mW (eco2) | sign-off power |
 | DMA cell rate, back-to-back | reported | writes 60.92 ns a cell, reads 84.72 ns a cell | bench run dma |
 
-Bench, coverage and mutant figures are from the CI run on a clean clone of commit 8963444 (6 of 6 steps passed, 16 minutes on a loaded machine); the channel's layout figures are from its sign-off of eco3 (`signoff run --record`, commit 1371f4f), recorded in runs/signoff.csv; the top's from its sign-off of eco2 (`signoff run --record`, commit 79a6c47), which was still in DRC when this was written.
+Bench, coverage and mutant figures are from the CI run on a clean clone of commit 8963444 (6 of 6 steps passed, 16 minutes on a loaded machine); the channel's layout figures are from its sign-off of eco3 (`signoff run --record`, commit 1371f4f), recorded in runs/signoff.csv; the top's from its sign-off of eco2 (`signoff run --record`, commit 79a6c47), which ended at 06:43 with SIGNOFF FAIL on slack and electrical alone.
 
 ## Layout
 
