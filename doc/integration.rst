@@ -27,7 +27,7 @@ The pin counts per edge are given in :doc:`specification`, section Ports by edge
 Clocks and resets
 -----------------
 
-``clk`` (8.70 ns) and ``dma_clk`` (8.00 ns) are asynchronous to each other, and the block needs no phase relation between them. The SRAM macros and the BIST port run on ``clk``, so the memory-test controller must run on ``clk`` too. Either clock may run slower than its rated period, at any ratio. The figures in cycles in this section hold at the rated periods. ``dma_clk`` may be stopped while the DMA port is idle and out of reset. Cluster traffic goes on, and a BIST entry completes only once ``dma_clk`` runs again.
+``clk`` (8.70 ns) and ``dma_clk`` (8.00 ns) are asynchronous to each other, and the block needs no phase relation between them. The SRAM macros and the BIST port run on ``clk``, so the memory-test controller must run on ``clk`` too. Either clock may run slower than its rated period, at any ratio. ``dma_clk`` may be stopped while the DMA port is idle and out of reset. Cluster traffic goes on, and a BIST entry completes only once ``dma_clk`` runs again.
 
 ``rst_n`` resets the whole block, the DMA domain included. ``dma_rst_n`` resets the DMA domain only and leaves cluster traffic running. Both are active low and may be asserted asynchronously in any cycle, alone or together, and released in any order. Each is released inside the block through its own synchronizer. Both clocks must run while a reset is held, for at least the minimum length below, because the release of either reset is timed by both domains.
 

@@ -404,6 +404,8 @@ A core reset (``rst_n`` low) clears the whole block, the DMA domain included, at
 
 A DMA reset (``dma_rst_n`` low with ``rst_n`` high) clears the DMA domain at once: ``dma_in_ready`` and ``dma_out_valid`` fall, and the partial cell of a write being received is dropped. In the core domain, the DMA port closes, lets every DMA word already queued complete (writes with their data, read answers discarded), drops any cell that it was assembling, clears its FIFO pointers, and reopens only when both halves are clear and both resets are released. ``dma_in_ready`` rises within 12 ``dma_clk`` cycles of ``dma_rst_n`` rising, and later while DMA words queued before the reset still wait behind cluster traffic. A cell write whose last beat was taken before the DMA reset may or may not be written, and one with a beat missing is never written. Nothing taken before a DMA reset is answered. Cluster traffic is not disturbed.
 
+The reopening figures in cycles hold at the rated clock periods.
+
 .. list-table:: Minimum reset lengths
    :header-rows: 1
 

@@ -52,9 +52,8 @@ zero, and it is now held off during reset by the wrapper's ``rst_n``. With that 
 channel's synthesis is the same netlist but for source-line attributes (compared line by line),
 so the channel laid out below stands for the current RTL.
 
-Weaknesses seen: a lone stray pull beat delays the block's pull request by one or two cycles
-(also on the former RTL), since the interface sets no time for the request, and the interface
-gives no time for the ports to reopen after a BIST exit (9 to 12 cycles measured).
+Weakness seen: the interface gives no time for the ports to reopen after a BIST exit (9 to
+12 cycles measured).
 
 Channel
 -------

@@ -87,7 +87,7 @@ The rounds of the former layout (the channel's eco to eco13, with cells named in
 - Surviving mutants in the CI run of commit 8ffb00e: channel 32 and 106, top 13, 20, 98 and 101. They are the mutations that runs/mutants-1 numbers 33, 109, 6, 20, 98 and 101 (the same lines and the same change), which its proofs show to change nothing at the pins under the interface's rules. runs/mutants-2 repeats those proofs on the current RTL as committed scripts (`scripts/proofs/run.sh`, 14 unbounded proofs, each with a control that fails): none of the six can be told from the design at the pins under those rules, with BIST accesses reaching the macros only in BIST mode as the microarchitecture states. The BIST port breaks that when `bist_en` falls during the entry and rises again for one cycle, which the interface does not rule out, and top 20 and 101 may then be seen on `bist_dout`. Top 13, like 6, inverts a bit of a request-queue slot that no traffic through the top writes.
 - The channel's own bench is needed for its mutant and coverage bars: through the top alone it reads 91.1% of lines, 92.6% of branches and 20 of 30 mutants (66.7%), which does not count at a release.
 - Random unaligned windows read one window every 1.273 cycles (the sustained workload, whose two-word channel takes each channel in turn, reads 1.248). The requirement states the rate for the sustained workload.
-- A single stray pull beat before a write's pull request delays that request by one or two cycles, on the current and the former RTL; the interface sets no time for the request. The interface gives no time for the ports to reopen after a BIST exit (9 to 12 cycles measured).
+- The interface gives no time for the ports to reopen after a BIST exit (9 to 12 cycles measured).
 - The queue sizing check reads the crossbar's credit counters and the channels' queues inside the design, so it runs as an own check on a build of the top testbench of its own; sign-off's bench sees the block from its pins alone.
 - Window words reach the merger's slot stores straight from the channels' response ports, a departure from the plan's registered boundary that the specification states with its reason and budgets (Channel boundary). Whether the top meets its share of that path is read by the top's sign-off and flat timing, which have not run on the current layout.
 - The channel's LEF carries no ANTENNAGATEAREA, so the top's antenna repair cannot see the gates behind a channel's input pins.
