@@ -475,7 +475,7 @@ For an access on the pins in cycle ``k``, the channels' ``bist_`` inputs carry i
 
 No request reaches a channel or the link memory while ``bist_mode`` is 1, and neither unit defines the result of one. A read issued then would return the ``A_DOUT`` that the last BIST access left in its macro.
 
-The sequencer waits, after ``close`` rises, until all idle inputs (registered once) have been 1 for 4 consecutive cycles. That covers an idle signal that lags the unit's registers by up to 3 cycles more than another's. A further cycle with no access follows, ``bist_mode`` rises, and ``bist_ready`` rises one cycle later. If ``bist_en`` falls before ``bist_mode`` has risen, ``close`` is released at once. With ``bist_en`` low on the pins from cycle ``x``, the exit takes these cycles.
+The sequencer waits, after ``close`` rises, until all idle inputs (registered once) have been 1 for 4 consecutive cycles. That covers an idle signal that lags the unit's registers by up to 3 cycles more than another's. A further cycle with no access follows, ``bist_mode`` rises, and ``bist_ready`` rises one cycle later. If ``bist_en`` is low on the pins two or more cycles before ``bist_mode`` rises, the entry is abandoned and ``close`` is released at once. If it is low in the cycle before ``bist_mode`` rises or later, the exit below runs in full before a new entry can start. ``bist_ready`` is 1 only in BIST mode after two cycles with ``bist_en`` high on the pins, so an access taken while it is 1 reaches its macro while ``A_BIST_EN`` is 1. With ``bist_en`` low on the pins from cycle ``x``, the exit takes these cycles.
 
 .. list-table::
    :header-rows: 1

@@ -309,7 +309,11 @@ module sga_bist_port (
         end
       end
       ENTER: begin
-        state_next = ON;
+        if (bist_en_q) begin
+          state_next = ON;
+        end else begin
+          state_next = OFF;
+        end
       end
       ON: begin
         if (!bist_en_q) begin
@@ -354,7 +358,9 @@ module sga_bist_port (
       all_idle_q <= all_idle;
       close <= bist_en | (state_next != OFF);
       bist_mode <= bist_mode_next;
-      bist_ready <= bist_en & (state == ON);
+      // a request that fell and rose again around the switch leaves ON through HOLD, so the
+      // registered request must be 1 as well to keep the sequencer on for the first access
+      bist_ready <= bist_en & bist_en_q & (state == ON);
     end
   end
 
