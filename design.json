@@ -63,7 +63,7 @@
       "+test=writes,pull_before_request +seed=4",
       "+test=chains +seed=5",
       "+test=dma +seed=6",
-      "+test=bist,bist_dma_reset +seed=7",
+      "+test=bist,bist_dma_reset,bist_drop +seed=7",
       "+test=core_reset +seed=8",
       "+test=dma_reset +seed=9",
       "+test=resets +seed=10",

@@ -501,6 +501,7 @@ module sga_top_tb;
     if (checks_on && rst_n) begin
       check_ready_after_reset();
       check_bist_pins();
+      track_drop_pins();
       if (push_valid) take_push();
       for (int c = 0; c < CLUSTERS; c++) if (cmd_valid[c] && cmd_ready[c]) accept_command(c);
       if (pull_req_valid) take_pull_request();
@@ -2211,6 +2212,211 @@ module sga_top_tb;
     wait_idle(2000, "traffic after the BIST sessions");
   endtask
 
+  // bist_en drops and returns around the switch into BIST mode
+  localparam int DROP_FIRST_ROW = 256;
+  localparam int DROP_SESSION_CYCLES = 6;
+
+  bit drop_writing;
+  bit drop_reading;
+  int drop_targets;
+  int drop_reads;
+  string drop_what;
+  bit [63:0] drop_expect [int];
+  string drop_case [int];
+  longint drop_taken [int];
+  int drop_read_target [longint];
+  longint drop_origin;
+  int drop_repeat;
+
+  // clk and dma_clk return to the same phase after this many cycles of clk, or 1 if that is long
+  function automatic int clock_repeat();
+    longint clk_ps;
+    longint dma_ps;
+    longint a;
+    longint b;
+    longint rest;
+    clk_ps = longint'(clk_period * 1000.0);
+    dma_ps = longint'(dma_period * 1000.0);
+    a = clk_ps;
+    b = dma_ps;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return (dma_ps / a <= 100) ? int'(dma_ps / a) : 1;
+  endfunction
+
+  // The entry waits for the DMA half, so its length depends on the phase of dma_clk. Each rise
+  // is placed a whole number of phase repeats after the measured one, so that every entry takes
+  // the measured time and each drop meets the same state of the sequencer.
+  task automatic drop_align();
+    while ((cycle - drop_origin) % drop_repeat != 0) @(negedge clk);
+  endtask
+
+  // each write goes to a macro and row of its own, so that every write taken can be read back
+  always @(negedge clk) begin
+    if (drop_writing) begin
+      if (bist_ready) begin
+        bist_sel = 5'(drop_targets % MACROS);
+        bist_addr = 9'(DROP_FIRST_ROW + drop_targets / MACROS);
+        bist_men = 1;
+        bist_wen = 1;
+        bist_ren = 0;
+        bist_din = {next_random(), next_random()};
+        bist_bm = '1;
+        drop_targets++;
+      end else begin
+        bist_men = 0;
+        bist_wen = 0;
+        bist_ren = 0;
+      end
+    end
+  end
+
+  // writes are recorded as the west register takes them, with bist_ready at the same edge
+  function automatic void track_drop_pins();
+    int target;
+    if (bist_ready && bist_men && bist_sel < MACROS) begin
+      target = (int'(bist_addr) - DROP_FIRST_ROW) * MACROS + int'(bist_sel);
+      if (drop_writing && bist_wen) begin
+        drop_expect[target] = (bist_sel >= 16) ? {48'd0, bist_din[15:0]} : bist_din;
+        drop_case[target] = drop_what;
+        drop_taken[target] = cycle;
+      end
+      if (drop_reading && bist_ren) drop_read_target[cycle + BIST_LATENCY_CYCLES] = target;
+    end
+
+    if (drop_read_target.exists(cycle)) begin
+      target = drop_read_target[cycle];
+      drop_read_target.delete(cycle);
+      drop_reads++;
+      if (bist_dout !== drop_expect[target])
+        fail($sformatf("bist_drop: write lost, %s: macro %0d row %0d written in cycle %0d reads %016x, expected %016x",
+                       drop_case[target], target % MACROS, DROP_FIRST_ROW + target / MACROS, drop_taken[target], bist_dout,
+                       drop_expect[target]));
+    end
+  endfunction
+
+  task automatic drop_exit(string what, longint fall, int taken_before);
+    wait_commands_open(what);
+    wait_ports_open(100, {what, ": exit"});
+    if (bist_ready) fail($sformatf("%s: bist_ready high with the ports open", what));
+    $display("bist_drop: %s, %0d writes taken, ports open %0d cycles after bist_en fell", what,
+             drop_expect.num() - taken_before, cycle - fall);
+  endtask
+
+  // bist_en falls ahead cycles before the first cycle of bist_ready of an undisturbed entry,
+  // stays low for low cycles and is then high for back cycles, or for a session when back is 0
+  task automatic bist_drop_case(int entry, int ahead, int low, int back);
+    longint rise;
+    longint drop;
+    int ready_cycles;
+    int spent;
+    int taken_before;
+
+    drop_what = $sformatf("drop %0d cycles before the switch, low %0d, back %s", ahead, low,
+                          (back > 0) ? $sformatf("%0d", back) : "for a session");
+    taken_before = drop_expect.num();
+    wait_ports_open(100, {drop_what, ": set-up"});
+    wait_cycles(2);
+
+    drop_align();
+    rise = cycle;
+    bist_en = 1;
+    drop = rise + entry - ahead;
+    while (cycle < drop) @(negedge clk);
+    bist_en = 0;
+    while (cycle < drop + low) @(negedge clk);
+    bist_en = 1;
+
+    if (back > 0) begin
+      while (cycle < drop + low + back) @(negedge clk);
+    end else begin
+      ready_cycles = 0;
+      spent = 0;
+      while (ready_cycles < DROP_SESSION_CYCLES && spent < 300) begin
+        @(negedge clk);
+        spent++;
+        if (bist_ready) ready_cycles++;
+      end
+      if (ready_cycles < DROP_SESSION_CYCLES) fail($sformatf("%s: bist_ready never rose", drop_what));
+    end
+    bist_en = 0;
+    drop_exit(drop_what, cycle, taken_before);
+  endtask
+
+  task automatic test_bist_drop();
+    longint rise;
+    int entry;
+
+    wait_idle(800, "bist_drop: set-up");
+    wait_ports_open(100, "bist_drop: set-up");
+    drop_targets = 0;
+    drop_reads = 0;
+    drop_expect.delete();
+    drop_case.delete();
+    drop_taken.delete();
+    drop_read_target.delete();
+    drop_writing = 1;
+
+    // one undisturbed entry gives the switch
+    drop_what = "undisturbed entry";
+    drop_repeat = clock_repeat();
+    @(negedge clk);
+    rise = cycle;
+    drop_origin = rise;
+    bist_en = 1;
+    wait_bist_ready("bist_drop: undisturbed entry");
+    entry = int'(cycle - rise);
+    $display("bist_drop: bist_ready %0d cycles after bist_en rose, rises repeated every %0d cycles", entry, drop_repeat);
+    repeat (DROP_SESSION_CYCLES) @(negedge clk);
+    bist_en = 0;
+    drop_exit(drop_what, cycle, 0);
+    if (entry <= 8) begin
+      fail($sformatf("bist_drop: entry of %0d cycles leaves no room for the sweep", entry));
+      drop_writing = 0;
+      return;
+    end
+
+    // drops of one and two cycles, with the request back for one cycle, two and a session
+    for (int ahead = 8; ahead >= 0; ahead--) begin
+      for (int low = 1; low <= 2; low++) begin
+        for (int back = 1; back <= 3; back++) bist_drop_case(entry, ahead, low, back % 3);
+      end
+    end
+    drop_writing = 0;
+    bist_men = 0;
+    bist_wen = 0;
+    bist_ren = 0;
+
+    // every write taken is read back in a normal session
+    drop_reading = 1;
+    @(negedge clk);
+    bist_en = 1;
+    wait_bist_ready("bist_drop: read-back");
+    foreach (drop_expect[target]) bist_access(target % MACROS, DROP_FIRST_ROW + target / MACROS, 0, 0, 0);
+    bist_quiet();
+    drop_reading = 0;
+    for (int k = 0; k < BIST_LATENCY_CYCLES + 4; k++) bist_quiet();
+    @(negedge clk);
+    bist_en = 0;
+    wait_commands_open("bist_drop: read-back");
+    wait_ports_open(100, "bist_drop: read-back");
+    $display("bist_drop: %0d writes taken, %0d read back", drop_expect.num(), drop_reads);
+    if (drop_reads != drop_expect.num())
+      fail($sformatf("bist_drop: %0d of %0d writes read back", drop_reads, drop_expect.num()));
+
+    // the function reads what the sweep left
+    for (int c = 0; c < CLUSTERS; c++) begin
+      send(make_read(c, 2 * DROP_FIRST_ROW + c, urand(33), 31));
+      send(make_write(c, 2 * DROP_FIRST_ROW + 8 + c, urand(33), 31));
+      send(make_read(c, 2 * DROP_FIRST_ROW + 8 + c, urand(33), 31));
+    end
+    void'(dma_read(2 * DROP_FIRST_ROW + 4));
+    wait_idle(600, "bist_drop: traffic after the sweep");
+  endtask
+
   task automatic present_during_reset(bit core);
     for (int c = 0; c < CLUSTERS; c++) waiting[c].delete();
     dma_waiting.delete();
@@ -2442,6 +2648,8 @@ module sga_top_tb;
     bist_en_before = 0;
     bist_ready_before = 0;
     bist_reads_checked = 0;
+    drop_writing = 0;
+    drop_reading = 0;
     core_release_ns = 0.0;
     dma_release_ns = 0.0;
     dma_reset_alone = 0;
@@ -2535,6 +2743,7 @@ module sga_top_tb;
           "dma": test_dma();
           "bist": test_bist();
           "bist_dma_reset": test_bist_dma_reset();
+          "bist_drop": test_bist_drop();
           "core_reset": test_core_reset();
           "dma_reset": test_dma_reset();
           "resets": test_resets();
