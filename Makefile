@@ -34,11 +34,13 @@ clean:
 # third gives a delay cell over its load a buffer at its output (runs/rebuild-1). The top's second round runs the drive and delay-cell step of flow/common/eco_drive.tcl with a
 # setup margin of 0.15 ns (runs/top-route-12).
 LEVELS = sga_channel sga_top
-# What a level's sign-off reads besides the flow: a level that passed is not signed off
-# again while these are unchanged (flow/stage.sh); a level that failed always is.
-signoff_inputs = $(foreach level,$(LEVELS),$(addprefix build/$(level)/final.,odb gds spef)) \
-  build/sga_channel/views/sga_channel.lef design.json runs/signoff.csv \
-  $$(find signoff rtl tb -type f | LC_ALL=C sort)
+# What a level's sign-off reads: a level that passed is not signed off again while these
+# are unchanged (flow/stage.sh); a level that failed always is. The channel's reads nothing
+# of the top, so it may run beside the top's flow.
+signoff_common = design.json runs/signoff.csv $$(find designs signoff rtl tb -type f | LC_ALL=C sort)
+signoff_inputs_sga_channel = $(addprefix build/sga_channel/final.,odb gds spef) $(signoff_common)
+signoff_inputs_sga_top = $(foreach level,$(LEVELS),$(addprefix build/$(level)/final.,odb gds spef)) \
+  build/sga_channel/views/sga_channel.lef $(signoff_common)
 
 # make runs a recipe line that holds $(MAKE) even under -n, and this recipe is one line, so
 # -n would run the build and the sign-offs (top-route-12): it is refused instead.
@@ -63,16 +65,20 @@ signoff:
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=eco ECO_TO=eco2 \
 	       ECO_NETLIST_TCL=flow/common/eco_drive.tcl TOP_ECO_SETUP_MARGIN=0.15"; \
 	for level in $(LEVELS); do \
-	  step signoff-$$level bash flow/stage.sh run build/signoff/$$level.stamp "signoff $$level" \
-	    $(signoff_inputs) -- \
-	    bash -c "signoff run -j $(NUM_CORES) signoff/$$level.toml --out build/signoff/$$level \
-	    | tee build/signoff/$$level.out; tail -n 1 build/signoff/$$level.out | grep -q '^SIGNOFF PASS'"; \
+	  step signoff-$$level $(MAKE) --no-print-directory signoff-level-$$level; \
 	done; \
 	step own-checks $(MAKE) -f flow/own.mk own-checks; \
 	for name in build $(addprefix signoff-,$(LEVELS)) own-checks; do \
 	  case " $$failed " in *" $$name "*) echo "signoff $$name: FAIL";; *) echo "signoff $$name: PASS";; esac; \
 	done; \
 	test -z "$$failed"
+
+# one level's sign-off, also run by hand beside the other level's flow
+signoff-level-%:
+	mkdir -p build/signoff
+	bash flow/stage.sh run build/signoff/$*.stamp "signoff $*" $(signoff_inputs_$*) -- \
+	  bash -c "signoff run -j $(NUM_CORES) signoff/$*.toml --out build/signoff/$* \
+	  | tee build/signoff/$*.out; tail -n 1 build/signoff/$*.out | grep -q '^SIGNOFF PASS'"
 
 # hand-off views of each level: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
