@@ -31,8 +31,11 @@ clean:
 # round, extraction, the channel's views and a passed sign-off by a stamp of their own.
 # The channel's second and third rounds take the load margin to 20% and repair antennas,
 # since the first round's hold buffers broke the antenna rule on the BIST inputs, and the
-# third gives a delay cell over its load a buffer at its output (runs/rebuild-1). The top's second round runs the drive and delay-cell step of flow/common/eco_drive.tcl with a
-# setup margin of 0.15 ns (runs/top-route-12).
+# third gives a delay cell over its load a buffer at its output (runs/rebuild-1). The top's
+# second and third rounds run the drive and delay-cell step of flow/common/eco_drive.tcl with
+# a setup margin of 0.15 ns (runs/top-route-12), and hold loads and slews 20% and 10% inside
+# their limits, since sign-off read channel outputs at up to 215 fF and diode pins at up to
+# 2.606 ns of slew on nets that the second round had held within them (runs/rebuild-1).
 LEVELS = sga_channel sga_top
 # What a level's sign-off reads: a level that passed is not signed off again while these
 # are unchanged (flow/stage.sh); a level that failed always is. The channel's reads nothing
@@ -63,7 +66,9 @@ signoff:
 	  && $(MAKE) -f flow/flow.mk views-sga_channel-final synth-sga_top final-sga_top \
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=base ECO_TO=eco \
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=eco ECO_TO=eco2 \
-	       ECO_NETLIST_TCL=flow/common/eco_drive.tcl TOP_ECO_SETUP_MARGIN=0.15"; \
+	       ECO_NETLIST_TCL=flow/common/eco_drive.tcl TOP_ECO_SETUP_MARGIN=0.15 ECO_CAP_MARGIN=20 ECO_SLEW_MARGIN=10 \
+	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=eco2 ECO_TO=eco3 \
+	       ECO_NETLIST_TCL=flow/common/eco_drive.tcl TOP_ECO_SETUP_MARGIN=0.15 ECO_CAP_MARGIN=20 ECO_SLEW_MARGIN=10"; \
 	for level in $(LEVELS); do \
 	  step signoff-$$level $(MAKE) --no-print-directory signoff-level-$$level; \
 	done; \
