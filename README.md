@@ -84,7 +84,7 @@ The rounds of the former layout (the channel's eco to eco13, with cells named in
 - make signoff has not run end to end on the current commit. A run on a clean clone of commit d34a3cb rebuilt the channel through eco3 byte for byte and reached the top's detailed route; it stops at the top's second round on that commit's naming fault (runs/rebuild-1), mended in 8963444.
 - The routed channel reads 57.75% utilization in the own floorplan check, against the plan's 52% (the check allows 47 to 57%). The floorplan sizes the core for 52% of the instances after scan replacement (773,817 um2); the tree, the hold buffers of the flow and the rounds (mostly on the BIST inputs at the macros, whose hold time is 0.29 ns at fast), the rounds' buffers and the antenna diodes add about 88,800 um2. The former channel read 59.52%.
 - The own checks on the channel alone (rebuild-1): clock skew passes (0.133 ns at fast against 0.17 ns), scan shift passes (one chain of 2,004 flops), clock slew does not apply, and its netlists instance only the four 512x64 banks; the floorplan check fails on the utilization above.
-- Surviving mutants in the CI run of commit 8ffb00e: channel 32 and 106, top 13, 20, 98 and 101. They are the mutations that runs/mutants-1 numbers 33, 109, 6, 20, 98 and 101 (the same lines and the same change), which its proofs show to change nothing at the pins under the interface's rules. runs/mutants-2 repeats those proofs on the current RTL as committed scripts (`scripts/proofs/run.sh`, 14 unbounded proofs, each with a control that fails): none of the six can be told from the design at the pins under those rules, with BIST accesses reaching the macros only in BIST mode as the microarchitecture states. The BIST port breaks that when `bist_en` falls during the entry and rises again for one cycle, which the interface does not rule out, and top 20 and 101 may then be seen on `bist_dout`. Top 13, like 6, inverts a bit of a request-queue slot that no traffic through the top writes.
+- Surviving mutants: channel 32 and 106 (CI run of commit 8ffb00e), top 13, 20, 98 and 101 (CI run of 8ffb00e, and the same four in `signoff --only lock,design,bench,coverage,mutants` on commit 3bdcd3f). They are the mutations that runs/mutants-1 numbers 33, 109, 6, 20, 98 and 101 (the same lines and the same change), which its proofs show to change nothing at the pins under the interface's rules. runs/mutants-2 repeats those proofs on the current RTL as committed scripts (`scripts/proofs/run.sh`, 14 unbounded proofs, each with a control that fails): none of the six can be told from the design at the pins under those rules, with BIST accesses reaching the macros only in BIST mode as the microarchitecture states. The BIST port holds to that also when `bist_en` falls around the switch into BIST mode and rises again, since `bist_ready` rises only after two cycles of the request (top testbench test bist_drop). Top 13, like 6, inverts a bit of a request-queue slot that no traffic through the top writes.
 - The channel's own bench is needed for its mutant and coverage bars: through the top alone it reads 91.1% of lines, 92.6% of branches and 20 of 30 mutants (66.7%), which does not count at a release.
 - Random unaligned windows read one window every 1.273 cycles (the sustained workload, whose two-word channel takes each channel in turn, reads 1.248). The requirement states the rate for the sustained workload.
 - The interface gives no time for the ports to reopen after a BIST exit (9 to 12 cycles measured).
