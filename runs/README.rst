@@ -25,6 +25,8 @@ RTL changes after the freeze:
 
 - ``sga_channel`` and ``sga_top``, ``REQ_QUEUE_DEPTH`` is 8 in place of 24. Reason: 24 had been chosen as the allowed depth nearest the cell estimate, and through the top no slot past the head is ever written, while the credit loop needs four credits. 8 is the least depth that the requirements allow. The channel synthesizes to 5,931 standard cells and 2,004 flops beside its four banks (10,509 cells and 3,472 flops before). A sizing check of the top's testbench fails on the former depth and passes on the new (runs/rebuild-1).
 
+- ``sga_top``, the BIST port raises ``bist_ready`` only while the registered request is 1 as well, and its sequencer leaves the entry for OFF when the registered request has fallen. Reason: a request that dropped for a cycle just before the switch into BIST mode and came back gave one cycle of ``bist_ready`` while the sequencer was already on its way out, and the write presented then was lost, or, with ``bist_en`` already low, fired the port's assertion. The top testbench's test bist_drop (54 cases) loses a write in 12 cases on the former RTL and passes on the new; lock, design, bench, coverage and mutants pass (98.88% of lines, 98.51% of branches, 28 of 30 mutants and 18 of 20 in control, the same four survivors). The top is laid out again from this RTL (runs/rebuild-2).
+
 .. list-table::
    :header-rows: 1
 
