@@ -396,4 +396,32 @@ RTL changes after the freeze:
      - not reached
      - 4109 x 2741
 
-Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`top-route-8`, :doc:`top-route-9`, :doc:`top-route-10`, :doc:`top-route-11`, :doc:`top-route-12`, :doc:`mutants-1`, :doc:`rebuild-1`, :doc:`mutants-2`.
+   * - rebuild-2 (channel, eco3)
+     - sga_channel
+     - the same RTL from an empty build folder through make signoff's stages; full sign-off, SIGNOFF PASS
+     - +0.179 (sign-off)
+     - 0
+     - +0.080 (sign-off)
+     - 0
+     - 0 (DRC 3 of 3)
+     - 1726 x 866
+   * - rebuild-2 (top, base)
+     - sga_top
+     - the RTL of commit 157ff28 from synthesis to GDS on the channel's eco3 views
+     - -2.12 (sign-off extraction; -0.84 at global route)
+     - -597.79
+     - -0.25
+     - 0 (global route)
+     - 0 after the detailed route; 71 antenna nets
+     - 4109 x 2741
+   * - rebuild-2 (top, eco2)
+     - sga_top
+     - base after two repair rounds against sign-off's extraction
+     - -0.84 (sign-off extraction)
+     - -4.32
+     - +0.02
+     - 0
+     - 0 after each round's detailed route; 0 antenna nets
+     - 4109 x 2741
+
+Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`top-route-8`, :doc:`top-route-9`, :doc:`top-route-10`, :doc:`top-route-11`, :doc:`top-route-12`, :doc:`mutants-1`, :doc:`rebuild-1`, :doc:`mutants-2`, :doc:`rebuild-2`.

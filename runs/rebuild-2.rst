@@ -1,0 +1,133 @@
+rebuild-2: the BIST port's repair, and both levels built again
+===============================================================
+
+This run brings one RTL repair of the BIST port into the top and builds both levels again
+from a clean build folder, through make signoff's stages (flow/stage.sh) on a clean clone in
+its own build folder, 8 threads for the flow and the rounds (make signoff from commit b7ede26). The RTL is that of commit
+157ff28, the test that of commit be36515, the round settings those of commit 217a472.
+
+The repair and its test
+-----------------------
+
+A request that dropped for a cycle just before the switch into BIST mode and came back gave
+one cycle of ``bist_ready`` while the sequencer was already leaving BIST mode. The sequencer
+went from its entry cycle to ON whatever the registered request was, and left ON in the next
+cycle on a fallen one, while ``bist_ready`` was registered from the pin and the state alone.
+The write presented in that cycle reached the macros after ``A_BIST_EN`` had fallen and was
+lost, or, with ``bist_en`` already low, fired the port's switch assertion. ``bist_ready`` now
+rises only while the registered request is 1 as well, which keeps the sequencer on for the
+first access, and the entry cycle goes back to OFF on a fallen request, which releases
+``close`` at once. An undisturbed entry and every exit take the same cycles as before.
+
+The top testbench's test ``bist_drop`` measures an undisturbed entry (18 cycles from
+``bist_en`` to ``bist_ready`` at seed 7), then drops the request 8 to 0 cycles before the
+switch for one or two cycles, with the request back for one cycle, two, or a session of six
+cycles of ``bist_ready``. Each rise is placed a whole number of clock-phase repeats (80 cycles
+at the rated clocks) after the measured one, so that every case meets the same state of the
+sequencer. A write is presented in every cycle of ``bist_ready``, each to a row of its own, and
+a later normal session reads every row back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``+test=bist_drop +seed=7`` (Verilator build of the bench, 54 cases)
+   * - former (61ae02a)
+     - fails: ``sga_bist_port.sv:367: Assertion failed``; run on past the assertions, 12 cases lose a write (``write lost, drop 3 cycles before the switch, low 2, back 1: macro 2 row 260 ... reads 0000000000000000``): a drop 3 cycles before the switch for 2 cycles, or 2, 1 or 0 cycles before it for 1 cycle, with the request back for 1 cycle, 2 or a session
+   * - new (157ff28)
+     - passes: 121 writes taken, 121 read back, 4,580 cycles
+
+The test runs behind ``bist`` and ``bist_dma_reset`` in design.json. ``signoff run --only
+lock,design,bench,coverage,mutants`` on commit 3bdcd3f passed: bench 16 of 16, 98.88% of
+lines and 98.51% of branches, 28 of 30 mutants and 18 of 20 in control, with the same four
+survivors as before (13, 20, 98, 101). .ci/run on a clean clone of commit b7ede26 passed 6 of
+6 steps.
+
+Channel
+-------
+
+The channel's RTL is unchanged. From an empty build folder the flow took it to GDS in 12
+minutes, and its three rounds and views followed by 16:07 (36 minutes in all). Its sign-off
+(``make signoff-level-sga_channel``, 4 jobs, 16:17 to 17:13) read SIGNOFF PASS with the same
+figures as the recorded ones:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3164 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS sga_channel: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+Setup +0.178828 ns, hold +0.079687 ns, 6.68143 mW and 57.75% utilization, as in
+runs/signoff.csv, so the channel's layout is rebuilt from the committed files.
+
+Top
+---
+
+The top's flow on the channel's views ran from 16:17 to 18:03. Synthesis, placement and the
+tree are those of the committed flow on the new RTL. The global route has no overflow and no
+detoured net, and the stage's report under the functional case reads:
+
+.. code-block:: text
+
+   route detours: 0 of 71280 routed signal nets
+   global route, functional case analysis:
+   worst slack max -0.84
+   worst slack min -0.04
+   tns max -51.38
+
+The worst paths run from the DMA port's input read selects (``in_read_select``) to the
+assembly registers (``g_asm[*].beat``), through a hold delay cell, a chain of six
+``sg13g2_buf_8`` wire repeaters and a capture clock 0.66 ns earlier than the launch clock
+(6.418 ns and 5.756 ns of latency). The former layout's worst endpoint was in the same part of
+the DMA port. The detailed route took 41 min 54 s and ended with 0 violations (51,199 after
+the first pass), and the router's antenna check then read 71 nets.
+
+Sign-off's extraction of each database, in the functional case at the slow and fast corners,
+as each round reads it first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup
+     - setup TNS
+     - hold
+   * - base (the flow's)
+     - -2.12 ns
+     - -597.79 ns
+     - -0.25 ns
+   * - eco
+     - -0.83 ns
+     - -12.44 ns
+     - -0.13 ns
+   * - eco2
+     - -0.84 ns
+     - -4.32 ns
+     - +0.02 ns
+
+eco (base to eco, 18:08 to 19:30): 2 clock buffers over the round's clock slew, 181 buffers
+sized up and 145 memory and delay-cell pins buffered; setup repair under the placement
+estimate with 0.05 ns of margin (-1.672 to +0.052 ns, 176 cells sized, 23 buffers); hold
+repair (447 endpoints, 360 delay cells). The router's antenna check then read 109 nets, and
+three antenna rounds put 159, 12 and 6 diodes and ended with none.
+
+eco2 (eco to eco2, from 19:35, with the drive and delay-cell step, 0.15 ns of setup margin,
+and loads and slews held 20% and 10% inside their limits): 31 nets over a limit under the
+extraction (16 drivers sized up, 15 buffered, among them ``u_channel1/bist_dout[27]`` and a
+link memory's ``A_DOUT[9]``).
+Setup repair under the placement estimate went from -0.268 to +0.150 ns (23 cells sized,
+11 buffers), 117 delay cells on paths within the margin were shortened, repair_design with
+the margins put 101 buffers on 243 nets (221 loads over the held limit), and hold repair
+added 18 delay cells. The router's antenna check read 28 nets, and the antenna rounds ended
+with none. eco2 was written at 20:31 (runs/sga_top_routed_15.png).
+
+eco3 (eco2 to eco3, from 20:45, the same settings) starts from the extraction of eco2 at
+-0.84 ns. After its drive step (7 delay cells shortened, 4 nets over a limit) the round's
+view reads -0.240 ns at ``u_dma_port.in_rptr[3]``, and its setup repair ended at +0.085 ns
+with that endpoint alone inside the 0.15 ns margin, hold at +0.035 ns. The round was in its
+detailed route when this record was written.
+
+Not run on the new layout: the end of eco3, the top's sign-off, and the own checks. The
+top's sign-off figures in runs/signoff.csv and the rows of signoff/pending are those of the
+former layout (rebuild-1, eco2).
+

@@ -2,26 +2,25 @@
 
 paulownia-sga is the packet-memory scatter-gather alignment engine of a four-cluster network processor. Microengine threads read and write windows of 1 to 32 bytes at any byte offset in chains of 64-byte cells, and a DMA engine moves whole cells. The 64 KB packet memory is held in sixteen RM_IHPSG13_1P_512x64_c2_bm_bist banks, four in each of four `sga_channel` partitions, and the next-cell pointers in two RM_IHPSG13_1P_512x16_c2_bm_bist macros at the top `sga_top`. The block is built on IHP SG13G2 for a 115 MHz core clock (8.70 ns) and a 125 MHz DMA clock.
 
-![sga_top routed](runs/sga_top_routed_14.png)
+![sga_top routed](runs/sga_top_routed_15.png)
 
-The picture is the routed `sga_top` from its GDS after its second repair round (run rebuild-1, eco2, drawn by scripts/gds_png.py): the four channels with their banks in two rows on each side, the spine between them, and the band at the north with the two link memories. The channel alone is in runs/sga_channel_routed_4.png (eco3).
+The picture is the routed `sga_top` from its GDS after its second repair round (run rebuild-2, eco2, drawn by scripts/gds_png.py): the four channels with their banks in two rows on each side, the spine between them, and the band at the north with the two link memories. The channel alone is in runs/sga_channel_routed_4.png (eco3).
 
 ## Status
 
-The design is not signed off. The channel is, on its own level. The top is routed and through its two repair rounds, and its sign-off misses setup by 0.017 ns at one endpoint and nine pins over their slew or load limits.
+The design is not signed off. The channel is, on its own level. The top's layout of the current RTL is routed and through two of its three repair rounds, and it has not been through sign-off.
 
-The RTL of commit 8bf2667 holds three repairs (pull data before its request is ignored, the BIST switch is checked at the macro pins, the request queue depth is 8), each with a test that fails on the former RTL and passes on this one, and the channel's outputs are budgeted for the spine's wire and the merger's logic (specification, Channel boundary). Both levels are laid out again from this RTL, since the depth changes the channel's size and with it both outlines (runs/rebuild-1).
+The RTL of commit 157ff28 adds one repair to the BIST port: `bist_ready` rises only while the registered request is 1 as well, so an access taken while it is 1 reaches its macro in BIST mode also when `bist_en` drops and returns around the switch (microarchitecture, BIST port). The top testbench's test bist_drop (54 cases) fails on the former RTL, where 12 cases lose a write and the port's assertion fires, and passes on this one (runs/rebuild-2). The BIST port is in the top alone, so the channel's layout stands.
 
-The channel is taken from the RTL to GDS by the committed flow and three repair rounds on its routed database against sign-off's own parasitics (eco to eco3). `signoff run --record signoff/sga_channel.toml` on eco3 (commit 1371f4f, 20:20 to 21:49) read SIGNOFF PASS: 28 groups passed, among them DRC (the kit's main and extra rules), LVS, antenna, equivalence with the resynthesized RTL, the RTL comparison, gate-level simulation 24 of 24, setup +0.179 ns and hold +0.080 ns over both modes and three corners, and the outputs within their new budget (rebuild-1, runs/signoff.csv).
+Both levels were built again from an empty build folder by make signoff's stages on a clean clone (make signoff from commit b7ede26, 8 threads for the flow and rounds, runs/rebuild-2):
 
-The top is synthesized, placed, given its tree and routed by the committed flow on the channel's views of eco3, then taken through the two repair rounds of make signoff (eco, and eco2 with the drive and delay-cell step) against sign-off's own extraction: setup went from -1.63 ns on the flow's database to -0.41 ns after the first round, and each round ended with no net over the antenna rule (runs/rebuild-1, Top repair rounds). `signoff run --record signoff/sga_top.toml` on eco2 (commit 79a6c47, from 04:55) passed lock, design, size, bench 16 of 16, structure, coverage, equivalence, crossings, antenna, gate-level simulation 24 of 24, placement, power, the RTL comparison, grid, parasitics, corners, macros, IR, constrained, clocks, exceptions, SDC, mutants and routing. It failed two groups:
+- The channel's flow and three rounds took 36 minutes, and its sign-off (`make signoff-level-sga_channel`, 16:17 to 17:13) read SIGNOFF PASS, 29 groups passed, DRC 3 of 3 with the kit's main and extra rules, LVS, gate-level simulation, setup +0.179 ns and hold +0.080 ns, 6.68 mW, the same figures as those recorded in runs/signoff.csv.
+- The top's flow on the channel's views (16:17 to 18:03) routed with no global-route overflow and 0 violations after the detailed route. Under sign-off's extraction, functional setup at slow reads -2.12 ns on the flow's database (TNS -597.79 ns, hold -0.25 ns), -0.83 ns after the first round (TNS -12.44 ns, hold -0.13 ns) and -0.84 ns after the second (TNS -4.32 ns, hold +0.02 ns), with 0 antenna nets after each round. The worst paths are in the DMA port, from its input read selects to the assembly registers and its read pointer (`u_dma_port.in_rptr[3]`).
+- The third round (eco3, the same settings as the second) was in its detailed route when this was written. The top's sign-off, make signoff's end and the own checks on the top have not run on this layout.
 
-- slack: functional setup at slow misses by 0.017 ns at one of 15,495 endpoints, `u_dma_port.in_read_select[7]` to the DMA slot clock gate's enable; the other 38 slack items, hold among them, pass;
-- electrical: in both modes at slow, four diode pins beside the channels' inputs (`ANTENNA_BLOCK_*`) see a slew up to 2.606 ns against 2.507 ns, and five channel outputs drive up to 215 fF against their 200 fF (`u_channel2/bist_dout[3]`, `u_channel0/rsp_data[40]`).
+The top's sign-off figures in the table and in runs/signoff.csv, and the top's rows of signoff/pending, are those of the former layout (rebuild-1, eco2, commit 79a6c47), whose sign-off ended with SIGNOFF FAIL: functional setup -0.017 ns at slow at one endpoint, and nine pins over their limits in both modes at slow (four `ANTENNA_BLOCK_*` diode pins up to 2.606 ns of slew against 2.507 ns, five channel outputs up to 215 fF against 200 fF), with 28 groups passed, DRC and LVS among them.
 
-LVS of the top passed 11 of 11 items, with the channels and link memories as black boxes, and DRC passed 3 of 3 (6,459 s). The run ended at 06:43 with SIGNOFF FAIL: 28 groups passed, slack and electrical failed. Its figures are recorded in runs/signoff.csv (setup -0.017 ns, hold +0.047 ns, 101.21 mW). A third round aimed at these nine pins and the one endpoint has not run.
-
-make signoff has not run end to end on the current commit.
+make signoff has not run end to end. The run from b7ede26 took the channel through its sign-off and the top through two rounds, and stopped in the third.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -33,8 +32,8 @@ make signoff has not run end to end on the current commit.
 | RTL line and branch coverage | 90% each | top 98.71% and 98.26%; channel 100% and 100% with its own bench (91.1% and 92.6% through the top alone) | `signoff --only coverage`, CI |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (20 and 17 through the top alone) | `signoff --only mutants`, CI |
 | channel setup and hold after routing | not negative | met in both modes at slow, typical and fast: setup +0.179 ns, hold +0.080 ns (eco3) | sign-off slack (rebuild-1, eco3) |
-| top setup and hold after routing | not negative | missed: functional setup -0.017 ns at slow at 1 of 15,495 endpoints; hold met in both modes at every corner, +0.047 ns at worst (eco2) | sign-off slack (rebuild-1, eco2) |
-| top pin limits | Liberty slew and the channels' 200 fF | missed: 4 diode pins up to 2.606 ns (limit 2.507 ns), 5 channel outputs up to 215 fF | sign-off electrical (eco2) |
+| top setup and hold after routing | not negative | former layout: functional setup -0.017 ns at slow at 1 of 15,495 endpoints, hold +0.047 ns (rebuild-1, eco2); current layout: -0.84 ns under sign-off's extraction after the second round, sign-off not run (rebuild-2, eco2) | sign-off slack; rounds' reading of sign-off's extraction |
+| top pin limits | Liberty slew and the channels' 200 fF | former layout: 4 diode pins up to 2.606 ns (limit 2.507 ns), 5 channel outputs up to 215 fF; current layout not read | sign-off electrical (rebuild-1, eco2) |
 | channel outputs | `rsp_` 5.60 ns outside, every output 200 fF (specification, Channel boundary) | met: worst output setup +0.589 ns (`rsp_valid`), no pin over its load limit | sign-off slack and electrical |
 | channel outline, utilization | about 2:1, 52% | 1734.24 x 873.18 um die (1.99:1); 52% at the floorplan | flow floorplan (rebuild-1) |
 | top outline | about 3:2 | 4108.80 x 2740.50 um core (1.50:1), 640 um spine, 974 um band | flow floorplan (rebuild-1) |
@@ -44,7 +43,7 @@ make signoff has not run end to end on the current commit.
 | power, workload activity | reported | channel 6.68 mW under the top's workload (eco3); top 101.21 mW, each channel counted at its own run's 6.68 mW (eco2) | sign-off power |
 | DMA cell rate, back-to-back | reported | writes 60.92 ns a cell, reads 84.72 ns a cell | bench run dma |
 
-Bench, coverage and mutant figures are from the CI run on a clean clone of commit 8963444 (6 of 6 steps passed, 16 minutes on a loaded machine); the channel's layout figures are from its sign-off of eco3 (`signoff run --record`, commit 1371f4f), recorded in runs/signoff.csv; the top's from its sign-off of eco2 (`signoff run --record`, commit 79a6c47), which ended at 06:43 with SIGNOFF FAIL on slack and electrical alone.
+Bench, coverage and mutant figures are from the CI run on a clean clone of commit 8963444 (6 of 6 steps passed, 16 minutes on a loaded machine), and on the current RTL `signoff --only lock,design,bench,coverage,mutants` on commit 3bdcd3f reads 98.88% of lines, 98.51% of branches, 28 of 30 mutants and 18 of 20 in control, and .ci/run on a clean clone of commit b7ede26 passed 6 of 6 steps; the channel's layout figures are from its sign-off of eco3 (`signoff run --record`, commit 1371f4f), recorded in runs/signoff.csv; the top's from its sign-off of eco2 (`signoff run --record`, commit 79a6c47), which ended at 06:43 with SIGNOFF FAIL on slack and electrical alone.
 
 ## Layout
 
@@ -79,9 +78,9 @@ The rounds of the former layout (the channel's eco to eco13, with cells named in
 
 ## Open
 
-- The top (eco2) misses sign-off in two groups: functional setup -0.017 ns at slow at one endpoint (`u_dma_port.in_read_select[7]` to `u_dma_port.u_slot_gate.u_icg/GATE`), and nine pins over their limits in both modes at slow (four `ANTENNA_BLOCK_*` diode pins at up to 2.606 ns of slew, five channel outputs at up to 215 fF). A third round on eco2, run against sign-off's extraction of eco2, is the next step; it has not run. The channel outputs over 200 fF were buffered by the rounds only where the placement estimate saw them over.
-- Own checks on the top: TopMetal2 spacing passes and the floorplan check passes (outline 1.494:1, 22.68 um channels between the partitions). The strict antenna deck fails on the top's GDS (06:16, 1 h 20 min on 4 threads): one net reads an antenna ratio of 224.1 against the rule's 200 on TopMetal2 (Ant.b), above the 220 that may stand, at a gate inside a channel that a top net reaches through the channel's input pin; 64 items on 6 further nets read up to 220 and are tolerated. The channel's LEF has no ANTENNAGATEAREA (below), so the top's router check cannot see that gate. Four-state reset, IR shares, flat timing, the top's half of the macro list, clock skew and scan shift need sign-off's netlist and extraction of the final top and have not run on it.
-- make signoff has not run end to end on the current commit. A run on a clean clone of commit d34a3cb rebuilt the channel through eco3 byte for byte and reached the top's detailed route; it stops at the top's second round on that commit's naming fault (runs/rebuild-1), mended in 8963444.
+- The top of the current RTL is not signed off. Its third repair round (eco3) was in its detailed route at the end of rebuild-2, after which come the top's sign-off, the rest of make signoff and the own checks on the top. Under sign-off's extraction the second round's database reads functional setup -0.84 ns at slow (TNS -4.32 ns) in the DMA port. The former layout's misses (setup -0.017 ns at one endpoint, four diode pins over their slew limit and five channel outputs over 200 fF) stand in signoff/pending until the new layout is signed off.
+- Own checks on the former top layout (rebuild-1, eco2): TopMetal2 spacing passes and the floorplan check passes (outline 1.494:1, 22.68 um channels between the partitions). The strict antenna deck fails on the top's GDS (06:16, 1 h 20 min on 4 threads): one net reads an antenna ratio of 224.1 against the rule's 200 on TopMetal2 (Ant.b), above the 220 that may stand, at a gate inside a channel that a top net reaches through the channel's input pin; 64 items on 6 further nets read up to 220 and are tolerated. The channel's LEF has no ANTENNAGATEAREA (below), so the top's router check cannot see that gate. Four-state reset, IR shares, flat timing, the top's half of the macro list, clock skew and scan shift need sign-off's netlist and extraction of the final top and have not run on it.
+- make signoff has not run end to end. The run of rebuild-2 (from commit b7ede26, on a clean clone with an empty build folder) rebuilt the channel with its recorded figures, passed the channel's sign-off and took the top through two rounds; it was stopped in the third. On the same build folder it takes up again at that round.
 - The routed channel reads 57.75% utilization in the own floorplan check, against the plan's 52% (the check allows 47 to 57%). The floorplan sizes the core for 52% of the instances after scan replacement (773,817 um2); the tree, the hold buffers of the flow and the rounds (mostly on the BIST inputs at the macros, whose hold time is 0.29 ns at fast), the rounds' buffers and the antenna diodes add about 88,800 um2. The former channel read 59.52%.
 - The own checks on the channel alone (rebuild-1): clock skew passes (0.133 ns at fast against 0.17 ns), scan shift passes (one chain of 2,004 flops), clock slew does not apply, and its netlists instance only the four 512x64 banks; the floorplan check fails on the utilization above.
 - Surviving mutants: channel 32 and 106 (CI run of commit 8ffb00e), top 13, 20, 98 and 101 (CI run of 8ffb00e, and the same four in `signoff --only lock,design,bench,coverage,mutants` on commit 3bdcd3f). They are the mutations that runs/mutants-1 numbers 33, 109, 6, 20, 98 and 101 (the same lines and the same change), which its proofs show to change nothing at the pins under the interface's rules. runs/mutants-2 repeats those proofs on the current RTL as committed scripts (`scripts/proofs/run.sh`, 14 unbounded proofs, each with a control that fails): none of the six can be told from the design at the pins under those rules, with BIST accesses reaching the macros only in BIST mode as the microarchitecture states. The BIST port holds to that also when `bist_en` falls around the switch into BIST mode and rises again, since `bist_ready` rises only after two cycles of the request (top testbench test bist_drop). Top 13, like 6, inverts a bit of a request-queue slot that no traffic through the top writes.
