@@ -408,7 +408,7 @@ RTL changes after the freeze:
    * - rebuild-2 (top, base)
      - sga_top
      - the RTL of commit 157ff28 from synthesis to GDS on the channel's eco3 views
-     - -2.12 (sign-off extraction; -0.84 at global route)
+     - -2.12 (sign-off extraction, scan pins free; -0.84 at global route, functional case)
      - -597.79
      - -0.25
      - 0 (global route)
@@ -417,7 +417,7 @@ RTL changes after the freeze:
    * - rebuild-2 (top, eco2)
      - sga_top
      - base after two repair rounds against sign-off's extraction
-     - -0.84 (sign-off extraction)
+     - -0.84 (sign-off extraction, scan pins free; functional case not read)
      - -4.32
      - +0.02
      - 0

@@ -82,8 +82,11 @@ assembly registers (``g_asm[*].beat``), through a hold delay cell, a chain of si
 the DMA port. The detailed route took 41 min 54 s and ended with 0 violations (51,199 after
 the first pass), and the router's antenna check then read 71 nets.
 
-Sign-off's extraction of each database, in the functional case at the slow and fast corners,
-as each round reads it first:
+Sign-off's extraction of each database, as each round reads it first (``eco: before``). That
+reading takes the functional constraints with ``scan_en`` and ``test_mode`` free, so it also
+times shift paths at the functional clock, which sign-off times in the scan mode. The functional
+case, which each round repairs, is read only after the round's drive step, under the round's
+own view (setup repair's first row below), and sign-off's slack group has not read it:
 
 .. list-table::
    :header-rows: 1
@@ -121,11 +124,14 @@ the margins put 101 buffers on 243 nets (221 loads over the held limit), and hol
 added 18 delay cells. The router's antenna check read 28 nets, and the antenna rounds ended
 with none. eco2 was written at 20:31 (runs/sga_top_routed_15.png).
 
-eco3 (eco2 to eco3, from 20:45, the same settings) starts from the extraction of eco2 at
--0.84 ns. After its drive step (7 delay cells shortened, 4 nets over a limit) the round's
-view reads -0.240 ns at ``u_dma_port.in_rptr[3]``, and its setup repair ended at +0.085 ns
-with that endpoint alone inside the 0.15 ns margin, hold at +0.035 ns. The round was in its
-detailed route when this record was written.
+eco3 (eco2 to eco3, 20:45 to 21:45, the same settings) reads the extraction of eco2 at
+-0.84 ns with the scan pins free. After its drive step (7 delay cells shortened, 4 nets over
+a limit) the round's functional view reads -0.240 ns at ``u_dma_port.in_rptr[3]``, and its
+setup repair ended at +0.085 ns with that endpoint alone inside the 0.15 ns margin, hold at
++0.035 ns. Its closing report, with the scan pins free and the parasitics of the routing
+before the repair, still reads -0.84 ns, an endpoint outside the functional case that this
+run did not look into. Four antenna rounds ended with none, and eco3's database was written
+at 21:42; make signoff was stopped in its GDS step.
 
 Not run on the new layout: the end of eco3, the top's sign-off, and the own checks. The
 top's sign-off figures in runs/signoff.csv and the rows of signoff/pending are those of the

@@ -15,12 +15,12 @@ The RTL of commit 157ff28 adds one repair to the BIST port: `bist_ready` rises o
 Both levels were built again from an empty build folder by make signoff's stages on a clean clone (make signoff from commit b7ede26, 8 threads for the flow and rounds, runs/rebuild-2):
 
 - The channel's flow and three rounds took 36 minutes, and its sign-off (`make signoff-level-sga_channel`, 16:17 to 17:13) read SIGNOFF PASS, 29 groups passed, DRC 3 of 3 with the kit's main and extra rules, LVS, gate-level simulation, setup +0.179 ns and hold +0.080 ns, 6.68 mW, the same figures as those recorded in runs/signoff.csv.
-- The top's flow on the channel's views (16:17 to 18:03) routed with no global-route overflow and 0 violations after the detailed route. Under sign-off's extraction, functional setup at slow reads -2.12 ns on the flow's database (TNS -597.79 ns, hold -0.25 ns), -0.83 ns after the first round (TNS -12.44 ns, hold -0.13 ns) and -0.84 ns after the second (TNS -4.32 ns, hold +0.02 ns), with 0 antenna nets after each round. The worst paths are in the DMA port, from its input read selects to the assembly registers and its read pointer (`u_dma_port.in_rptr[3]`).
-- The third round (eco3, the same settings as the second) was in its detailed route when this was written. The top's sign-off, make signoff's end and the own checks on the top have not run on this layout.
+- The top's flow on the channel's views (16:17 to 18:03) routed with no global-route overflow and 0 violations after the detailed route. Under sign-off's extraction, with the functional constraints and the scan pins free (so shift paths are timed at the functional clock too), setup at slow reads -2.12 ns on the flow's database (TNS -597.79 ns, hold -0.25 ns), -0.83 ns after the first round (TNS -12.44 ns, hold -0.13 ns) and -0.84 ns after the second (TNS -4.32 ns, hold +0.02 ns), with 0 antenna nets after each round. Sign-off's functional case has not been read on this layout. The worst functional paths the rounds repaired are in the DMA port, from its input read selects to the assembly registers and its read pointer (`u_dma_port.in_rptr[3]`).
+- The third round (eco3, the same settings as the second) wrote its database at 21:42, its functional setup repair ending at +0.085 ns under the round's own view, and make signoff was stopped in its GDS step. The top's sign-off, make signoff's end and the own checks on the top have not run on this layout.
 
 The top's sign-off figures in the table and in runs/signoff.csv, and the top's rows of signoff/pending, are those of the former layout (rebuild-1, eco2, commit 79a6c47), whose sign-off ended with SIGNOFF FAIL: functional setup -0.017 ns at slow at one endpoint, and nine pins over their limits in both modes at slow (four `ANTENNA_BLOCK_*` diode pins up to 2.606 ns of slew against 2.507 ns, five channel outputs up to 215 fF against 200 fF), with 28 groups passed, DRC and LVS among them.
 
-make signoff has not run end to end. The run from b7ede26 took the channel through its sign-off and the top through two rounds, and stopped in the third.
+make signoff has not run end to end. The run from b7ede26 took the channel through its sign-off and the top through its three rounds, and was stopped in the third round's GDS step.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -32,7 +32,7 @@ make signoff has not run end to end. The run from b7ede26 took the channel throu
 | RTL line and branch coverage | 90% each | top 98.71% and 98.26%; channel 100% and 100% with its own bench (91.1% and 92.6% through the top alone) | `signoff --only coverage`, CI |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (20 and 17 through the top alone) | `signoff --only mutants`, CI |
 | channel setup and hold after routing | not negative | met in both modes at slow, typical and fast: setup +0.179 ns, hold +0.080 ns (eco3) | sign-off slack (rebuild-1, eco3) |
-| top setup and hold after routing | not negative | former layout: functional setup -0.017 ns at slow at 1 of 15,495 endpoints, hold +0.047 ns (rebuild-1, eco2); current layout: -0.84 ns under sign-off's extraction after the second round, sign-off not run (rebuild-2, eco2) | sign-off slack; rounds' reading of sign-off's extraction |
+| top setup and hold after routing | not negative | former layout: functional setup -0.017 ns at slow at 1 of 15,495 endpoints, hold +0.047 ns (rebuild-1, eco2); current layout: -0.84 ns under sign-off's extraction with the scan pins free after the second round, sign-off not run (rebuild-2, eco2) | sign-off slack; rounds' reading of sign-off's extraction |
 | top pin limits | Liberty slew and the channels' 200 fF | former layout: 4 diode pins up to 2.606 ns (limit 2.507 ns), 5 channel outputs up to 215 fF; current layout not read | sign-off electrical (rebuild-1, eco2) |
 | channel outputs | `rsp_` 5.60 ns outside, every output 200 fF (specification, Channel boundary) | met: worst output setup +0.589 ns (`rsp_valid`), no pin over its load limit | sign-off slack and electrical |
 | channel outline, utilization | about 2:1, 52% | 1734.24 x 873.18 um die (1.99:1); 52% at the floorplan | flow floorplan (rebuild-1) |
@@ -78,9 +78,9 @@ The rounds of the former layout (the channel's eco to eco13, with cells named in
 
 ## Open
 
-- The top of the current RTL is not signed off. Its third repair round (eco3) was in its detailed route at the end of rebuild-2, after which come the top's sign-off, the rest of make signoff and the own checks on the top. Under sign-off's extraction the second round's database reads functional setup -0.84 ns at slow (TNS -4.32 ns) in the DMA port. The former layout's misses (setup -0.017 ns at one endpoint, four diode pins over their slew limit and five channel outputs over 200 fF) stand in signoff/pending until the new layout is signed off.
+- The top of the current RTL is not signed off. Its third repair round (eco3) was stopped in its GDS step at the end of rebuild-2, after which come the top's sign-off, the rest of make signoff and the own checks on the top. Under sign-off's extraction with the scan pins free the second round's database reads setup -0.84 ns at slow (TNS -4.32 ns); the functional case has not been read. The former layout's misses (setup -0.017 ns at one endpoint, four diode pins over their slew limit and five channel outputs over 200 fF) stand in signoff/pending until the new layout is signed off.
 - Own checks on the former top layout (rebuild-1, eco2): TopMetal2 spacing passes and the floorplan check passes (outline 1.494:1, 22.68 um channels between the partitions). The strict antenna deck fails on the top's GDS (06:16, 1 h 20 min on 4 threads): one net reads an antenna ratio of 224.1 against the rule's 200 on TopMetal2 (Ant.b), above the 220 that may stand, at a gate inside a channel that a top net reaches through the channel's input pin; 64 items on 6 further nets read up to 220 and are tolerated. The channel's LEF has no ANTENNAGATEAREA (below), so the top's router check cannot see that gate. Four-state reset, IR shares, flat timing, the top's half of the macro list, clock skew and scan shift need sign-off's netlist and extraction of the final top and have not run on it.
-- make signoff has not run end to end. The run of rebuild-2 (from commit b7ede26, on a clean clone with an empty build folder) rebuilt the channel with its recorded figures, passed the channel's sign-off and took the top through two rounds; it was stopped in the third. On the same build folder it takes up again at that round.
+- make signoff has not run end to end. The run of rebuild-2 (from commit b7ede26, on a clean clone with an empty build folder) rebuilt the channel with its recorded figures, passed the channel's sign-off and took the top through two rounds; it was stopped in the third round's GDS step. On the same build folder it takes up again at that round.
 - The routed channel reads 57.75% utilization in the own floorplan check, against the plan's 52% (the check allows 47 to 57%). The floorplan sizes the core for 52% of the instances after scan replacement (773,817 um2); the tree, the hold buffers of the flow and the rounds (mostly on the BIST inputs at the macros, whose hold time is 0.29 ns at fast), the rounds' buffers and the antenna diodes add about 88,800 um2. The former channel read 59.52%.
 - The own checks on the channel alone (rebuild-1): clock skew passes (0.133 ns at fast against 0.17 ns), scan shift passes (one chain of 2,004 flops), clock slew does not apply, and its netlists instance only the four 512x64 banks; the floorplan check fails on the utilization above.
 - Surviving mutants: channel 32 and 106 (CI run of commit 8ffb00e), top 13, 20, 98 and 101 (CI run of 8ffb00e, and the same four in `signoff --only lock,design,bench,coverage,mutants` on commit 3bdcd3f). They are the mutations that runs/mutants-1 numbers 33, 109, 6, 20, 98 and 101 (the same lines and the same change), which its proofs show to change nothing at the pins under the interface's rules. runs/mutants-2 repeats those proofs on the current RTL as committed scripts (`scripts/proofs/run.sh`, 14 unbounded proofs, each with a control that fails): none of the six can be told from the design at the pins under those rules, with BIST accesses reaching the macros only in BIST mode as the microarchitecture states. The BIST port holds to that also when `bist_en` falls around the switch into BIST mode and rises again, since `bist_ready` rises only after two cycles of the request (top testbench test bist_drop). Top 13, like 6, inverts a bit of a request-queue slot that no traffic through the top writes.
