@@ -30,13 +30,13 @@ sga_top,bench_read_window_unaligned_cycles,1.273
 sga_top,cell_area_um2,1.7069e+06
 sga_top,core_area_um2,1.12602e+07
 sga_top,die_area_um2,1.14064e+07
-sga_top,excepted_endpoints,19147
+sga_top,excepted_endpoints,19127
 sga_top,exceptions,25
-sga_top,hold_slack_ns,0.046685
+sga_top,hold_slack_ns,0.026968
 sga_top,max_delays_ns,8
 sga_top,period_ns,8.7
 sga_top,power_mw,101.21
-sga_top,setup_slack_ns,-0.017089
+sga_top,setup_slack_ns,-0.210808
 sga_top,synth_cells,47075
-sga_top,timed_endpoints,47554
+sga_top,timed_endpoints,47550
 sga_top,wire_length_um,1.00473e+07
