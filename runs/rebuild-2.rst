@@ -133,7 +133,93 @@ before the repair, still reads -0.84 ns, an endpoint outside the functional case
 run did not look into. Four antenna rounds ended with none, and eco3's database was written
 at 21:42; make signoff was stopped in its GDS step.
 
-Not run on the new layout: the end of eco3, the top's sign-off, and the own checks. The
-top's sign-off figures in runs/signoff.csv and the rows of signoff/pending are those of the
-former layout (rebuild-1, eco2).
+make signoff (commit c7403b8, ``make signoff NUM_CORES=6 FLOW_CORES=8`` on the same build
+folder, from 21:57) took up again at eco3, whose stamp had not been written, and ran the
+round again from eco2: the same readings and repairs as above (39 buffers sized up, one
+memory pin buffered, the buffer at ``u_channel1/bist_dout[61]``, 481 cells moved or added, 783
+nets routed again, antenna rounds from 12 nets to none), and eco3 written at 22:56
+(runs/sga_top_routed_16.png). Every earlier stage was taken as up to date by its stamp, and
+the channel's sign-off by its own.
+
+Sign-off of the top, eco3
+-------------------------
+
+The top's sign-off (6 jobs, 22:56 to 23:45) ended with SIGNOFF FAIL: 28 groups passed,
+among them DRC, LVS, routing, antenna, gate-level simulation, equivalence, IR drop, power and
+the clocks; electrical and record failed and slack stayed open:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 21 items passed, 468 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_bist_port.out_gclk/X 16 (at most 8)
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_channel0/rsp_data[22] 225.6 fF (at most 200), u_channel0/rsp_tag[0] 201.8 fF (at most 200)
+           fail capacitance/func/typ_1p20V_25C: 1 pins over; worst u_channel0/rsp_data[22] 204.1 fF (at most 200)
+           fail pending/slew/func/slow_1p08V_125C: nothing fails under the pending row sga_top:electrical:slew/func/slow_1p08V_125C: remove the row
+   OPEN  slack        38 of 39 items passed, 470 s
+           fail setup/func/slow_1p08V_125C: -0.21081 ns (at least 0), u_dma_port.in_read_select[2]$_DFFE_PN0P_/Q to u_dma_port.g_asm[3].beat[53]$_DFF_P_/D; 6 of 15496 endpoints miss, by 0.937 ns in all
+   FAIL  record       21 of 23 items passed, 0 s
+           fail excepted_endpoints: 19127, recorded as 19147 (within 0.02)
+           fail setup_slack_ns: -0.21081, recorded as -0.017089 (within 0.174)
+   SIGNOFF FAIL sga_top (not signed off): 28 passed; failed: electrical, record; open: slack; not applicable: frozen, rebuilt, faults
+
+(the fanout and capacitance rows repeat in the scan mode and, for fanout, at the typical and
+fast corners.) Figures: setup -0.21081 ns, hold +0.026968 ns, 47,550 timed endpoints,
+102.86 mW, 47,509 cells synthesized, 1.7257e6 um2 of cells and 9.9641e6 um of wire.
+
+- Setup: the worst path leaves ``u_dma_port.in_read_select[2]`` at 6.25 ns (5.80 ns of clock
+  latency), passes an inverter and a ``sg13g2_buf_1`` with fan-outs of 6 and 8, and then an
+  ``o21ai_1``, an ``a221oi_1`` and a ``nand4_1``, each with about 1 ns of delay, the last with a
+  1.56 ns slew into 82 fF, before six ``sg13g2_buf_8`` wire repeaters to ``g_asm[3].beat[53]``;
+  the capture clock reaches the register 0.51 ns before the launch clock, 0.13 ns of which
+  comes back as common-path pessimism. The round's own view of the functional case ended at
+  +0.085 ns. The report lists five of the six failing endpoints: bit 53 of the four assembly
+  registers ``g_asm[0..3].beat`` (-0.177 to -0.211 ns) and ``in_rptr[3]`` (-0.091 ns).
+- Fanout: the root buffer of the BIST port's gated output clock (64 sinks) drives 16 pins in
+  the flow's own tree; the base database has it already, and no round repairs a clock net's
+  fan-out.
+- Capacitance: two channel outputs of ``u_channel0`` load more than 200 fF at slow, one at
+  typical; the slew rows of the former layout's diode pins no longer fail.
+- Record: runs/signoff.csv held the former layout's figures. ``signoff run --only
+  parasitics,slack,exceptions,constrained,sdc --record`` wrote the new layout's setup, hold,
+  timed and excepted endpoints (commit 98abab9), and signoff/pending now lists each miss above
+  with its figure.
+
+Own checks on eco3
+------------------
+
+The own checks (``make -f flow/own.mk own-checks``, from 23:45) read:
+
+.. code-block:: text
+
+   floorplan       FAIL  sga_channel 57.75% utilization (47 to 57%); sga_top passes
+   clock-skew      FAIL  sga_channel passes; sga_top clk 1.062 ns and dma_clk 0.538 ns at slow (0.48),
+                         0.422 ns and 0.230 ns at fast (0.17), flat with the channels' registers
+   four-state-reset PASS 147 samples with every control output known
+   macro-list      PASS  only the listed macros, in synthesis and sign-off netlists
+   scan-shift      PASS  8 chains through 21,647 flops at the top, 1 chain of 2,004 in a channel
+   tm2-spacing     PASS
+   ir-share        PASS  VDD 0.098417%, VSS 0.10225% over both levels (3%)
+   clock-slew      PASS  not applicable: no clock path slew limit in the SDCs
+   flat-timing     FAIL  func slow setup -0.211 ns; func fast and scan fast hold -0.025 ns
+   antenna-strict  FAIL  top: 18 items over the tolerated ratio on 2 nets (41.5 min on 4 threads);
+                         channel: 8 items on 1 net (4.8 min)
+   queue-sizing    PASS  5 runs
+
+Flat timing's hold misses at fast are paths from the command and pull-response ports to their
+first registers (``cmd1_offset[3]`` through a delay cell and the port buffer to
+``g_ingress[1].u_ingress.in_data[19]``), 5 endpoints at up to -0.025 ns; sign-off, which times the
+channels by their views, reads hold +0.027 ns at the top.
+
+The strict antenna deck reads one net of the top at a ratio of 454.2 against 200 (Ant.b, the
+sum from Metal3 up to TopMetal2) at a gate at (2404.6, 635.8) um, over the outline of
+``u_channel3`` and reported in the top's cell, and one net at 224.1 (from Metal4 up) at
+(1331.2, 702.9) um in the channel's own GDS, which the top's GDS reads inside each channel
+as well. That second net is the channel's own: the former record took it for a top net behind
+a channel's input pin, having read the top's GDS alone. Sign-off's antenna group passes on
+both levels, the kit's checker not reading the channel's input pins for want of
+ANTENNAGATEAREA in its LEF. Neither net has been traced further.
+
+make signoff ended at 00:58: build PASS, the channel's sign-off PASS (by its stamp), the
+top's sign-off FAIL, and the own checks FAIL on 4 of 11 (floorplan, clock skew, flat timing,
+strict antenna). It has run end to end on this layout, from commit c7403b8.
 
