@@ -211,8 +211,9 @@ first registers (``cmd1_offset[3]`` through a delay cell and the port buffer to
 channels by their views, reads hold +0.027 ns at the top.
 
 The strict antenna deck reads one net of the top at a ratio of 454.2 against 200 (Ant.b, the
-sum from Metal3 up to TopMetal2) at a gate at (2404.6, 635.8) um, over the outline of
-``u_channel3`` and reported in the top's cell, and one net at 224.1 (from Metal4 up) at
+sum from Metal3 up to TopMetal2) at a gate at (2404.6, 635.8) um, 21 um inside
+``u_channel3``'s edge where the channel's request inputs (``req_be``, ``req_data``) enter, so
+most likely a top net that reaches a channel gate through an input pin, and one net at 224.1 (from Metal4 up) at
 (1331.2, 702.9) um in the channel's own GDS, which the top's GDS reads inside each channel
 as well. That second net is the channel's own: the former record took it for a top net behind
 a channel's input pin, having read the top's GDS alone. Sign-off's antenna group passes on
