@@ -208,7 +208,11 @@ The own checks (``make -f flow/own.mk own-checks``, from 23:45) read:
 Flat timing's hold misses at fast are paths from the command and pull-response ports to their
 first registers (``cmd1_offset[3]`` through a delay cell and the port buffer to
 ``g_ingress[1].u_ingress.in_data[19]``), 5 endpoints at up to -0.025 ns; sign-off, which times the
-channels by their views, reads hold +0.027 ns at the top.
+channels by their views, reads hold +0.027 ns at the top. Its setup misses at slow are the
+four assembly registers that sign-off reads, and one that sign-off does not: the enable of
+``u_channel0``'s BIST output clock gate (``u_channel0/u_bist_out_gate.u_icg/GATE``) at
+-0.15 ns, a path that ends inside the channel, where sign-off times the channel by its view.
+The check details only the worst path of each group, so its start has not been read.
 
 The strict antenna deck reads one net of the top at a ratio of 454.2 against 200 (Ant.b, the
 sum from Metal3 up to TopMetal2) at a gate at (2404.6, 635.8) um, 21 um inside

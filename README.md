@@ -2,25 +2,29 @@
 
 paulownia-sga is the packet-memory scatter-gather alignment engine of a four-cluster network processor. Microengine threads read and write windows of 1 to 32 bytes at any byte offset in chains of 64-byte cells, and a DMA engine moves whole cells. The 64 KB packet memory is held in sixteen RM_IHPSG13_1P_512x64_c2_bm_bist banks, four in each of four `sga_channel` partitions, and the next-cell pointers in two RM_IHPSG13_1P_512x16_c2_bm_bist macros at the top `sga_top`. The block is built on IHP SG13G2 for a 115 MHz core clock (8.70 ns) and a 125 MHz DMA clock.
 
-![sga_top routed](runs/sga_top_routed_15.png)
+![sga_top routed](runs/sga_top_routed_16.png)
 
-The picture is the routed `sga_top` from its GDS after its second repair round (run rebuild-2, eco2, drawn by scripts/gds_png.py): the four channels with their banks in two rows on each side, the spine between them, and the band at the north with the two link memories. The channel alone is in runs/sga_channel_routed_4.png (eco3).
+The picture is the routed `sga_top` from its GDS after its third repair round (run rebuild-2, eco3, drawn by scripts/gds_png.py): the four channels with their banks in two rows on each side, the spine between them, and the band at the north with the two link memories. The channel alone is in runs/sga_channel_routed_4.png (eco3).
 
 ## Status
 
-The design is not signed off. The channel is, on its own level. The top's layout of the current RTL is routed and through two of its three repair rounds, and it has not been through sign-off.
+The design is not signed off. The channel is, on its own level. The top, laid out again from the current RTL (run rebuild-2, eco3), has been through sign-off, which reads TOP_VERDICT_PLACEHOLDER. Its misses, each listed in signoff/pending:
+
+- functional setup at slow: -0.211 ns at 6 of 15,496 endpoints (0.937 ns in all), from the DMA port's input read selects through unit-drive gates to bit 53 of the assembly registers, and its read pointer `in_rptr[3]` at -0.091 ns;
+- fan-out: the root buffer of the BIST port's gated output clock drives 16 pins against 8, in both modes at all three corners (the flow's tree; no round repairs a clock net's fan-out);
+- load: two outputs of `u_channel0` over 200 fF, `rsp_data[22]` at 225.6 fF and `rsp_tag[0]` at 201.8 fF at slow (204.1 fF at typical), in both modes.
+
+The project's own checks on this layout fail on four of eleven, also listed in signoff/pending: the channel's utilization (57.75% against 47 to 57%); clock skew at the top, flat with the channels' registers (clk 1.062 ns at slow against 0.48 ns, 0.422 ns at fast against 0.17 ns; dma_clk 0.538 and 0.230 ns); flat timing (the setup miss above, and hold -0.025 ns at fast at 5 endpoints from the command and pull-response ports to their first registers); and the strict antenna deck (a top net at a ratio of 454.2 at a gate just inside `u_channel3`'s edge by its request inputs, and a net of the channel's own at 224.1, over the 220 that may stand).
 
 The RTL of commit 157ff28 adds one repair to the BIST port: `bist_ready` rises only while the registered request is 1 as well, so an access taken while it is 1 reaches its macro in BIST mode also when `bist_en` drops and returns around the switch (microarchitecture, BIST port). The top testbench's test bist_drop (54 cases) fails on the former RTL, where 12 cases lose a write and the port's assertion fires, and passes on this one (runs/rebuild-2). The BIST port is in the top alone, so the channel's layout stands.
 
-Both levels were built again from an empty build folder by make signoff's stages on a clean clone (make signoff from commit b7ede26, 8 threads for the flow and rounds, runs/rebuild-2):
+make signoff has run end to end on this layout: both levels were built from an empty build folder by its stages on a clean clone (from commit b7ede26, 8 threads for the flow and rounds), and the run taken up again from commit c7403b8 ended at 00:58 with the build and the channel's sign-off passing and the top's sign-off and the own checks failing (runs/rebuild-2):
 
-- The channel's flow and three rounds took 36 minutes, and its sign-off (`make signoff-level-sga_channel`, 16:17 to 17:13) read SIGNOFF PASS, 29 groups passed, DRC 3 of 3 with the kit's main and extra rules, LVS, gate-level simulation, setup +0.179 ns and hold +0.080 ns, 6.68 mW, the same figures as those recorded in runs/signoff.csv.
-- The top's flow on the channel's views (16:17 to 18:03) routed with no global-route overflow and 0 violations after the detailed route. Under sign-off's extraction, with the functional constraints and the scan pins free (so shift paths are timed at the functional clock too), setup at slow reads -2.12 ns on the flow's database (TNS -597.79 ns, hold -0.25 ns), -0.83 ns after the first round (TNS -12.44 ns, hold -0.13 ns) and -0.84 ns after the second (TNS -4.32 ns, hold +0.02 ns), with 0 antenna nets after each round. Sign-off's functional case has not been read on this layout. The worst functional paths the rounds repaired are in the DMA port, from its input read selects to the assembly registers and its read pointer (`u_dma_port.in_rptr[3]`).
-- The third round (eco3, the same settings as the second) wrote its database at 21:42, its functional setup repair ending at +0.085 ns under the round's own view, and make signoff was stopped in its GDS step. The top's sign-off, make signoff's end and the own checks on the top have not run on this layout.
+- The channel's flow and three rounds took 36 minutes, and its sign-off read SIGNOFF PASS, 29 groups passed, DRC 3 of 3 with the kit's main and extra rules, LVS, gate-level simulation, setup +0.179 ns and hold +0.080 ns, 6.68 mW, the same figures as those recorded in runs/signoff.csv.
+- The top's flow on the channel's views took 1 h 46 min, with no global-route overflow and 0 violations after the detailed route, and its three repair rounds about an hour each. The third round's own view ended at +0.085 ns of functional setup; sign-off's extraction reads -0.211 ns.
+- The top's sign-off of eco3 (22:56 to 23:45) passed 28 groups, DRC, LVS, routing, antenna, gate-level simulation, equivalence, power and IR drop among them, and failed on the misses above and on the record of the former layout; the record was then renewed with `signoff run --record` on the slack and constraint groups (commit 98abab9).
 
-The top's sign-off figures in the table and in runs/signoff.csv, and the top's rows of signoff/pending, are those of the former layout (rebuild-1, eco2, commit 79a6c47), whose sign-off ended with SIGNOFF FAIL: functional setup -0.017 ns at slow at one endpoint, and nine pins over their limits in both modes at slow (four `ANTENNA_BLOCK_*` diode pins up to 2.606 ns of slew against 2.507 ns, five channel outputs up to 215 fF against 200 fF), with 28 groups passed, DRC and LVS among them.
-
-make signoff has not run end to end. The run from b7ede26 took the channel through its sign-off and the top through its three rounds, and was stopped in the third round's GDS step.
+TOP_RERUN_PLACEHOLDER
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -31,16 +35,16 @@ make signoff has not run end to end. The run from b7ede26 took the channel throu
 | request queue depth | 8 to 24, set by function | 8; at most 4 credits in use and 1 queue entry per channel | own check queue_sizing, CI |
 | RTL line and branch coverage | 90% each | top 98.71% and 98.26%; channel 100% and 100% with its own bench (91.1% and 92.6% through the top alone) | `signoff --only coverage`, CI |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18; channel 29 and 19 with its own bench (20 and 17 through the top alone) | `signoff --only mutants`, CI |
-| channel setup and hold after routing | not negative | met in both modes at slow, typical and fast: setup +0.179 ns, hold +0.080 ns (eco3) | sign-off slack (rebuild-1, eco3) |
-| top setup and hold after routing | not negative | former layout: functional setup -0.017 ns at slow at 1 of 15,495 endpoints, hold +0.047 ns (rebuild-1, eco2); current layout: -0.84 ns under sign-off's extraction with the scan pins free after the second round, sign-off not run (rebuild-2, eco2) | sign-off slack; rounds' reading of sign-off's extraction |
-| top pin limits | Liberty slew and the channels' 200 fF | former layout: 4 diode pins up to 2.606 ns (limit 2.507 ns), 5 channel outputs up to 215 fF; current layout not read | sign-off electrical (rebuild-1, eco2) |
+| channel setup and hold after routing | not negative | met in both modes at slow, typical and fast: setup +0.179 ns, hold +0.080 ns (eco3) | sign-off slack (rebuild-2, eco3) |
+| top setup and hold after routing | not negative | functional setup -0.211 ns at slow at 6 of 15,496 endpoints (0.937 ns in all), hold +0.027 ns; the scan mode met | sign-off slack (rebuild-2, eco3) |
+| top pin limits | Liberty slew, fan-out 8 and the channels' 200 fF | one clock buffer at fan-out 16; 2 channel outputs up to 225.6 fF at slow; no pin over its slew limit | sign-off electrical (rebuild-2, eco3) |
 | channel outputs | `rsp_` 5.60 ns outside, every output 200 fF (specification, Channel boundary) | met: worst output setup +0.589 ns (`rsp_valid`), no pin over its load limit | sign-off slack and electrical |
 | channel outline, utilization | about 2:1, 52% | 1734.24 x 873.18 um die (1.99:1); 52% at the floorplan | flow floorplan (rebuild-1) |
 | top outline | about 3:2 | 4108.80 x 2740.50 um core (1.50:1), 640 um spine, 974 um band | flow floorplan (rebuild-1) |
 | cells, one channel | about 16,000 (limit 32,000 x 1.5) | 5,931 synthesized beside the banks | flow synthesis |
 | macros | only 512x64 and 512x16 | 16 and 2 | own check macro_list |
 | static IR drop | 3% in total, 1.5% each level | channel 0.0345% on VDD (0.414 mV) and 0.0279% on VSS, fed at its TopMetal1 pin shapes as ideal sources (eco3); top 0.06% on VDD (0.762 mV) and 0.11% on VSS, fed at its TopMetal2 pin shapes (eco2) | sign-off ir |
-| power, workload activity | reported | channel 6.68 mW under the top's workload (eco3); top 101.21 mW, each channel counted at its own run's 6.68 mW (eco2) | sign-off power |
+| power, workload activity | reported | channel 6.68 mW under the top's workload (eco3); top 102.86 mW, each channel counted at its own run's 6.68 mW (eco3) | sign-off power (rebuild-2) |
 | DMA cell rate, back-to-back | reported | writes 60.92 ns a cell, reads 84.72 ns a cell | bench run dma |
 
 Bench, coverage and mutant figures are from the CI run on a clean clone of commit 8963444 (6 of 6 steps passed, 16 minutes on a loaded machine), and on the current RTL `signoff --only lock,design,bench,coverage,mutants` on commit 3bdcd3f reads 98.88% of lines, 98.51% of branches, 28 of 30 mutants and 18 of 20 in control, and .ci/run on a clean clone of commit b7ede26 passed 6 of 6 steps; the channel's layout figures are from its sign-off of eco3 (`signoff run --record`, commit 1371f4f), recorded in runs/signoff.csv; the top's from its sign-off of eco2 (`signoff run --record`, commit 79a6c47), which ended at 06:43 with SIGNOFF FAIL on slack and electrical alone.
