@@ -423,5 +423,14 @@ RTL changes after the freeze:
      - 0
      - 0 after each round's detailed route; 0 antenna nets
      - 4109 x 2741
+   * - rebuild-2 (top, eco3)
+     - sga_top
+     - eco2 after a third round with the same settings; full sign-off (SIGNOFF FAIL, then the record renewed and every miss listed) and the own checks
+     - -0.211 (sign-off, functional at slow, 6 of 15,496 endpoints)
+     - -0.937
+     - +0.027 (sign-off)
+     - 0
+     - 0 after the round's detailed route; 0 antenna nets; DRC and LVS passed
+     - 4109 x 2741
 
 Records: :doc:`synth-1`, :doc:`channel-place-1`, :doc:`channel-place-2`, :doc:`top-place-1`, :doc:`top-place-2`, :doc:`top-place-3`, :doc:`channel-route-1`, :doc:`top-route-1`, :doc:`channel-route-2`, :doc:`top-route-2`, :doc:`top-route-3`, :doc:`top-route-4`, :doc:`top-route-5`, :doc:`top-route-6`, :doc:`top-route-7`, :doc:`top-route-8`, :doc:`top-route-9`, :doc:`top-route-10`, :doc:`top-route-11`, :doc:`top-route-12`, :doc:`mutants-1`, :doc:`rebuild-1`, :doc:`mutants-2`, :doc:`rebuild-2`.
