@@ -228,3 +228,21 @@ make signoff ended at 00:58: build PASS, the channel's sign-off PASS (by its sta
 top's sign-off FAIL, and the own checks FAIL on 4 of 11 (floorplan, clock skew, flat timing,
 strict antenna). It has run end to end on this layout, from commit c7403b8.
 
+Sign-off again with the new rows
+--------------------------------
+
+With signoff/pending listing each miss above and runs/signoff.csv renewed, the levels'
+sign-offs ran again on the same databases (``make signoff-level-LEVEL``, the top's after the
+channel's, whose report the top reads):
+
+.. code-block:: text
+
+   SIGNOFF PASS sga_channel: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   (commit 98abab9, 5 jobs, 00:22 to 01:24; record 22 of 22)
+   SIGNOFF OPEN sga_top (not signed off): 29 passed; open: slack, electrical; not applicable: frozen, rebuilt, faults
+   (commit 827ed75, 10 jobs, 01:34 to 02:23; record 23 of 23; DRC 2943 s)
+
+The top's static IR drop reads 0.06% on VDD (0.767 mV) and 0.07% on VSS (0.892 mV). A first
+attempt to run both sign-offs side by side was stopped: the top's power, IR drop and
+black-box notes read the channel's report, which the channel's run empties when it starts.
+
