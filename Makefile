@@ -39,11 +39,19 @@ clean:
 LEVELS = sga_channel sga_top
 # What a level's sign-off reads: a level that passed is not signed off again while these
 # are unchanged (flow/stage.sh); a level that failed always is. The channel's reads nothing
-# of the top, so it may run beside the top's flow.
-signoff_common = design.json runs/signoff.csv $$(find designs signoff rtl tb -type f | LC_ALL=C sort)
-signoff_inputs_sga_channel = $(addprefix build/sga_channel/final.,odb gds spef) $(signoff_common)
+# of the top, so it may run beside the top's flow. Of signoff/pending and runs/signoff.csv,
+# the channel's stamp takes the rows that its sign-off reads (build/signoff/LEVEL.rows):
+# the rows of the other level and of the own checks (own-*), which signoff does not judge,
+# are left out, so that a new figure of the top does not send the channel through its hour
+# of sign-off again.
+signoff_common = design.json $$(find designs signoff rtl tb -type f | LC_ALL=C sort)
+signoff_inputs_sga_channel = $(addprefix build/sga_channel/final.,odb gds spef) \
+  $$(find designs rtl tb -type f | LC_ALL=C sort) $$(ls signoff/*.toml | LC_ALL=C sort) \
+  design.json build/signoff/sga_channel.rows
 signoff_inputs_sga_top = $(foreach level,$(LEVELS),$(addprefix build/$(level)/final.,odb gds spef)) \
-  build/sga_channel/views/sga_channel.lef $(signoff_common)
+  build/sga_channel/views/sga_channel.lef runs/signoff.csv $(signoff_common)
+signoff_other_sga_channel = sga_top
+signoff_other_sga_top = sga_channel
 
 # make runs a recipe line that holds $(MAKE) even under -n, and this recipe is one line, so
 # -n would run the build and the sign-offs (top-route-12): it is refused instead.
@@ -81,6 +89,8 @@ signoff:
 # one level's sign-off, also run by hand beside the other level's flow
 signoff-level-%:
 	mkdir -p build/signoff
+	{ grep -v -e '^$(signoff_other_$*)[:,]' -e '^limits:$(signoff_other_$*):' -e '^own-' signoff/pending; \
+	  grep -v -e '^$(signoff_other_$*),' runs/signoff.csv; } >build/signoff/$*.rows
 	bash flow/stage.sh run build/signoff/$*.stamp "signoff $*" $(signoff_inputs_$*) -- \
 	  bash -c "signoff run -j $(NUM_CORES) signoff/$*.toml --out build/signoff/$* \
 	  | tee build/signoff/$*.out; tail -n 1 build/signoff/$*.out | grep -q '^SIGNOFF PASS'"
