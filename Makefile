@@ -36,6 +36,12 @@ clean:
 # a setup margin of 0.15 ns (runs/top-route-12), and hold loads and slews 20% and 10% inside
 # their limits, since sign-off read channel outputs at up to 215 fF and diode pins at up to
 # 2.606 ns of slew on nets that the second round had held within them (runs/rebuild-1).
+# The top's fourth round (flow/common/eco_close.tcl) mends what sign-off and the own checks read
+# on eco3: weak gates on the paths that miss setup, slow buffers, the gated clock root at
+# fan-out 16, the hold of the core-clock inputs as flat timing reads them, and an estimate of
+# rerouted nets scaled to the extraction; and it puts a diode at the channel input whose top net
+# the strict antenna deck read at 454.2 (runs/rebuild-2).
+TOP_ECO4_DIODE_PINS = u_channel3/req_be[4]
 LEVELS = sga_channel sga_top
 # What a level's sign-off reads: a level that passed is not signed off again while these
 # are unchanged (flow/stage.sh); a level that failed always is. The channel's reads nothing
@@ -76,7 +82,10 @@ signoff:
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=eco ECO_TO=eco2 \
 	       ECO_NETLIST_TCL=flow/common/eco_drive.tcl TOP_ECO_SETUP_MARGIN=0.15 ECO_CAP_MARGIN=20 ECO_SLEW_MARGIN=10 \
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=eco2 ECO_TO=eco3 \
-	       ECO_NETLIST_TCL=flow/common/eco_drive.tcl TOP_ECO_SETUP_MARGIN=0.15 ECO_CAP_MARGIN=20 ECO_SLEW_MARGIN=10"; \
+	       ECO_NETLIST_TCL=flow/common/eco_drive.tcl TOP_ECO_SETUP_MARGIN=0.15 ECO_CAP_MARGIN=20 ECO_SLEW_MARGIN=10 \
+	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=eco3 ECO_TO=eco4 \
+	       ECO_NETLIST_TCL=flow/common/eco_close.tcl TOP_ECO_SETUP_MARGIN=0.15 ECO_CAP_MARGIN=20 ECO_SLEW_MARGIN=10 \
+	       ECO_DIODE_PINS='$(TOP_ECO4_DIODE_PINS)'"; \
 	for level in $(LEVELS); do \
 	  step signoff-$$level $(MAKE) --no-print-directory signoff-level-$$level; \
 	done; \
