@@ -40,7 +40,10 @@ clean:
 # on eco3: weak gates on the paths that miss setup, slow buffers, the gated clock root at
 # fan-out 16, the hold of the core-clock inputs as flat timing reads them, and an estimate of
 # rerouted nets scaled to the extraction; and it puts a diode at the channel input whose top net
-# the strict antenna deck read at 454.2 (runs/rebuild-2).
+# the strict antenna deck read at 454.2 (runs/rebuild-2). The fifth (flow/common/eco_finish.tcl)
+# takes the weak drivers off every path within 0.5 ns of failing, since sign-off read eco4 at
+# -0.094 ns on other bits of the same multiplexer, and lengthens delay cells on inputs short of
+# hold.
 TOP_ECO4_DIODE_PINS = u_channel3/req_be[4]
 LEVELS = sga_channel sga_top
 # What a level's sign-off reads: a level that passed is not signed off again while these
@@ -85,7 +88,9 @@ signoff:
 	       ECO_NETLIST_TCL=flow/common/eco_drive.tcl TOP_ECO_SETUP_MARGIN=0.15 ECO_CAP_MARGIN=20 ECO_SLEW_MARGIN=10 \
 	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=eco3 ECO_TO=eco4 \
 	       ECO_NETLIST_TCL=flow/common/eco_close.tcl TOP_ECO_SETUP_MARGIN=0.15 ECO_CAP_MARGIN=20 ECO_SLEW_MARGIN=10 \
-	       ECO_DIODE_PINS='$(TOP_ECO4_DIODE_PINS)'"; \
+	       ECO_DIODE_PINS='$(TOP_ECO4_DIODE_PINS)' \
+	  && $(MAKE) -f flow/flow.mk parasitics-sga_top eco-sga_top ECO_FROM=eco4 ECO_TO=eco5 \
+	       ECO_NETLIST_TCL=flow/common/eco_finish.tcl TOP_ECO_SETUP_MARGIN=0.15 ECO_CAP_MARGIN=20 ECO_SLEW_MARGIN=10"; \
 	for level in $(LEVELS); do \
 	  step signoff-$$level $(MAKE) --no-print-directory signoff-level-$$level; \
 	done; \
