@@ -246,3 +246,39 @@ The top's static IR drop reads 0.06% on VDD (0.767 mV) and 0.07% on VSS (0.892 m
 attempt to run both sign-offs side by side was stopped: the top's power, IR drop and
 black-box notes read the channel's report, which the channel's run empties when it starts.
 
+
+Rounds eco4 and eco5
+--------------------
+
+Two rounds more were added to make signoff to mend the misses above: eco4 from eco3
+(flow/common/eco_close.tcl, commit 0a0f1e9) and eco5 from eco4 (flow/common/eco_finish.tcl,
+commit a263ef6); each file's head gives its steps and the reading that each step answers.
+
+eco4 (8 threads, 03:30 to 04:18 on 2026-12-30) read eco3's extraction, then moved or added
+778 cells and routed 1,065 nets again; its setup repair ended at +0.145 ns under the scaled
+estimate, and its hold repair stopped at -0.005 ns at ``g_ingress[1].u_ingress.in_data[19]``
+under the lowered input delay. The top's sign-off of eco4 (make signoff from commit 0a0f1e9,
+from 04:19) did not read SIGNOFF PASS. The figures read from it:
+
+- setup, functional mode at slow: -0.093972 ns at 8 of 15,496 endpoints, 0.5918 ns in all,
+  from ``u_dma_port.in_read_select[5]`` to ``g_asm[3].beat[125]``, through an ``a221oi_1`` on
+  78 fF at 1.57 ns of slew and a ``nand4_1`` on 114 fF at 2.14 ns, gates that the round had
+  read with more than its 0.15 ns margin to spare;
+- fan-out: no pin over 8 in either mode at any corner (the split gated-clock root);
+- load at slow, both modes: ``u_channel2/rsp_data[24]`` at 212.5 fF and
+  ``u_channel2/bist_dout[31]`` at 205.6 fF against 200 fF;
+- hold at fast: +0.03 ns (``cmd1_offset[3]`` into ``in_data[19]`` at +0.032 ns, and
+  ``word_data_q[47]`` of the response crossbar at +0.03 ns);
+- DRC, LVS, routing, antenna and the groups after them passed.
+
+The own checks of that run read files of eco5, which the build had begun to write as they
+ran, and are not counted. The strict antenna deck, run alone on a copy of eco4's GDS (4
+threads, 41 minutes), still read 18 items over the tolerated ratio on 2 nets: the diode at
+``u_channel3/req_be[4]`` did not bring the top's count down. Which nets those are was not read
+before the build folder was lost.
+
+eco5 (from 04:38) found no path within its 0.15 ns setup margin, ended with hold at
++0.051 ns, and moved or added 1,239 cells and routed 2,187 nets again. It was not signed off
+and no own check read it: the machine that held the build folder was replaced, and with it
+eco4's and eco5's databases and reports went, so the figures above are those written down
+as the runs printed them.

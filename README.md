@@ -16,6 +16,8 @@ The design is not signed off. The channel is, on its own level. The top, laid ou
 
 The project's own checks on this layout fail on four of eleven, also listed in signoff/pending: the channel's utilization (57.75% against 47 to 57%); clock skew at the top, flat with the channels' registers (clk 1.062 ns at slow against 0.48 ns, 0.422 ns at fast against 0.17 ns; dma_clk 0.538 and 0.230 ns); flat timing (the setup miss above, -0.15 ns at the enable of `u_channel0`'s BIST output clock gate, which sign-off times through the channel's view, and hold -0.025 ns at fast at 5 endpoints from the command and pull-response ports to their first registers); and the strict antenna deck (a top net at a ratio of 454.2 at a gate just inside `u_channel3`'s edge by its request inputs, and a net of the channel's own at 224.1, over the 220 that may stand).
 
+make signoff, since commit a263ef6, takes the top through two repair rounds more, eco4 and eco5 (flow/common/eco_close.tcl and flow/common/eco_finish.tcl), and hands off eco5. The figures in this section and in the table below are those of eco3, the last top layout that was signed off and checked in full. Of eco4, sign-off read functional setup -0.094 ns at slow at 8 endpoints (bits 124 and 125 of the assembly registers), no pin over fan-out 8, channel outputs at up to 212.5 fF (`u_channel2/rsp_data[24]`) and hold +0.03 ns at fast, and the strict antenna deck still read 18 items on 2 nets; its own checks were not counted. eco5 has been neither signed off nor checked, so the layout that make signoff now hands off has no recorded figures (runs/rebuild-2).
+
 The RTL of commit 157ff28 adds one repair to the BIST port: `bist_ready` rises only while the registered request is 1 as well, so an access taken while it is 1 reaches its macro in BIST mode also when `bist_en` drops and returns around the switch (microarchitecture, BIST port). The top testbench's test bist_drop (54 cases) fails on the former RTL, where 12 cases lose a write and the port's assertion fires, and passes on this one (runs/rebuild-2). The BIST port is in the top alone, so the channel's layout stands.
 
 make signoff has run end to end on this layout: both levels were built from an empty build folder by its stages on a clean clone (from commit b7ede26, 8 threads for the flow and rounds), and the run taken up again from commit c7403b8 ended at 00:58 with the build and the channel's sign-off passing and the top's sign-off and the own checks failing (runs/rebuild-2):
