@@ -282,3 +282,26 @@ eco5 (from 04:38) found no path within its 0.15 ns setup margin, ended with hold
 and no own check read it: the machine that held the build folder was replaced, and with it
 eco4's and eco5's databases and reports went, so the figures above are those written down
 as the runs printed them.
+
+Rebuild from an empty build folder
+----------------------------------
+
+make signoff from commit a263ef6 (``make signoff NUM_CORES=6 FLOW_CORES=8``, a fresh clone
+and an empty build folder on a replaced machine, from 22:38 on 2026-12-30) built every stage
+again from the committed files, and each reading so far equals the one recorded above:
+
+- the channel: flow, three rounds and views from 22:38 to 23:19 (41 minutes); its sign-off
+  (``make signoff-level-sga_channel NUM_CORES=6``, beside the top's flow, 23:54 to 00:57, DRC
+  3,597 s) read SIGNOFF PASS, 29 groups passed, record 22 of 22, setup +0.17883 ns, hold
+  +0.079687 ns, 6.6814 mW, 5,931 cells;
+- the top's flow, 23:20 to 01:08: no detoured net of 71,280, the global route's functional
+  reading -0.84 ns setup, -0.04 ns hold, -51.38 ns TNS, and 51,199 violations after the
+  detailed route's first pass, ending with none;
+- eco, from 01:10: sign-off's extraction of the base read -2.12 ns, -597.79 ns TNS and
+  -0.25 ns hold, 3,186 cells moved or added, 4,757 nets routed again, and antenna rounds of
+  159, 12 and 6 diodes ending with none.
+
+The strict antenna deck on the base's GDS (4 threads, 01:21 to 02:21) read 558 items over
+the tolerated ratio on 56 nets of the top before any round, the worst at 872.3 (Ant.b from
+Metal4), and none at the gate by ``u_channel3``'s request inputs that it read on eco3, so that
+net's long wire came from a round.

@@ -18,6 +18,8 @@ The project's own checks on this layout fail on four of eleven, also listed in s
 
 make signoff, since commit a263ef6, takes the top through two repair rounds more, eco4 and eco5 (flow/common/eco_close.tcl and flow/common/eco_finish.tcl), and hands off eco5. The figures in this section and in the table below are those of eco3, the last top layout that was signed off and checked in full. Of eco4, sign-off read functional setup -0.094 ns at slow at 8 endpoints (bits 124 and 125 of the assembly registers), no pin over fan-out 8, channel outputs at up to 212.5 fF (`u_channel2/rsp_data[24]`) and hold +0.03 ns at fast, and the strict antenna deck still read 18 items on 2 nets; its own checks were not counted. eco5 has been neither signed off nor checked, so the layout that make signoff now hands off has no recorded figures (runs/rebuild-2).
 
+From an empty build folder, make signoff builds the channel in about 40 minutes and the top's flow in 1 h 48 min, and each of the top's five rounds takes 48 minutes to 1 h 25 min, so the run with both sign-offs and the own checks is longer than a working session of eight hours; a stopped run takes up again at the last stage whose stamp stands (flow/stage.sh). A rebuild from the committed files on an empty folder has so far read the same figures, stage by stage, as the runs recorded (runs/rebuild-2).
+
 The RTL of commit 157ff28 adds one repair to the BIST port: `bist_ready` rises only while the registered request is 1 as well, so an access taken while it is 1 reaches its macro in BIST mode also when `bist_en` drops and returns around the switch (microarchitecture, BIST port). The top testbench's test bist_drop (54 cases) fails on the former RTL, where 12 cases lose a write and the port's assertion fires, and passes on this one (runs/rebuild-2). The BIST port is in the top alone, so the channel's layout stands.
 
 make signoff has run end to end on this layout: both levels were built from an empty build folder by its stages on a clean clone (from commit b7ede26, 8 threads for the flow and rounds), and the run taken up again from commit c7403b8 ended at 00:58 with the build and the channel's sign-off passing and the top's sign-off and the own checks failing (runs/rebuild-2):
