@@ -299,7 +299,12 @@ again from the committed files, and each reading so far equals the one recorded 
   detailed route's first pass, ending with none;
 - eco, from 01:10: sign-off's extraction of the base read -2.12 ns, -597.79 ns TNS and
   -0.25 ns hold, 3,186 cells moved or added, 4,757 nets routed again, and antenna rounds of
-  159, 12 and 6 diodes ending with none.
+  159, 12 and 6 diodes ending with none;
+- eco2, from 02:37: sign-off's extraction of eco read -0.83 ns, -12.44 ns TNS and -0.13 ns
+  hold, 1,415 cells moved or added and 2,165 nets routed again;
+- eco3, from 03:40: the extraction of eco2 read -0.84 ns, -4.32 ns TNS and +0.02 ns hold, and
+  the drive step mended 4 nets over a limit (3 drivers sized up, the buffer at
+  ``u_channel1/bist_dout[61]``), as in the run recorded above.
 
 The strict antenna deck on the base's GDS (4 threads, 01:21 to 02:21) read 558 items over
 the tolerated ratio on 56 nets of the top before any round, the worst at 872.3 (Ant.b from
