@@ -42,8 +42,10 @@ clean:
 # rerouted nets scaled to the extraction; and it puts a diode at the channel input whose top net
 # the strict antenna deck read at 454.2 (runs/rebuild-2). The fifth (flow/common/eco_finish.tcl)
 # takes the weak drivers off every path within 0.5 ns of failing, since sign-off read eco4 at
-# -0.094 ns on other bits of the same multiplexer, and lengthens delay cells on inputs short of
-# hold.
+# -0.094 ns on other bits of the same multiplexer, lengthens delay cells on inputs short of
+# hold, and buffers the channel input whose top net the strict antenna deck read at 454.2 on
+# eco3 (eco4, with a diode more at that pin, read the same count), since the diodes beside the
+# pin join that net only through Metal4.
 TOP_ECO4_DIODE_PINS = u_channel3/req_be[4]
 LEVELS = sga_channel sga_top
 # What a level's sign-off reads: a level that passed is not signed off again while these

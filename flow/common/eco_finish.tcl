@@ -17,9 +17,25 @@
 #    sg13g2_dlygate4sd1_1 or sg13g2_dlygate4sd2_1 on a path with less than FINISH_HOLD_TARGET
 #    (ns) of hold slack takes the next longer delay cell while the setup slack through it stays
 #    at FINISH_SETUP_KEEP (ns) or above at every corner.
+# 3. Channel inputs over the strict antenna deck's ratio. On eco3 the strict deck read a top
+#    net at 454.2 against 200 (Ant.b, Metal3 up to TopMetal2) at the input buffer
+#    (sg13g2_buf_1, gate area 0.1807 um2) behind u_channel3/req_be[4]. On eco2, whose net eco3
+#    kept, it runs about 1.1 mm on Metal2 and Metal3 from its repeater (an sg13g2_buf_16) to the
+#    pin, and the diode beside the pin (ANTENNA_BLOCK_1444) reaches it only through Metal4,
+#    which the strict deck does not count at Metal3; the router's own check never reads that
+#    gate, since the channel's abstract gives its pins no gate area. eco4 put a second diode
+#    beside the pin, and the strict deck still read 18 items on 2 nets, as on eco3. Here each
+#    pin in finish_antenna_pins takes an sg13g2_buf_8 just outside the channel, which drives
+#    the pin and the diodes within finish_antenna_reach (um) of it over a few micrometres; the
+#    long wire then ends at that buffer's input, whose gate area of 0.7254 um2 (4.0 times the
+#    channel buffer's) the router's check reads, and over which the same wire would read about
+#    113. On eco2 under the placement estimate, the path into the pin keeps 6.15 ns of setup.
 set finish_window 0.5
 set finish_hold_target 0.1
 set finish_setup_keep 0.3
+set finish_antenna_pins {u_channel3/req_be[4]}
+set finish_antenna_cell sg13g2_buf_8
+set finish_antenna_reach 30
 
 source $::env(FLOW_ROOT)/flow/common/eco_close.tcl
 
@@ -122,3 +138,59 @@ dict for {name cell} $hold_cells {
   incr lengthened
 }
 puts "eco_finish: $lengthened delay cells lengthened"
+
+# 3. buffers at channel inputs over the strict deck's ratio
+set finish_antenna_buffers 0
+foreach name $finish_antenna_pins {
+  set sta_pin [sta::find_pin $name]
+  if {$sta_pin eq "" || $sta_pin eq "NULL"} {
+    error "eco_finish: no pin $name"
+  }
+  set slack_before [eco_drive_pin_slack $sta_pin max]
+  set iterm [sta::sta_to_db_pin $sta_pin]
+  set net [$iterm getNet]
+  set macro [$iterm getInst]
+  lassign [$iterm getAvgXY] found px py
+  set master [[ord::get_db] findMaster $finish_antenna_cell]
+  set box [$macro getBBox]
+  set edges [list [expr {$px - [$box xMin]}] [expr {[$box xMax] - $px}] \
+    [expr {$py - [$box yMin]}] [expr {[$box yMax] - $py}]]
+  set x [expr {$px - [$master getWidth] / 2}]
+  set y [expr {$py - [$master getHeight] / 2}]
+  switch [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]] {
+    0 { set x [expr {[$box xMin] - [$master getWidth]}] }
+    1 { set x [$box xMax] }
+    2 { set y [expr {[$box yMin] - [$master getHeight]}] }
+    3 { set y [$box yMax] }
+  }
+  set buffer_name [close_free_name $block eco_antenna_]
+  set buffer [odb::dbInst_create $block $master $buffer_name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set short [odb::dbNet_create $block ${buffer_name}_net]
+  set moved {}
+  foreach other [$net getITerms] {
+    if {[[$other getInst] getName] eq [$macro getName]} {
+      continue
+    }
+    if {[[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      continue
+    }
+    lassign [$other getAvgXY] found ox oy
+    if {abs($ox - $px) + abs($oy - $py) <= $finish_antenna_reach * $dbu} {
+      lappend moved $other
+    }
+  }
+  foreach other [concat [list $iterm] $moved] {
+    $other disconnect
+    $other connect $short
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $short
+  set diodes [lmap other $moved {[$other getInst] getName}]
+  puts [format "eco_finish: %s (%s) at %s, with the diodes %s; setup there %.3f -> %.3f ns" \
+    $buffer_name $finish_antenna_cell $name $diodes $slack_before [eco_drive_pin_slack $sta_pin max]]
+  incr finish_antenna_buffers
+}
+global_connect
+puts "eco_finish: $finish_antenna_buffers channel inputs buffered for the strict antenna deck"
