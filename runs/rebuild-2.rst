@@ -310,3 +310,14 @@ The strict antenna deck on the base's GDS (4 threads, 01:21 to 02:21) read 558 i
 the tolerated ratio on 56 nets of the top before any round, the worst at 872.3 (Ant.b from
 Metal4), and none at the gate by ``u_channel3``'s request inputs that it read on eco3, so that
 net's long wire came from a round.
+
+The net that the strict deck read on eco3 at ``u_channel3``'s request inputs is that of
+``req_be[4]``: in the rebuild's eco2, whose net eco3 keeps, it runs about 1.1 mm on Metal2 and
+Metal3 from its repeater (``wire52497``, an ``sg13g2_buf_16``) to the pin, and the diode beside
+the pin (``ANTENNA_BLOCK_1444``) joins it only through a Metal4 jog, which the strict deck does
+not count at Metal3 (the routed net as the database's DEF gives it). The channel's abstract
+gives its pins no gate area, so the router's antenna check never reads that gate. eco5 now
+(commit fa2119b) puts an ``sg13g2_buf_8`` just outside the channel at that pin, driving the
+pin and its diodes, so that the long wire ends at a gate four times the channel buffer's; on
+eco2 under the placement estimate the path into the pin keeps 6.15 ns of setup. The eco5 of
+the former machine had no such step and was never signed off.
