@@ -304,7 +304,11 @@ again from the committed files, and each reading so far equals the one recorded 
   hold, 1,415 cells moved or added and 2,165 nets routed again;
 - eco3, from 03:40: the extraction of eco2 read -0.84 ns, -4.32 ns TNS and +0.02 ns hold, and
   the drive step mended 4 nets over a limit (3 drivers sized up, the buffer at
-  ``u_channel1/bist_dout[61]``), as in the run recorded above.
+  ``u_channel1/bist_dout[61]``), as in the run recorded above;
+- eco4, from 04:49 to 05:27: the extraction of eco3 read -0.84 ns, -3.46 ns TNS and +0.03 ns
+  hold with the scan pins free; the round sized up the same 33 slow buffers, split the gated
+  clock's root into two groups of 8, put the diode at ``u_channel3/req_be[4]``, and moved or
+  added 778 cells and routed 1,065 nets again, as in the former stop.
 
 The strict antenna deck on the base's GDS (4 threads, 01:21 to 02:21) read 558 items over
 the tolerated ratio on 56 nets of the top before any round, the worst at 872.3 (Ant.b from
@@ -320,4 +324,6 @@ gives its pins no gate area, so the router's antenna check never reads that gate
 (commit fa2119b) puts an ``sg13g2_buf_8`` just outside the channel at that pin, driving the
 pin and its diodes, so that the long wire ends at a gate four times the channel buffer's; on
 eco2 under the placement estimate the path into the pin keeps 6.15 ns of setup. The eco5 of
-the former machine had no such step and was never signed off.
+the former machine had no such step and was never signed off. In the rebuild's eco4 that net
+was routed again, and both its diodes, the block's and eco4's own (``eco_diode_0``), again
+reach the Metal3 wire into the pin only through a Metal4 jog.
