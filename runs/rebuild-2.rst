@@ -327,3 +327,11 @@ eco2 under the placement estimate the path into the pin keeps 6.15 ns of setup. 
 the former machine had no such step and was never signed off. In the rebuild's eco4 that net
 was routed again, and both its diodes, the block's and eco4's own (``eco_diode_0``), again
 reach the Metal3 wire into the pin only through a Metal4 jog.
+
+The strict antenna deck on the rebuild's eco4 GDS (4 threads, 05:28 to 06:12) read 18 items
+over the tolerated ratio on 2 nets, as the former stop's eco4 did, but the top's net is no
+longer that of ``req_be[4]`` (rerouted there, its long Metal3 run now ends at a Metal4 jog 80 um
+from the pin): it is a net at 268.38 (Ant.b from Metal3) at a gate at (2391.6, 1477.0) um,
+8 um inside ``u_channel1``'s edge by its request-data inputs near ``req_data[44]``, which has
+not been traced further; the other is the channel's own at 224.1. eco5's buffer at
+``req_be[4]`` therefore answers eco3's net, not eco4's.
